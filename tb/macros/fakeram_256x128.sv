@@ -1,0 +1,28 @@
+// =============================================================================
+// fakeram_256x128.sv       Simulation model of the fakeram_256x128 macro
+// =============================================================================
+
+module fakeram_256x128 (
+    input  logic             clk,
+    input  logic             ce_in,
+    input  logic             we_in,
+    input  logic [7:0]       addr_in,
+    input  logic [127:0] wd_in,
+    output logic [127:0] rd_out
+);
+
+    logic [127:0] memory [256];
+
+    // Plain write; read data holds only in the cycle after a read
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+            rd_out <= 'x;
+        end else if (ce_in) begin
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
