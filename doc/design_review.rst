@@ -1,0 +1,187 @@
+==========================================
+Shuozhou-BCC Design Review
+==========================================
+
+The Design Plan was reviewed before any design work by reviewers who had no
+part in it and worked from the specification and the plan alone. They worked
+concrete cases through it and reported only faults that they could show, each
+with its failing case. The first review found the faults of rows 1 to 11, and
+the plan was fixed. A second review of the plan as first written found five
+more faults, in rows 12 to 16, whose fixes are in the Interface
+Specification. Later work that changes the architecture is reviewed in the
+same way.
+
+The results are listed below. A cover names a testbench run (+test=NAME), a
+sign-off check or a project script. Covers marked planned do not exist yet.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - 1
+     - The strobe switched the comb and meas enables about four cycles after
+       it was sampled, but the new symbol's samples reach the FIFO output at
+       least 8 cycles later (about 200 with a realistic front end). Old
+       vectors were added into the new beam's entry (a previous beam 20 dB
+       stronger read as +5 dB), new weights met old samples, and a combiner
+       shut for a downlink slot let the FIFO overflow and left stale vectors
+       for the next uplink slot.
+     - High
+     - Sample-side boundaries from a delayed strobe (SAMPLE_DELAY, 0 to
+       4,095) govern measurement windows, weight changes and the comb and
+       meas enables. Vectors with no consumer are discarded and counted, and
+       layer_first marks the first vector of each data symbol (Interface
+       Specification, section 3.3).
+     - boundaries, workload
+   * - 2
+     - The enable flops reset to 0, so every gate was shut during reset and
+       no gated register saw it. The east port registers kept their power-up
+       values, layer_valid could pulse with garbage, and a pending install
+       survived a core reset.
+     - High
+     - The enable flops reset to 1, so every gate of a domain is open while
+       its reset is asserted, and every reset pin stays low for at least four
+       cycles of its clock (Design Plan, section 2).
+     - reset_core, sign-off gate-level simulation from random starts and
+       from all ones. Planned: the four-state reset simulation.
+   * - 3
+     - Enable flops clocked from the trunk beside the gates had about 40 to
+       80 ps of insertion delay against about 300 ps at the leaves. core_clk
+       skew was 200 to 260 ps against the 80 ps limit, and each of their scan
+       hops needed about 140 ps of hold buffering.
+     - High
+     - The enable flops are balanced sinks placed beside their gates, with
+       the decode before them. The hop to the gate keeps about 540 ps of
+       slack (Design Plan, section 7.2).
+     - Planned: the trunk report (skew with the enable flops, enable slack
+       per region), sign-off timing in both modes after routing.
+   * - 4
+     - A search requested over AXI 9,000 cycles into a symbol ended after the
+       next strobe and was installed one strobe later, 9,960 to 10,480 cycles
+       after its start. A search started by the schedule and timed from
+       start to install measured only the strobe spacing.
+     - High
+     - A search starts only at a strobe. An AXI request waits for the next
+       strobe, and a request during a running search is ignored and counted.
+       search_cycles runs from the start strobe to the winner ready, and the
+       winner is installed at the next strobe (Interface Specification,
+       sections 5.3 and 5.5).
+     - search
+   * - 5
+     - A 256-entry schedule cannot repeat a 14-symbol slot pattern
+       (256 = 18 x 14 + 4). With a 70-symbol TDD period every entry ran 46
+       symbols out of phase after the first wrap, about 2.3 ms after reset. A
+       core reset alone, a missed strobe or an ignored early strobe left a
+       lasting offset with no way back.
+     - High
+     - SCHED_LEN (1 to 256) sets the wrap, a SYM_COUNT write loads the
+       counter at the next strobe, the counter can be read, and an ignored
+       strobe does not advance it (Interface Specification, section 6).
+     - schedule
+   * - 6
+     - The schedule swept beams 63 down to 0 and set the search bit on the
+       next symbol. The search read entry 0 before the measurement had
+       written it, so beam 0 never entered the lists.
+     - Medium
+     - The bank scan starts only after the entry write of the sweep symbol
+       just closed (Interface Specification, section 5.3).
+     - search
+   * - 7
+     - Entries accumulated across sweeps. A beam swept twice held twice the
+       energy and outranked a beam 1.8 dB stronger that was swept once.
+       Repeated sweeps saturated the real and imaginary correlation words
+       apart and bent the phase (30 degrees read as 45 after 30 sweeps).
+     - Medium
+     - Each sweep symbol overwrites its beam's entry with one symbol's sums
+       (Interface Specification, section 5.1).
+     - search, tables
+   * - 8
+     - A one-cycle core reset left the core synchronizer as a 941 ps pulse,
+       which the adc side missed at about half of its phases. The read
+       pointer returned to 0 while the write pointer stayed at 13, so 10 old
+       vectors were delivered again and samples were dropped as full.
+     - Medium
+     - A reset handshake across the FIFO, each pointer synchronizer reset by
+       its receiving side, and a minimum low time on every reset pin. The
+       handshake was later replaced by the one of row 14.
+     - reset_core, reset_adc
+   * - 9
+     - In shift mode scan_clk reached an adc_clk tree of about 55 ps at FF
+       against core_clk leaves at about 185 ps. The FIFO's write-pointer and
+       read-data paths, then same-clock paths with hold checks, missed hold
+       by about 86 ps on about 135 endpoints.
+     - Medium
+     - The adc_clk and cfg_clk trees are balanced to core_clk's mean arrival
+       (Design Plan, section 7.4).
+     - Planned: sign-off timing in shift mode at the fast corner after
+       routing, the trunk report for each clock and mode.
+   * - 10
+     - The unit estimates add up to 40,800 cells with four multipliers, so
+       sizing to 50,000 cells picks seven and adds about 10,500 cells that
+       the input rate does not need.
+     - Medium
+     - Not adopted as proposed. The specification plans four multipliers,
+       accepts four to eight and sets the count by size, and the rule stands.
+       Every multiplier must serve, with products started whenever vectors
+       wait (Design Plan, section 3.2).
+     - workload (combiner rate). Planned: the first-synthesis record in
+       runs/ with the cell count and the chosen value.
+   * - 11
+     - The kit's SRAM models OR each write into the old word and leave read
+       data unknown after a cycle without chip enable, so table rewrites and
+       entry overwrites read back wrong in simulation.
+     - Medium
+     - The project's own models of the three macros, with a plain write, are
+       used by the testbench and named in the sign-off configuration (Design
+       Plan, section 5).
+     - tables, collisions
+   * - 12
+     - The pair score regrouped into one term for each beam and had no term
+       across the layers. With four similar subarrays the pair that gave beam
+       10 to both layers won, and both layers carried user 1.
+     - High
+     - The score uses each layer's power after co-phasing, from the
+       cross-correlations 01 and 23. Leakage is the other beam's entry seen
+       through a layer's co-phasing weights, and pairs with a = b are skipped
+       (Interface Specification, section 5.4).
+     - leakage, search
+   * - 13
+     - Boundaries taken from the FIFO pop time moved by one sample between
+       symbols. Vectors come every 2.16 core cycles from an asynchronous
+       clock, and no whole SAMPLE_DELAY avoids it.
+     - Medium
+     - The delayed strobe aligns only the first symbol of a burst. Later
+       boundaries come from a vector count against the schedule's symbol
+       length, and a strobe that disagrees by more than four vectors is
+       counted (Interface Specification, section 3.3).
+     - boundaries, workload
+   * - 14
+     - The FIFO reset handshake never finished when one domain was reset
+       alone, because each side waited for the other's reset, or both waited
+       for the other's release.
+     - High
+     - A request and acknowledge handshake between the two sides (Interface
+       Specification, section 3.2).
+     - reset_adc, reset_core
+   * - 15
+     - A core_clk reset during an accepted AXI access hung the AXI port,
+       because RVALID or BVALID never came.
+     - High
+     - On a core reset the cfg side answers SLVERR to an accepted access
+       that has not finished. On a cfg reset the core side completes an
+       access that it holds (Interface Specification, section 2.2).
+     - reset_core, reset_cfg
+   * - 16
+     - Codebook rows and weight sets loaded as 32-bit writes could be used
+       half updated.
+     - Medium
+     - Codebook words 0 to 2 are staged and the row is written in one
+       128-bit write on word 3. Weights are staged and committed, and apply
+       from the next symbol opening (Interface Specification, sections 4.2
+       and 7.3).
+     - tables

@@ -1,0 +1,684 @@
+==========================================
+Shuozhou-BCC Design Plan
+==========================================
+
+Shuozhou-BCC is the uplink hybrid beam-combiner controller of a
+millimeter-wave radio unit, which carries two of them, one for each antenna
+panel. Four RF chains deliver 16-bit I/Q samples at 491.52 Msps. The block
+combines them into two uplink layers with 2 x 4 complex weights, measures the
+receive beams during sweep symbols, searches the best beam pair and its
+weights, and sends a 512-bit RF control codeword on every symbol strobe.
+
+The block is one flat ASAP7 design with the top module ``bcc``, about 50,000
+standard cells and 13 SRAM macros, clocked at 1.0625 GHz. It is taken from RTL
+to GDS with OpenROAD-flow-scripts and the project's own Tcl hooks, and signed
+off as one level named ``bcc``, with no partition. The ports and registers
+are defined bit for bit in the Interface Specification, and this plan does
+not repeat them. Cell counts and the outline in this plan are estimates until
+the first synthesis, whose figures replace them.
+
+1. Clocks and modes
+===================
+
+1.1 Clocks
+----------
+
+The three clock pins are on the west edge, with core_clk at the middle of the
+edge. The clocks known to timing are listed below.
+
+.. table:: Clocks
+
+   =========  ===========  ===========  ==================  =====================================================
+   Clock      Frequency    Period (ps)  Source              Relation
+   =========  ===========  ===========  ==================  =====================================================
+   core_clk   1062.5 MHz   941.176      port core_clk       Radio PLL. Main domain, trunk with five regional gates
+   cfg_clk    531.25 MHz   1,882.353    port cfg_clk        Same PLL divided by 2, rising edges aligned with
+                                                            core_clk, timed both ways with core_clk
+   adc_clk    491.52 MHz   2,034.505    port adc_clk        Digital front end, asynchronous to both, crossed only
+                                                            in the sample FIFO
+   ser_vclk   1062.5 MHz   941.176      virtual             RF control serializer, 250 ps source latency
+   scan_clk   100 MHz      10,000       all three clock     Scan shift mode only
+                                        pins
+   =========  ===========  ===========  ==================  =====================================================
+
+Timing is closed at SS (0.63 V, 100 C) with 5% OCV, 28 ps of setup
+uncertainty and 8 ps of hold uncertainty, and hold is checked at FF as well.
+
+1.2 Modes
+---------
+
+The block has two modes, listed below. There is no scan clock pin and no
+clock multiplexer. The tester drives the scan clock into all three clock
+pins.
+
+.. table:: Modes
+
+   ======  =======  ======================================  ======================  ==========================
+   Mode    scan_en  Clocks                                  Regional gates          SRAM chip enables
+   ======  =======  ======================================  ======================  ==========================
+   func    0        core_clk, cfg_clk, adc_clk, ser_vclk    By their enable flops   Driven by the units
+   shift   1        scan_clk on all three clock pins        All open (test enable   Held low in every wrapper
+                                                            is scan_en)
+   ======  =======  ======================================  ======================  ==========================
+
+2. Resets
+=========
+
+Each domain has its own active-low reset pin (rst_core_n, rst_cfg_n and
+rst_adc_n). The pin passes a two-flop synchronizer (``bcc_sync``) in its own
+domain, and the synchronizer's output resets that domain's registers
+synchronously. Synchronous resets also suit the kit's scan flops, none of
+which has an asynchronous reset. SRAM contents are never reset.
+
+A pin must stay low for at least four cycles of its own clock, which is 3.76
+ns for rst_core_n, 7.53 ns for rst_cfg_n and 8.14 ns for rst_adc_n. The
+synchronizer's first stage then samples the low level on at least three edges
+whatever the phase, and the domain's reset is asserted for at least three
+cycles. The enable flops of the regional gates are set to 1 at the first of
+these edges, all gates are open from the next one, and each gated register
+therefore sees at least two edges with reset asserted.
+
+What a reset of one domain alone does at the ports is stated in the Interface
+Specification, section 2.2, and the sample FIFO's reset handshake in section
+3.2. The reset pins are asynchronous inputs. Their wire to the synchronizers
+is bounded to one core period (941 ps) and has no hold check.
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+The units, their modules and clocks are listed below. The cell figures are the
+plan's estimates for four complex multipliers and add up to 40,800 cells.
+
+.. table:: Units
+
+   ===========================  ================================  ======================  ==========================================  ==========
+   Unit                         Modules                           Clock                   Function                                    Est. cells
+   ===========================  ================================  ======================  ==========================================  ==========
+   Sample path                  bcc_sample_fifo, bcc_symbol_ctrl  adc_clk write,          8 x 128-bit flop FIFO, Gray pointers,       2,800
+                                                                  core_clk read           reset handshake, sample-side symbols
+   Combiner                     bcc_combiner, bcc_cmul            core_clk (comb)         COMBINER_CMULS complex 16 x 16              14,000
+                                                                                          multipliers, adder tree, round, saturate
+   Measurement                  bcc_measure                       core_clk (meas)         Rounding to 8 bits, 4 powers and 6 cross-   9,000
+                                                                                          correlations, 16 accumulators, entry write
+   Search                       bcc_search                        core_clk (search)       Top 4 beams per subarray, CORDIC, pair      7,000
+                                                                                          score, install
+   Sequencer                    bcc_sequencer                     core_clk (seq)          Strobe, symbol counter, schedule and        2,500
+                                                                                          codebook reads, 513 east port registers
+   Register and table access    bcc_axi_regs, bcc_table_access    cfg_clk, core_clk       AXI4-Lite slave, registers, weight sets,    5,000
+                                                                  (table)                 table access with fixed priority
+   Clock and reset control      bcc_clock_ctrl                    all three               Regional gates, enable flops, reset         500
+                                                                                          synchronizers
+   ===========================  ================================  ======================  ==========================================  ==========
+
+3.2 Combiner sizing
+-------------------
+
+Each vector needs eight complex products (two layers of four chains). A
+combiner with COMBINER_CMULS multipliers therefore takes COMBINER_CMULS/8
+vectors a cycle. The input brings 491.52 / 1062.5 = 0.4626 vectors a cycle.
+Four multipliers take 0.5 vectors a cycle, which is 8% above the input rate,
+and eight take one vector a cycle. The combiner must sustain at least 0.47
+vectors a cycle with four multipliers. The two layer samples of a vector use
+0.925 of the south port's cycles, since the port carries one sample a cycle.
+
+The specification plans four multipliers and accepts four to eight, with the
+count set by size. COMBINER_CMULS is a parameter of the top, set to 4 for the
+first synthesis. The parameter then takes the value from 4 to 8 whose total
+comes nearest 50,000 cells. If the combiner's 14,000 cells scale with its
+multipliers (3,500 each), the totals are 47,800 cells at 6 and 51,300 at 7, and
+the estimate points to 7. The value chosen, and the count behind it, will be
+those recorded for the first synthesis in runs/. The RTL works at any value
+in the range, and all multipliers serve, because products are started
+COMBINER_CMULS a cycle whenever vectors wait.
+
+The sums of the Interface Specification, section 4.1, are kept exact. A
+weight and a sample are each at most 2^15 in magnitude. Eight products add
+to at most 2^33, and 35 signed bits hold each sum.
+
+3.3 Sample path
+---------------
+
+Vectors arrive every 1062.5 / 491.52 = 2.16 core cycles. They are written into
+an eight-entry FIFO of 128-bit flops on adc_clk, whose Gray-coded pointers
+cross through two-flop synchronizers.
+
+The depth of eight covers the pointer round trip and the longest wait of the
+read side. A written vector becomes visible to the read side about three core
+cycles later, and a pop becomes visible to the write side about three adc
+cycles later. In steady flow the write side therefore sees at most three
+entries in use. The longest wait that the boundary rules allow the read side
+is 8 cycles (Interface Specification, section 3.3), in which 8 x 0.4626 = 3.7
+more vectors arrive. The write side then sees at most seven of the eight
+entries in use. One entry is spare, and the depth must not be cut. With four
+multipliers, the backlog drains at 0.5 - 0.4626 = 0.037 vectors a cycle, which
+takes about 100 cycles for four vectors.
+
+The strobe marks the air-interface symbol boundary, which the codeword must
+precede, while the samples of that symbol reach the FIFO output later, after
+the RF path, the front end and the crossing. The sample side therefore keeps
+its own symbol boundaries. A delayed strobe, exactly SAMPLE_DELAY + 4 cycles
+after the strobe (SAMPLE_DELAY is 0 to 4,095), aligns the first symbol of a
+burst of samples. Later boundaries are placed by counting vectors against the
+symbol length in the schedule word. A boundary taken from the delayed strobe
+alone would move by one vector between symbols, because vectors come every
+2.16 cycles from an asynchronous clock and no whole SAMPLE_DELAY follows that.
+The boundary rules, the consumers of each symbol type and the counting of
+disagreeing strobes are in the Interface Specification, section 3.3.
+Measurement windows, weight changes and the comb and meas enables all follow
+the sample-side boundaries.
+
+3.4 Measurement and entry widths
+--------------------------------
+
+Each sample of a sweep symbol is rounded to 8 bits, from -128 to 127. A power
+term ri^2 + rq^2 is then at most 2 x 128^2 = 32,768, and a cross-correlation
+term is at most 32,768 in magnitude. One symbol holds 4,384 samples (8.92 us
+at 491.52 Msps, which is 9,477 core cycles and gives the specification's
+9,480). Its sums are at most 4,384 x 32,768 = 143,654,912, below
+2^31 = 2,147,483,648. A 32-bit accumulator therefore never saturates within a
+symbol, and a counted symbol of the longest length, 8,191 vectors, reaches
+only 268,402,688. Saturation acts only in long uncounted symbols.
+
+The sixteen 32-bit sums of a beam make a 512-bit entry, held at one address
+across the eight 64-bit banks, and the 256 addresses give one entry for each
+beam. Each sweep symbol overwrites its beam's entry, which then holds one
+symbol's sums.
+
+3.5 Search budget
+-----------------
+
+A search starts only at an accepted strobe, and its winner must be ready
+within 9,480 cycles of that strobe (Interface Specification, sections 5.3 and
+5.5). The plan's budget for a serial search is listed below.
+
+.. table:: Search budget (estimate)
+
+   ====================================================  ==================
+   Step                                                  Cycles
+   ====================================================  ==================
+   Delayed strobe after the start strobe                 SAMPLE_DELAY + 4
+   Last vectors of the open sweep symbol (4 vectors)     9
+   Entry write of that symbol                            16
+   Rank scan, one entry a cycle from all eight banks     256
+   Phasors of 8 + 8 candidates, 14 CORDIC steps each     240
+   Pair scores, 8 x 8 pairs at about 4 cycles each       256
+   Gains, control and margin                             about 250
+   Total                                                 SAMPLE_DELAY + 1,031
+   ====================================================  ==================
+
+Layer 0 candidates need only the phasor from Cre_01 and Cim_01, and layer 1
+candidates only the one from Cre_23 and Cim_23. Sixteen CORDIC runs suffice. At
+the largest SAMPLE_DELAY of 4,095 the search ends after about 5,130 cycles,
+which leaves about 4,350 cycles (46%) of the 9,480. The bench's search_cycles
+figure (Interface Specification, section 9) replaces this estimate. The entry
+write of a sweep symbol closing during the scan takes the banks first and
+delays the scan by a few cycles.
+
+3.6 Strobe pipeline
+-------------------
+
+The sequencer has a fixed pipeline, listed below, where edge n is the edge
+that samples sym_strobe high and accepts it.
+
+.. table:: Strobe timeline
+
+   ===========================  ===============================================================
+   Edge or cycle                Event
+   ===========================  ===============================================================
+   Edge n                       Strobe sampled and accepted. strobe_accepted is 1 in cycle n,
+                                strobe_window in cycles n to n + 6
+   Edge n + 1                   Schedule read at the counter or the loaded value.
+                                winner_install is 1 in cycle n + 1 when a winner waits
+   Edge n + 2                   Schedule word registered, symbol_start in cycle n + 2.
+                                Installed beams updated, the winner first and a waiting
+                                BEAMS write after it
+   Edge n + 3                   Codebook address registers (sweep beam or installed beam)
+   Edge n + 4                   Codebooks read
+   Edge n + 5                   cw_data and cw_valid registered, cw_valid is 1 in cycle
+                                n + 5 only
+   Cycle n + SAMPLE_DELAY + 4   Delayed strobe
+   ===========================  ===============================================================
+
+The strobe-to-codeword latency is therefore 5 cycles for every strobe, within
+the specification's limit of 6. The Interface Specification, section 6.1,
+fixes it at 5, so the spare cycle is not used and the path from the codebook
+macros to the east port registers gets exactly one period. That path holds the
+macro's read access (with the 10% derate of a typical-only view), the wire
+across the channel between the codebooks and the setup of the port register.
+It is the reason for the codebook placement of section 8.3. A strobe accepted
+within five edges of the previous one is ignored and counted.
+
+4. Module boundaries and clock gating rules
+===========================================
+
+4.1 Modules
+-----------
+
+The modules of the top and their clocks are listed below. Port names between
+the modules are fixed, and a new port is agreed by the owners of both sides
+before it is added.
+
+.. table:: Modules of bcc
+
+   ================  =================  ============================================  ==============================================
+   Instance          Module             Clocks                                        Contents
+   ================  =================  ============================================  ==============================================
+   u_clock_ctrl      bcc_clock_ctrl     core_clk, cfg_clk, adc_clk (ungated)          Reset synchronizers, five gates (u_gate_comb
+                                                                                      and so on, each a bcc_clock_gate), enable flops
+   u_sample_fifo     bcc_sample_fifo    adc_clk, core_clk (ungated)                   Storage, pointers, reset handshake, drop
+                                                                                      counter and its core-side copy
+   u_symbol_ctrl     bcc_symbol_ctrl    core_clk (ungated)                            Delayed strobe, boundary rules, consumer
+                                                                                      choice, discard and boundary counters
+   u_combiner        bcc_combiner       clk_comb                                      bcc_cmul instances, adder tree, layer outputs
+   u_measure         bcc_measure        core_clk (banks, arbitration, swept set),     Banks u_bank_0 to u_bank_7
+                                        clk_meas
+   u_search          bcc_search         core_clk (request latch, ignored counter),    Lists, CORDIC, scores, winner
+                                        clk_search
+   u_sequencer       bcc_sequencer      core_clk (strobe, counter, macros,            u_schedule, u_codebook_0 to u_codebook_3,
+                                        ser_status), clk_seq                          east port registers
+   u_table_access    bcc_table_access   core_clk, clk_table                           Registers, weight sets, codebook staging
+   u_axi_regs        bcc_axi_regs       cfg_clk                                       AXI4-Lite slave
+   ================  =================  ============================================  ==============================================
+
+Each SRAM sits behind a wrapper (``bcc_sram_256x64``, ``bcc_sram_256x32``
+and ``bcc_sram_256x128``, each holding the macro as ``u_ram``), each clock
+gate behind ``bcc_clock_gate`` (the kit's ICGx4_ASAP7_75t_R) and each
+synchronizer behind ``bcc_sync``. Each vector in the combiner uses the weights
+that were active in the cycle it was taken. The top joins the needs
+(need_comb is the symbol control's need or the combiner's busy, need_meas the
+symbol control's need or the measurement's own) and clears the swept set on a
+schedule clear bit at symbol_start or on a register write. scan_out is tied
+to 0 in the RTL, and the chains are added by the implementation flow.
+
+4.2 Clock gating rules
+----------------------
+
+All units follow these rules.
+
+1. bcc_clock_ctrl has one enable flop for each region on the ungated core_clk,
+   loaded with reset_core or need_x. Its output drives the gate's ENA and is
+   the unit's enabled_x. The gate's SE is scan_en.
+2. need_x high in cycle k makes enabled_x high in cycle k + 1, and the edge
+   that ends cycle k + 1 reaches region x. An enable therefore acts at the
+   second edge after its need.
+3. While reset_core is asserted each enable flop is 1 and all gates are open,
+   so gated registers see the reset.
+4. A gated unit keeps its need high while any of its registered pulse outputs
+   is high, so that each pulse lasts exactly one cycle, and while it has work.
+5. Ungated logic gives a pulse to a gated unit only in a cycle in which that
+   unit's enabled_x is high, and holds it until then. The exception is a unit
+   that keeps its clock on at that time by these rules, such as the search,
+   whose clock runs while a winner waits, so that it sees strobe_accepted.
+6. The SRAM macros are clocked by the ungated core_clk. The registers that
+   capture their read data belong to the reader's region.
+7. Signals from cfg_clk to core_clk cross synchronously and are stable for
+   two core cycles. adc_clk is crossed only in the sample FIFO.
+
+5. Memories
+===========
+
+All 13 macros are ASAP7 fakeram, each behind a wrapper. The instances are
+listed below.
+
+.. table:: SRAM macros
+
+   ===============================  ===============  ================  ============  ==========  ==========================  ==================
+   Instances                        Macro            Wrapper           Size (um)     Area (um2)  Owner                       Other users
+   ===============================  ===============  ================  ============  ==========  ==========================  ==================
+   u_measure/u_bank_0 to _7         fakeram_256x64   bcc_sram_256x64   16.72 x 42.0  702.24      Measurement (entry write)   Search, AXI reads
+   u_sequencer/u_schedule           fakeram7_256x32  bcc_sram_256x32   8.36 x 42.0   351.12      Sequencer reads             AXI reads, writes
+   u_sequencer/u_codebook_0 to _3   fakeram_256x128  bcc_sram_256x128  16.72 x 84.0  1,404.48    Sequencer reads             AXI reads, writes
+   ===============================  ===============  ================  ============  ==========  ==========================  ==================
+
+The macros cover 8 x 702.24 + 351.12 + 4 x 1,404.48 = 11,586.96 um2, which
+meets the specification's goal of at least 11,586 um2 for all 13 at full
+size.
+
+Each macro port has a fixed priority, listed below. A waiting AXI access is
+served within one symbol. Strobes are at least six cycles apart. On the
+schedule and the codebooks the sequencer therefore takes one cycle in six at
+most, and an AXI access waits one cycle at most. On the banks the search reads
+about 270 entries in a search, well under the 9,480 cycles of a symbol. The
+outcome of each collision on one address is in the Interface Specification,
+section 8.
+
+.. table:: Port priorities
+
+   ==============  =================================  =========================  ==============
+   Macro           First                              Second                     Third
+   ==============  =================================  =========================  ==============
+   Schedule        Sequencer read (edge n + 1)        AXI read or write
+   Codebooks       Sequencer read (edge n + 4)        AXI read or row write
+   Banks           Measurement entry write            Search read                AXI read
+   ==============  =================================  =========================  ==============
+
+The kit's Verilog models of these macros OR each write into the old word,
+which makes table rewrites and entry overwrites read back wrong. The testbench
+and the sign-off configuration therefore use the project's own models of the
+three macros (in tb/macros), with a plain write and read data that is valid
+only in the cycle after a read, as on the macro. The RTL captures read data in
+that cycle. The macros' Liberty views are typical only. Sign-off derates such
+instances by 10%, and the figures that rest on them are estimates.
+
+6. Interfaces
+=============
+
+The ports are grouped by edge, with the budgets listed below. The outside
+budget is the specification's, and the room inside is what is left of the
+period after it and the 28 ps setup uncertainty.
+
+.. table:: Interfaces and budgets
+
+   ======  ===============================================  ====  ==========  ==============================  ==========================
+   Edge    Ports                                            Pins  Clock       Outside budget                  Room inside
+   ======  ===============================================  ====  ==========  ==============================  ==========================
+   West    core_clk, cfg_clk, adc_clk                       3
+   West    rst_core_n, rst_cfg_n, rst_adc_n                 3     async       Asynchronous                    941 ps to the synchronizer
+   West    rx_valid, rx_data[127:0]                         129   adc_clk     Input 1,017 ps (50%)            989 ps
+   East    cw_valid, cw_data[511:0]                         513   ser_vclk    Output 612 ps (65%)             258 to 551 ps after the
+                                                                                                              core_clk pin edge
+   East    ser_status[15:0]                                 16    ser_vclk    Input 612 ps (65%)              Arrives 250 to 862 ps
+                                                                                                              after the pin edge
+   South   layer_valid, layer_index, layer_first,           35    core_clk    Output 423 ps (45%)             490 ps
+           layer_i[15:0], layer_q[15:0]
+   North   s_axi_* (16-bit address, 32-bit data)            114   cfg_clk     Input and output 850 ps (45%)   1,004 ps
+   North   sym_strobe                                       1     core_clk    Input 376 ps (40%)              537 ps
+   North   scan_en, scan_in[9:0], scan_out[9:0]             21    scan_clk    5,000 ps (50%) in shift
+   ======  ===============================================  ====  ==========  ==============================  ==========================
+
+Input minimum delays are 0 against their clock. The budgets count from the
+mean clock arrival at the registers, and sign-off holds each port register
+close to that mean. The east ports are the exception, because the serializer
+by the RFIC pads is clocked 250 ps later than the core_clk pin. Their budgets
+count from the core_clk pin, and the port registers' clock latency enters them
+directly.
+
+The output budget of 612 ps against a clock 250 ps later than the pin leaves
+612 - 250 = 362 ps at the pin. The cw outputs must therefore settle by
+941 - 362 - 28 = 551 ps after the core_clk pin edge. The minimum output delay
+of -250 ps means that they must not change before 250 + 8 = 258 ps. The port
+register's clock latency, its clock-to-output and the wire to the pin all fall
+in that window. At the 350 ps insertion limit about 200 ps remain for the
+clock-to-output and the wire, and a register clocked well before the mean
+would need hold buffers on all 513 outputs. The port registers are therefore
+clocked near the mean core_clk arrival and placed in the channel between the
+codebooks, close to the east edge. For ser_status, a capture register at a
+latency L has L + 51 ps for the wire and its setup (941 + L - 862 - 28), and
+needs a shortest path of L - 242 ps for hold (L + 8 - 250). These 16
+registers are kept near the mean as well.
+
+7. Clock trunk and regional gates
+=================================
+
+7.1 Regions
+-----------
+
+The core_clk trunk starts at the mid-west pin. The five regional clock gates
+sit within about 15 um of the root buffer. The gated regions are listed below.
+
+.. table:: Gated regions of core_clk
+
+   ======  =============  ===============================================  ======================================================
+   Region  Gate           Contents                                         Enabled when
+   ======  =============  ===============================================  ======================================================
+   comb    u_gate_comb    Combiner datapath and layer output registers     A data symbol is open or waiting, a vector waits for
+                                                                           the combiner, or the combiner holds a vector or sample
+   meas    u_gate_meas    Rounding, products, accumulators, snapshot and   A sweep symbol is open or waiting, and until the
+                          entry write                                      pipeline is drained and the entry written
+   search  u_gate_search  Search, except its request latch and ignored     The strobe window, a running search, a waiting winner
+                          counter                                          or a waiting request
+   seq     u_gate_seq     Codebook address registers, cw_data and          The strobe window (cycles n to n + 6)
+                          cw_valid
+   table   u_gate_table   Registers, weight sets, codebook staging, table  A pending AXI access, pending weights, a waiting
+                          access state                                     winner or the unit's own work
+   ======  =============  ===============================================  ======================================================
+
+The ungated branch feeds the sample FIFO's read side, the symbol control, the
+strobe and symbol counter, the ser_status registers, the swept set and the
+bank arbitration, the search's request latch, the enable flops, the reset
+synchronizers and the clock pins of all 13 SRAMs. The FIFO flags need a
+free-running clock, which is why the read side stays ungated.
+
+7.2 Enable flops and enable slack
+---------------------------------
+
+Each gate's enable comes from a flop placed beside the gate. The enable flops
+are ordinary balanced sinks of the ungated branch, and the need decode is done
+before them, between balanced flops. The hop from an enable flop to its gate
+then gets the period less the difference between the flop's latency and the
+gate's early clock. With the flop at about 300 ps and the gate at about 60 ps,
+the hop gets 941 - (300 - 60) = 701 ps. The 28 ps uncertainty, about 20 ps of
+derate on the clock paths that are not common and about 110 ps for the flop's
+clock-to-output and the gate's enable setup leave about 540 ps of slack at SS.
+This is the plan's estimate, and the trunk report gives the measured enable
+slack of each region.
+
+7.3 Flop shares
+---------------
+
+At least 75% of the core_clk flops must be behind the gates, and the ungated
+branch must hold less than 25%. The plan's estimate is listed below. The
+trunk report will give the figure from the layout.
+
+.. table:: core_clk flops by branch (estimate)
+
+   =================================================================  =========
+   Branch                                                             Flops
+   =================================================================  =========
+   comb (4 multipliers, pipeline, weight capture, layer outputs)      1,700
+   meas (rounded samples, products, 16 accumulators, snapshot)        1,350
+   search (lists, phasors, CORDIC, scores)                            2,000
+   seq (codebook addresses, 513 port registers)                       550
+   table (three weight sets of 256 bits, staging, registers)          1,000
+   Gated total                                                        6,600
+   Ungated (FIFO read side, symbol control, strobe, swept set,        700
+   counters, enable flops, core reset synchronizer)
+   Gated share                                                        90%
+   =================================================================  =========
+
+7.4 Insertion delay and skew
+----------------------------
+
+The core_clk insertion delay must be at most 350 ps to every flop and SRAM,
+and the skew at most 80 ps in each domain, gated branches included. The SRAM
+clock pins are balanced with the flops of the ungated branch, since flops
+capture their read data one cycle later. The cfg_clk and adc_clk trees are
+balanced to core_clk's mean arrival. Paths between cfg_clk and core_clk are
+timed both ways, and in shift mode scan_clk reaches all three trees, so an
+early adc_clk tree would turn the FIFO crossings into hold misses. The trunk
+report gives insertion delay, skew and enable slack for each region, clock and
+mode, with the gate count and the gated share.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is taller than wide, about 1:2, at 53% utilization counting
+cells, taps and macros. About 50,000 cells at about 0.14 um2 each give
+7,000 um2 of cells. With 11,587 um2 of macros the core needs
+(7,000 + 11,587) / 0.53 = 35,070 um2, which at 1:2 is 132 x 265 um. The
+first estimate is rounded up to about 135 um wide and 270 um tall. The
+rounding leaves about 730 um2, which holds the hold buffers at the macro
+inputs (section 8.4). The outline is recomputed from the first synthesis and
+fixed at RTL freeze.
+
+8.2 Pins
+--------
+
+The pins of each edge are listed below, with their mean pitch on the estimated
+outline.
+
+.. table:: Pins by edge
+
+   ======  ====  ===========  ==========  =========================================
+   Edge    Pins  Length (um)  Pitch (um)  Groups
+   ======  ====  ===========  ==========  =========================================
+   West    135   270          2.0         Clocks, resets, rx
+   East    529   270          0.51        cw, ser_status
+   South   35    135          3.9         Layer outputs, at the middle of the edge
+   North   136   135          0.99        AXI, sym_strobe, scan
+   ======  ====  ===========  ==========  =========================================
+
+8.3 Regions
+-----------
+
+The units are placed from the data flow, as listed below.
+
+.. table:: Placement of the units
+
+   ============  ========================================================================
+   Area          Contents
+   ============  ========================================================================
+   West, middle  Clock and reset pins, rx pins, sample FIFO and symbol control, trunk
+                 root and regional gates
+   South half    Combiner, with the layer pins at the middle of the south edge
+   North-west    Measurement and search, with the eight banks in two facing column pairs
+                 whose pins face a common channel
+   North edge    AXI pins, register and table access, sym_strobe, scan ports
+   East          Schedule, sequencer, the four codebooks as a 2 x 2 block whose pins face
+                 a common channel, the east port registers in that channel, cw and
+                 ser_status pins along the east edge
+   ============  ========================================================================
+
+8.4 Macros
+----------
+
+Macros use the orientations R0 and MY only. The fakeram signal pins all lie
+on the left edge in M4, and the supply rails run across each macro in M4. R0
+puts the pins on the west side and MY on the east side, which is all that the
+facing columns need. A rotated macro would turn its M4 pins and rails across
+the M4 direction, and MX or R180 give no other pin side.
+
+The fakeram inputs need about 50 ps of hold at every corner, which takes room
+for about five hold buffers for each input. The 13 macros have 1,186 inputs
+besides their clocks (8 x 74 on the banks, 42 on the schedule and 4 x 138 on
+the codebooks). About 5,900 hold buffers (about 400 um2) are planned in the
+channels. The channels are sized from these pin counts, and the placer is kept
+out of them with soft blockages where it would fill them with logic.
+
+8.5 Layers and power grid
+-------------------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid runs from the
+rails up to M9. Straps on M5 cross the macros' M4 rails. Static IR drop must
+be at most 3% for each rail (18.9 mV at 0.63 V), with each SRAM taken as
+3 mW. The 13 macros alone then draw 39 mW, which is 62 mA at 0.63 V.
+
+9. Power
+========
+
+Idle power is the standard-cell power in a downlink TDD slot, with all
+uplink regions gated and no samples, and must be at most 18% of the
+standard-cell power at full uplink load. In a downlink slot the comb, meas,
+search and table gates are shut, and seq opens for 7 cycles in 9,480 (0.07%).
+What still runs is the trunk up to the gates, the ungated branch (about a
+tenth of the core_clk flops, section 7.3), the adc_clk and cfg_clk trees and
+leakage. Leakage is the part that the gates do not cut, and it grows with the
+share of SLVT cells, which must be at most 25% of all cells.
+
+Both figures are measured by the project's scripts. The idle and load windows
+come from the bench's sustained workload, which marks them.
+
+10. Test
+========
+
+Scan uses ten chains: eight in core_clk, one in cfg_clk and one in adc_clk.
+Flops are replaced by scan flops after the floorplan, so that placed timing
+includes them, and the chains are stitched by location after the first global
+placement. No chain crosses a domain or ends on the first stage of a
+synchronizer. The kit's scan flops give only an inverted output, and each
+chain inverts along its length. scan_en gets a buffer tree. The chain lengths
+expected from section 7.3 are listed below.
+
+.. table:: Scan chains (estimate)
+
+   ========  ======  ====================  ===================================
+   Clock     Chains  Flops in each chain   Contents
+   ========  ======  ====================  ===================================
+   core_clk  8       about 910             Core domain, balanced by location
+   cfg_clk   1       about 150             AXI slave and its synchronizers
+   adc_clk   1       about 1,080           FIFO storage, write side, drop counter
+   ========  ======  ====================  ===================================
+
+At 100 MHz the longest chain loads in about 10.8 us. A scan shift simulation
+passes a pattern through each chain.
+
+11. Verification
+================
+
+11.1 Testbench
+--------------
+
+The self-checking top-level testbench is written from the Interface
+Specification, independently of the RTL, with a bit-exact reference model in
+model/. It instantiates ``bcc`` with the project's SRAM models. Its runs,
+chosen by +test=NAME, are listed below. Each run that strobes prints the
+strobe latency, and the figures and their limits are in the Interface
+Specification, section 9.
+
+.. table:: Testbench runs
+
+   ============  =========================================================================
+   Run           Contents
+   ============  =========================================================================
+   workload      Sustained traffic through data, sweep and downlink symbols. Every layer
+                 sample against the model, layer_msps, idle and full-load windows
+   reset_core    core_clk reset alone in mid-traffic at several phases, and an access in
+                 the first cycle after it. SLVERR for accepted accesses, FIFO restart,
+                 nothing installed from before the reset
+   reset_cfg     cfg_clk reset alone, with the held access completed in core_clk
+   reset_adc     adc_clk reset alone, with the FIFO flushed through the handshake
+   collisions    AXI against the sequencer, the entry writes and the search reads
+   boundaries    Front-end delay with a matching SAMPLE_DELAY, sweeps of very different
+                 power, uplink-downlink-uplink, varying lengths, a disagreeing strobe
+   search        Late and ignored requests, last swept beam read first, repeated sweeps,
+                 install at the next strobe, search_cycles
+   leakage       Four similar subarrays with two users, a = b excluded, LEAK_WEIGHT
+                 changing the winner
+   schedule      SCHED_LEN of 70 over several wraps, SYM_COUNT load, an early strobe
+   tables        Table and weight rewrites, staged codebook rows, reset values, SLVERR
+   ============  =========================================================================
+
+11.2 Targets and checks
+-----------------------
+
+The specification's targets and the check that covers each are listed below.
+Sign-off is run by ``make signoff`` from a clean checkout, and CI runs the
+lock, design and bench checks, the flow through global placement, the
+equivalence of its netlist, the early sign-off and the floorplan check. The
+figures of these checks are recorded in runs/ and replace the estimates of
+this plan.
+
+.. table:: Targets
+
+   ==========================================  ===============================  =====================================
+   Target                                      Limit                            Check
+   ==========================================  ===============================  =====================================
+   Setup and hold, both modes                  1.0625 GHz at SS, hold also at   Sign-off timing at the slow and fast
+                                               FF, 5% OCV                       corners, after routing
+   Port budgets                                Section 6                        Sign-off timing
+   core_clk insertion delay                    At most 350 ps to every flop     Trunk report
+                                               and SRAM
+   Skew in each domain                         At most 80 ps, gated branches    Trunk report, sign-off clocks
+                                               included
+   Regional gates                              At least 5, with at least 75%    Trunk report
+                                               of core_clk flops behind them
+   Idle power                                  At most 18% of full-load         Power script on the workload
+                                               standard-cell power              windows
+   SLVT share                                  At most 25% of cells             Cell count script
+   Static IR drop                              At most 3% per rail, SRAMs at    Sign-off grid and drop
+                                               3 mW
+   Layer rate, strobe latency, search time     Interface Specification,         Testbench figures
+                                               section 9
+   Macro area                                  At least 11,586 um2              Sign-off goal
+   Reset                                       No control output unknown        Four-state reset simulation
+                                               after reset
+   Scan chains                                 Every chain shifts a pattern     Scan shift simulation
+   Function on netlists                        Testbench passes                 Sign-off gate-level simulation from
+                                                                                random starts and from all ones
+   ==========================================  ===============================  =====================================
