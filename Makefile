@@ -1,0 +1,239 @@
+# ==============================================================================
+# Makefile               Build targets for Shuozhou-BCC
+# ==============================================================================
+
+.DEFAULT_GOAL := place
+
+DESIGN_NAME  = bcc
+THREADS     ?= 8
+CPU_SET     ?= 0-7
+
+FLOW_HOME   ?= /opt/orfs/flow
+SIGNOFF_DIR ?= /opt/signoff
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+
+BUILD_DIR   ?= build/flow
+SYNTH_DIR    = $(BUILD_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/bcc_synth.v
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+RTL_PACKAGES = $(wildcard rtl/*_pkg.sv)
+RTL_FILES   ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
+
+SDC_FUNC     = constraints/bcc_func.sdc
+SDC_SHIFT    = constraints/bcc_shift.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+VT_TAGS      = R L SL
+MACROS       = fakeram_256x64 fakeram7_256x32 fakeram_256x128
+
+TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF       = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+vt_libs = $(foreach tag,$(VT_TAGS),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+            $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(tag)VT_$(1)_nldm_2*.lib*)))
+SLOW_LIB_FILES = $(call vt_libs,SS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Clock tree insertion delay expected before the tree is built (ps)
+TREE_LATENCY = 250
+
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# ------------------------------------------------------------------------------
+# Layout flow
+# ------------------------------------------------------------------------------
+
+LAYOUT_HOME  = $(abspath $(BUILD_DIR)/layout)
+RESULTS      = $(LAYOUT_HOME)/results/asap7/bcc/base
+LOGS         = $(LAYOUT_HOME)/logs/asap7/bcc/base
+REPORTS      = $(LAYOUT_HOME)/reports/asap7/bcc/base
+
+# The platform sets its own list, so this one goes on the command line
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
+
+LAYOUT = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) \
+         FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) \
+         SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+         DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+.PHONY: synth floorplan global-place place
+synth: $(SYNTH_NETLIST)
+floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+
+# Each stage starts again only when its input or its own scripts changed
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT) do-1_synth
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/pre_floorplan.tcl \
+                              flow/tree_latency.tcl flow/scan_replace.tcl
+	$(LAYOUT) do-2_1_floorplan
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/floorplan.tcl
+	$(LAYOUT) do-2_2_floorplan_macro
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
+	$(LAYOUT) do-2_3_floorplan_tapcell
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(LAYOUT) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
+	$(LAYOUT) do-3_4_place_resized
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
+	$(LAYOUT) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# ------------------------------------------------------------------------------
+
+CTS_SCRIPTS   = flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_balance.tcl
+ROUTE_SCRIPTS = flow/route_report.tcl
+
+.PHONY: cts route final
+cts:   $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC_FUNC) flow/config.mk
+	$(LAYOUT) do-4_1_cts do-4_cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(LAYOUT) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_setup.tcl
+	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(LAYOUT) do-gds
+
+# ------------------------------------------------------------------------------
+# Flow gate after global placement
+# ------------------------------------------------------------------------------
+
+# Names in the SDC that match nothing are only warnings of the timer
+UNMATCHED = 'WARNING STA-[0-9]+\].*(not found|does nothing)'
+CHECK_SDC_DIR ?= constraints
+
+.PHONY: flow-check
+flow-check: $(RESULTS)/3_3_place_gp.odb
+	@for mode in func shift; do \
+	    sdc=$(abspath $(CHECK_SDC_DIR))/bcc_$$mode.sdc; \
+	    $(LAYOUT) run RUN_SCRIPT=$(abspath flow/flow_checks.tcl) RUN_LOG_NAME_STEM=3_check_$$mode \
+	        CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$$sdc > /dev/null || status=1; \
+	    grep -E "FLOW CHECK|Warning: There" $(LOGS)/3_check_$$mode.log | sed "s/^/$$mode: /"; \
+	    if grep -qE $(UNMATCHED) $(LOGS)/3_check_$$mode.log; then \
+	        grep -E $(UNMATCHED) $(LOGS)/3_check_$$mode.log | sed "s/^/$$mode: SDC matches nothing: /"; status=1; \
+	    fi; \
+	done; exit $${status:-0}
+
+# ------------------------------------------------------------------------------
+# Placed results for review
+# ------------------------------------------------------------------------------
+
+.PHONY: place-timing
+place-timing: $(RESULTS)/3_place.odb
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/placed_timing.tcl) RUN_LOG_NAME_STEM=3_timing_func \
+	    TIMING_MODE=func  TIMING_SDC=$(abspath $(SDC_FUNC))
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/placed_timing.tcl) RUN_LOG_NAME_STEM=3_timing_shift \
+	    TIMING_MODE=shift TIMING_SDC=$(abspath $(SDC_SHIFT))
+
+.PHONY: place-review
+place-review: place-timing $(RESULTS)/3_place.def
+	$(LAYOUT) run OPENROAD_EXE=$$(command -v $(VIEWER_EXE)) OPENROAD_ARGS="-no_init -gui -threads 2" \
+	    QT_QPA_PLATFORM=offscreen RUN_SCRIPT=$(abspath flow/placed_image.tcl) \
+	    RUN_LOG_NAME_STEM=3_image PLACED_IMAGE=$(abspath $(BUILD_DIR))/placed.png
+	cp $(REPORTS)/placed_timing_func.rpt $(REPORTS)/placed_timing_shift.rpt $(BUILD_DIR)/
+	sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/3_review.log > $(BUILD_DIR)/placed_congestion.txt
+	cp $(RESULTS)/3_place.def $(BUILD_DIR)/placed.def
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+
+CHECK_UTIL_MIN ?= 0.45
+CHECK_UTIL_MAX ?= 0.70
+BAD_CASE        = tests/cases/floorplan_macro_mx
+
+check_floorplan = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=$(2) \
+                  CHECK_DEF=$(abspath $(1)) CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX)
+
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/placed_review.tcl
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/placed_review.tcl) RUN_LOG_NAME_STEM=3_review
+
+.PHONY: floorplan-check floorplan-check-bad
+floorplan-check: $(RESULTS)/3_place.def
+	$(call check_floorplan,$<,3_floorplan_check) > /dev/null || status=1; \
+	grep -E "^(utilization|chain|FLOORPLAN CHECK)" $(LOGS)/3_floorplan_check.log; exit $${status:-0}
+
+# The check must reject a layout with a codebook mirrored about X
+floorplan-check-bad: $(RESULTS)/3_place.def
+	mkdir -p $(BUILD_DIR)/cases
+	python3 $(BAD_CASE)/generate.py $< $(BUILD_DIR)/cases/macro_mx.def
+	if $(call check_floorplan,$(BUILD_DIR)/cases/macro_mx.def,3_floorplan_check_bad) > /dev/null; then \
+	    echo "floorplan check passed a mirrored macro"; exit 1; fi
+	grep "FLOORPLAN CHECK FAILED" $(LOGS)/3_floorplan_check_bad.log
+	grep -q -F "$$(cat $(BAD_CASE)/expected.txt)" $(LOGS)/3_floorplan_check_bad.log
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+EARLY_DIR = $(BUILD_DIR)/early
+
+.PHONY: ci-flow ci-equivalence ci-early ci-floorplan-check
+ci-flow: flow-check
+
+ci-equivalence: equivalence
+
+ci-early: $(RESULTS)/3_place.def
+	rm -rf $(EARLY_DIR)
+	$(PINNED) signoff run signoff/bcc.toml --early $< --out $(EARLY_DIR) -j 4
+
+ci-floorplan-check: floorplan-check floorplan-check-bad
+
+# ------------------------------------------------------------------------------
+# Testbench and sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: bench signoff
+# bench: the testbench targets go here
+
+# signoff: the full sign-off run goes here
+
+# ------------------------------------------------------------------------------
+# Single stages
+# ------------------------------------------------------------------------------
+
+# One stage of the layout flow again, such as: make stage-do-3_3_place_gp
+stage-%:
+	$(LAYOUT) $*

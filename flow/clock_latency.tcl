@@ -1,0 +1,82 @@
+# ==============================================================================
+# clock_latency.tcl      Clock branches and their sink latencies
+# ==============================================================================
+
+namespace eval clock_branch {
+    variable regions {comb meas search seq table}
+}
+
+# Sink pins of a clock net, followed through buffers and inverters. Clock
+# gates stop the walk and count as sinks.
+proc clock_branch::sinks {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            } else {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+
+# Branch name to sink pins: core_clk by region (the ungated branch as free),
+# then cfg_clk and adc_clk
+proc clock_branch::branches {} {
+    variable regions
+    set block  [ord::get_db_block]
+    set result [dict create]
+    foreach region [concat $regions free] {
+        set net [$block findNet core_clk_$region]
+        if {$net eq "NULL"} {
+            utl::error FLW 940 "clock net core_clk_$region not found"
+        }
+        set pins [clock_branch::sinks $net]
+        if {$region eq "free"} {
+            set pins [lsearch -all -inline -not -glob $pins u_clock_ctrl/u_gate_*/u_icg/CLK]
+        }
+        dict set result $region $pins
+    }
+    foreach clock {cfg_clk adc_clk} {
+        dict set result $clock [clock_branch::sinks [[$block findBTerm $clock] getNet]]
+    }
+    return $result
+}
+
+# Latency of a clock pin's rising edge in ps: early, late and their mean, at
+# the corner or corners loaded
+proc clock_branch::latency {pin_name} {
+    set pin   [get_pins $pin_name]
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    return [list $early $late [expr {($early + $late) / 2.0}]]
+}
+
+# Least, mean and largest of the mean latencies of some pins, and the least
+# early and largest late latency
+proc clock_branch::summary {pins} {
+    set means {}
+    set early 1e9
+    set late -1e9
+    foreach pin $pins {
+        lassign [clock_branch::latency $pin] pin_early pin_late pin_mean
+        lappend means $pin_mean
+        set early [expr {min($early, $pin_early)}]
+        set late  [expr {max($late, $pin_late)}]
+    }
+    if {[llength $means] == 0} {
+        return {}
+    }
+    set mean [expr {[tcl::mathop::+ {*}$means] / double([llength $means])}]
+    return [list [tcl::mathfunc::min {*}$means] $mean [tcl::mathfunc::max {*}$means] $early $late [llength $means]]
+}

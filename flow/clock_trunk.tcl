@@ -1,0 +1,145 @@
+# ==============================================================================
+# clock_trunk.tcl        core_clk trunk, regional gates and SRAM clock pins
+# ==============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set regions      {comb meas search seq table}
+set root_master  BUFx16f_ASAP7_75t_L
+set free_master  BUFx12f_ASAP7_75t_L
+
+# Distance of the root buffer from the core_clk pin, and of the gates from
+# the root, in microns
+set root_inset  6.0
+set gate_offset 4.0
+set gate_pitch  2.7
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc move_to {inst x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+# The instance that drives a net, or an empty string
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# ------------------------------------------------------------------------------
+# Gates and their enable flops
+# ------------------------------------------------------------------------------
+
+# The enable flop is found from the gate's ENA, back through the inverter or
+# buffers that synthesis left between them
+set gates        [dict create]
+set enable_cells [dict create]
+foreach region $regions {
+    set gate [$block findInst u_clock_ctrl/u_gate_$region/u_icg]
+    if {$gate eq "NULL"} {
+        utl::error FLW 930 "clock gate of region $region not found"
+    }
+    dict set gates $region $gate
+
+    set chain {}
+    set net [[$gate findITerm ENA] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set cell [driver_of $net]
+        if {$cell eq ""} break
+        lappend chain $cell
+        if {[[$cell getMaster] isSequential]} break
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet]; break }
+        }
+    }
+    if {$chain eq "" || ![[[lindex $chain end] getMaster] isSequential]} {
+        utl::error FLW 931 "no enable flop found behind [$gate getName]/ENA"
+    }
+    dict set enable_cells $region $chain
+    utl::info FLW 932 "region $region: gate [$gate getName], enable flop [[lindex $chain end] getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Root buffer at the mid-west pin
+# ------------------------------------------------------------------------------
+
+set port_net  [[$block findBTerm core_clk] getNet]
+set pin_box   [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x    [expr {[microns [$pin_box xMax]] + $root_inset}]
+set root_y    [microns [$pin_box yCenter]]
+
+set root      [odb::dbInst_create $block [$db findMaster $root_master] core_clk_root]
+set free_buf  [odb::dbInst_create $block [$db findMaster $free_master] core_clk_free_root]
+set trunk_net [odb::dbNet_create $block core_clk_trunk]
+set free_net  [odb::dbNet_create $block core_clk_free]
+foreach net [list $trunk_net $free_net] { $net setSigType CLOCK }
+
+move_to $root     $root_x $root_y
+move_to $free_buf [expr {$root_x + $gate_offset}] [expr {$root_y - 3 * $gate_pitch}]
+
+# ------------------------------------------------------------------------------
+# Split the port net
+# ------------------------------------------------------------------------------
+
+# SRAM clock pins leave the net here and join the ungated register tree once
+# it is built, so that the tree builder gives them no early tree of their own
+set sram_pins 0
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        $iterm disconnect
+        incr sram_pins
+        continue
+    }
+    if {[lsearch -exact [dict values $gates] $inst] >= 0} {
+        $iterm disconnect
+        $iterm connect $trunk_net
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $free_net
+}
+
+[$root findITerm A]     connect $port_net
+[$root findITerm Y]     connect $trunk_net
+[$free_buf findITerm A] connect $trunk_net
+[$free_buf findITerm Y] connect $free_net
+
+utl::info FLW 933 "core_clk: $sram_pins SRAM clock pins held apart until the tree is built"
+
+# ------------------------------------------------------------------------------
+# Gates beside the root
+# ------------------------------------------------------------------------------
+
+# Gated nets get fixed names, which the tree builder's net list uses
+set slot 0
+foreach region $regions {
+    set gate [dict get $gates $region]
+    set y [expr {$root_y + ($slot - 1.5) * $gate_pitch}]
+    move_to $gate [expr {$root_x + $gate_offset}] $y
+
+    set x [expr {$root_x + $gate_offset + 3.0}]
+    foreach cell [dict get $enable_cells $region] {
+        move_to $cell $x $y
+        set x [expr {$x + 2.0}]
+    }
+
+    [[$gate findITerm GCLK] getNet] rename core_clk_$region
+    incr slot
+}
+
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Clock wire estimate
+# ------------------------------------------------------------------------------
+
+# The tree is routed mainly on M5, far below the platform's clock estimate
+set_wire_rc -clock -layer M5

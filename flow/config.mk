@@ -1,0 +1,113 @@
+# ==============================================================================
+# config.mk              Layout flow settings for bcc on ASAP7
+# ==============================================================================
+
+export DESIGN_NAME     = bcc
+export DESIGN_NICKNAME = bcc
+export PLATFORM        = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+TOP_DIR  := $(abspath $(FLOW_DIR)/..)
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# The netlist comes from the project's own synthesis step
+export SYNTH_NETLIST_FILES ?= $(TOP_DIR)/build/flow/synth/bcc_synth.v
+export SDC_FILE             = $(TOP_DIR)/constraints/bcc_func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+MACRO_NAMES = fakeram_256x64 fakeram7_256x32 fakeram_256x128
+MACRO_LEFS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Core of 145.800 x 270.000 um inside a 1.08 um margin
+export CORE_AREA = 1.080 1.080 146.880 271.080
+export DIE_AREA  = 0 0 147.960 272.160
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
+
+export TNS_END_PERCENT = 100
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+
+# One tree for each leaf net of the trunk: the ungated branch, the five gated
+# regions and the two other clocks. The trunk itself is left as placed.
+CLOCK_LEAF_NETS = core_clk_free core_clk_comb core_clk_meas core_clk_search \
+                  core_clk_seq core_clk_table cfg_clk adc_clk
+CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+                  BUFx24_ASAP7_75t_L
+
+export CTS_ARGS = -clk_nets {$(CLOCK_LEAF_NETS)} -buf_list {$(CLOCK_BUFFERS)} \
+                  -root_buf BUFx24_ASAP7_75t_L -max_skew 25
+
+# Timing is repaired in the hook, after the SRAM clock pins are back and the
+# branches are balanced, with the port budgets read against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
+export CLOSING_SDC            = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# ps; the fakeram hold times of about 50 ps are in their views already
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Upper levels of the clock trees stay on M5 and above, as the tree assumed
+export MIN_CLK_ROUTING_LAYER = M5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# ------------------------------------------------------------------------------
+# Fill and final
+# ------------------------------------------------------------------------------
+
+export USE_FILL             = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl

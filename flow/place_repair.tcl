@@ -1,0 +1,8 @@
+# ==============================================================================
+# place_repair.tcl       Setup repair on the placed design
+# ==============================================================================
+
+# Placed timing is judged before the tree, so setup is repaired here already,
+# with the scan flops and clock gates in place; hold waits for the tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
