@@ -1,0 +1,77 @@
+# ==============================================================================
+# tools.mk               Tool commands for synthesis, layout and checks
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Programs
+# ------------------------------------------------------------------------------
+
+SYNTH_EXE    ?= gatesyn
+LAYOUT_EXE   ?= /usr/local/bin/laypnr
+EQCHECK_EXE  ?= eqcheck
+VIEWER_EXE   ?= openroad
+
+PINNED        = taskset -c $(CPU_SET)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_EFFORT ?= medium
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUT_DIR=$(abspath $(SYNTH_DIR)) NUM_CORES=$(THREADS) \
+	SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) RTL_FILES="$(abspath $(RTL_FILES))" \
+	SIGNOFF_SDC_DIR=$(SIGNOFF_DIR) SYNTH_SDC=$(abspath $(SDC_FUNC)) SYNTH_EFFORT=$(SYNTH_EFFORT) TREE_LATENCY=$(TREE_LATENCY) \
+	$(PINNED) $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The layout tool takes the stock flow's command line and scripts
+ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the last netlist of the flow with the RTL
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its working folder
+EQ_DIR   = $(realpath $(BUILD_DIR))/eqcheck
+EQ_LIBS  = $(filter-out %fakeram_256x64.lib %fakeram7_256x32.lib %fakeram_256x128.lib,$(SLOW_LIB_FILES))
+EQ_BOXES = $(filter %fakeram_256x64.lib %fakeram7_256x32.lib %fakeram_256x128.lib,$(SLOW_LIB_FILES))
+EQ_WALL ?= 900
+
+.PHONY: equivalence
+equivalence: $(RESULTS)/3_3_place_gp.odb $(RTL_FILES)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in $(EQ_DIR)/out
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=3_netlist \
+	    NETLIST_ODB=3_3_place_gp.odb NETLIST_OUT=$(EQ_DIR)/in/net_full.v > /dev/null
+	python3 tools/drop_outputs.py $(EQ_DIR)/in/net_full.v $(EQ_DIR)/in/net.v $(DESIGN_NAME) scan_out
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(filter %SEQ_RVT_SS_nldm_220123.lib,$(EQ_LIBS)) $(EQ_BOXES)) \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(abspath $(RTL_FILES))
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS) $(EQ_BOXES),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'cfg_clk', 'adc_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL)"; \
+	  echo "report_json: 'out/report.json'"; \
+	  echo "log_file: 'out/eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(PINNED) $(EQCHECK_EXE) --config job.yaml > out/run.log 2>&1; \
+	    status=$$?; grep -E "Verdict" out/run.log; exit $$status
