@@ -113,8 +113,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
 # Clock tree, routing and final layout
 # ------------------------------------------------------------------------------
 
-CTS_SCRIPTS   = flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_balance.tcl
-ROUTE_SCRIPTS = flow/route_report.tcl
+CTS_SCRIPTS   = flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_balance.tcl flow/clock_latency.tcl
+ROUTE_SCRIPTS = flow/route_report.tcl flow/east_hold.tcl
 
 .PHONY: cts route final
 cts:   $(RESULTS)/4_cts.odb
@@ -135,6 +135,48 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_setup.tcl
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(LAYOUT) do-gds
+
+ROUTED_IMAGE ?= $(abspath $(BUILD_DIR))/routed.png
+
+.PHONY: routed-image
+routed-image: $(RESULTS)/6_final.def
+	$(LAYOUT) run OPENROAD_EXE=$$(command -v $(VIEWER_EXE)) OPENROAD_ARGS="-no_init -gui -threads 2" \
+	    QT_QPA_PLATFORM=offscreen RUN_SCRIPT=$(abspath flow/routed_image.tcl) \
+	    RUN_LOG_NAME_STEM=6_image ROUTED_IMAGE=$(ROUTED_IMAGE)
+
+# ------------------------------------------------------------------------------
+# Clock trunk report
+# ------------------------------------------------------------------------------
+
+TRUNK_ODB     ?= 6_final.odb
+TRUNK_REPORT   = $(BUILD_DIR)/trunk_report.txt
+TRUNK_BAD_CASE = tests/cases/trunk_report_missing
+
+trunk_check = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/trunk_report.tcl) RUN_LOG_NAME_STEM=$(2) \
+              TRUNK_CHECK=$(abspath $(1))
+
+.PHONY: trunk-report trunk-report-bad
+trunk-report: $(RESULTS)/$(TRUNK_ODB)
+	rm -f $(TRUNK_REPORT)
+	echo "# Clock trunk of bcc, $(TRUNK_ODB), times in ps" > $(TRUNK_REPORT)
+	for mode in func shift; do for corner in slow fast; do \
+	    part=$(abspath $(BUILD_DIR))/trunk_$${mode}_$${corner}.part; \
+	    $(LAYOUT) run RUN_SCRIPT=$(abspath flow/trunk_report.tcl) RUN_LOG_NAME_STEM=trunk_$${mode}_$${corner} \
+	        CORNERS=$$corner TRUNK_MODE=$$mode TRUNK_SDC=$(abspath constraints/bcc_$$mode.sdc) \
+	        TRUNK_ODB=$(RESULTS)/$(TRUNK_ODB) TRUNK_PART=$$part > /dev/null || exit 1; \
+	    cat $$part >> $(TRUNK_REPORT); \
+	done; done
+	$(call trunk_check,$(TRUNK_REPORT),trunk_check) > /dev/null || status=1; \
+	grep "TRUNK REPORT" $(LOGS)/trunk_check.log; exit $${status:-0}
+
+# The check must reject a report with a section missing and a line cut short
+trunk-report-bad: $(TRUNK_REPORT)
+	mkdir -p $(BUILD_DIR)/cases
+	python3 $(TRUNK_BAD_CASE)/generate.py $< $(BUILD_DIR)/cases/trunk_report_bad.txt
+	if $(call trunk_check,$(BUILD_DIR)/cases/trunk_report_bad.txt,trunk_check_bad) > /dev/null; then \
+	    echo "trunk report check passed a broken report"; exit 1; fi
+	grep "TRUNK REPORT FAILED" $(LOGS)/trunk_check_bad.log
+	grep -q -F "$$(cat $(TRUNK_BAD_CASE)/expected.txt)" $(LOGS)/trunk_check_bad.log
 
 # ------------------------------------------------------------------------------
 # Flow gate after global placement
@@ -228,7 +270,18 @@ ci-floorplan-check: floorplan-check floorplan-check-bad
 .PHONY: bench signoff
 # bench: the testbench targets go here
 
-# signoff: the full sign-off run goes here
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_JOBS ?= 4
+
+signoff: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+	rm -rf $(SIGNOFF_OUT)
+	$(PINNED) signoff run signoff/bcc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+# Timing and electrical checks alone, between layouts
+.PHONY: signoff-timing
+signoff-timing: $(RESULTS)/6_final.def
+	rm -rf build/signoff/timing
+	$(PINNED) signoff run signoff/bcc.toml --only slack,electrical --out build/signoff/timing -j $(SIGNOFF_JOBS)
 
 # ------------------------------------------------------------------------------
 # Single stages

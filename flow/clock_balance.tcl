@@ -1,70 +1,11 @@
 # ==============================================================================
-# clock_balance.tcl      SRAM clock pins and branch balance after the tree
+# clock_balance.tcl      Balance of the clock branches after the tree
 # ==============================================================================
 
 source [file join [file dirname [info script]] clock_latency.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-# ------------------------------------------------------------------------------
-# SRAM clock pins onto the ungated register tree
-# ------------------------------------------------------------------------------
-
-# Leaf nets of the ungated branch: those that reach register clock pins
-set leaf_nets {}
-set queue [list [$block findNet core_clk_free]]
-while {[llength $queue] > 0} {
-    set net   [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set leaf  0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-            lappend queue [[$inst findITerm Y] getNet]
-        } elseif {[[$inst getMaster] isSequential]} {
-            set leaf 1
-        }
-    }
-    if {$leaf && [$net getName] ne "core_clk_free"} { lappend leaf_nets $net }
-}
-
-proc driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            return [list [$box xCenter] [$box yCenter]]
-        }
-    }
-    return {0 0}
-}
-
-set hung 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm clk]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL"} continue
-
-    set pin_box [$clock_pin getBBox]
-    set best ""
-    set best_distance 1e18
-    foreach net $leaf_nets {
-        lassign [driver_location $net] x y
-        set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $clock_pin connect $best
-    utl::info FLW 941 [format "%s/clk on %s, %.1f um from its driver" \
-        [$inst getName] [$best getName] [expr {$best_distance / $dbu}]]
-    incr hung
-}
-if {$hung != 13} {
-    utl::warn FLW 942 "$hung SRAM clock pins hung on the ungated tree, 13 expected"
-}
 
 # ------------------------------------------------------------------------------
 # Branch balance
@@ -84,7 +25,8 @@ proc late_mean {pins} {
 proc entry_pins {branch} {
     set block [ord::get_db_block]
     switch $branch {
-        free    { return [list [[$block findInst core_clk_free_root] findITerm A]] }
+        free    -
+        sram    { return [list [[$block findInst core_clk_${branch}_root] findITerm A]] }
         cfg_clk -
         adc_clk { return [[[$block findBTerm $branch] getNet] getITerms] }
         default { return [list [[$block findInst u_clock_ctrl/u_gate_$branch/u_icg] findITerm CLK]] }
@@ -101,9 +43,9 @@ set branches [clock_branch::branches]
 # A sample of each branch is enough: a delay ahead of it moves all its pins
 set samples [dict create]
 dict for {branch pins} $branches {
-    set step [expr {max(1, [llength $pins] / 64)}]
+    set stride [expr {max(1, [llength $pins] / 64)}]
     set sample {}
-    for {set i 0} {$i < [llength $pins]} {incr i $step} { lappend sample [lindex $pins $i] }
+    for {set i 0} {$i < [llength $pins]} {incr i $stride} { lappend sample [lindex $pins $i] }
     dict set samples $branch $sample
 }
 
@@ -119,7 +61,11 @@ dict for {branch sample} $samples {
     set before [dict get $means $branch]
     set mean   $before
     set stages 0
-    while {$target - $mean > $tolerance && $stages < $most_stages} {
+    set step   0.0
+    while {$stages < $most_stages} {
+        if {$step == 0.0 && $target - $mean <= $tolerance} break
+        if {$step > 0.0 && round(($target - $mean) / $step) < 1} break
+
         set loads [entry_pins $branch]
         set box   [[[lindex $loads 0] getInst] getBBox]
         set x     [expr {double([$box xMin]) / $dbu - 1.0}]
@@ -130,6 +76,11 @@ dict for {branch sample} $samples {
         estimate_parasitics -placement
         set mean [late_mean $sample]
         incr stages
+
+        # The first stage gives the step: stop at the count nearest the target
+        if {$stages == 1} {
+            set step [expr {max(5.0, $mean - $before)}]
+        }
     }
     utl::info FLW 944 [format "%-8s %6.1f ps, %2d delay stages, %6.1f ps" $branch $before $stages $mean]
 }

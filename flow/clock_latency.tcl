@@ -30,13 +30,13 @@ proc clock_branch::sinks {net} {
     return $found
 }
 
-# Branch name to sink pins: core_clk by region (the ungated branch as free),
-# then cfg_clk and adc_clk
+# Branch name to sink pins: core_clk by region (the ungated branch as free
+# for the registers and sram for the SRAMs), then cfg_clk and adc_clk
 proc clock_branch::branches {} {
     variable regions
     set block  [ord::get_db_block]
     set result [dict create]
-    foreach region [concat $regions free] {
+    foreach region [concat $regions free sram] {
         set net [$block findNet core_clk_$region]
         if {$net eq "NULL"} {
             utl::error FLW 940 "clock net core_clk_$region not found"

@@ -18,9 +18,46 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 
 # ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# Under case analysis scan_en is a constant, whose slew no repair looks at,
+# while sign-off holds its pins to the slew limit in both modes
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Reset inputs in shift mode
+# ------------------------------------------------------------------------------
+
+# Shift mode times the reset pins against scan_clk with hold, which the
+# functional constraints leave out, and the cfg_clk and adc_clk synchronizers
+# sit up to 40 ps after the mean arrival that the pins' budget counts from.
+# Four delay stages ahead of the synchronizers cover it, far inside the
+# functional bound of one core period. They are kept from repair, whose
+# setup moves would take them out again.
+set block  [ord::get_db_block]
+set delays {}
+foreach port {rst_core_n rst_cfg_n rst_adc_n} {
+    for {set stage 0} {$stage < 4} {incr stage} {
+        set loads {}
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set box [[[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst] getBBox]
+        lappend delays [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $loads] \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name ${port}_hold -net_name ${port}_hold]
+    }
+}
+set_dont_touch $delays
+
+# ------------------------------------------------------------------------------
 # Setup and hold repair
 # ------------------------------------------------------------------------------
 
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 

@@ -77,24 +77,30 @@ set root_y    [microns [$pin_box yCenter]]
 
 set root      [odb::dbInst_create $block [$db findMaster $root_master] core_clk_root]
 set free_buf  [odb::dbInst_create $block [$db findMaster $free_master] core_clk_free_root]
+set sram_buf  [odb::dbInst_create $block [$db findMaster $free_master] core_clk_sram_root]
 set trunk_net [odb::dbNet_create $block core_clk_trunk]
 set free_net  [odb::dbNet_create $block core_clk_free]
-foreach net [list $trunk_net $free_net] { $net setSigType CLOCK }
+set sram_net  [odb::dbNet_create $block core_clk_sram]
+foreach net [list $trunk_net $free_net $sram_net] { $net setSigType CLOCK }
 
 move_to $root     $root_x $root_y
 move_to $free_buf [expr {$root_x + $gate_offset}] [expr {$root_y - 3 * $gate_pitch}]
+move_to $sram_buf [expr {$root_x + $gate_offset}] [expr {$root_y + 4 * $gate_pitch}]
 
 # ------------------------------------------------------------------------------
 # Split the port net
 # ------------------------------------------------------------------------------
 
-# SRAM clock pins leave the net here and join the ungated register tree once
-# it is built, so that the tree builder gives them no early tree of their own
+# The SRAM clock pins get an ungated branch of their own beside that of the
+# registers. The ungated register leaves lie 25 to 110 um from these pins, so
+# hanging the pins on them costs up to 250 ps; the branch is balanced to the
+# registers once the trees stand.
 set sram_pins 0
 foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
         $iterm disconnect
+        $iterm connect $sram_net
         incr sram_pins
         continue
     }
@@ -111,8 +117,10 @@ foreach iterm [$port_net getITerms] {
 [$root findITerm Y]     connect $trunk_net
 [$free_buf findITerm A] connect $trunk_net
 [$free_buf findITerm Y] connect $free_net
+[$sram_buf findITerm A] connect $trunk_net
+[$sram_buf findITerm Y] connect $sram_net
 
-utl::info FLW 933 "core_clk: $sram_pins SRAM clock pins held apart until the tree is built"
+utl::info FLW 933 "core_clk: $sram_pins SRAM clock pins on a branch of their own"
 
 # ------------------------------------------------------------------------------
 # Gates beside the root

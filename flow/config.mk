@@ -72,8 +72,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 
 # One tree for each leaf net of the trunk: the ungated branch, the five gated
 # regions and the two other clocks. The trunk itself is left as placed.
-CLOCK_LEAF_NETS = core_clk_free core_clk_comb core_clk_meas core_clk_search \
-                  core_clk_seq core_clk_table cfg_clk adc_clk
+CLOCK_LEAF_NETS = core_clk_free core_clk_sram core_clk_comb core_clk_meas \
+                  core_clk_search core_clk_seq core_clk_table cfg_clk adc_clk
 CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
                   BUFx24_ASAP7_75t_L
 
@@ -101,6 +101,7 @@ export HOLD_SLACK_MARGIN  = 15
 # Upper levels of the clock trees stay on M5 and above, as the tree assumed
 export MIN_CLK_ROUTING_LAYER = M5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/east_hold.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
@@ -109,5 +110,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Fill and final
 # ------------------------------------------------------------------------------
 
-export USE_FILL             = 1
+# Rows are filled with filler cells after routing. The platform has no metal
+# density rules (FILL_CONFIG), so metal fill stays off.
+export USE_FILL             = 0
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl

@@ -74,7 +74,7 @@ foreach pair {0 1} {
     set x [expr {$x + $bank_w}]
 }
 set bank_top [snap [expr {$core_y1 - $north_strip - $bank_h}] $grid_y]
-set row_y [list $bank_top [expr {$bank_top - $bank_h}]]
+set row_y [list $bank_top [expr {$bank_top - $bank_h - $grid_y}]]
 
 foreach name $banks {
     regexp {bank\D*(\d+)} $name -> index
@@ -96,7 +96,7 @@ set right_x [snap [expr {$core_x1 - $code_w}] $grid_x]
 if {$right_x + $code_w > $core_x1} { set right_x [expr {$right_x - $grid_x}] }
 set left_x  [snap [expr {$right_x - $code_channel - $code_w}] $grid_x]
 set low_y   [snap [expr {$core_y0 + $south_gap}] $grid_y]
-set high_y  [expr {$low_y + $code_h}]
+set high_y  [expr {$low_y + $code_h + $grid_y}]
 
 foreach name $codebooks {
     regexp {codebook\D*(\d+)} $name -> index

@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# generate.py            Trunk report without its fast enable section
+# ==============================================================================
+
+import sys
+
+DROPPED = "[enable func fast]"
+
+
+def main(source, target):
+    with open(source) as handle:
+        lines = handle.read().splitlines()
+
+    # The fast enable section goes as a whole, up to the next section
+    start = lines.index(DROPPED)
+    end = start + 1
+    while end < len(lines) and not lines[end].startswith("["):
+        end += 1
+    lines = lines[:start] + lines[end:]
+
+    # The search row of the first latency section loses its last two columns
+    for number, line in enumerate(lines):
+        if line.startswith("search "):
+            lines[number] = " ".join(line.split()[:-2])
+            break
+    else:
+        sys.exit(f"no search row in {source}")
+
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2])
