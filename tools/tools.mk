@@ -37,6 +37,11 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 # The layout tool takes the stock flow's command line and scripts
 ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 
+# laypnr's extract_parasitics drops its result on any short or open; the
+# flow's own timing hooks take it anyway, so that a few faults at macro pins
+# do not hide the timing of the rest
+export EXTRACT_ARGS = -allow_connection_faults
+
 # ------------------------------------------------------------------------------
 # Equivalence of the last netlist of the flow with the RTL
 # ------------------------------------------------------------------------------
