@@ -268,7 +268,14 @@ ci-floorplan-check: floorplan-check floorplan-check-bad
 # ------------------------------------------------------------------------------
 
 .PHONY: bench signoff
-# bench: the testbench targets go here
+
+# The testbench on the RTL, with its mutants, as the sign-off command runs it
+BENCH_OUT    ?= build/signoff/bench
+BENCH_CHECKS ?= lock,design,bench,mutants
+
+bench:
+	rm -rf $(BENCH_OUT)
+	$(PINNED) signoff run signoff/bcc.toml --only $(BENCH_CHECKS) --out $(BENCH_OUT) -j $(THREADS)
 
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
@@ -290,3 +297,17 @@ signoff-timing: $(RESULTS)/6_final.def
 # One stage of the layout flow again, such as: make stage-do-3_3_place_gp
 stage-%:
 	$(LAYOUT) $*
+
+# ------------------------------------------------------------------------------
+# Continuous integration: testbench, flow through global placement,
+# equivalence, early sign-off and the floorplan check
+# ------------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-equivalence
+	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory ci-floorplan-check
+	@echo "CI PASS"
