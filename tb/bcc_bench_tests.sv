@@ -775,6 +775,27 @@ package bcc_bench_tests_pkg;
             wait_search_done();
         endtask
 
+        // Two beams swept with constant vectors, then a search at the next strobe
+        task sweep_pair_and_search(int beam [2], vector_t value [2], int length [2]);
+            int id;
+            gen_kind = GEN_CONSTANT;
+            add_word(TYPE_DOWNLINK);
+            add_word(TYPE_SWEEP, beam[0], length[0], 0, 1);
+            add_word(TYPE_SWEEP, beam[1], length[1]);
+            add_word(TYPE_DOWNLINK, 0, 0, 1);
+            load_words();
+            gen_constant = '0;
+            void'(plan_symbol(.gap(100)));
+            for (int n = 0; n < 2; n++) begin
+                gen_constant = value[n];
+                void'(plan_symbol());
+            end
+            gen_constant = '0;
+            id = plan_symbol();
+            wait_symbol_open(id);
+            wait_search_done();
+        endtask
+
         task install_with_data();
             int kind;
             kind = gen_kind;
@@ -796,6 +817,9 @@ package bcc_bench_tests_pkg;
             search_result_t plain;
             search_result_t weighted;
             int             id;
+            int             pair_beam [2];
+            vector_t        pair_value [2];
+            int             pair_length [2];
 
             write_rows(0, 7);
             gen_kind        = GEN_SCENE;
@@ -856,6 +880,20 @@ package bcc_bench_tests_pkg;
                 sweep_all_and_search(48);
                 install_with_data();
             end
+
+            // P_0 above 2^25 in one beam only, where a carry error in P_0 + P_1 swaps the layers
+            axi_write(ADDR_LEAK_WEIGHT, 32'd16);
+            pair_beam   = '{3, 4};
+            pair_value  = '{make_vector(32600, 32600, 0, 0, 12800, 0, 0, 0),
+                            make_vector(25600, 0, 0, 0, 12800, 0, 0, 0)};
+            pair_length = '{1200, 1200};
+            sweep_pair_and_search(pair_beam, pair_value, pair_length);
+            if (!model.entries[3][0][25] || model.entries[4][0][25])
+                fail("bench: P_0 bit 25 does not differ between beams 3 and 4");
+            if (model.result.beam_a != 3 || model.result.beam_b != 4)
+                fail("bench: the model did not choose beams 3 and 4");
+            install_with_data();
+
             check_registers();
         endtask
 
