@@ -23,9 +23,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 2.0
+
+# M8 and M9 straps are at their widest (2.0 um) to spread the SRAM current from the bumps.
+# The gap between each VSS and VDD pair stays where it was, so that every
+# bump still lands on its own strap.
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 21.6 -offset 3.8
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 21.6 -offset 3.8
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -45,6 +49,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # the core straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} \
     -cells {fakeram_256x64 fakeram7_256x32 fakeram_256x128} -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
