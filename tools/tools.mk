@@ -80,3 +80,12 @@ equivalence: $(RESULTS)/3_3_place_gp.odb $(RTL_FILES)
 	  echo "log_file: 'out/eqcheck.log'"; } > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(PINNED) $(EQCHECK_EXE) --config job.yaml > out/run.log 2>&1; \
 	    status=$$?; grep -E "Verdict" out/run.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Four-state simulation for the project's checks
+# ------------------------------------------------------------------------------
+
+SIM_EXE ?= poppy
+
+# $(1) file list, $(2) top
+four_state_sim = $(PINNED) $(SIM_EXE) sim -f $(1) --top $(2) --threads $(THREADS)
