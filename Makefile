@@ -311,3 +311,56 @@ ci:
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory ci-floorplan-check
 	@echo "CI PASS"
+
+# ==============================================================================
+# Project checks: reset from X and SLVT share
+# ==============================================================================
+
+CHECK_DIR   ?= build/checks
+FINAL_DEF    = $(RESULTS)/6_final.def
+RESET_TOP    = tests/reset_xcheck/icg_model.sv tests/reset_xcheck/bcc_reset_top.sv
+
+.PHONY: reset-xcheck reset-xcheck-bad slvt-share slvt-share-bad
+
+# ------------------------------------------------------------------------------
+# Control outputs after reset, from X
+# ------------------------------------------------------------------------------
+
+# $(1) RTL files, $(2) run name
+reset_xcheck = mkdir -p $(CHECK_DIR); \
+    printf '%s\n' $(1) $(wildcard tb/macros/*.sv) $(RESET_TOP) > $(CHECK_DIR)/$(2).f; \
+    $(call four_state_sim,$(CHECK_DIR)/$(2).f,bcc_reset_top) > $(CHECK_DIR)/$(2).log 2>&1; status=$$?; \
+    grep -q "CHECK reset-xcheck PASS" $(CHECK_DIR)/$(2).log || status=1; \
+    grep -o "CHECK reset-xcheck .*" $(CHECK_DIR)/$(2).log \
+        || echo "CHECK reset-xcheck FAIL - no result in $(CHECK_DIR)/$(2).log"; \
+    exit $$status
+
+reset-xcheck: $(RTL_FILES) $(RESET_TOP)
+	@$(call reset_xcheck,$(RTL_FILES),reset_xcheck)
+
+# The check must reject RTL whose write response has lost its reset
+RESET_BAD_CASE = tests/cases/reset_removed
+
+reset-xcheck-bad: $(RTL_FILES) $(RESET_TOP)
+	@python3 $(RESET_BAD_CASE)/generate.py rtl $(CHECK_DIR)/cases/rtl_reset_removed
+	@if ($(call reset_xcheck,$(patsubst rtl/%,$(CHECK_DIR)/cases/rtl_reset_removed/%,$(RTL_FILES)),reset_xcheck_bad)); then \
+	    echo "reset check passed RTL with a reset removed"; exit 1; fi
+	@grep -q -F "$$(cat $(RESET_BAD_CASE)/expected.txt)" $(CHECK_DIR)/reset_xcheck_bad.log
+
+# ------------------------------------------------------------------------------
+# SLVT share of the final layout
+# ------------------------------------------------------------------------------
+
+slvt-share:
+	@python3 scripts/slvt_share.py $(FINAL_DEF)
+
+# The check must reject a layout with every logic cell in SLVT
+SLVT_BAD_CASE = tests/cases/slvt_share_high
+
+slvt-share-bad:
+	@mkdir -p $(CHECK_DIR)/cases
+	@python3 $(SLVT_BAD_CASE)/generate.py $(FINAL_DEF) $(CHECK_DIR)/cases/slvt_high.def
+	@if python3 scripts/slvt_share.py $(CHECK_DIR)/cases/slvt_high.def > $(CHECK_DIR)/slvt_share_bad.log; then \
+	    cat $(CHECK_DIR)/slvt_share_bad.log; echo "SLVT check passed a layout of SLVT cells"; exit 1; fi
+	@cat $(CHECK_DIR)/slvt_share_bad.log
+	@grep -q -F "$$(cat $(SLVT_BAD_CASE)/expected.txt)" $(CHECK_DIR)/slvt_share_bad.log

@@ -1,0 +1,20 @@
+// =============================================================================
+// icg_model.sv            Clock gate cell model for RTL simulation
+// =============================================================================
+
+module ICGx4_ASAP7_75t_R (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+
+    logic enabled;
+
+    always_latch begin
+        if (!CLK) enabled = ENA | SE;
+    end
+
+    assign GCLK = CLK & enabled;
+
+endmodule
