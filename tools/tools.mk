@@ -89,3 +89,7 @@ SIM_EXE ?= poppy
 
 # $(1) file list, $(2) top
 four_state_sim = $(PINNED) $(SIM_EXE) sim -f $(1) --top $(2) --threads $(THREADS)
+
+# $(1) file list, $(2) top, $(3) plusargs, for netlists with the cells'
+# specify blocks off
+four_state_netlist_sim = $(PINNED) $(SIM_EXE) sim -f $(1) --top $(2) --threads $(THREADS) -nospecify $(3)
