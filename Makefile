@@ -179,6 +179,81 @@ trunk-report-bad: $(TRUNK_REPORT)
 	grep -q -F "$$(cat $(TRUNK_BAD_CASE)/expected.txt)" $(LOGS)/trunk_check_bad.log
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR     ?= build/views
+VIEWS_WORK     = $(BUILD_DIR)/views
+VIEWS_FILES    = bcc.gds bcc.lef bcc.v bcc.spef bcc_func_slow.lib bcc_func_fast.lib bcc_func.sdc bcc_shift.sdc
+VIEWS_CLOCKS   = core_clk cfg_clk adc_clk
+VIEWS_BAD_CASE = tests/cases/views_broken
+
+# $(1) log name, $(2) settings of the session
+write_views = rm -f $@; \
+    $(LAYOUT) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=$(1) $(2) > /dev/null \
+        || { tail -20 $(LOGS)/$(1).log; rm -f $@; exit 1; }
+
+# $(1) folder of views
+check_views = status=0; \
+    for file in $(VIEWS_FILES); do \
+        test -s $(1)/$$file || { echo "VIEWS FAILED: $$file is missing or empty"; status=1; }; \
+    done; \
+    for lib in $(filter %.lib,$(VIEWS_FILES)); do \
+        test -s $(1)/$$lib || continue; \
+        for clock in $(VIEWS_CLOCKS); do \
+            grep -A3 "pin(\"$$clock\")" $(1)/$$lib | grep -q "clock : true" \
+                || { echo "VIEWS FAILED: $$lib has no clock pin $$clock"; status=1; }; \
+        done; \
+        grep -q "timing_type : rising_edge" $(1)/$$lib \
+            || { echo "VIEWS FAILED: $$lib has no clock-to-output arcs"; status=1; }; \
+        grep -q "timing_type : setup_rising" $(1)/$$lib \
+            || { echo "VIEWS FAILED: $$lib has no setup arcs"; status=1; }; \
+    done; \
+    test $$status = 0 && echo "VIEWS PASSED: $(1)"; exit $$status
+
+.PHONY: views views-bad
+views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+	@$(call check_views,$(VIEWS_DIR))
+
+# The final netlist and SPEF are written with the DEF
+$(VIEWS_DIR)/bcc.gds: $(RESULTS)/6_final.gds
+$(VIEWS_DIR)/bcc.v $(VIEWS_DIR)/bcc.spef: $(RESULTS)/6_final.def
+$(VIEWS_DIR)/bcc.gds $(VIEWS_DIR)/bcc.v $(VIEWS_DIR)/bcc.spef:
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final$(suffix $@) $@
+
+$(VIEWS_DIR)/bcc.lef: $(RESULTS)/6_final.def flow/write_views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(call write_views,views_lef,VIEWS_LEF=$(abspath $@))
+
+# The timing model counts the driving cell of the clock port into every arc,
+# so the model is written from a copy of the SDC without driving cells
+$(VIEWS_WORK)/bcc_func_model.sdc: $(SDC_FUNC)
+	mkdir -p $(VIEWS_WORK)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+# One session for each corner, because with both corners loaded the fast
+# model takes the slow clock-to-output
+$(VIEWS_DIR)/bcc_func_%.lib: $(RESULTS)/6_final.def $(VIEWS_WORK)/bcc_func_model.sdc flow/write_views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(call write_views,views_func_$*,CORNERS=$* VIEWS_SDC=$(abspath $(VIEWS_WORK)/bcc_func_model.sdc) \
+	    VIEWS_LIBERTY=$(abspath $@))
+
+$(VIEWS_DIR)/bcc_%.sdc: constraints/bcc_%.sdc $(RESULTS)/6_final.def flow/write_views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(call write_views,views_sdc_$*,VIEWS_SDC=$(abspath $<) VIEWS_SDC_OUT=$(abspath $@))
+
+# The check must reject an empty SPEF and a fast model without pins
+views-bad: views
+	@python3 $(VIEWS_BAD_CASE)/generate.py $(VIEWS_DIR) $(VIEWS_WORK)/cases/views_broken
+	@if ($(call check_views,$(VIEWS_WORK)/cases/views_broken)) > $(VIEWS_WORK)/views_bad.log; then \
+	    cat $(VIEWS_WORK)/views_bad.log; echo "view check passed broken views"; exit 1; fi
+	@cat $(VIEWS_WORK)/views_bad.log
+	@while read -r line; do \
+	    grep -q -F "$$line" $(VIEWS_WORK)/views_bad.log || { echo "not reported: $$line"; exit 1; }; \
+	done < $(VIEWS_BAD_CASE)/expected.txt
+
+# ------------------------------------------------------------------------------
 # Flow gate after global placement
 # ------------------------------------------------------------------------------
 
@@ -313,14 +388,14 @@ ci:
 	@echo "CI PASS"
 
 # ==============================================================================
-# Project checks: reset from X and SLVT share
+# Project checks: reset from X, SLVT share and scan shift
 # ==============================================================================
 
 CHECK_DIR   ?= build/checks
 FINAL_DEF    = $(RESULTS)/6_final.def
 RESET_TOP    = tests/reset_xcheck/icg_model.sv tests/reset_xcheck/bcc_reset_top.sv
 
-.PHONY: reset-xcheck reset-xcheck-bad slvt-share slvt-share-bad
+.PHONY: reset-xcheck reset-xcheck-bad slvt-share slvt-share-bad scan-check scan-check-bad
 
 # ------------------------------------------------------------------------------
 # Control outputs after reset, from X
@@ -364,3 +439,47 @@ slvt-share-bad:
 	    cat $(CHECK_DIR)/slvt_share_bad.log; echo "SLVT check passed a layout of SLVT cells"; exit 1; fi
 	@cat $(CHECK_DIR)/slvt_share_bad.log
 	@grep -q -F "$$(cat $(SLVT_BAD_CASE)/expected.txt)" $(CHECK_DIR)/slvt_share_bad.log
+
+# ------------------------------------------------------------------------------
+# Scan shift through the final netlist
+# ------------------------------------------------------------------------------
+
+FINAL_NETLIST = $(RESULTS)/6_final.v
+SCAN_TOP      = tests/scan_shift/bcc_scan_top.sv
+KIT_VERILOG   = $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS    = $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v)
+VT_MODELS     = $(CHECK_DIR)/scan_shift/vt_cells.v
+SCAN_WALL    ?= 600
+
+# The stitch splits 9,770 core_clk flops over eight chains and leaves 87 in
+# cfg_clk and 1,081 in adc_clk. Each chain may differ by about 2%.
+scan_limit  = +chain$(1)_min=$(2) +chain$(1)_max=$(3)
+SCAN_LIMITS = $(foreach chain,0 1 2 3 4 5 6 7,$(call scan_limit,$(chain),1195,1250)) \
+              $(call scan_limit,8,85,89) $(call scan_limit,9,1060,1100)
+
+$(VT_MODELS): tests/scan_shift/vt_cells.py $(KIT_MODELS)
+	@python3 $< $(KIT_VERILOG) $@
+
+# $(1) netlist, $(2) run name
+scan_shift = mkdir -p $(CHECK_DIR); \
+    printf '%s\n' $(KIT_MODELS) $(VT_MODELS) $(wildcard tb/macros/*.sv) $(1) $(SCAN_TOP) > $(CHECK_DIR)/$(2).f; \
+    flops=$$(grep -c -E '^ *SDFHx[0-9]+_ASAP7_75t_' $(1)); \
+    timeout $(SCAN_WALL) $(call four_state_netlist_sim,$(CHECK_DIR)/$(2).f,bcc_scan_top,$(SCAN_LIMITS) +scan_flops=$$flops) \
+        > $(CHECK_DIR)/$(2).log 2>&1; status=$$?; \
+    grep -q "CHECK scan-shift PASS" $(CHECK_DIR)/$(2).log || status=1; \
+    grep -E "^chain [0-9]+:" $(CHECK_DIR)/$(2).log; \
+    grep -o "CHECK scan-shift .*" $(CHECK_DIR)/$(2).log \
+        || echo "CHECK scan-shift FAIL - no result in $(CHECK_DIR)/$(2).log"; \
+    exit $$status
+
+scan-check: $(FINAL_NETLIST) $(SCAN_TOP) $(VT_MODELS)
+	@$(call scan_shift,$(FINAL_NETLIST),scan_shift)
+
+# The check must reject a netlist with chain 3 tied low halfway along
+SCAN_BAD_CASE = tests/cases/scan_chain_broken
+
+scan-check-bad: $(FINAL_NETLIST) $(SCAN_TOP) $(VT_MODELS)
+	@python3 $(SCAN_BAD_CASE)/generate.py $(FINAL_NETLIST) $(CHECK_DIR)/cases/scan_chain_broken.v
+	@if ($(call scan_shift,$(CHECK_DIR)/cases/scan_chain_broken.v,scan_shift_bad)); then \
+	    echo "scan check passed a netlist with a broken chain"; exit 1; fi
+	@grep -q -F "$$(cat $(SCAN_BAD_CASE)/expected.txt)" $(CHECK_DIR)/scan_shift_bad.log

@@ -105,23 +105,40 @@ chip's limit less the block's 3%.
 5. Hand-off views
 =================
 
-The Makefile builds the views listed below from the routed database. None of
-them has been built yet.
+The views are built from the routed database by ``make views`` into
+``build/views/``. The target fails if a file is missing or empty, or if a
+Liberty view lacks a clock pin, clock-to-output arcs or setup arcs. The files
+are listed below.
 
 .. table:: Hand-off views
 
-   ========  =================================================================================
-   View      Content
-   ========  =================================================================================
-   GDS       Merged layout, with the kit's cells and macros
-   LEF       Outline, pins by edge, obstructions on M1 to M9, supply straps on M8 and M9
-   Liberty   Timing model at the slow and at the fast corner, each written in its own session
-             from constraints without set_driving_cell, which would add the driver's delay to
-             every arc. Arcs through the SRAMs rest on typical-only views and are estimates.
-   Netlist   Routed Verilog netlist, with the scan chains
-   SPEF      Parasitics, from the kit's single set of extraction rules
-   SDC       The block's constraints for the two modes of section 6
-   ========  =================================================================================
+   =====================  ===========================================================  ============
+   File                   Content                                                      Corner, mode
+   =====================  ===========================================================  ============
+   bcc.gds                Merged layout, with the kit's cells and macros               All
+   bcc.lef                Abstract. Outline, signal pins on M4 and M5, VDD and VSS     All
+                          pins on the M9 straps, M1 to M9 obstructed over the block
+   bcc_func_slow.lib      Timing model                                                 slow, func
+   bcc_func_fast.lib      Timing model                                                 fast, func
+   bcc.v                  Routed netlist, flat, with the scan chains, without supply   All
+                          pins, filler or tap cells
+   bcc.spef               Parasitics of the routed block                               slow and fast
+   bcc_func.sdc           Constraints of the block as the timer reads them             func
+   bcc_shift.sdc          Constraints of the block as the timer reads them             shift
+   =====================  ===========================================================  ============
+
+Each timing model is written in a session with its own corner alone, because
+with both corners loaded the fast model takes the slow clock-to-output. The
+models are written from the func constraints without set_driving_cell, which
+would add the clock driver's delay to every arc. Arcs through the SRAMs rest
+on typical-only views and are estimates. Each output arc comes twice, and the
+group with an sdf_cond holds the early delays.
+
+The kit has a single set of extraction rules, so the one SPEF serves both
+corners. The SDC files carry the port budgets as numbers, each against a
+reference pin at the block's mean clock arrival. These pins are named inside
+the block, so the chip's constraints must put the block's instance path in
+front of them.
 
 6. Modes
 ========
