@@ -90,6 +90,13 @@ SIM_EXE ?= poppy
 # $(1) file list, $(2) top
 four_state_sim = $(PINNED) $(SIM_EXE) sim -f $(1) --top $(2) --threads $(THREADS)
 
+# $(1) file list, $(2) tops, $(3) plusargs; the testbench sets no time unit
+bench_sim = $(PINNED) $(SIM_EXE) sim -f $(1) $(addprefix --top ,$(2)) --threads $(THREADS) \
+            --timescale 1ns/1ps $(3)
+
+# The same on a netlist, with the cells' specify blocks off
+bench_netlist_sim = $(call bench_sim,$(1),$(2),$(3)) -nospecify
+
 # $(1) file list, $(2) top, $(3) plusargs, for netlists with the cells'
 # specify blocks off
 four_state_netlist_sim = $(PINNED) $(SIM_EXE) sim -f $(1) --top $(2) --threads $(THREADS) -nospecify $(3)
