@@ -344,9 +344,10 @@ ci-floorplan-check: floorplan-check floorplan-check-bad
 
 .PHONY: bench signoff
 
-# The testbench on the RTL, with its mutants, as the sign-off command runs it
+# The testbench on the RTL, with its coverage and mutants, as the sign-off
+# command runs it. Coverage is part of CI from RTL freeze on.
 BENCH_OUT    ?= build/signoff/bench
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	rm -rf $(BENCH_OUT)
@@ -483,3 +484,91 @@ scan-check-bad: $(FINAL_NETLIST) $(SCAN_TOP) $(VT_MODELS)
 	@if ($(call scan_shift,$(CHECK_DIR)/cases/scan_chain_broken.v,scan_shift_bad)); then \
 	    echo "scan check passed a netlist with a broken chain"; exit 1; fi
 	@grep -q -F "$$(cat $(SCAN_BAD_CASE)/expected.txt)" $(CHECK_DIR)/scan_shift_bad.log
+
+# ==============================================================================
+# Idle power
+# ==============================================================================
+
+POWER_DIR      = $(CHECK_DIR)/idle_power
+POWER_RESULT   = $(CHECK_DIR)/idle_power.txt
+POWER_NETLIST  = $(RESULTS)/6_final.v
+POWER_WINDOW   = tests/idle_power/bcc_power_window.sv
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS    = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+CELL_MAP       = $(POWER_DIR)/cell_map.v
+BENCH_FILES    = $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/*.sv))
+POWER_SIM_WALL ?= 900
+
+.PHONY: idle-power idle-power-bad
+
+# ------------------------------------------------------------------------------
+# Windows from the workload on the RTL
+# ------------------------------------------------------------------------------
+
+$(POWER_DIR)/rtl_workload.log: $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(POWER_DIR)
+	@printf '%s\n' $(RTL_FILES) tests/reset_xcheck/icg_model.sv $(BENCH_FILES) > $(POWER_DIR)/rtl_workload.f
+	@$(call bench_sim,$(POWER_DIR)/rtl_workload.f,bcc_tb,+test=workload) > $@.run 2>&1; \
+	grep -q "^BENCH PASS" $@.run || { tail -5 $@.run; echo "CHECK idle-power FAIL workload fails on the RTL"; exit 1; }
+	@mv $@.run $@
+
+# ------------------------------------------------------------------------------
+# Activity of the routed netlist over both windows
+# ------------------------------------------------------------------------------
+
+$(CELL_MAP): tests/idle_power/cell_map.py $(CELL_MODELS)
+	@mkdir -p $(POWER_DIR)
+	@python3 $< $(CELL_MODEL_DIR) $@
+
+# The load stretch is as long as the idle slot and opens with the load window
+window_args = awk '$$1 == "FIGURE" { figure[$$2] = $$3 } \
+    END { if (!("idle_start_ns" in figure && "idle_end_ns" in figure && "load_start_ns" in figure)) exit 1; \
+          printf "+power_load_ns=%s +power_idle_ns=%s +power_length_ns=%.3f", figure["load_start_ns"], \
+                 figure["idle_start_ns"], figure["idle_end_ns"] - figure["idle_start_ns"] }' $(1)
+
+$(POWER_DIR)/windows.txt: $(POWER_DIR)/rtl_workload.log $(POWER_NETLIST) $(CELL_MAP) $(BENCH_FILES) \
+                          $(POWER_WINDOW) scripts/vcd_windows.py
+	@windows=$$($(call window_args,$<)) || { echo "CHECK idle-power FAIL no window figures in $<"; exit 1; }; \
+	printf '%s\n' $(CELL_MODELS) $(CELL_MAP) $(POWER_NETLIST) $(BENCH_FILES) $(POWER_WINDOW) \
+	    > $(POWER_DIR)/netlist_workload.f; \
+	timeout $(POWER_SIM_WALL) $(call bench_netlist_sim,$(POWER_DIR)/netlist_workload.f,bcc_tb bcc_power_window,\
+	    +test=workload +power_vcd=$(POWER_DIR)/dump.vcd $$windows) > $(POWER_DIR)/netlist_workload.log 2>&1; \
+	grep -q "^BENCH PASS" $(POWER_DIR)/netlist_workload.log \
+	    || { tail -5 $(POWER_DIR)/netlist_workload.log; echo "CHECK idle-power FAIL workload fails on the netlist"; exit 1; }
+	@grep -E "^FIGURE (idle|load)_" $< > $(POWER_DIR)/rtl_windows.txt
+	@grep -E "^FIGURE (idle|load)_" $(POWER_DIR)/netlist_workload.log > $(POWER_DIR)/netlist_windows.txt
+	@cmp -s $(POWER_DIR)/rtl_windows.txt $(POWER_DIR)/netlist_windows.txt \
+	    || { echo "CHECK idle-power FAIL the netlist moves the windows"; exit 1; }
+	@python3 scripts/vcd_windows.py $(POWER_DIR)/dump.vcd $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd > $@.run \
+	    || { rm -f $@.run; echo "CHECK idle-power FAIL no windows in $(POWER_DIR)/dump.vcd"; exit 1; }
+	@rm -f $(POWER_DIR)/dump.vcd
+	@mv $@.run $@
+
+# ------------------------------------------------------------------------------
+# Cell power of each window, and the check
+# ------------------------------------------------------------------------------
+
+# $(1) activity, $(2) result, $(3) log name
+window_power = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/idle_power.tcl) RUN_LOG_NAME_STEM=$(3) \
+               POWER_SDC=$(abspath $(SDC_FUNC)) POWER_VCD=$(abspath $(1)) POWER_PART=$(abspath $(2)) > /dev/null \
+               || { echo "CHECK idle-power FAIL no power for $(1), see $(LOGS)/$(3).log"; exit 1; }
+
+$(POWER_DIR)/%.part: $(POWER_DIR)/windows.txt $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/idle_power.tcl
+	@rm -f $@
+	@$(call window_power,$(POWER_DIR)/$*.vcd,$@,6_idle_power_$*)
+
+idle-power: $(POWER_DIR)/load.part $(POWER_DIR)/idle.part
+	@rm -f $(POWER_RESULT)
+	@python3 scripts/idle_power.py $(POWER_DIR)/windows.txt $^ $(POWER_RESULT)
+
+# The check must reject an idle slot that carries the load activity
+POWER_BAD_CASE = tests/cases/idle_power_swapped
+
+idle-power-bad: $(POWER_DIR)/load.part
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(call window_power,$(POWER_DIR)/load.vcd,$(CHECK_DIR)/cases/idle_swapped.part,6_idle_power_swapped)
+	@if python3 scripts/idle_power.py $(POWER_DIR)/windows.txt $< $(CHECK_DIR)/cases/idle_swapped.part \
+	        $(CHECK_DIR)/cases/idle_swapped.txt > $(CHECK_DIR)/idle_power_bad.log; then \
+	    cat $(CHECK_DIR)/idle_power_bad.log; echo "idle power check passed an idle slot under load"; exit 1; fi
+	@grep "CHECK idle-power" $(CHECK_DIR)/idle_power_bad.log
+	@grep -q -F "$$(cat $(POWER_BAD_CASE)/expected.txt)" $(CHECK_DIR)/idle_power_bad.log
