@@ -3,15 +3,23 @@
 # ==============================================================================
 
 # The cw outputs must not change before 258 ps after the core_clk pin edge at
-# the fast corner and must settle by 551 ps at the slow one. Every cell on
-# the path takes more than twice as long at the slow corner, so the window is
-# a few ps wide at the worst outputs, and repair with the flow's margins on
-# both sides gives these paths up. Here each output is given delay stages on
-# extracted wires, as many as its fast hold slack needs and its slow setup
-# slack allows, and the touched nets are routed again.
-set hold_target 2.0
-set setup_floor 10.0
-set cost_ratio  2.4
+# the fast corner and must settle by 551 ps at the slow one. The whole path,
+# clock tree included, takes about twice as long at the slow corner, so the
+# window is a few ps wide at the worst outputs, and repair with the flow's
+# margins on both sides gives these paths up.
+#
+# Two steps are taken here on extracted wires. First, every buffer and
+# inverter between the port register and the pin, and the register itself,
+# goes to its SLVT twin, which is slower at the slow corner by a smaller
+# factor than the RVT and LVT cells that hold repair chose (about 1.9
+# against 2.4). Then each output gets SLVT delay stages, as many as its fast
+# hold slack needs and its slow setup slack allows, and the touched nets are
+# routed again. The twins share their footprints, so the first step leaves
+# the routing as it is. A second pass on the routed stages corrects the
+# count by one stage where an output ended outside its targets.
+set hold_target $::env(EAST_HOLD_TARGET)
+set setup_floor $::env(EAST_SETUP_FLOOR)
+set cost_ratio  2.1
 set delay_cell  BUFx2_ASAP7_75t_SL
 
 set block [ord::get_db_block]
@@ -54,6 +62,51 @@ proc east_stage {entry} {
 }
 set ::east_delay_cell $delay_cell
 
+# ------------------------------------------------------------------------------
+# SLVT twins on the output paths
+# ------------------------------------------------------------------------------
+
+# From the pin back to the register, through buffers and inverters. The
+# register and the inverter behind it also feed the register's own enable
+# mux, whose hold is far from binding.
+proc east_chain {port_name} {
+    set chain {}
+    set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} break
+
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            lappend chain $inst
+            break
+        }
+        if {![regexp {^(BUF|INV)x} $master]} break
+        lappend chain $inst
+
+        set net "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return $chain
+}
+
+set swapped 0
+foreach port [get_ports {cw_valid cw_data[*]}] {
+    foreach inst [east_chain [get_full_name $port]] {
+        set name [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin]} continue
+        replace_cell [get_cells [$inst getName]] $twin
+        incr swapped
+    }
+}
+utl::info FLW 966 "east outputs: $swapped cells on the output paths taken to SLVT"
+
 set ports  [dict create]
 set before [dict create]
 foreach port [get_ports {cw_valid cw_data[*]}] {
@@ -85,9 +138,10 @@ lassign [dict get $before $probe] hold setup
 set gain [expr {max(1.0, [get_property [dict get $ports $probe] slack_min] - $hold)}]
 set cost [expr {max(1.0, $setup - [get_property [dict get $ports $probe] slack_max])}]
 
-# The probe's new net has no wire yet, so its setup cost reads low. A stage
-# costs the slow corner about 2.4 times what it gives the fast one (the
-# cells' ratio with the late and early derates), which bounds it from below.
+# The probe's new net has no wire yet, so its setup cost reads low. An SLVT
+# stage costs the slow corner about 2.1 times what it gives the fast one (the
+# cells' ratio of 1.9 with the late and early derates), which bounds it from
+# below.
 set cost [expr {max($cost, $cost_ratio * $gain)}]
 dict set before $probe [list [expr {$hold + $gain}] [expr {$setup - $cost}]]
 utl::info FLW 964 [format "east hold stage: %.1f ps of hold, %.1f ps of setup" $gain $cost]
@@ -116,6 +170,54 @@ utl::info FLW 965 "east outputs: $stages delay stages, $short outputs short of s
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+
+# ------------------------------------------------------------------------------
+# Second pass on extracted wires
+# ------------------------------------------------------------------------------
+
+# The stages were costed before their wires existed. Measured again, an
+# output that misses the setup floor gives back a stage where its hold
+# slack allows, and one that misses the hold target takes one more stage
+# where setup allows.
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_args} message]} {
+    utl::warn FLW 967 "extraction failed ($message): no second pass on the east outputs"
+    return
+}
+write_spef $spef
+read_spef $spef
+file delete $spef
+
+set removed {}
+set added   {}
+foreach port [get_ports {cw_valid cw_data[*]}] {
+    set name  [get_full_name $port]
+    set hold  [get_property $port slack_min]
+    set setup [get_property $port slack_max]
+    if {$setup < $setup_floor && $hold - $gain >= $hold_target} {
+        foreach inst [east_chain $name] {
+            if {[string match east_hold* [$inst getName]]} {
+                lappend removed [$inst getName]
+                break
+            }
+        }
+    } elseif {$hold < $hold_target && $setup - $cost >= $setup_floor} {
+        lappend added $name
+    }
+}
+utl::info FLW 968 "east outputs, second pass: [llength $removed] stages removed, [llength $added] added"
+if {[llength $removed] + [llength $added] == 0} return
+
+global_route -start_incremental
+foreach name $added {
+    east_stage [east_entry $name]
+}
+# An empty list would take every buffer out, the clock tree too
+if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
