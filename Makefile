@@ -136,6 +136,9 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_setup.tcl
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(LAYOUT) do-gds
 
+# Written by the same stages as the final DEF
+$(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef: $(RESULTS)/6_final.def
+
 ROUTED_IMAGE ?= $(abspath $(BUILD_DIR))/routed.png
 
 .PHONY: routed-image
@@ -353,12 +356,23 @@ bench:
 	rm -rf $(BENCH_OUT)
 	$(PINNED) signoff run signoff/bcc.toml --only $(BENCH_CHECKS) --out $(BENCH_OUT) -j $(THREADS)
 
-SIGNOFF_OUT ?= build/signoff/full
-SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT   ?= build/signoff/full
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 
-signoff: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+# The project's own checks for the targets that sign-off does not measure,
+# each with its bad case
+PROJECT_CHECKS = trunk-report trunk-report-bad reset-xcheck reset-xcheck-bad scan-check scan-check-bad \
+                 slvt-share slvt-share-bad idle-power idle-power-bad
+
+# The whole sign-off and then every project check; a failing one does not
+# stop the rest. SIGNOFF_FLAGS=--record writes the run's figures to runs/.
+signoff: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 	rm -rf $(SIGNOFF_OUT)
-	$(PINNED) signoff run signoff/bcc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	$(PINNED) signoff run signoff/bcc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	done; exit $${status:-0}
 
 # Timing and electrical checks alone, between layouts
 .PHONY: signoff-timing
