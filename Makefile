@@ -169,6 +169,10 @@ trunk-report: $(RESULTS)/$(TRUNK_ODB)
 	        TRUNK_ODB=$(RESULTS)/$(TRUNK_ODB) TRUNK_PART=$$part > /dev/null || exit 1; \
 	    cat $$part >> $(TRUNK_REPORT); \
 	done; done
+	$(MAKE) --no-print-directory idle-power > /dev/null || true
+	echo "# idle power, standard cells at the typical corner, from make idle-power" >> $(TRUNK_REPORT)
+	echo "[idle power]" >> $(TRUNK_REPORT)
+	grep -E "^(load_cell_mw|idle_cell_mw|idle_load_pct) " $(POWER_RESULT) >> $(TRUNK_REPORT) || true
 	$(call trunk_check,$(TRUNK_REPORT),trunk_check) > /dev/null || status=1; \
 	grep "TRUNK REPORT" $(LOGS)/trunk_check.log; exit $${status:-0}
 

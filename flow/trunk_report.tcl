@@ -142,7 +142,7 @@ proc check_report {file} {
                 continue
             }
             dict set sections $section $name $slack
-        } elseif {$kind eq "gates"} {
+        } elseif {$kind eq "gates" || $kind eq "idle"} {
             if {![regexp "^(\\S+)\\s+($number)$" $line -> name value]} {
                 lappend failures "line $line_number can't be read: $line"
                 continue
@@ -192,6 +192,16 @@ proc check_report {file} {
                 } elseif {[dict get $sections $name $region] < 0} {
                     lappend failures "$mode $corner: enable slack of $region is [dict get $sections $name $region] ps"
                 }
+            }
+        }
+    }
+    # The idle-power check judges its own limit; here the figure must be there
+    if {![dict exists $sections "idle power"]} {
+        lappend failures "section \[idle power\] is missing"
+    } else {
+        foreach row {load_cell_mw idle_cell_mw idle_load_pct} {
+            if {![dict exists $sections "idle power" $row]} {
+                lappend failures "section \[idle power\] has no row $row"
             }
         }
     }
