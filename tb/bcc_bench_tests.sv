@@ -545,6 +545,21 @@ package bcc_bench_tests_pkg;
             wait_plan_done();
             wait_cycles(30);
             check_registers();
+
+            // sym_strobe held high, five ignored strobes to each accepted one,
+            // until STROBES_IGNORED passes 4096
+            ids.delete();
+            for (int n = 0; n < 821; n++)
+                ids.push_back(plan_symbol(.gap(6)));
+            wait_edge(symbols[ids[0]].strobe_edge);
+            forced_strobe = 1;
+            wait_edge(symbols[ids[$]].strobe_edge - 1);
+            forced_strobe = 0;
+            wait_plan_done();
+            wait_cycles(30);
+            check_registers();
+            if (model.strobes_ignored < 4096)
+                fail("bench: fewer than 4096 strobes ignored");
         endtask
 
         // =====================================================================
@@ -614,6 +629,27 @@ package bcc_bench_tests_pkg;
             check_registers();
             if (model.boundary_errors != 3 || model.fifo_discards != 150)
                 fail("bench: boundary plan did not give the intended counts");
+
+            // Delayed strobes four cycles ahead of the first vector, so that
+            // each symbol waits for the last vectors of the one before
+            gen_amplitude = 20000;
+            add_word(TYPE_DOWNLINK);
+            add_word(TYPE_DATA, 0, 120);
+            add_word(TYPE_SWEEP, 6, 100);
+            add_word(TYPE_DATA, 0, 110);
+            add_word(TYPE_SWEEP, 7, 100);
+            add_word(TYPE_DOWNLINK);
+            load_words();
+            void'(plan_symbol(.gap(400)));
+            void'(plan_symbol());
+            for (int n = 0; n < 3; n++)
+                void'(plan_symbol(.offset(-4)));
+            void'(plan_symbol(.gap(100)));
+            wait_plan_done();
+            wait_cycles(100);
+            check_entry(6);
+            check_entry(7);
+            check_registers();
         endtask
 
         // =====================================================================
@@ -820,6 +856,7 @@ package bcc_bench_tests_pkg;
             int             pair_beam [2];
             vector_t        pair_value [2];
             int             pair_length [2];
+            int             close_winner [2];
 
             write_rows(0, 7);
             gen_kind        = GEN_SCENE;
@@ -881,18 +918,36 @@ package bcc_bench_tests_pkg;
                 install_with_data();
             end
 
-            // P_0 above 2^25 in one beam only, where a carry error in P_0 + P_1 swaps the layers
+            // P_0 above 2^25 in one beam only, where a carry error in P_0 + P_1 swaps the layers.
+            // The vectors are set one at a time, because the simulator drops
+            // the second element of an array literal of wide function results.
             axi_write(ADDR_LEAK_WEIGHT, 32'd16);
-            pair_beam   = '{3, 4};
-            pair_value  = '{make_vector(32600, 32600, 0, 0, 12800, 0, 0, 0),
-                            make_vector(25600, 0, 0, 0, 12800, 0, 0, 0)};
-            pair_length = '{1200, 1200};
+            pair_beam     = '{3, 4};
+            pair_value[0] = make_vector(32600, 32600, 0, 0, 12800, 0, 0, 0);
+            pair_value[1] = make_vector(25600, 0, 0, 0, 12800, 0, 0, 0);
+            pair_length   = '{1200, 1200};
             sweep_pair_and_search(pair_beam, pair_value, pair_length);
             if (!model.entries[3][0][25] || model.entries[4][0][25])
                 fail("bench: P_0 bit 25 does not differ between beams 3 and 4");
             if (model.result.beam_a != 3 || model.result.beam_b != 4)
                 fail("bench: the model did not choose beams 3 and 4");
             install_with_data();
+
+            // Chains 0 and 1 in quadrature on beam 1 and in phase on beam 2.
+            // The gains are equal but for one vector more on one beam in each
+            // round, so an error of more than a vector's worth in either
+            // co-phased gain keeps the same winner in both rounds.
+            pair_beam     = '{1, 2};
+            pair_value[0] = make_vector(25600, 0, 0, 25600, 0, 0, 0, 0);
+            pair_value[1] = make_vector(25600, 0, 25600, 0, 0, 0, 0, 0);
+            for (int round = 0; round < 2; round++) begin
+                pair_length = '{1600 + round, 1601 - round};
+                sweep_pair_and_search(pair_beam, pair_value, pair_length);
+                close_winner[round] = model.result.beam_a;
+                install_with_data();
+            end
+            if (close_winner[0] == close_winner[1])
+                fail("bench: one vector more does not change the winner");
 
             check_registers();
         endtask
@@ -1663,6 +1718,11 @@ package bcc_bench_tests_pkg;
                 if (drops > missing)
                     fail($sformatf("FIFO_DROPS %0d after an adc reset, only %0d vectors missing after it",
                                    drops, missing));
+
+                // The write side resumes only once it has seen the acknowledge
+                // fall, which passes two synchronizer stages after its request fell
+                if (drops < 2)
+                    fail($sformatf("FIFO_DROPS %0d after an adc reset, fewer than the handshake drops", drops));
                 if (symbols[ids[0]].delivered < symbols[ids[0]].vec_count - 60)
                     fail("too few vectors delivered around an adc reset");
                 model.fifo_drops  = drops;
