@@ -129,8 +129,9 @@ count set by size. COMBINER_CMULS is a parameter of the top, set to 4 for the
 first synthesis. The parameter then takes the value from 4 to 8 whose total
 comes nearest 50,000 cells. If the combiner's 14,000 cells scale with its
 multipliers (3,500 each), the totals are 47,800 cells at 6 and 51,300 at 7, and
-the estimate points to 7. The value chosen, and the count behind it, will be
-those recorded for the first synthesis in runs/. The RTL works at any value
+the estimate points to 7. The first synthesis gave 59,330 cells at 4, and
+every step up adds cells (68,139 at 5, 70,405 at 8), so COMBINER_CMULS is 4
+(run record r01). The RTL works at any value
 in the range, and all multipliers serve, because products are started
 COMBINER_CMULS a cycle whenever vectors wait.
 
@@ -504,8 +505,10 @@ cells, taps and macros. About 50,000 cells at about 0.14 um2 each give
 (7,000 + 11,587) / 0.53 = 35,070 um2, which at 1:2 is 132 x 265 um. The
 first estimate is rounded up to about 135 um wide and 270 um tall. The
 rounding leaves about 730 um2, which holds the hold buffers at the macro
-inputs (section 8.4). The outline is recomputed from the first synthesis and
-fixed at RTL freeze.
+inputs (section 8.4). The first synthesis gave more cells than estimated,
+and the outline fixed at RTL freeze is a die of 147.96 x 272.16 um with a
+core of 145.80 x 270.00 um (39,366 um2), at about 56% utilization after
+routing.
 
 8.2 Pins
 --------
@@ -593,20 +596,21 @@ includes them, and the chains are stitched by location after the first global
 placement. No chain crosses a domain or ends on the first stage of a
 synchronizer. The kit's scan flops give only an inverted output, and each
 chain inverts along its length. scan_en gets a buffer tree. The chain lengths
-expected from section 7.3 are listed below.
+of the routed netlist are listed below.
 
-.. table:: Scan chains (estimate)
+.. table:: Scan chains
 
    ========  ======  ====================  ===================================
    Clock     Chains  Flops in each chain   Contents
    ========  ======  ====================  ===================================
-   core_clk  8       about 910             Core domain, balanced by location
-   cfg_clk   1       about 150             AXI slave and its synchronizers
-   adc_clk   1       about 1,080           FIFO storage, write side, drop counter
+   core_clk  8       1,221 or 1,222        Core domain, balanced by location
+   cfg_clk   1       87                    AXI slave and its synchronizers
+   adc_clk   1       1,081                 FIFO storage, write side, drop counter
    ========  ======  ====================  ===================================
 
-At 100 MHz the longest chain loads in about 10.8 us. A scan shift simulation
-passes a pattern through each chain.
+At 100 MHz the longest chain loads in about 12.2 us. A scan shift simulation
+of the routed netlist (``make scan-check``) passes a pattern through each
+chain and finds every chain at its stitched length.
 
 11. Verification
 ================
