@@ -1,0 +1,22 @@
+==========================================
+Runs
+==========================================
+
+Each run that decided something has a record in this folder. The main
+figures of each are listed below. Setup slack is at SS and hold slack at
+FF, both in func mode, in ps. ``signoff.csv`` holds the figures of the last
+whole sign-off run, written by the command itself with ``--record``, and
+``layout.png`` and ``layout_clock.png`` are 272-pixel copies of the pictures
+that ``make routed-image`` writes for that layout.
+
+.. table:: Runs
+
+   ======  ==========================================  ========  ========  ===========  ===========================
+   Record  Run                                         Setup     Hold      GR overflow  Result
+   ======  ==========================================  ========  ========  ===========  ===========================
+   r01     First synthesis, COMBINER_CMULS 4, 5, 8     met       -         -            59,330 cells at 4, chosen
+   r02     First placement, east budget fixed          +21.6     -         0            Placed timing met
+   r03     Clock trunk, routing, sign-off runs 1, 2    +2.1      -10.6     0            23 checks passed in run 2
+   r04     Layout F, sign-off run 3                    +3.4      -11.8     0            26 passed, cw hold missed
+   r05     SLVT output paths, sign-off run 4           +3.6      +2.4      0            SIGNOFF PASS, 28 passed
+   ======  ==========================================  ========  ========  ===========  ===========================
