@@ -3,9 +3,8 @@ Shuozhou-BCC Integration Notes
 ==========================================
 
 Shuozhou-BCC is delivered as one flat hard block, ``bcc``, and a radio unit
-carries two of them, one for each antenna panel. The outline is about 135 um
-wide and 270 um tall (the plan's estimate, fixed at RTL freeze from the first
-synthesis). Pins are on all four edges. The block uses all metal layers up
+carries two of them, one for each antenna panel. The outline, fixed at RTL
+freeze, is 147.96 um wide and 272.16 um tall. Pins are on all four edges. The block uses all metal layers up
 to M9, and no chip wiring can cross it. The ports and registers are defined
 in the Interface Specification, and the architecture in the Design Plan.
 
@@ -228,21 +227,22 @@ guard symbols. STROBES_IGNORED counts strobes that came too close together,
 and SER_STATUS_STICKY holds every serializer status bit seen since it was
 last written.
 
-8. Figures from later runs
-==========================
+8. Measured figures
+===================
 
-Several figures in these notes depend on runs that have not been made. They
-are listed below with the run that will give them.
+The figures that these notes left to later runs were measured on the
+layout of sign-off run 4 and are listed below. The run records are in
+runs/.
 
-.. table:: Figures still to come
+.. table:: Measured figures
 
-   ===============================  ============================================  ======================================
-   Figure                           Now                                           From
-   ===============================  ============================================  ======================================
-   Outline                          About 135 x 270 um (estimate)                 First synthesis, fixed at RTL freeze
-   Cell count and COMBINER_CMULS    40,800 cells at 4, pointing to 7 (estimate)   First-synthesis record in runs/
-   core_clk insertion delay         At most 350 ps (limit)                        Trunk report, Liberty views
-   Strap pitch and width            Not set                                       Power grid script, LEF
-   Static IR drop                   At most 3% per rail (limit)                   Sign-off
-   Idle power                       At most 18% of full load (limit)              Power script on the workload windows
-   ===============================  ============================================  ======================================
+   ========================  ===============================================  ======================
+   Figure                    Value                                            From
+   ========================  ===============================================  ======================
+   Outline                   Die 147.96 x 272.16 um, core 145.80 x 270.00 um  Floorplan, RTL freeze
+   Cells, COMBINER_CMULS     59,330 cells after synthesis at 4                First synthesis (r01)
+   core_clk insertion delay  155.9 to 180.6 ps at FF, 281.6 to 302.8 at SS    Trunk report (r05)
+   Straps on M8 and M9       2.0 um wide, 21.6 um pitch for each net          Power grid script, LEF
+   Static IR drop            2.27% on VDD, 1.68% on VSS                       Sign-off run 4
+   Idle power                22.3% of full load, over the 18% limit           Idle-power check (r05)
+   ========================  ===============================================  ======================

@@ -20,3 +20,12 @@ that ``make routed-image`` writes for that layout.
    r04     Layout F, sign-off run 3                    +3.4      -11.8     0            26 passed, cw hold missed
    r05     SLVT output paths, sign-off run 4           +3.6      +2.4      0            SIGNOFF PASS, 28 passed
    ======  ==========================================  ========  ========  ===========  ===========================
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 3affe0a, the last commit that changed
+``rtl/``, as of sign-off run 4 (r05). The frozen outline is a die of
+147.96 x 272.16 um (40,268.8 um2) around a core of 145.80 x 270.00 um
+(39,366 um2). From here on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit, and coverage runs in CI.
