@@ -158,22 +158,22 @@ the number of vectors that a counted open symbol still needs.
 
 .. table:: Symbol boundaries on the sample side
 
-   =========================================  ==============================================
-   Event                                      Action
-   =========================================  ==============================================
-   Delayed strobe, no symbol open, or the     The open symbol closes and the new symbol opens
-   open symbol is uncounted                   at once
-   Delayed strobe, counted symbol, R > 4      The open symbol closes and the new symbol opens
-                                              at once. BOUNDARY_ERRORS counts one.
-   Delayed strobe, counted symbol, 0 < R <= 4 The new symbol waits and opens right after the
-                                              open symbol's last vector
-   Delayed strobe while the read side waits   The new symbol opens at once
-   Last vector of a counted symbol, no        The symbol closes and the read side waits,
-   symbol waiting                             popping nothing, for at most 8 cycles
-   8 cycles of waiting with no delayed        BOUNDARY_ERRORS counts one. The read side pops
-   strobe                                     and discards until a delayed strobe opens a
-                                              symbol.
-   =========================================  ==============================================
+   ==========================================  ==============================================
+   Event                                       Action
+   ==========================================  ==============================================
+   Delayed strobe, no symbol open, or the      The open symbol closes and the new symbol opens
+   open symbol is uncounted                    at once
+   Delayed strobe, counted symbol, R > 4       The open symbol closes and the new symbol opens
+                                               at once. BOUNDARY_ERRORS counts one.
+   Delayed strobe, counted symbol, 0 < R <= 4  The new symbol waits and opens right after the
+                                               open symbol's last vector
+   Delayed strobe while the read side waits    The new symbol opens at once
+   Last vector of a counted symbol, no         The symbol closes and the read side waits,
+   symbol waiting                              popping nothing, for at most 8 cycles
+   8 cycles of waiting with no delayed         BOUNDARY_ERRORS counts one. The read side pops
+   strobe                                      and discards until a delayed strobe opens a
+                                               symbol.
+   ==========================================  ==============================================
 
 A symbol's delayed strobe therefore only aligns the first symbol of a burst
 of samples. Later boundaries fall exactly where the vector count puts them,
@@ -259,6 +259,12 @@ its sweep beam, and the accumulators start from 0 for the next symbol. An
 entry therefore holds one symbol's sums. The write is done within 16 cycles
 of the close, and the beam joins the swept set.
 
+A sweep symbol that waited for the last vector of the symbol before it
+(section 3.3) and is closed by a delayed strobe in the cycle after the pop of
+that vector receives no vector and is dropped whole. Its entry keeps the old
+sums, and its beam does not join the swept set. Any other sweep symbol writes
+its entry when it closes, as above, with sums of 0 if it received no vector.
+
 5.2 Beam entry
 --------------
 
@@ -291,8 +297,13 @@ while a search runs. A request waits for the next strobe.
 
 The search reads the banks only from the first symbol opening at or after
 its start strobe's delayed strobe, and only once the entry of the sweep symbol
-that this opening closed has been written. The last swept beam is therefore
-always in its lists.
+that this opening closed, if any, has been written. The last swept beam is
+therefore always in its lists.
+
+A sweep symbol that closes after that opening, while the search still runs,
+may or may not be part of the search. Software that needs a sweep in a search
+must start the search at the strobe of the symbol that follows the sweep
+symbol, or at a later strobe.
 
 5.4 Ranking and scoring
 -----------------------

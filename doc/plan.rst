@@ -186,7 +186,9 @@ only 268,402,688. Saturation acts only in long uncounted symbols.
 The sixteen 32-bit sums of a beam make a 512-bit entry, held at one address
 across the eight 64-bit banks, and the 256 addresses give one entry for each
 beam. Each sweep symbol overwrites its beam's entry, which then holds one
-symbol's sums.
+symbol's sums. The one exception, a sweep symbol closed in the cycle after
+the vector it waited for, is dropped whole (Interface Specification, section
+5.1).
 
 3.5 Search budget
 -----------------

@@ -665,6 +665,15 @@ package bcc_model_pkg;
             swept[beam]       = 1;
         endfunction
 
+        // A sweep symbol that waited for the last vector of the one before and
+        // is closed in the cycle after that vector's pop took no vector. It is
+        // dropped whole and leaves the entry and the swept set as they were.
+        function void close_sweep(int beam, entry_t sums, bit waited, longint cycles_after_pop);
+            if (waited && cycles_after_pop == 1)
+                return;
+            write_entry(beam, sums);
+        endfunction
+
         // A search waiting for this opening scans the banks now
         function void open_symbol(bit search_scan);
             active = pending;

@@ -33,6 +33,7 @@ package bcc_bench_pkg;
         logic [127:0] alt_new_row;
         bit           opened;
         int           delivered;
+        longint       waited_until;
     } symbol_t;
 
     typedef struct {
@@ -456,6 +457,7 @@ package bcc_bench_pkg;
             s.alt_new_row    = '0;
             s.opened         = 0;
             s.delivered      = 0;
+            s.waited_until   = 0;
             plan_pending_errors = 0;
 
             if (plan_in_burst && late == 0) begin
@@ -650,9 +652,25 @@ package bcc_bench_pkg;
             end
         endfunction
 
-        function void close_symbol(int id);
-            if (word_type(symbols[id].word) == TYPE_SWEEP)
-                model.write_entry(word_beam(symbols[id].word), symbol_sums(id));
+        // A sweep that closes while the model's search runs is a plan error.
+        // The block may or may not take such a sweep into the search, and the
+        // model leaves it out.
+        function void close_symbol(int id, longint clock_edge);
+            if (word_type(symbols[id].word) != TYPE_SWEEP)
+                return;
+            if (model.search_state == SEARCH_RUNNING)
+                fail($sformatf("bench: sweep symbol %0d closes while a search runs", id));
+            model.close_sweep(word_beam(symbols[id].word), symbol_sums(id), symbols[id].waited_until > 0,
+                              clock_edge - symbols[id].waited_until);
+        endfunction
+
+        // Edge after which the read side pops a vector that finds the FIFO
+        // empty and its consumer ready. The write pointer passes two
+        // synchronizer flops first.
+        function longint pop_edge(int vec);
+            longint sent;
+            sent = (vector_sent[vec] < 0) ? -vector_sent[vec] : vector_sent[vec];
+            return core_edge_after(adc_time(sent)) + 1;
         endfunction
 
         function entry_t symbol_sums(int id);
@@ -666,7 +684,7 @@ package bcc_bench_pkg;
         function void open_symbol(int id, longint clock_edge);
             bit scan;
             if (last_open_symbol >= 0)
-                close_symbol(last_open_symbol);
+                close_symbol(last_open_symbol, clock_edge);
             model.boundary_errors += symbols[id].errors_at_open;
             scan = (model.search_state == SEARCH_WAITING);
             model.open_symbol(scan);

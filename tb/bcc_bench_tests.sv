@@ -568,6 +568,7 @@ package bcc_bench_tests_pkg;
 
         task test_boundaries();
             int ids [$];
+            int id;
             int amplitudes [23];
 
             write_rows(0, 7);
@@ -647,6 +648,41 @@ package bcc_bench_tests_pkg;
             void'(plan_symbol(.gap(100)));
             wait_plan_done();
             wait_cycles(100);
+            check_entry(6);
+            check_entry(7);
+            check_registers();
+
+            // Uncounted sweeps that wait for the last vector of a data symbol.
+            // The next delayed strobe comes in the cycle after that vector's
+            // pop for beam 6, which is dropped, and a cycle later for beam 7,
+            // which writes sums of 0, so the search finds beam 7 alone.
+            // SAMPLE_DELAY is 0 because a strobe six cycles after the sweep's
+            // must not replace its delayed strobe.
+            set_sample_delay(0);
+            axi_write(ADDR_SEARCH_CTRL, 32'h2);
+            add_word(TYPE_DATA, 0, 100);
+            add_word(TYPE_SWEEP, 6, 0);
+            add_word(TYPE_DOWNLINK);
+            add_word(TYPE_DATA, 0, 100);
+            add_word(TYPE_SWEEP, 7, 0);
+            add_word(TYPE_DOWNLINK);
+            add_word(TYPE_DOWNLINK, 0, 0, 1);
+            load_words();
+            for (int n = 0; n < 2; n++) begin
+                int data;
+                int sweep;
+                data  = plan_symbol();
+                sweep = plan_symbol(.offset(-6), .gap(6 + n));
+                void'(plan_symbol(.gap(400 - 100 * n)));
+                symbols[sweep].waited_until = pop_edge(symbols[data].first_vec + symbols[data].vec_count - 1);
+                if (symbols[sweep].open_edge >= symbols[sweep].waited_until ||
+                    symbols[sweep + 1].open_edge != symbols[sweep].waited_until + 1 + n)
+                    fail($sformatf("bench: sweep symbol %0d does not wait, or is closed %0d cycles after it",
+                                   sweep, symbols[sweep + 1].open_edge - symbols[sweep].waited_until));
+            end
+            id = plan_symbol();
+            wait_symbol_open(id);
+            wait_search_done();
             check_entry(6);
             check_entry(7);
             check_registers();
