@@ -112,6 +112,7 @@ module bcc (
         .reset_adc    (reset_adc),
         .rx_valid     (rx_valid),
         .rx_data      (rx_data),
+        .test_enable  (scan_en),
         .core_clk     (core_clk),
         .reset_core   (reset_core),
         .vector_valid (vector_valid),

@@ -7,6 +7,7 @@ module bcc_sample_fifo (
     input  logic         reset_adc,
     input  logic         rx_valid,
     input  logic [127:0] rx_data,
+    input  logic         test_enable,
     input  logic         core_clk,
     input  logic         reset_core,
     output logic         vector_valid,
@@ -16,6 +17,7 @@ module bcc_sample_fifo (
 );
 
     logic [127:0] storage [8];
+    logic         storage_clk;
     logic [3:0]   write_binary;
     logic [3:0]   write_gray;
     logic [3:0]   write_next;
@@ -89,8 +91,18 @@ module bcc_sample_fifo (
         end
     end
 
-    // Storage
-    always_ff @(posedge adc_clk) begin
+    // Storage, on its own gated branch
+    // The 1,024 storage flops take most of the adc_clk power in a downlink
+    // slot, where no vector arrives, so their clock runs only in a cycle
+    // that writes.
+    bcc_clock_gate u_gate_storage (
+        .clk         (adc_clk),
+        .enable      (write_accept),
+        .test_enable (test_enable),
+        .gated_clk   (storage_clk)
+    );
+
+    always_ff @(posedge storage_clk) begin
         if (write_accept) begin
             storage[write_binary[2:0]] <= rx_data;
         end
