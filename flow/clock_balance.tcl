@@ -21,14 +21,15 @@ proc late_mean {pins} {
 }
 
 # Pins ahead of which a branch is delayed: the gate's clock input, the input
-# of the ungated branch's first buffer, or every load of a clock port
+# of an ungated branch's first buffer, or every load of the cfg_clk port
 proc entry_pins {branch} {
     set block [ord::get_db_block]
     switch $branch {
         free    -
         sram    { return [list [[$block findInst core_clk_${branch}_root] findITerm A]] }
-        cfg_clk -
-        adc_clk { return [[[$block findBTerm $branch] getNet] getITerms] }
+        cfg_clk     { return [[[$block findBTerm cfg_clk] getNet] getITerms] }
+        adc_free    { return [list [[$block findInst adc_clk_free_root] findITerm A]] }
+        adc_storage { return [list [[$block findInst u_sample_fifo/u_gate_storage/u_icg] findITerm CLK]] }
         default { return [list [[$block findInst u_clock_ctrl/u_gate_$branch/u_icg] findITerm CLK]] }
     }
 }

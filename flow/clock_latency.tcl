@@ -31,7 +31,8 @@ proc clock_branch::sinks {net} {
 }
 
 # Branch name to sink pins: core_clk by region (the ungated branch as free
-# for the registers and sram for the SRAMs), then cfg_clk and adc_clk
+# for the registers and sram for the SRAMs), then cfg_clk, and adc_clk as
+# adc_free and adc_storage
 proc clock_branch::branches {} {
     variable regions
     set block  [ord::get_db_block]
@@ -47,8 +48,16 @@ proc clock_branch::branches {} {
         }
         dict set result $region $pins
     }
-    foreach clock {cfg_clk adc_clk} {
-        dict set result $clock [clock_branch::sinks [[$block findBTerm $clock] getNet]]
+    dict set result cfg_clk [clock_branch::sinks [[$block findBTerm cfg_clk] getNet]]
+
+    # adc_clk in two branches: the ungated flops, and the FIFO storage behind
+    # its own gate
+    foreach branch {free storage} {
+        set net [$block findNet adc_clk_$branch]
+        if {$net eq "NULL"} {
+            utl::error FLW 941 "clock net adc_clk_$branch not found"
+        }
+        dict set result adc_$branch [clock_branch::sinks $net]
     }
     return $result
 }

@@ -143,6 +143,38 @@ foreach region $regions {
     incr slot
 }
 
+# ------------------------------------------------------------------------------
+# adc_clk root
+# ------------------------------------------------------------------------------
+
+# The sample FIFO's storage gate hangs on the adc_clk pin's net beside a root
+# buffer for the other adc_clk flops, so that each branch gets a tree of its
+# own and can be balanced alone
+set storage_gate [$block findInst u_sample_fifo/u_gate_storage/u_icg]
+if {$storage_gate eq "NULL"} {
+    utl::error FLW 934 "clock gate of the FIFO storage not found"
+}
+[[$storage_gate findITerm GCLK] getNet] rename adc_clk_storage
+
+set adc_net  [[$block findBTerm adc_clk] getNet]
+set adc_box  [[lindex [[$block findBTerm adc_clk] getBPins] 0] getBBox]
+set adc_x    [expr {[microns [$adc_box xMax]] + $root_inset}]
+set adc_y    [microns [$adc_box yCenter]]
+set adc_buf  [odb::dbInst_create $block [$db findMaster $free_master] adc_clk_free_root]
+set adc_free [odb::dbNet_create $block adc_clk_free]
+$adc_free setSigType CLOCK
+
+foreach iterm [$adc_net getITerms] {
+    if {[$iterm getInst] eq $storage_gate} continue
+    $iterm disconnect
+    $iterm connect $adc_free
+}
+[$adc_buf findITerm A] connect $adc_net
+[$adc_buf findITerm Y] connect $adc_free
+
+move_to $adc_buf      $adc_x $adc_y
+move_to $storage_gate $adc_x [expr {$adc_y - $gate_pitch}]
+
 detailed_placement
 
 # ------------------------------------------------------------------------------

@@ -71,9 +71,10 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 
 # One tree for each leaf net of the trunk: the ungated branch, the five gated
-# regions and the two other clocks. The trunk itself is left as placed.
+# regions, cfg_clk, and the two branches of adc_clk (its ungated flops and the
+# gated FIFO storage). The trunks themselves are left as placed.
 CLOCK_LEAF_NETS = core_clk_free core_clk_sram core_clk_comb core_clk_meas \
-                  core_clk_search core_clk_seq core_clk_table cfg_clk adc_clk
+                  core_clk_search core_clk_seq core_clk_table cfg_clk adc_clk_free adc_clk_storage
 CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
                   BUFx24_ASAP7_75t_L
 

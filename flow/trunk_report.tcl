@@ -57,11 +57,15 @@ proc measure_part {mode corner odb sdc part} {
         lassign [clock_branch::summary $pins] least mean most
         puts $out [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f" $branch [llength $pins] $least $mean $most [expr {$most - $least}]]
         dict lappend domains scan_clk {*}$pins
-        if {$branch ni {cfg_clk adc_clk}} { dict lappend domains core_clk {*}$pins }
+        if {$branch in {adc_free adc_storage}} {
+            dict lappend domains adc_clk {*}$pins
+        } elseif {$branch ne "cfg_clk"} {
+            dict lappend domains core_clk {*}$pins
+        }
     }
 
     # Clock rows: every register and SRAM that the clock reaches, gated
-    # branches included; cfg_clk and adc_clk have one branch each
+    # branches included; cfg_clk has one branch, and adc_clk two
     if {$mode ne "shift"} {
         dict unset domains scan_clk
     }
@@ -155,7 +159,7 @@ proc check_report {file} {
     close $in
 
     # Sections and rows that must be there
-    set branch_rows {comb meas search seq table free sram cfg_clk adc_clk core_clk}
+    set branch_rows {comb meas search seq table free sram cfg_clk adc_free adc_storage adc_clk core_clk}
     foreach mode $::modes {
         foreach corner $::corners {
             set rows $branch_rows
