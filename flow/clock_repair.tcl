@@ -22,9 +22,14 @@ report_clock_latency -digits 1
 # ------------------------------------------------------------------------------
 
 # Under case analysis scan_en is a constant, whose slew no repair looks at,
-# while sign-off holds its pins to the slew limit in both modes
+# while sign-off holds its pins to the slew limit in both modes. Its long
+# nets are routed mostly on M2 and M3, which are more resistive than the
+# platform's average signal wire, so the repair estimates them on M2.
 unset_case_analysis [get_ports scan_en]
+set_wire_rc -signal -layer M2
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
@@ -52,6 +57,24 @@ foreach port {rst_core_n rst_cfg_n rst_adc_n} {
     }
 }
 set_dont_touch $delays
+
+# The FIFO's synchronizers into core_clk take their inputs from the ungated
+# adc_clk flops, whose branch ends up to 30 ps ahead of core_clk's latest
+# flops. Shift mode times these crossings with hold, so each synchronizer
+# input gets one delay stage, far inside the crossing bound of one core
+# period.
+set crossing_delays {}
+foreach sync {u_sync_to_read u_sync_drops} {
+    foreach inst [$block getInsts] {
+        if {![string match "u_sample_fifo/$sync/stage_1*" [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend crossing_delays [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
+            -load_pins [get_pins "[$inst getName]/D"] \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name ${sync}_hold -net_name ${sync}_hold]
+    }
+}
+set_dont_touch $crossing_delays
 
 # ------------------------------------------------------------------------------
 # Setup and hold repair

@@ -208,7 +208,6 @@ foreach port [get_ports {cw_valid cw_data[*]}] {
     }
 }
 utl::info FLW 968 "east outputs, second pass: [llength $removed] stages removed, [llength $added] added"
-if {[llength $removed] + [llength $added] == 0} return
 
 global_route -start_incremental
 foreach name $added {
@@ -218,6 +217,10 @@ foreach name $added {
 if {[llength $removed] > 0} {
     remove_buffers {*}$removed
 }
+
+# A routed net can take a detour that the placement estimate did not see, so
+# slew and capacitance are repaired once more on the extracted wires
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1

@@ -82,7 +82,8 @@ proc port_net {block port} {
 }
 
 # The scan outputs are tied low in the RTL: the tie cell goes, and the last
-# flop of the chain drives the port
+# flop of the chain drives the port through a buffer of its own, since the
+# flow buffers the ports before the chains exist
 proc drive_port {block port net} {
     set bterm [$block findBTerm $port]
     set old [$bterm getNet]
@@ -96,7 +97,16 @@ proc drive_port {block port net} {
             if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
         }
     }
-    $bterm connect $net
+
+    set name   [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
+    set out    [odb::dbNet_create $block ${name}_net]
+    set box    [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $bterm connect $out
 }
 
 set report {}
