@@ -319,6 +319,10 @@ All units follow these rules.
    capture their read data belong to the reader's region.
 7. Signals from cfg_clk to core_clk cross synchronously and are stable for
    two core cycles. adc_clk is crossed only in the sample FIFO.
+8. The sample FIFO's storage has a gate of its own in adc_clk, u_gate_storage,
+   whose ENA is the write side's accept and whose SE is scan_en. The storage
+   flops therefore take a clock edge only in a cycle that writes a vector.
+   The pointers, flags and drop counter stay on the ungated adc_clk.
 
 5. Memories
 ===========
@@ -443,7 +447,9 @@ The ungated branch feeds the sample FIFO's read side, the symbol control, the
 strobe and symbol counter, the ser_status registers, the swept set and the
 bank arbitration, the search's request latch, the enable flops, the reset
 synchronizers and the clock pins of all 13 SRAMs. The FIFO flags need a
-free-running clock, which is why the read side stays ungated.
+free-running clock, which is why the read side stays ungated. In adc_clk the
+FIFO storage sits behind its own gate (section 4.2), and the write side's
+pointers and flags are ungated.
 
 7.2 Enable flops and enable slack
 ---------------------------------
@@ -582,8 +588,10 @@ uplink regions gated and no samples, and must be at most 18% of the
 standard-cell power at full uplink load. In a downlink slot the comb, meas,
 search and table gates are shut, and seq opens for 7 cycles in 9,480 (0.07%).
 What still runs is the trunk up to the gates, the ungated branch (about a
-tenth of the core_clk flops, section 7.3), the adc_clk and cfg_clk trees and
-leakage. Leakage is the part that the gates do not cut, and it grows with the
+tenth of the core_clk flops, section 7.3), the cfg_clk tree, the adc_clk tree
+up to the FIFO storage gate, and leakage. Without that gate the 1,024 storage
+flops kept their clock in the downlink slot, and the idle figure was 22.3% of
+full load (run record r05). Leakage is the part that the gates do not cut, and it grows with the
 share of SLVT cells, which must be at most 25% of all cells.
 
 Both figures are measured by the project's scripts. The idle and load windows
