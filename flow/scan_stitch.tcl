@@ -132,3 +132,6 @@ dict for {clock chains} $chain_plan {
 foreach line $report {
     utl::info FLW 920 $line
 }
+
+# The scan output buffers need their supply pins on the grid's nets
+global_connect
