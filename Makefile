@@ -146,7 +146,8 @@ routed-image: $(RESULTS)/6_final.def
 	$(LAYOUT) run OPENROAD_EXE=$$(command -v $(VIEWER_EXE)) OPENROAD_ARGS="-no_init -gui -threads 2" \
 	    QT_QPA_PLATFORM=offscreen RUN_SCRIPT=$(abspath flow/routed_image.tcl) \
 	    RUN_LOG_NAME_STEM=6_image ROUTED_IMAGE=$(ROUTED_IMAGE)
-	convert $(ROUTED_IMAGE) -resize 272x $(basename $(ROUTED_IMAGE))_small.png
+	for image in $(basename $(ROUTED_IMAGE)) $(basename $(ROUTED_IMAGE))_clock; do \
+	    convert $$image.png -resize 272x $${image}_small.png || exit 1; done
 
 # ------------------------------------------------------------------------------
 # Clock trunk report
