@@ -231,7 +231,7 @@ last written.
 ===================
 
 The figures that these notes left to later runs were measured on the
-layout of sign-off run 4 and are listed below. The run records are in
+layout of sign-off run 5 and are listed below. The run records are in
 runs/.
 
 .. table:: Measured figures
@@ -240,9 +240,9 @@ runs/.
    Figure                    Value                                            From
    ========================  ===============================================  ======================
    Outline                   Die 147.96 x 272.16 um, core 145.80 x 270.00 um  Floorplan, RTL freeze
-   Cells, COMBINER_CMULS     59,330 cells after synthesis at 4                First synthesis (r01)
-   core_clk insertion delay  155.9 to 180.6 ps at FF, 281.6 to 302.8 at SS    Trunk report (r05)
+   Cells, COMBINER_CMULS     59,561 cells after synthesis at 4                Synthesis (r01, r06)
+   core_clk insertion delay  146.0 to 183.4 ps at FF, 264.6 to 298.8 at SS    Trunk report (r06)
    Straps on M8 and M9       2.0 um wide, 21.6 um pitch for each net          Power grid script, LEF
-   Static IR drop            2.27% on VDD, 1.68% on VSS                       Sign-off run 4
-   Idle power                22.3% of full load, over the 18% limit           Idle-power check (r05)
+   Static IR drop            2.27% on VDD, 1.68% on VSS                       Sign-off run 5
+   Idle power                16.6% of full load (limit 18%)                   Idle-power check (r06)
    ========================  ===============================================  ======================

@@ -591,7 +591,7 @@ What still runs is the trunk up to the gates, the ungated branch (about a
 tenth of the core_clk flops, section 7.3), the cfg_clk tree, the adc_clk tree
 up to the FIFO storage gate, and leakage. Without that gate the 1,024 storage
 flops kept their clock in the downlink slot, and the idle figure was 22.3% of
-full load (run record r05). Leakage is the part that the gates do not cut, and it grows with the
+full load (run record r05). With the gate it is 16.6% (run record r06). Leakage is the part that the gates do not cut, and it grows with the
 share of SLVT cells, which must be at most 25% of all cells.
 
 Both figures are measured by the project's scripts. The idle and load windows

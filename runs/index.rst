@@ -19,13 +19,16 @@ that ``make routed-image`` writes for that layout.
    r03     Clock trunk, routing, sign-off runs 1, 2    +2.1      -10.6     0            23 checks passed in run 2
    r04     Layout F, sign-off run 3                    +3.4      -11.8     0            26 passed, cw hold missed
    r05     SLVT output paths, sign-off run 4           +3.6      +2.4      0            SIGNOFF PASS, 28 passed
+   r06     FIFO storage gate, sign-off run 5           +4.0      +2.4      0            SIGNOFF PASS, idle 16.6%
    ======  ==========================================  ========  ========  ===========  ===========================
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit 3affe0a, the last commit that changed
-``rtl/``, as of sign-off run 4 (r05). The frozen outline is a die of
-147.96 x 272.16 um (40,268.8 um2) around a core of 145.80 x 270.00 um
-(39,366 um2). From here on an RTL change needs a reason from a report, a
+The RTL was frozen at commit 3affe0a, the last commit that changed
+``rtl/`` before sign-off run 4 (r05). One change has been made since, with
+its reason in its commit: the sample FIFO's storage gate (commit e833c86,
+r06), after the idle-power check failed at 22.3%. The frozen outline is a
+die of 147.96 x 272.16 um (40,268.8 um2) around a core of 145.80 x 270.00
+um (39,366 um2). Any further RTL change needs a reason from a report, a
 review or a failing test, written in its commit, and coverage runs in CI.
