@@ -7,7 +7,11 @@ figures of each are listed below. Setup slack is at SS and hold slack at
 FF, both in func mode, in ps. ``signoff.csv`` holds the figures of the last
 whole sign-off run, written by the command itself with ``--record``, and
 ``layout.png`` and ``layout_clock.png`` are 272-pixel copies of the pictures
-that ``make routed-image`` writes for that layout.
+that ``make routed-image`` writes for that layout. ``placed.png`` and
+``placed_report.txt`` come from ``make place-review`` on the placed design of
+the same flow: the placed picture, the head of the func timing report (setup
+met, worst hold -6.1 ps before repair) and the global-route congestion (20.8%
+of the resource, no overflow).
 
 .. table:: Runs
 
