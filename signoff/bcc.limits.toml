@@ -143,3 +143,9 @@ max    = 9480
 [[goal]]
 figure = "macro_area_um2"
 min    = 11586.0
+
+# Outline frozen at RTL freeze: 147.96 x 272.16 um die around a 145.80 x
+# 270.00 um core, about 1:2 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 40269.0
