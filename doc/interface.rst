@@ -166,7 +166,11 @@ the number of vectors that a counted open symbol still needs.
    Delayed strobe, counted symbol, R > 4       The open symbol closes and the new symbol opens
                                                at once. BOUNDARY_ERRORS counts one.
    Delayed strobe, counted symbol, 0 < R <= 4  The new symbol waits and opens right after the
-                                               open symbol's last vector
+   and no symbol waiting                       open symbol's last vector
+   Delayed strobe while a new symbol waits     The delayed strobe is dropped and
+                                               BOUNDARY_ERRORS counts one. The waiting symbol
+                                               keeps its place and opens right after the open
+                                               symbol's last vector.
    Delayed strobe while the read side waits    The new symbol opens at once
    Last vector of a counted symbol, no         The symbol closes and the read side waits,
    symbol waiting                              popping nothing, for at most 8 cycles
@@ -174,6 +178,15 @@ the number of vectors that a counted open symbol still needs.
    strobe                                      and discards until a delayed strobe opens a
                                                symbol.
    ==========================================  ==============================================
+
+A delayed strobe that comes while a new symbol waits has no vectors of its
+own, because the vectors that follow the open symbol belong to the waiting
+one. Its schedule word is not used on the sample side. A data symbol in it
+gives no layer sample and no layer_first, and a sweep symbol in it writes no
+entry, so its beam does not join the swept set. The sequencer has still sent
+its codeword, and a search that its strobe starts begins at the waiting
+symbol's opening (section 5.3). A dropped delayed strobe is seen only as the
+count in BOUNDARY_ERRORS.
 
 A symbol's delayed strobe therefore only aligns the first symbol of a burst
 of samples. Later boundaries fall exactly where the vector count puts them,

@@ -73,6 +73,7 @@ module bcc_symbol_ctrl (
     logic        strobe_open_now;
     logic        strobe_waits;
     logic        strobe_error;
+    logic        strobe_dropped;
     logic        replace_error;
     logic        hold_timeout;
     logic        open_new;
@@ -143,8 +144,11 @@ module bcc_symbol_ctrl (
     assign last_vector   = counted_open & open_pop & (open_remaining == 13'd1);
     assign beyond_window = (open_remaining > 13'd5) | ((open_remaining == 13'd5) & ~open_pop);
 
-    assign strobe_open_now = delayed_strobe & (~counted_open | last_vector | beyond_window);
-    assign strobe_waits    = delayed_strobe & ~strobe_open_now;
+    // A delayed strobe that finds a symbol already waiting has no vectors of
+    // its own, so it is dropped and the waiting symbol keeps its place
+    assign strobe_dropped  = delayed_strobe & next_valid;
+    assign strobe_open_now = delayed_strobe & ~next_valid & (~counted_open | last_vector | beyond_window);
+    assign strobe_waits    = delayed_strobe & ~next_valid & ~strobe_open_now;
     assign strobe_error    = delayed_strobe & counted_open & beyond_window;
     assign hold_timeout    = hold_active & ~delayed_strobe & (hold_count == 3'd7);
 
@@ -252,7 +256,7 @@ module bcc_symbol_ctrl (
             boundary_errors <= '0;
         end else begin
             discard_count   <= discard_count + {15'd0, discard};
-            boundary_errors <= boundary_errors + {15'd0, replace_error} + {15'd0, strobe_error | hold_timeout};
+            boundary_errors <= boundary_errors + {15'd0, replace_error} + {15'd0, strobe_error | strobe_dropped | hold_timeout};
         end
     end
 
