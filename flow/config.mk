@@ -105,9 +105,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/east_hold.tcl
 
 # ps of slack that the delay stages on the cw outputs aim at, hold at the
-# fast corner and setup at the slow one, on extracted wires
-export EAST_HOLD_TARGET ?= 4.0
-export EAST_SETUP_FLOOR ?= 4.0
+# fast corner and setup at the slow one, on extracted wires. The flow's
+# extraction reads these outputs about 2 ps better than sign-off's, so the
+# targets sit 2 ps above the 4 ps that sign-off should show.
+export EAST_HOLD_TARGET ?= 6.0
+export EAST_SETUP_FLOOR ?= 6.0
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -21,6 +21,7 @@ set hold_target $::env(EAST_HOLD_TARGET)
 set setup_floor $::env(EAST_SETUP_FLOOR)
 set cost_ratio  2.1
 set delay_cell  BUFx2_ASAP7_75t_SL
+set scan_cell   BUFx2_ASAP7_75t_R
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -190,28 +191,50 @@ write_spef $spef
 read_spef $spef
 file delete $spef
 
+# Where both sides of an output miss, the stage count that leaves the
+# larger of the two smaller margins wins.
 set removed {}
 set added   {}
 foreach port [get_ports {cw_valid cw_data[*]}] {
     set name  [get_full_name $port]
     set hold  [get_property $port slack_min]
     set setup [get_property $port slack_max]
-    if {$setup < $setup_floor && $hold - $gain >= $hold_target} {
+    if {$setup < $setup_floor && $hold - $gain > $setup} {
         foreach inst [east_chain $name] {
             if {[string match east_hold* [$inst getName]]} {
                 lappend removed [$inst getName]
                 break
             }
         }
-    } elseif {$hold < $hold_target && $setup - $cost >= $setup_floor} {
+    } elseif {$hold < $hold_target && $setup - $cost > $hold} {
         lappend added $name
     }
 }
 utl::info FLW 968 "east outputs, second pass: [llength $removed] stages removed, [llength $added] added"
 
+# A port register also launches the scan hop to the next register of its
+# chain. That hop's hold was repaired for the slower register, and the SLVT
+# twin can take it below the target, so a delay stage goes ahead of each
+# scan input that now misses.
+set scan_inputs {}
+foreach pin [get_pins -hierarchical */SI] {
+    if {[get_property $pin slack_min] < $hold_target} {
+        lappend scan_inputs [get_full_name $pin]
+    }
+}
+utl::info FLW 969 "scan inputs: [llength $scan_inputs] delay stages after the SLVT swap"
+
 global_route -start_incremental
 foreach name $added {
     east_stage [east_entry $name]
+}
+foreach name $scan_inputs {
+    set pin  [get_pins $name]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set box  [$inst getBBox]
+    insert_buffer -buffer_cell $scan_cell -load_pins $pin \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name scan_hold -net_name scan_hold
 }
 # An empty list would take every buffer out, the clock tree too
 if {[llength $removed] > 0} {
