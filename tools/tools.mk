@@ -47,17 +47,19 @@ export EXTRACT_ARGS = -allow_connection_faults
 # ------------------------------------------------------------------------------
 
 # The checker refuses paths through links and inputs in its working folder
-EQ_DIR   = $(realpath $(BUILD_DIR))/eqcheck
+EQ_DIR  ?= $(realpath $(BUILD_DIR))/eqcheck
 EQ_LIBS  = $(filter-out %fakeram_256x64.lib %fakeram7_256x32.lib %fakeram_256x128.lib,$(SLOW_LIB_FILES))
 EQ_BOXES = $(filter %fakeram_256x64.lib %fakeram7_256x32.lib %fakeram_256x128.lib,$(SLOW_LIB_FILES))
 EQ_WALL ?= 900
+EQ_ODB  ?= 3_3_place_gp.odb
 
 .PHONY: equivalence
-equivalence: $(RESULTS)/3_3_place_gp.odb $(RTL_FILES)
+equivalence: $(RESULTS)/$(EQ_ODB) $(RTL_FILES)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in $(EQ_DIR)/out
 	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=3_netlist \
-	    NETLIST_ODB=3_3_place_gp.odb NETLIST_OUT=$(EQ_DIR)/in/net_full.v > /dev/null
+	    NETLIST_ODB=$(EQ_ODB) NETLIST_OUT=$(EQ_DIR)/in/net_full.v > /dev/null
 	python3 tools/drop_outputs.py $(EQ_DIR)/in/net_full.v $(EQ_DIR)/in/net.v $(DESIGN_NAME) scan_out
+	$(if $(EQ_BREAK),python3 $(EQ_BREAK)/generate.py $(EQ_DIR)/in/net.v)
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(filter %SEQ_RVT_SS_nldm_220123.lib,$(EQ_LIBS)) $(EQ_BOXES)) \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(abspath $(RTL_FILES))
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
@@ -80,6 +82,20 @@ equivalence: $(RESULTS)/3_3_place_gp.odb $(RTL_FILES)
 	  echo "log_file: 'out/eqcheck.log'"; } > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(PINNED) $(EQCHECK_EXE) --config job.yaml > out/run.log 2>&1; \
 	    status=$$?; grep -E "Verdict" out/run.log; exit $$status
+
+# The routed netlist too, with its clock tree, hold buffers and ECO stages
+.PHONY: equivalence-final equivalence-final-bad
+equivalence-final: $(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory equivalence EQ_ODB=6_final.odb EQ_DIR=$(realpath $(BUILD_DIR))/eqcheck_final
+
+# The check must reject the routed netlist with one gate changed
+EQ_BAD_CASE = tests/cases/equivalence_gate_swapped
+
+equivalence-final-bad: $(RESULTS)/6_final.odb
+	if $(MAKE) --no-print-directory equivalence EQ_ODB=6_final.odb EQ_DIR=$(realpath $(BUILD_DIR))/eqcheck_bad \
+	    EQ_BREAK=$(EQ_BAD_CASE) > $(BUILD_DIR)/equivalence_bad.log 2>&1; then \
+	    echo "equivalence passed a changed netlist"; exit 1; fi
+	grep -F "$$(cat $(EQ_BAD_CASE)/expected.txt)" $(realpath $(BUILD_DIR))/eqcheck_bad/out/run.log
 
 # ------------------------------------------------------------------------------
 # Four-state simulation for the project's checks
