@@ -306,29 +306,56 @@ place-review: place-timing $(RESULTS)/3_place.def
 # Floorplan and scan check
 # ------------------------------------------------------------------------------
 
-CHECK_UTIL_MIN ?= 0.45
-CHECK_UTIL_MAX ?= 0.70
+# Utilization of core area by cells, taps and macros, and height over width
+# of core and die
+START_UTIL     ?= 0.520 0.540
+PLACED_UTIL    ?= 0.530 0.560
+OUTLINE_ASPECT ?= 1.80 2.20
 BAD_CASE        = tests/cases/floorplan_macro_mx
+UTIL_BAD_CASE   = tests/cases/floorplan_core_wide
 
-check_floorplan = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=$(2) \
-                  CHECK_DEF=$(abspath $(1)) CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX)
+# $(1) stage (floorplan or placed), $(2) DEF, $(3) log name
+check_floorplan = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=$(3) \
+                  CHECK_STAGE=$(1) CHECK_DEF=$(abspath $(2)) CHECK_ASPECT="$(OUTLINE_ASPECT)" \
+                  CHECK_UTIL="$(if $(filter floorplan,$(1)),$(START_UTIL),$(PLACED_UTIL))"
+
+$(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb flow/floorplan_def.tcl
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/floorplan_def.tcl) RUN_LOG_NAME_STEM=2_floorplan_def
 
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/placed_review.tcl
 	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/placed_review.tcl) RUN_LOG_NAME_STEM=3_review
 
-.PHONY: floorplan-check floorplan-check-bad
-floorplan-check: $(RESULTS)/3_place.def
-	$(call check_floorplan,$<,3_floorplan_check) > /dev/null || status=1; \
-	grep -E "^(utilization|chain|FLOORPLAN CHECK)" $(LOGS)/3_floorplan_check.log; exit $${status:-0}
+.PHONY: floorplan-check floorplan-check-bad floorplan-check-util-bad
+floorplan-check: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+	$(call check_floorplan,floorplan,$<,2_floorplan_check) > /dev/null || status=1; \
+	$(call check_floorplan,placed,$(word 2,$^),3_floorplan_check) > /dev/null || status=1; \
+	grep -h -E "^(utilization|aspect|chain|FLOORPLAN CHECK)" $(LOGS)/2_floorplan_check.log \
+	    $(LOGS)/3_floorplan_check.log; exit $${status:-0}
 
 # The check must reject a layout with a codebook mirrored about X
 floorplan-check-bad: $(RESULTS)/3_place.def
 	mkdir -p $(BUILD_DIR)/cases
 	python3 $(BAD_CASE)/generate.py $< $(BUILD_DIR)/cases/macro_mx.def
-	if $(call check_floorplan,$(BUILD_DIR)/cases/macro_mx.def,3_floorplan_check_bad) > /dev/null; then \
+	if $(call check_floorplan,placed,$(BUILD_DIR)/cases/macro_mx.def,3_floorplan_check_bad) > /dev/null; then \
 	    echo "floorplan check passed a mirrored macro"; exit 1; fi
 	grep "FLOORPLAN CHECK FAILED" $(LOGS)/3_floorplan_check_bad.log
 	grep -q -F "$$(cat $(BAD_CASE)/expected.txt)" $(LOGS)/3_floorplan_check_bad.log
+
+# The check must reject a floorplan and a placed design whose core is a
+# tenth wider, on utilization and on aspect ratio
+floorplan-check-util-bad: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+	mkdir -p $(BUILD_DIR)/cases
+	python3 $(UTIL_BAD_CASE)/generate.py $< $(BUILD_DIR)/cases/core_wide_floorplan.def
+	python3 $(UTIL_BAD_CASE)/generate.py $(word 2,$^) $(BUILD_DIR)/cases/core_wide_placed.def
+	if $(call check_floorplan,floorplan,$(BUILD_DIR)/cases/core_wide_floorplan.def,2_floorplan_check_wide) \
+	        > /dev/null; then echo "floorplan check passed a floorplan with a wider core"; exit 1; fi
+	if $(call check_floorplan,placed,$(BUILD_DIR)/cases/core_wide_placed.def,3_floorplan_check_wide) \
+	        > /dev/null; then echo "floorplan check passed a placed design with a wider core"; exit 1; fi
+	grep -h "FLOORPLAN CHECK FAILED" $(LOGS)/2_floorplan_check_wide.log $(LOGS)/3_floorplan_check_wide.log
+	while read -r line; do \
+	    cat $(LOGS)/2_floorplan_check_wide.log $(LOGS)/3_floorplan_check_wide.log | grep -q -F "$$line" \
+	        || { echo "not reported: $$line"; exit 1; }; \
+	done < $(UTIL_BAD_CASE)/expected.txt
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -345,7 +372,7 @@ ci-early: $(RESULTS)/3_place.def
 	rm -rf $(EARLY_DIR)
 	$(PINNED) signoff run signoff/bcc.toml --early $< --out $(EARLY_DIR) -j 4
 
-ci-floorplan-check: floorplan-check floorplan-check-bad
+ci-floorplan-check: floorplan-check floorplan-check-bad floorplan-check-util-bad
 
 # ------------------------------------------------------------------------------
 # Testbench and sign-off

@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_floorplan.tcl    Placed design against floorplan and scan targets
+# check_floorplan.tcl    Floorplan and placed design against layout targets
 # ==============================================================================
 
 read_lef $::env(TECH_LEF)
@@ -21,9 +21,26 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
+proc verdict {summary} {
+    foreach failure $::failures {
+        puts "FLOORPLAN CHECK FAILED: $failure"
+    }
+    if {[llength $::failures] > 0} {
+        exit 1
+    }
+    puts "FLOORPLAN CHECK PASSED: $summary"
+    exit 0
+}
+
 # ------------------------------------------------------------------------------
-# Utilization
+# Utilization and aspect ratio
 # ------------------------------------------------------------------------------
+
+# The floorplan DEF is checked for these two alone, since its cells are not
+# placed yet and its chains are not stitched
+set stage [dict get {floorplan "at the floorplan" placed "after placement"} $::env(CHECK_STAGE)]
+lassign $::env(CHECK_UTIL) util_min util_max
+lassign $::env(CHECK_ASPECT) aspect_min aspect_max
 
 set core      [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -34,9 +51,24 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
-puts [format "utilization %.1f%% of %.0f um2" [expr {100 * $utilization}] $core_area]
-if {$utilization < $::env(CHECK_UTIL_MIN) || $utilization > $::env(CHECK_UTIL_MAX)} {
-    fail [format "utilization %.3f is outside %s to %s" $utilization $::env(CHECK_UTIL_MIN) $::env(CHECK_UTIL_MAX)]
+puts [format "utilization %.2f%% of %.0f um2 %s, %.1f%% to %.1f%% allowed" \
+          [expr {100 * $utilization}] $core_area $stage [expr {100 * $util_min}] [expr {100 * $util_max}]]
+if {$utilization < $util_min || $utilization > $util_max} {
+    fail [format "utilization %s is %.2f%%, outside %.1f%% to %.1f%%" \
+              $stage [expr {100 * $utilization}] [expr {100 * $util_min}] [expr {100 * $util_max}]]
+}
+
+foreach {name box} [list core $core die [$block getDieArea]] {
+    set aspect [expr {double([$box dy]) / [$box dx]}]
+    puts [format "aspect %-4s %.2f x %.2f um, height/width %.3f, %.2f to %.2f allowed" \
+              $name [um [$box dx]] [um [$box dy]] $aspect $aspect_min $aspect_max]
+    if {$aspect < $aspect_min || $aspect > $aspect_max} {
+        fail [format "%s height/width is %.3f, outside %.2f to %.2f" $name $aspect $aspect_min $aspect_max]
+    }
+}
+
+if {$::env(CHECK_STAGE) eq "floorplan"} {
+    verdict [format "%.2f%% of the core %s" [expr {100 * $utilization}] $stage]
 }
 
 # ------------------------------------------------------------------------------
@@ -289,10 +321,4 @@ if {[llength $core_lengths] == 8} {
 # Verdict
 # ------------------------------------------------------------------------------
 
-foreach failure $failures {
-    puts "FLOORPLAN CHECK FAILED: $failure"
-}
-if {[llength $failures] > 0} {
-    exit 1
-}
-puts "FLOORPLAN CHECK PASSED: [llength $macros] macros, $stitched flops on 10 chains"
+verdict "[llength $macros] macros, $stitched flops on 10 chains"
