@@ -9,13 +9,14 @@ combines them into two uplink layers with 2 x 4 complex weights, measures the
 receive beams during sweep symbols, searches the best beam pair and its
 weights, and sends a 512-bit RF control codeword on every symbol strobe.
 
-The block is one flat ASAP7 design with the top module ``bcc``, about 50,000
-standard cells and 13 SRAM macros, clocked at 1.0625 GHz. It is taken from RTL
-to GDS with OpenROAD-flow-scripts and the project's own Tcl hooks, and signed
-off as one level named ``bcc``, with no partition. The ports and registers
-are defined bit for bit in the Interface Specification, and this plan does
-not repeat them. Cell counts and the outline in this plan are estimates until
-the first synthesis, whose figures replace them.
+The block is one flat ASAP7 design with the top module ``bcc``, 59,601
+standard cells and 13 SRAM macros after synthesis, clocked at 1.0625 GHz. It
+is taken from RTL to GDS with OpenROAD-flow-scripts and the project's own Tcl
+hooks, and signed off as one level named ``bcc``, with no partition. The ports
+and registers are defined bit for bit in the Interface Specification, and this
+plan does not repeat them. The requirement's figure of about 50,000 cells was
+an estimate. Section 3.1 gives the measured cells of each unit against the
+plan's estimates.
 
 1. Clocks and modes
 ===================
@@ -89,29 +90,104 @@ is bounded to one core period (941 ps) and has no hold check.
 3.1 Units
 ---------
 
-The units, their modules and clocks are listed below. The cell figures are the
-plan's estimates for four complex multipliers and add up to 40,800 cells.
+The units, their modules and clocks are listed below with the plan's
+estimates for four complex multipliers and the cells measured in the synthesis
+of the current RTL at COMBINER_CMULS 4. That synthesis gives 59,614 cells,
+which are 59,601 standard cells and the 13 SRAM macros. The macros are left
+out of the table, and the top level row holds the cells that synthesis places
+in ``bcc`` itself. The measured column is printed by scripts/unit_cells.py
+from the hierarchical netlist of the synthesis, with every cell below an
+instance counted in the unit of that instance.
 
 .. table:: Units
 
-   ===========================  ================================  ======================  ==========================================  ==========
-   Unit                         Modules                           Clock                   Function                                    Est. cells
-   ===========================  ================================  ======================  ==========================================  ==========
-   Sample path                  bcc_sample_fifo, bcc_symbol_ctrl  adc_clk write,          8 x 128-bit flop FIFO, Gray pointers,       2,800
+   ===========================  ================================  ======================  ==========================================  ==========  ======  ===============
+   Unit                         Modules                           Clock                   Function                                    Est. cells  Cells   Difference
+   ===========================  ================================  ======================  ==========================================  ==========  ======  ===============
+   Sample path                  bcc_sample_fifo, bcc_symbol_ctrl  adc_clk write,          8 x 128-bit flop FIFO, Gray pointers,       2,800       3,958   +1,158 (+41%)
                                                                   core_clk read           reset handshake, sample-side symbols
-   Combiner                     bcc_combiner, bcc_cmul            core_clk (comb)         COMBINER_CMULS complex 16 x 16              14,000
+   Combiner                     bcc_combiner, bcc_cmul            core_clk (comb)         COMBINER_CMULS complex 16 x 16              14,000      12,859  -1,141 (-8%)
                                                                                           multipliers, adder tree, round, saturate
-   Measurement                  bcc_measure                       core_clk (meas)         Rounding to 8 bits, 4 powers and 6 cross-   9,000
+   Measurement                  bcc_measure                       core_clk (meas)         Rounding to 8 bits, 4 powers and 6 cross-   9,000       10,051  +1,051 (+12%)
                                                                                           correlations, 16 accumulators, entry write
-   Search                       bcc_search                        core_clk (search)       Top 4 beams per subarray, CORDIC, pair      7,000
+   Search                       bcc_search                        core_clk (search)       Top 4 beams per subarray, CORDIC, pair      7,000       25,492  +18,492 (+264%)
                                                                                           score, install
-   Sequencer                    bcc_sequencer                     core_clk (seq)          Strobe, symbol counter, schedule and        2,500
+   Sequencer                    bcc_sequencer                     core_clk (seq)          Strobe, symbol counter, schedule and        2,500       1,756   -744 (-30%)
                                                                                           codebook reads, 513 east port registers
-   Register and table access    bcc_axi_regs, bcc_table_access    cfg_clk, core_clk       AXI4-Lite slave, registers, weight sets,    5,000
+   Register and table access    bcc_axi_regs, bcc_table_access    cfg_clk, core_clk       AXI4-Lite slave, registers, weight sets,    5,000       3,913   -1,087 (-22%)
                                                                   (table)                 table access with fixed priority
-   Clock and reset control      bcc_clock_ctrl                    all three               Regional gates, enable flops, reset         500
+   Clock and reset control      bcc_clock_ctrl                    all three               Regional gates, enable flops, reset         500         38      -462 (-92%)
                                                                                           synchronizers
-   ===========================  ================================  ======================  ==========================================  ==========
+   Top level                    bcc (own cells)                   core_clk, cfg_clk       Need joins and swept-set clear, cells       -           1,534   +1,534
+                                                                                          moved out of the units by synthesis
+   Total                                                                                                                              40,800      59,601  +18,801 (+46%)
+   ===========================  ================================  ======================  ==========================================  ==========  ======  ===============
+
+The measured cells are split by kind below, as printed by the same script. A
+held flop has a data cell that reads the flop's own output. The inverters at
+flop outputs are part of the inverters, and the other cells are the remaining
+gates, buffers, clock gates and tie cells.
+
+.. table:: Measured cells by kind
+
+   =========================  ======  ==========  =========  ===============  ===========  ======  ======
+   Unit                       Flops   Held flops  Inverters  At flop outputs  Adders, XOR  Other   Cells
+   =========================  ======  ==========  =========  ===============  ===========  ======  ======
+   Sample path                1,254   1,153       1,175      1,106            31           1,498   3,958
+   Combiner                   1,626   258         2,477      617              3,080        5,676   12,859
+   Measurement                1,370   1,252       2,334      1,166            1,739        4,608   10,051
+   Search                     4,907   4,252       4,991      3,816            1,043        14,551  25,492
+   Sequencer                  710     616         176        86               2            868     1,756
+   Register and table access  1,060   1,015       709        546              0            2,144   3,913
+   Clock and reset control    11      0           9          3                0            18      38
+   Top level                  0       0           1,173      1,145            4            357     1,534
+   Total                      10,938  8,546       13,044     8,485            5,899        29,720  59,601
+   =========================  ======  ==========  =========  ===============  ===========  ======  ======
+
+Much of the size comes with the flops. The flops that synthesis may use
+(DFFHQNx1 to DFFHQNx3, since DFFHQx4 has no scan twin) have no enable pin and
+give only the inverted output. A register that keeps its value in some cycles
+therefore has a cell at its data pin that chooses between the new value and
+its own output, and most flops have an inverter that restores the true
+output. Of the 10,938 flops, 8,546 are held in this way, and 8,485
+inverters sit at flop outputs. A stored bit thus takes about 2.6 cells, and
+the flops with these cells make 27,969 cells, 47% of the block.
+
+The combiner and the measurement are within 12% of their estimates. The
+causes of the larger differences are given below.
+
+The search is 18,492 cells over its estimate. Its two ranked lists
+(u_ring_a and u_ring_b) take 17,071 cells. Each list has eight slots of 236
+bits (beam, key, gain, the other layer's power and two 64-bit correlations),
+and the two lists hold 3,792 flops, where section 7.3 gives the whole search
+about 2,000. Each slot bit loads a fresh entry, the slot before it or its own
+value, and with the eight 32-bit key comparisons of each list the lists take
+about 4.5 cells a flop. The rest of the unit is the multiply-accumulate (3,152
+cells), the CORDIC (1,536) and the pair scores and control of bcc_search
+itself (3,733).
+
+The sample path is 1,158 cells over its estimate. The eight 128-bit FIFO
+entries are 1,024 flops, and an entry is written alone, so every storage flop
+is held. In the unit, the data cells of 1,153 held flops and 1,106 inverters
+at flop outputs add 2,259 cells to its 1,254 flops. About 290 more cells,
+which choose the FIFO's read data, are placed in the top level.
+
+The sequencer is 744 cells under its estimate, because synthesis places most
+inverters at its flop outputs in the top level, 512 of them behind the
+cw_data registers and 543 in all. Counted with them, the sequencer has 2,299
+cells, 8% under its estimate. The register and table access is under its
+estimate partly for the same reason, and its 506 inverters in the top level
+bring it to 4,419 cells (12% under).
+
+The clock and reset control holds three two-flop reset synchronizers, five
+enable flops and five clock gates, 38 cells in all against 500 estimated. The
+sample FIFO's own synchronizers and storage gate (113 cells) are counted in
+the sample path.
+
+Synthesis optimizes across module borders and places 1,534 cells in ``bcc``
+itself, which had no estimate. Of them, 1,145 are inverters at flop outputs
+of the units above, about 290 choose the sample FIFO's read data, and 12 are
+tie cells.
 
 3.2 Combiner sizing
 -------------------
@@ -508,31 +584,81 @@ mode, with the gate count and the gated share.
 -----------
 
 The outline is taller than wide, about 1:2, at 53% utilization counting
-cells, taps and macros. About 50,000 cells at about 0.14 um2 each give
-7,000 um2 of cells. With 11,587 um2 of macros the core needs
-(7,000 + 11,587) / 0.53 = 35,070 um2, which at 1:2 is 132 x 265 um. The
-first estimate is rounded up to about 135 um wide and 270 um tall. The
-rounding leaves about 730 um2, which holds the hold buffers at the macro
-inputs (section 8.4). The first synthesis gave more cells than estimated,
-and the outline fixed at RTL freeze is a die of 147.96 x 272.16 um with a
-core of 145.80 x 270.00 um (39,366 um2), at about 56% utilization after
-routing.
+cells, taps and macros. The 59,601 standard cells of the synthesis (section
+3.1) cover 8,443 um2, about 0.14 um2 each. With 11,587 um2 of macros the core
+needs (8,443 + 11,587) / 0.53 = 37,792 um2, which at 1:2 is 137 x 275 um. The
+outline fixed at RTL freeze is a die of 147.96 x 272.16 um with a core of
+145.80 x 270.00 um (39,366 um2). The core is about 1,570 um2 larger than that
+need, which holds the hold buffers at the macro inputs (section 8.4), and the
+layout is at about 56% utilization after routing.
+
+The starting utilization is the area of the standard cells, taps and macros
+over the core area on the floorplan, after the scan flops are swapped in and
+the taps are placed, and before placement adds buffers. Cell areas are LEF
+footprints. The parts are listed below, as measured at the floorplan stage
+(2_floorplan) of the current flow on the frozen RTL with the two changes made
+since the freeze.
+
+.. table:: Starting utilization
+
+   =============================  ==========  ==========
+   Part                           Area (um2)  Core share
+   =============================  ==========  ==========
+   13 SRAM macros                 11,587.0    29.43%
+   Standard cells of synthesis    8,443.3     21.45%
+   Scan flops over plain flops    797.4       2.03%
+   5,916 tap cells                172.5       0.44%
+   Total                          21,000.2    53.35%
+   =============================  ==========  ==========
+
+The macros and taps are fixed with the outline. The core holds exactly 1,000
+rows of 0.270 um and 2,700 sites of 0.054 um, so nothing is lost to snapping,
+and one row more or less would move the figure by 0.10 point. The cell area
+of synthesis is therefore the only part that moves. The two RTL changes since
+the freeze moved it by 47 um2 (0.12 point, from 53.23%), and a floorplan
+without the scan flop swap would be 2.03 points lower, at 51.32%. The
+starting utilization is held to one point either side of 53%. This leaves
+0.65 point (256 um2) above the current figure, about five times the drift of
+those two changes, and rejects a floorplan without scan flops.
+
+Placement adds buffers at the ports, on scan_en and for timing repair. These
+added 1.03 points on the current RTL and 1.32 points on the netlist before
+the two changes. The band after placement is the starting band raised by 1.0
+to 2.0 points, which leaves about 0.7 point of repair more than was seen.
+
+The core is short of 1:2 because it was widened for the synthesized cells at
+a fixed height of 270 um. Height over width is held to 2 within 10% for core
+and die. One row changes the ratio by 0.002, and a core widened by a further
+4.2 um (3%) fails.
+
+The limits of the floorplan check are listed below with the measured figures.
+
+.. table:: Outline limits
+
+   ===========================  ========  ==============  ===========================
+   Figure                       Measured  Limit           Checked on
+   ===========================  ========  ==============  ===========================
+   Starting utilization         53.35%    52.0% to 54.0%  Floorplan
+   Utilization after placement  54.38%    53.0% to 56.0%  Placed design
+   Core height / width          1.852     1.80 to 2.20    Floorplan and placed design
+   Die height / width           1.839     1.80 to 2.20    Floorplan and placed design
+   ===========================  ========  ==============  ===========================
 
 8.2 Pins
 --------
 
-The pins of each edge are listed below, with their mean pitch on the estimated
-outline.
+The pins of each edge are listed below, with their mean pitch on the die of
+section 8.1.
 
 .. table:: Pins by edge
 
    ======  ====  ===========  ==========  =========================================
    Edge    Pins  Length (um)  Pitch (um)  Groups
    ======  ====  ===========  ==========  =========================================
-   West    135   270          2.0         Clocks, resets, rx
-   East    529   270          0.51        cw, ser_status
-   South   35    135          3.9         Layer outputs, at the middle of the edge
-   North   136   135          0.99        AXI, sym_strobe, scan
+   West    135   272.16       2.0         Clocks, resets, rx
+   East    529   272.16       0.51        cw, ser_status
+   South   35    147.96       4.2         Layer outputs, at the middle of the edge
+   North   136   147.96       1.09        AXI, sym_strobe, scan
    ======  ====  ===========  ==========  =========================================
 
 8.3 Regions
@@ -690,6 +816,8 @@ this plan.
    Layer rate, strobe latency, search time     Interface Specification,         Testbench figures
                                                section 9
    Macro area                                  At least 11,586 um2              Sign-off goal
+   Starting utilization, placed                Section 8.1                      Floorplan check on the floorplan
+   utilization, height over width                                               and the placed design
    Reset                                       No control output unknown        Four-state reset simulation
                                                after reset
    Scan chains                                 Every chain shifts a pattern     Scan shift simulation
