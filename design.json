@@ -55,6 +55,7 @@
       "+test=reset_adc",
       "+test=collisions",
       "+test=boundaries",
+      "+test=waiting",
       "+test=search",
       "+test=leakage",
       "+test=schedule",

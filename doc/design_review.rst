@@ -9,7 +9,8 @@ with its failing case. The first review found the faults of rows 1 to 11, and
 the plan was fixed. A second review of the plan as first written found five
 more faults, in rows 12 to 16, whose fixes are in the Interface
 Specification. Later work that changes the architecture is reviewed in the
-same way.
+same way. Row 17 is a fault of the RTL, fixed there and in the Interface
+Specification.
 
 The results are listed below. A cover names a testbench run (+test=NAME), a
 sign-off check or a project script. Covers marked planned do not exist yet.
@@ -185,3 +186,17 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        from the next symbol opening (Interface Specification, sections 4.2
        and 7.3).
      - tables
+   * - 17
+     - A delayed strobe that came while a sweep symbol waited for the last
+       vectors of the open symbol replaced the waiting symbol and was not
+       counted. In the cycle of the last vector's pop it opened in the
+       waiting symbol's place. The sweep's vectors went into the later
+       symbol's entry, or to the layers when that symbol was a data symbol,
+       and the sweep's beam kept its old entry and stayed out of the swept
+       set.
+     - Medium
+     - The later delayed strobe is dropped and counts one BOUNDARY_ERRORS.
+       The waiting symbol opens after the open symbol's last vector, and a
+       search started by the dropped strobe reads the banks at that opening
+       (Interface Specification, section 3.3).
+     - waiting

@@ -683,6 +683,15 @@ package bcc_model_pkg;
             end
         endfunction
 
+        // A delayed strobe that finds a symbol waiting is dropped with its
+        // schedule word and counted. The waiting symbol opens after it, so the
+        // pending weights and a search started by the dropped strobe take that
+        // opening.
+        function void drop_delayed_strobe(bit search_scan);
+            boundary_errors++;
+            open_symbol(search_scan);
+        endfunction
+
         // The bench has seen the search finish
         function void search_finished();
             if (search_state != SEARCH_RUNNING)

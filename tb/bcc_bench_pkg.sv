@@ -32,6 +32,7 @@ package bcc_bench_pkg;
         logic [127:0] alt_old_row;
         logic [127:0] alt_new_row;
         bit           opened;
+        bit           dropped;
         int           delivered;
         longint       waited_until;
     } symbol_t;
@@ -428,36 +429,25 @@ package bcc_bench_pkg;
         // vector. fill is the number of vectors sent of a counted symbol,
         // vectors_in the number sent in the middle of an uncounted one, gap the
         // length of an uncounted symbol, and late the delay of a strobe after
-        // a counted symbol.
+        // a counted symbol. A full counted symbol can hold back its last held
+        // vectors for pause adc edges.
         function int plan_symbol(int fill = -1, int vectors_in = 0, int gap = 600,
-                                 int late = 0, bit replace = 0, int offset = 3);
+                                 int late = 0, bit replace = 0, int offset = 3,
+                                 int held = 0, int pause = 0);
             symbol_t     s;
             logic [31:0] word;
             int          length;
             int          delay;
             longint      strobe_edge;
             longint      start;
-            int          id;
 
-            word   = model.peek_word(plan_unstrobed);
+            s      = next_symbol();
+            word   = s.word;
             length = word_length(word);
             delay  = int'(model.sample_delay);
             if (fill < 0)
                 fill = length;
-
-            s.word           = word;
-            s.address        = model.peek_address(plan_unstrobed);
-            s.first_vec      = vectors.size();
-            s.vec_count      = 0;
-            s.errors_at_open = plan_pending_errors;
-            s.alt_kind       = ALT_NONE;
-            s.alt_word       = '0;
-            s.alt_codebook   = 0;
-            s.alt_old_row    = '0;
-            s.alt_new_row    = '0;
-            s.opened         = 0;
-            s.delivered      = 0;
-            s.waited_until   = 0;
+            s.errors_at_open    = plan_pending_errors;
             plan_pending_errors = 0;
 
             if (plan_in_burst && late == 0) begin
@@ -473,14 +463,7 @@ package bcc_bench_pkg;
                         s.errors_at_open++;
                 end
             end
-            if (strobe_edge <= cycle + 1)
-                fail($sformatf("bench: strobe planned for edge %0d, now %0d", strobe_edge, cycle));
-            if (strobe_plan.size() > 0 && strobe_edge < strobe_plan[$].clock_edge + 6)
-                fail($sformatf("bench: strobe plan too dense at edge %0d", strobe_edge));
-            if (!replace && symbols.size() > 0 && !symbols[$].opened &&
-                symbols[$].open_edge >= strobe_edge)
-                fail($sformatf("bench: strobe at edge %0d would replace a waiting delayed strobe",
-                               strobe_edge));
+            check_strobe_edge(strobe_edge, replace);
 
             if (length > 0 && fill > 0) begin
                 if (plan_in_burst && late == 0)
@@ -491,10 +474,17 @@ package bcc_bench_pkg;
                     fail("bench: burst overlaps the previous one or is in the past");
                 s.first_vec = make_vectors(fill, word);
                 s.vec_count = fill;
-                plan_burst(start, s.first_vec, fill);
+                if (pause > 0 && (fill != length || held < 1 || held >= fill))
+                    fail("bench: only a full symbol holds back its last vectors");
+                if (pause > 0) begin
+                    plan_burst(start, s.first_vec, fill - held);
+                    plan_burst(start + fill - held + pause, s.first_vec + fill - held, held);
+                end else begin
+                    plan_burst(start, s.first_vec, fill);
+                end
                 if (fill == length) begin
                     plan_in_burst  = 1;
-                    plan_burst_end = start + length;
+                    plan_burst_end = start + length + pause;
                 end else begin
                     plan_in_burst  = 0;
                     plan_next_free = core_edge_after(adc_time(start + fill)) + 30 - delay;
@@ -522,16 +512,61 @@ package bcc_bench_pkg;
                     plan_pending_errors = 1;
             end
 
+            return push_symbol(s, strobe_edge);
+        endfunction
+
+        // Plans the next accepted strobe at the given edge with no vectors of
+        // its own. The running burst goes on to the symbol after it.
+        function int plan_bare_strobe(longint strobe_edge);
+            symbol_t s;
+            s = next_symbol();
+            check_strobe_edge(strobe_edge, 0);
+            if (plan_next_free < strobe_edge + 6)
+                plan_next_free = strobe_edge + 6;
+            return push_symbol(s, strobe_edge);
+        endfunction
+
+        // Symbol of the next unplanned strobe, with nothing sent yet
+        function symbol_t next_symbol();
+            symbol_t s;
+            s.word           = model.peek_word(plan_unstrobed);
+            s.address        = model.peek_address(plan_unstrobed);
+            s.first_vec      = vectors.size();
+            s.vec_count      = 0;
+            s.errors_at_open = 0;
+            s.alt_kind       = ALT_NONE;
+            s.alt_word       = '0;
+            s.alt_codebook   = 0;
+            s.alt_old_row    = '0;
+            s.alt_new_row    = '0;
+            s.opened         = 0;
+            s.dropped        = 0;
+            s.delivered      = 0;
+            s.waited_until   = 0;
+            return s;
+        endfunction
+
+        function void check_strobe_edge(longint strobe_edge, bit replace);
+            if (strobe_edge <= cycle + 1)
+                fail($sformatf("bench: strobe planned for edge %0d, now %0d", strobe_edge, cycle));
+            if (strobe_plan.size() > 0 && strobe_edge < strobe_plan[$].clock_edge + 6)
+                fail($sformatf("bench: strobe plan too dense at edge %0d", strobe_edge));
+            if (!replace && symbols.size() > 0 && !symbols[$].opened &&
+                symbols[$].open_edge >= strobe_edge)
+                fail($sformatf("bench: strobe at edge %0d would replace a waiting delayed strobe",
+                               strobe_edge));
+        endfunction
+
+        function int push_symbol(symbol_t s, longint strobe_edge);
+            strobe_plan_t p;
+            int           id;
             s.strobe_edge = strobe_edge;
-            s.open_edge   = strobe_edge + delay + 4;
+            s.open_edge   = strobe_edge + longint'(model.sample_delay) + 4;
             id = symbols.size();
             symbols.push_back(s);
-            begin
-                strobe_plan_t p;
-                p.clock_edge = strobe_edge;
-                p.symbol     = id;
-                strobe_plan.push_back(p);
-            end
+            p.clock_edge = strobe_edge;
+            p.symbol     = id;
+            strobe_plan.push_back(p);
             plan_unstrobed++;
             return id;
         endfunction
@@ -648,8 +683,26 @@ package bcc_bench_pkg;
             while (open_events.size() > 0 && open_events[0].clock_edge <= cycle) begin
                 open_event_t o;
                 o = open_events.pop_front();
-                open_symbol(o.symbol, o.clock_edge);
+                if (symbol_waits(o.clock_edge))
+                    drop_symbol(o.symbol, o.clock_edge);
+                else
+                    open_symbol(o.symbol, o.clock_edge);
             end
+        endfunction
+
+        // The symbol opened last still waits for the last vector of the one
+        // before it, up to the cycle of that vector's pop
+        function bit symbol_waits(longint clock_edge);
+            return last_open_symbol >= 0 && symbols[last_open_symbol].waited_until >= clock_edge;
+        endfunction
+
+        function void drop_symbol(int id, longint clock_edge);
+            bit scan;
+            scan = (model.search_state == SEARCH_WAITING);
+            model.drop_delayed_strobe(scan);
+            if (scan)
+                search_scan_edge = clock_edge;
+            symbols[id].dropped = 1;
         endfunction
 
         // A sweep that closes while the model's search runs is a plan error.

@@ -689,6 +689,116 @@ package bcc_bench_tests_pkg;
         endtask
 
         // =====================================================================
+        // Test: waiting
+        // =====================================================================
+
+        // A data symbol holds back its last vectors for a pause, in which a
+        // sweep's delayed strobe comes and waits. A second delayed strobe,
+        // at gap cycles after the first or in the cycle of the data symbol's
+        // last pop with gap 0, finds the sweep waiting and is dropped.
+        // The pause keeps both inside the wait at any adc phase.
+        task plan_dropped_strobe(int held, int gap, output int sweep, output int dropped);
+            int     data;
+            longint pause_pop;
+            longint last_pop;
+            longint sweep_open;
+            int     delay;
+
+            delay = int'(model.sample_delay);
+            data  = plan_symbol(.held(held), .pause(24));
+            pause_pop  = pop_edge(symbols[data].first_vec + symbols[data].vec_count - held - 1);
+            last_pop   = pop_edge(symbols[data].first_vec + symbols[data].vec_count - 1);
+            sweep_open = pause_pop + 8;
+            sweep = plan_symbol(.offset(int'(sweep_open - core_edge_after(adc_time(plan_burst_end)))));
+            if (gap > 0)
+                dropped = plan_bare_strobe(sweep_open + gap - delay - 4);
+            else
+                dropped = plan_bare_strobe(last_pop - delay - 4);
+            symbols[sweep].waited_until = last_pop;
+            if (symbols[sweep].open_edge != sweep_open || symbols[dropped].open_edge > last_pop ||
+                symbols[dropped].strobe_edge < sweep_open + 2)
+                fail($sformatf("bench: delayed strobes at edges %0d and %0d miss the wait from %0d to %0d",
+                               symbols[sweep].open_edge, symbols[dropped].open_edge, pause_pop, last_pop));
+        endtask
+
+        task test_waiting();
+            int sweep;
+            int dropped;
+            int id;
+
+            write_rows(0, 7);
+            write_weights(random_weights(16000));
+            set_sample_delay(8);
+            gen_amplitude = 20000;
+
+            // Known entries for beams 1 and 2, then an empty swept set
+            add_word(TYPE_DOWNLINK);
+            add_word(TYPE_SWEEP, 1, 64);
+            add_word(TYPE_SWEEP, 2, 64);
+            add_word(TYPE_DOWNLINK);
+            load_words();
+            void'(plan_symbol(.gap(400)));
+            void'(plan_symbol());
+            void'(plan_symbol());
+            void'(plan_symbol(.gap(200)));
+            wait_plan_done();
+            wait_cycles(40);
+            check_entry(1);
+            check_entry(2);
+            axi_write(ADDR_SEARCH_CTRL, 32'h2);
+
+            // Beam 1 waits and beam 2 is dropped, so beam 1 takes the vectors,
+            // beam 2 keeps its entry and the search pairs beams 1 and 3
+            add_word(TYPE_DOWNLINK);
+            add_word(TYPE_SWEEP, 3, 64);
+            add_word(TYPE_DATA, 0, 100);
+            add_word(TYPE_SWEEP, 1, 64);
+            add_word(TYPE_SWEEP, 2, 64);
+            add_word(TYPE_DATA, 0, 100);
+            add_word(TYPE_DOWNLINK, 0, 0, 1);
+            load_words();
+            void'(plan_symbol(.gap(400)));
+            void'(plan_symbol());
+            plan_dropped_strobe(3, 16, sweep, dropped);
+            void'(plan_symbol());
+            id = plan_symbol(.gap(400));
+            wait_symbol_open(id);
+            if (!symbols[dropped].dropped)
+                fail("bench: the second delayed strobe was not dropped");
+            wait_search_done();
+            check_entry(1);
+            check_entry(2);
+            check_entry(3);
+            axi_check(ADDR_BOUNDARY_ERR);
+
+            // The dropped delayed strobe comes in the cycle of the last pop and
+            // carries a data symbol with the search bit. The data symbol gives
+            // no layer samples, and the search reads the banks at the opening of
+            // the sweep, which is long enough to close after the search ends.
+            add_word(TYPE_DOWNLINK);
+            add_word(TYPE_DATA, 0, 100);
+            add_word(TYPE_SWEEP, 4, 400);
+            add_word(TYPE_DATA, 0, 64, 1);
+            add_word(TYPE_DATA, 0, 100);
+            add_word(TYPE_DOWNLINK);
+            load_words();
+            void'(plan_symbol(.gap(400)));
+            plan_dropped_strobe(2, 0, sweep, dropped);
+            void'(plan_symbol());
+            void'(plan_symbol(.gap(300)));
+            wait_edge(symbols[dropped].open_edge + 1);
+            if (!symbols[dropped].dropped)
+                fail("bench: the delayed strobe in the cycle of the last pop was not dropped");
+            wait_search_done();
+            wait_plan_done();
+            wait_cycles(100);
+            check_entry(4);
+            check_registers();
+            if (model.boundary_errors != 2 || model.fifo_discards != 0)
+                fail("bench: the waiting plan did not give the intended counts");
+        endtask
+
+        // =====================================================================
         // Test: search
         // =====================================================================
 
@@ -1795,6 +1905,7 @@ package bcc_bench_tests_pkg;
                 "reset_adc":  test_reset_adc();
                 "collisions": test_collisions();
                 "boundaries": test_boundaries();
+                "waiting":    test_waiting();
                 "search":     test_search();
                 "leakage":    test_leakage();
                 "schedule":   test_schedule();
