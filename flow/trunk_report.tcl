@@ -82,6 +82,8 @@ proc measure_part {mode corner odb sdc part} {
             set pin [get_pins u_clock_ctrl/u_gate_$region/u_icg/ENA]
             puts $out [format "%-10s %8.1f" $region [get_property $pin slack_max]]
         }
+    } else {
+        puts $out "# shift mode: scan_en holds every gate open, so no enable path is timed"
     }
 
     # Gates and the share of core_clk flops behind them
@@ -146,6 +148,12 @@ proc check_report {file} {
                 continue
             }
             dict set sections $section $name $slack
+        } elseif {$kind eq "idle" && [string match "*_window_ns *" $line]} {
+            if {![regexp "^(\\S+)\\s+($number)\\s+($number)$" $line -> name start - end -]} {
+                lappend failures "line $line_number can't be read: $line"
+                continue
+            }
+            dict set sections $section $name [list $start $end]
         } elseif {$kind eq "gates" || $kind eq "idle"} {
             if {![regexp "^(\\S+)\\s+($number)$" $line -> name value]} {
                 lappend failures "line $line_number can't be read: $line"
@@ -203,7 +211,7 @@ proc check_report {file} {
     if {![dict exists $sections "idle power"]} {
         lappend failures "section \[idle power\] is missing"
     } else {
-        foreach row {load_cell_mw idle_cell_mw idle_load_pct} {
+        foreach row {load_window_ns idle_window_ns load_cell_mw idle_cell_mw idle_load_pct} {
             if {![dict exists $sections "idle power" $row]} {
                 lappend failures "section \[idle power\] has no row $row"
             }

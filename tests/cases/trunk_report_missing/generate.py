@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# generate.py            Trunk report without its fast enable section
+# generate.py            Trunk report without a section and a window
 # ==============================================================================
 
 import sys
@@ -26,6 +26,12 @@ def main(source, target):
             break
     else:
         sys.exit(f"no search row in {source}")
+
+    # The idle slot loses its window
+    kept = [line for line in lines if not line.startswith("idle_window_ns ")]
+    if len(kept) == len(lines):
+        sys.exit(f"no idle window in {source}")
+    lines = kept
 
     with open(target, "w") as handle:
         handle.write("\n".join(lines) + "\n")
