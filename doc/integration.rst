@@ -2,147 +2,350 @@
 Shuozhou-BCC Integration Notes
 ==========================================
 
-Shuozhou-BCC is delivered as one flat hard block, ``bcc``, and a radio unit
-carries two of them, one for each antenna panel. The outline, fixed at RTL
-freeze, is 147.96 um wide and 272.16 um tall. Pins are on all four edges. The block uses all metal layers up
-to M9, and no chip wiring can cross it. The ports and registers are defined
-in the Interface Specification, and the architecture in the Design Plan.
+Shuozhou-BCC is the uplink beam-combiner controller of a millimeter-wave radio
+unit. It combines the samples of four RF chains into two uplink layers,
+measures and searches the receive beams, and sends a 512-bit RF control
+codeword on every symbol strobe. The ports and registers are defined in the
+Interface Specification, and the architecture in the Design Plan.
 
-1. Clocks
-=========
+1. Block
+========
 
-The block needs the clocks listed below.
+The block is delivered as one flat hard block, ``bcc``, built in ASAP7. A
+radio unit carries two instances, one for each antenna panel, and each
+instance needs its own clocks, resets and ports as described in sections 2
+and 3. Pins are on all four edges. The block's signals are routed up to M7,
+which is obstructed over the whole block, and M8 and M9 carry its supply
+straps. Its main figures are listed below. A figure that depends on the
+layout names the sign-off run that gave it, and the run records are in
+``runs/``.
 
-.. table:: Clocks
+.. table:: Block summary
 
-   =========  ==========  ================================================================
-   Clock      Frequency   Needed from the chip
-   =========  ==========  ================================================================
-   core_clk   1062.5 MHz  From the radio PLL, at the middle of the west edge
-   cfg_clk    531.25 MHz  The same PLL divided by 2, with rising edges aligned with
-                          core_clk at the pins
-   adc_clk    491.52 MHz  From the digital front end, in any phase
-   ser_vclk   1062.5 MHz  Not a pin. The serializer's clock, 250 ps later than core_clk
-                          at the block's pin
-   scan_clk   100 MHz     From the tester, on all three clock pins in scan shift
-   =========  ==========  ================================================================
+   ==================  ============================================================
+   Item                Value
+   ==================  ============================================================
+   Top module          bcc
+   Die                 147.96 x 272.16 um (40,268.8 um2)
+   Core                145.80 x 270.00 um, inside a margin of 1.08 um
+   Signal pins         835 (west 135, east 529, south 35, north 136)
+   Metal layers        Signals up to M7, supply straps on M8 and M9
+   SRAM macros         13, ASAP7 fakeram
+   Core clock          1.0625 GHz
+   Timing corners      SS (0.63 V, 100 C) with 5% OCV, hold also at FF
+   Worst slack         +3.6 ps setup at SS, +3.9 ps hold at FF (sign-off run 6)
+   Power               88.7 mW, typical corner, sustained workload, SRAMs
+                       included (sign-off run 6)
+   ==================  ============================================================
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+Each instance needs the clocks listed below, on its west edge. The core_clk
+pin is at the middle of the edge, with cfg_clk and adc_clk just below it.
+
+.. table:: Clock inputs
+
+   ========  ==========  ===========  ===================================  ============================
+   Clock     Frequency   Period (ps)  Source                               Relation
+   ========  ==========  ===========  ===================================  ============================
+   core_clk  1062.5 MHz  941.176      Radio PLL                            Main clock
+   cfg_clk   531.25 MHz  1,882.353    Radio PLL divided by 2               Synchronous to core_clk,
+                                                                           rising edges aligned
+   adc_clk   491.52 MHz  2,034.505    Digital front end                    Asynchronous to both
+   scan_clk  100 MHz     10,000       Tester, on all three clock pins      Scan shift only
+   ========  ==========  ===========  ===================================  ============================
 
 Paths between core_clk and cfg_clk are timed as synchronous in both
-directions. The block's constraints take the two pins as edge-aligned. Any
-skew between them at the pins must therefore be budgeted by the chip against
-those paths. adc_clk is asynchronous and is crossed only inside the block. The
-core_clk insertion delay is at most 350 ps, and the Liberty views give the
-built figure. The east budgets of section 3 hold only if the serializer's
-clock edge reaches the serializer 250 ps after the core_clk edge reaches the
-block's pin.
+directions, with the two pins taken as edge-aligned. Any skew between the two
+edges at the pins must therefore be budgeted by the chip against those paths.
+adc_clk may come in any phase, because it is crossed only inside the block,
+in the sample FIFO. The block was closed with 28 ps of setup and 8 ps of hold
+uncertainty on every clock.
 
-2. Resets
-=========
+2.2 Serializer clock
+--------------------
 
-Each domain has its own active-low reset pin, listed below. A pin may be
-asserted and released at any time, because it is synchronized inside, and
-each domain may be reset alone. The effects of each reset are stated in the
-Interface Specification, section 2.2.
+The serializer that takes cw_data and drives ser_status is outside the block,
+placed by the RFIC pads, and the cw and ser_status pins are on the block's
+east edge. Its clock is modeled in the block's constraints as ser_vclk, a
+virtual clock at 1062.5 MHz with a source latency of 250 ps. The east budgets
+of section 3.2 hold only if the serializer's clock edge comes 250 ps after the
+core_clk edge at the block's pin.
+
+2.3 Clock tree
+--------------
+
+The block's clock trees were measured on the layout of sign-off run 6, with
+the results listed below. The timing models of section 7 include them.
+
+.. table:: Clock tree
+
+   ===================================  ==============================  ======
+   Figure                               Sign-off run 6                  Limit
+   ===================================  ==============================  ======
+   core_clk insertion delay, SS         271.3 to 296.9 ps               350 ps
+   core_clk insertion delay, FF         149.4 to 180.9 ps               350 ps
+   Largest insertion delay, any clock   298.6 ps (cfg_clk, SS)          350 ps
+   core_clk skew                        25.6 ps at SS, 31.5 ps at FF    80 ps
+   adc_clk skew, SS                     25.3 ps                         80 ps
+   scan_clk skew in shift               27.3 ps at SS, 31.5 ps at FF    80 ps
+   ===================================  ==============================  ======
+
+2.4 Resets
+----------
+
+Each domain has its own active-low reset pin, listed below. The pin passes a
+two-flop synchronizer in its own domain, and the domain's registers are reset
+synchronously, so the pin's clock must run while the pin is low. A pin may be
+asserted and released at any time, and the pins may be released in any order.
 
 .. table:: Reset pins
 
-   ==========  ========  ======================================
+   ==========  ========  ==========================
    Pin         Clock     Minimum low time
-   ==========  ========  ======================================
+   ==========  ========  ==========================
    rst_core_n  core_clk  4 cycles (3.76 ns)
    rst_cfg_n   cfg_clk   4 cycles (7.53 ns)
    rst_adc_n   adc_clk   4 cycles (8.14 ns)
-   ==========  ========  ======================================
+   ==========  ========  ==========================
 
-3. Ports and budgets
-====================
+The reset pins are asynchronous inputs. Inside the block their wires to the
+synchronizers are bounded to one core period (941 ps) and have no hold check,
+so the chip needs no timing on them. The SRAM contents are never reset.
 
-The chip may use the outside budgets listed below. Minimum input delays are 0
-against the port's clock. The east budgets count from the core_clk pin, and
-the others from the mean clock arrival at the block's registers.
+2.5 Reset of one domain
+-----------------------
 
-.. table:: Port budgets
+Each domain can be reset alone, with the effects listed below. The full rules
+are in the Interface Specification, section 2.2.
 
-   =====  ============================================  ==========  ======================================================
-   Edge   Ports                                         Clock       Outside budget
-   =====  ============================================  ==========  ======================================================
-   West   rx_valid, rx_data[127:0]                      adc_clk     Input 1,017 ps
-   East   cw_valid, cw_data[511:0]                      ser_vclk    Output 612 ps. The outputs change between 258 and
-                                                                    551 ps after the core_clk edge at the pin
-   East   ser_status[15:0]                              ser_vclk    Input 612 ps. The inputs arrive between 250 and
-                                                                    862 ps after the core_clk edge at the pin
-   South  layer_valid, layer_index, layer_first,        core_clk    Output 423 ps
-          layer_i[15:0], layer_q[15:0]
-   North  s_axi_*                                       cfg_clk     Input and output 850 ps
-   North  sym_strobe                                    core_clk    Input 376 ps
-   North  scan_en, scan_in[9:0], scan_out[9:0]          scan_clk    5,000 ps in scan shift
-   West   rst_core_n, rst_cfg_n, rst_adc_n              none        Asynchronous
-   =====  ============================================  ==========  ======================================================
+.. table:: Reset of one domain alone
 
-The block's constraints assume that every input is driven by a
-BUFx4_ASAP7_75t_R and that every output drives 4 fF. A weaker driver or a
-larger load needs the block's timing to be checked again. The serializer sits
-by the RFIC pads across the die, so its 612 ps on each east path must hold the
-chip's wire across the die as well as the serializer's own setup or
-clock-to-output. sym_strobe is high for one core_clk cycle for each symbol,
-and strobes less than six cycles apart are ignored and counted. rx_valid marks
-each sample vector, at most one for each adc_clk cycle.
+   ==========  ====================================================================
+   Domain      Effect
+   ==========  ====================================================================
+   adc_clk     The FIFO write side stops taking samples, and the FIFO is flushed
+               through the reset handshake. FIFO_DROPS returns to 0. The core
+               side goes on.
+   cfg_clk     The AXI slave returns to idle and gives no response to an access
+               that it had accepted. An access already passed to core_clk is
+               completed there. No register changes.
+   core_clk    Every core register returns to its reset value, the FIFO is
+               flushed, the search stops and the swept set is emptied. cw_valid,
+               cw_data and the layer outputs are 0 from the third core edge
+               after rst_core_n falls. An accepted AXI access is answered with
+               SLVERR.
+   ==========  ====================================================================
 
-4. Power grid
-=============
+The sample FIFO is flushed by a handshake between its two sides (Interface
+Specification, section 3.2). After a reset of either side, whatever the order
+or the length of the resets, both sides hold their pointers at zero at a
+common time, and the FIFO restarts empty. Vectors held in the FIFO at that
+time are lost, and samples offered while the write side is held are dropped.
+The AXI slave holds AWREADY, WREADY and ARREADY low while the cfg_clk or the
+core_clk logic is in reset, and a strobe is taken only when the core_clk logic
+is out of reset.
 
-Signals use M1 to M7. M8 and M9 carry the block's VDD and VSS straps, and the
-chip connects to the block at its M9 straps. The pitch and width of the straps
-come from the block's power grid script and are shown in its LEF.
+3. Port budgets
+===============
 
-The block's static IR drop is at most 3% of the supply for each rail, which
-is 18.9 mV at 0.63 V. It is measured from the block's own straps, with each
-of the 13 SRAMs taken as 3 mW (39 mW in all). Drops of the levels add, so the
-chip's grid must keep its own drop down to the block's straps within the
-chip's limit less the block's 3%.
+The budgets of the specification are given for each edge below, as the delay
+outside the block in ps and as a share of the clock period. They count from
+the mean arrival of the clock at the block's registers, except on the east
+edge, where they count from ser_vclk. The minimum input delay is 0 for every
+input, so the block meets hold with an input that changes at its reference
+edge or later. Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and
+every output to drive 4 fF. A weaker driver or a larger load needs the block's
+timing to be checked again.
 
-5. Hand-off views
-=================
+3.1 West edge
+-------------
 
-The views are built from the routed database by ``make views`` into
-``build/views/``. The target fails if a file is missing or empty, or if a
-Liberty view lacks a clock pin, clock-to-output arcs or setup arcs. The files
-are listed below.
+The west edge has 135 pins, listed below.
 
-.. table:: Hand-off views
+.. table:: West edge budgets
 
-   =====================  ===========================================================  ============
-   File                   Content                                                      Corner, mode
-   =====================  ===========================================================  ============
-   bcc.gds                Merged layout, with the kit's cells and macros               All
-   bcc.lef                Abstract. Outline, signal pins on M4 and M5, VDD and VSS     All
-                          pins on the M9 straps, M1 to M9 obstructed over the block
-   bcc_func_slow.lib      Timing model                                                 slow, func
-   bcc_func_fast.lib      Timing model                                                 fast, func
-   bcc.v                  Routed netlist, flat, with the scan chains, without supply   All
-                          pins, filler or tap cells
-   bcc.spef               Parasitics of the routed block                               slow and fast
-   bcc_func.sdc           Constraints of the block as the timer reads them             func
-   bcc_shift.sdc          Constraints of the block as the timer reads them             shift
-   =====================  ===========================================================  ============
+   ================================  ====  ===  =======  ========  =====  ========  ==========================
+   Ports                             Pins  Dir  Clock    Max (ps)  Share  Min (ps)  Reference
+   ================================  ====  ===  =======  ========  =====  ========  ==========================
+   core_clk, cfg_clk, adc_clk        3     in                                       Clock pins (section 2.1)
+   rst_core_n, rst_cfg_n, rst_adc_n  3     in   none                                Asynchronous (section 2.4)
+   rx_valid, rx_data[127:0]          129   in   adc_clk  1,017     50%    0         Mean adc_clk arrival
+   ================================  ====  ===  =======  ========  =====  ========  ==========================
 
-Each timing model is written in a session with its own corner alone, because
-with both corners loaded the fast model takes the slow clock-to-output. The
-models are written from the func constraints without set_driving_cell, which
-would add the clock driver's delay to every arc. Arcs through the SRAMs rest
-on typical-only views and are estimates. Each output arc comes twice, and the
-group with an sdf_cond holds the early delays.
+rx_valid marks each sample vector, at most one for each adc_clk cycle.
 
-The kit has a single set of extraction rules, so the one SPEF serves both
-corners. The SDC files carry the port budgets as numbers, each against a
-reference pin at the block's mean clock arrival. These pins are named inside
-the block, so the chip's constraints must put the block's instance path in
-front of them.
+3.2 East edge
+-------------
+
+The east edge has 529 pins, timed against ser_vclk as listed below. Because
+ser_vclk comes 250 ps after the core_clk edge at the pin, an output delay of
+612 ps against ser_vclk is 362 ps against the pin edge, and an input that
+comes up to 612 ps after a ser_vclk edge comes up to 862 ps after the pin
+edge.
+
+.. table:: East edge budgets
+
+   ========================  ====  ===  ========  ========  =====  ========  =====================
+   Ports                     Pins  Dir  Clock     Max (ps)  Share  Min (ps)  At the core_clk pin
+   ========================  ====  ===  ========  ========  =====  ========  =====================
+   cw_valid, cw_data[511:0]  513   out  ser_vclk  612       65%    0         Output delay 362 ps,
+                                                                             minimum -250 ps
+   ser_status[15:0]          16    in   ser_vclk  612       65%    0         Arrives 250 to 862 ps
+                                                                             after the edge
+   ========================  ====  ===  ========  ========  =====  ========  =====================
+
+With the uncertainties of section 2.1, the cw outputs change no earlier than
+258 ps and settle no later than 551 ps after the core_clk edge at the pin. The
+612 ps of each east path must hold the chip's wire from the east edge to the
+serializer as well as the serializer's own setup or clock-to-output.
+
+3.3 South edge
+--------------
+
+The south edge has 35 pins, at the middle of the edge, listed below.
+
+.. table:: South edge budgets
+
+   =====================================  ====  ===  ========  ========  =====  ========  =====================
+   Ports                                  Pins  Dir  Clock     Max (ps)  Share  Min (ps)  Reference
+   =====================================  ====  ===  ========  ========  =====  ========  =====================
+   layer_valid, layer_index, layer_first  3     out  core_clk  423       45%    0         Mean core_clk arrival
+   layer_i[15:0], layer_q[15:0]           32    out  core_clk  423       45%    0         Mean core_clk arrival
+   =====================================  ====  ===  ========  ========  =====  ========  =====================
+
+3.4 North edge
+--------------
+
+The north edge has 136 pins, listed below. The scan ports have a budget in
+scan shift only and carry no data in functional use.
+
+.. table:: North edge budgets
+
+   ====================================  ====  =======  ========  ========  =====  ========  ======================
+   Ports                                 Pins  Dir      Clock     Max (ps)  Share  Min (ps)  Reference
+   ====================================  ====  =======  ========  ========  =====  ========  ======================
+   s_axi_*, 16-bit address, 32-bit data  114   in, out  cfg_clk   850       45%    0         Mean cfg_clk arrival
+   sym_strobe                            1     in       core_clk  376       40%    0         Mean core_clk arrival
+   scan_en, scan_in[9:0], scan_out[9:0]  21    in, out  scan_clk  5,000     50%    0         Mean scan_clk arrival,
+                                                                                             shift only
+   ====================================  ====  =======  ========  ========  =====  ========  ======================
+
+sym_strobe is high for one core_clk cycle for each symbol. Strobes less than
+six cycles apart are ignored and counted.
+
+4. Supply
+=========
+
+4.1 Straps and pins
+-------------------
+
+The block's grid runs from the cell rails up to M9. M8 and M9 carry only VDD
+and VSS straps, and the chip connects to the straps on M9. Their sizes are
+listed below, with the offset of the first strap from the core edge.
+
+.. table:: Supply straps on M8 and M9
+
+   =====  ==========  ============  ==========  ===========
+   Layer  Width (um)  Spacing (um)  Pitch (um)  Offset (um)
+   =====  ==========  ============  ==========  ===========
+   M8     2.0         1.0           21.6        3.8
+   M9     2.0         1.0           21.6        3.8
+   =====  ==========  ============  ==========  ===========
+
+The pitch holds for each net, and each VSS strap has a VDD strap beside it
+across the 1.0 um spacing. The M9 straps run across the whole core, seven for
+each net, and the LEF gives their exact rectangles.
+
+4.2 Connection from the chip
+----------------------------
+
+The chip feeds each rail from above, onto the block's M9 straps. The IR drop
+of section 4.3 was found with bumps on the straps in a staggered array, each
+rail's bumps about 50 um apart in rows 50 um apart, on every second strap of
+the rail. Each bump was taken as three points along its strap, 6 um apart,
+under a 16 um pad. The bump centers are listed below in the block's
+coordinates.
+
+.. table:: Bump centers of the IR drop analysis
+
+   =====================  ===============================  ===============================
+   Rows at y (um)         VDD straps at x (um)             VSS straps at x (um)
+   =====================  ===============================  ===============================
+   36, 136, 236           29.28, 72.48, 115.68             5.08, 48.28, 91.48, 134.68
+   86, 186                7.68, 50.88, 94.08, 137.28       26.68, 69.88, 113.08
+   =====================  ===============================  ===============================
+
+This gives 17 bumps on VDD and 18 on VSS. The figures of section 4.3 hold
+for this feed.
+
+4.3 Static IR drop
+------------------
+
+The specification limits the static IR drop to 3% of the supply on each rail.
+The drops of the chip's grid and of the block's grid add, so the limit is
+split between them. The block's drop is measured by the sign-off command at
+the typical corner (0.70 V, where 3% is 21 mV) with the power of the
+sustained workload, from the bump points of section 4.2, with each of the 13
+SRAMs taken as 3 mW (39 mW in all). The share left for the chip's grid down
+to the block's straps is listed below.
+
+.. table:: Static IR drop for each rail
+
+   ====  ===============  =======================  =======================
+   Rail  Limit            Block, sign-off run 6    Left for the chip
+   ====  ===============  =======================  =======================
+   VDD   3% (21.0 mV)     2.27% (15.9 mV)          0.73% (5.1 mV)
+   VSS   3% (21.0 mV)     1.68% (11.7 mV)          1.32% (9.3 mV)
+   ====  ===============  =======================  =======================
+
+4.4 Power
+---------
+
+The block draws 88.7 mW at the typical corner in the sustained workload, SRAMs
+included (sign-off run 6). In a downlink slot the uplink regions are gated,
+and the standard-cell power is 15.8% of that at full uplink load
+(2.373 mW against 14.992 mW, trunk report of sign-off run 6).
+
+5. Scan
+=======
+
+The block has ten scan chains, added by the layout flow. Chain k runs from
+scan_in[k] to scan_out[k], within one clock domain. The chains are stitched
+by placed location, and no chain ends on the first stage of a synchronizer.
+They hold 10,938 flops in all (sign-off run 6), as listed below.
+
+.. table:: Scan chains, sign-off run 6
+
+   ======  ========  =====  ================
+   Chain   Clock     Flops  Data at scan_out
+   ======  ========  =====  ================
+   0, 1    core_clk  1,222  True
+   2 to 7  core_clk  1,221  Inverted
+   8       cfg_clk   87     Inverted
+   9       adc_clk   1,081  Inverted
+   ======  ========  =====  ================
+
+The kit's scan flops have only an inverted output, so every stage of a chain
+inverts. A chain of even length therefore returns scan_in true at scan_out,
+and a chain of odd length returns it inverted. A chain of L flops shows a bit
+at scan_out L shift cycles after it enters, and at 100 MHz the longest chain
+loads in about 12.2 us.
+
+In scan shift, scan_en is 1 and the tester drives scan_clk into all three
+clock pins. scan_en is also the test enable of every regional clock gate, so
+all gates are open, and every SRAM chip enable is held low. The reset pins
+have no effect on shifting, because every reset acts through the flops' data
+inputs. In functional use scan_en must be held at 0.
 
 6. Modes
 ========
 
-The block has two modes, with the constraints listed below.
+The block has two modes, each with its own constraints, as listed below.
 
 .. table:: Modes and their constraints
 
@@ -159,10 +362,144 @@ The block has two modes, with the constraints listed below.
 There are no clock groups and no blanket false paths, and every exception
 carries its reason in the constraints.
 
-7. Software notes
+7. Hand-off views
 =================
 
-7.1 Programming order
+7.1 Files
+---------
+
+The views are built from the routed database by ``make views`` into
+``build/views/``. The target fails if a file is missing or empty, or if the
+check of the files finds a fault in one of them. The files are listed below.
+
+.. table:: Hand-off views
+
+   ==================  ================================================  ==============  ===========================
+   File                Content                                           Corner, mode    Use
+   ==================  ================================================  ==============  ===========================
+   bcc.gds             Merged layout, with the kit's cells and the SRAM  All             Chip assembly and physical
+                       macros                                                            checks
+   bcc.lef             Abstract with pins and obstructions               All             Chip floorplan and routing
+   bcc_func_slow.lib   Timing model                                      SS, func        Chip timing, setup
+   bcc_func_fast.lib   Timing model                                      FF, func        Chip timing, hold
+   bcc_func_typ.lib    Timing model                                      Typical, func   Chip timing, typical corner
+   bcc_shift_slow.lib  Timing model                                      SS, shift       Chip timing of scan shift
+   bcc_shift_fast.lib  Timing model                                      FF, shift       Chip timing of scan shift
+   bcc_shift_typ.lib   Timing model                                      Typical, shift  Chip timing of scan shift
+   bcc.v               Routed netlist, flat, with the scan chains        All             Simulation and flat timing
+   bcc_pg.v            Routed netlist with supply pins                   All             Chip LVS
+   bcc_slow.spef       Parasitics of the routed block                    SS              Flat timing with bcc.v
+   bcc_fast.spef       Parasitics of the routed block                    FF              Flat timing with bcc.v
+   bcc_typ.spef        Parasitics of the routed block                    Typical         Flat timing with bcc.v
+   bcc_func.sdc        Block constraints as the timer reads them         func            Flat timing
+   bcc_shift.sdc       Block constraints as the timer reads them         shift           Flat timing in scan shift
+   ==================  ================================================  ==============  ===========================
+
+7.2 Layout and abstract
+-----------------------
+
+The LEF has the signal pins on M4 on the west and east edges and on M5 on the
+north and south edges. M1 to M7 are obstructed over the whole block. M8 and
+M9 carry only the supply straps of section 4.1, which the LEF gives as the
+VDD and VSS pins, and are otherwise left open.
+
+7.3 Timing models
+-----------------
+
+There is a timing model for each mode at each corner. Each model is written
+in a session with its own mode and corner alone, because with several corners
+loaded the fast model takes the slow clock-to-output. The models are written
+from the mode's constraints without set_driving_cell, which would add the
+clock driver's delay to every arc. Each output arc comes twice, and the group
+with an sdf_cond holds the early delays. The SRAMs have typical views only,
+so arcs through them rest on those views with a 10% derate at every corner,
+and are estimates.
+
+7.4 Netlists, parasitics and constraints
+----------------------------------------
+
+The netlist bcc.v leaves out filler and tap cells and has no supply pins,
+and bcc_pg.v keeps every cell of the layout with its supply pins. The kit has a single set of
+extraction rules, so the SPEF files of the three corners come from the same
+extraction. The SDC files carry the port budgets of section 3 as numbers,
+each against a reference register of the block whose clock arrival is
+closest to the mean. These registers are named inside the block, so the
+chip's constraints must put the block's instance path in front of them.
+
+7.5 Model accuracy
+------------------
+
+Each timing model was compared with the routed block of sign-off run 6 by
+``make model-slack``, one mode and corner a session. The routed block was
+read with the SPEF of that corner, and the model as the one cell of a
+wrapper with the block's ports, both with the same mode constraints,
+driving cells and loads. The models have no clock tree on which a reference
+register can be named, so in both views the port budgets count from the
+clock at the port and not from the mean tree arrival. The slacks below are
+therefore lower than sign-off's by about the tree's insertion delay, and
+inputs with a minimum delay of 0 show negative hold. Only the difference
+between the two views is meant.
+
+The worst slack of each port group is listed below in ps, with the model's
+difference from the routed block. In shift mode the functional port groups
+differ by the same amounts as in func mode.
+
+.. table:: Port slack of the timing models against the routed block
+
+   =====  ======  ==========  =======  =======  =====  =======  =======  =====
+   Mode   Corner  Group         Setup    Model   Diff     Hold    Model   Diff
+   =====  ======  ==========  =======  =======  =====  =======  =======  =====
+   func   SS      rx_data       818.5    818.3   -0.2   -229.7   -229.4   +0.3
+   func   SS      sym_strobe    354.7    354.1   -0.6   -194.4   -193.8   +0.6
+   func   SS      ser_status     36.1     36.2   +0.1     46.2     46.0   -0.2
+   func   SS      s_axi_in      744.3    744.2   -0.1   -245.8   -241.7   +4.1
+   func   SS      s_axi_out     407.6    407.2   -0.4    424.6    424.3   -0.3
+   func   SS      cw_data         3.2      2.9   -0.3    186.1    185.9   -0.2
+   func   SS      layer         -86.1    -86.8   -0.7    406.7    406.6   -0.1
+   func   FF      rx_data       913.5    913.3   -0.2   -136.8   -136.6   +0.2
+   func   FF      sym_strobe    447.5    446.9   -0.6   -126.1   -125.6   +0.5
+   func   FF      ser_status     78.3     78.4   +0.1    109.3    109.3   +0.0
+   func   FF      s_axi_in      890.5    890.5   +0.0   -147.4   -143.8   +3.6
+   func   FF      s_axi_out     692.2    691.9   -0.3    229.2    229.0   -0.2
+   func   FF      cw_data       232.9    232.5   -0.4      3.1      3.0   -0.1
+   func   FF      layer         190.7    190.4   -0.3    212.4    212.4   +0.0
+   func   TT      rx_data       879.7    879.6   -0.1   -170.8   -170.5   +0.3
+   func   TT      sym_strobe    418.9    418.3   -0.6   -150.2   -149.7   +0.5
+   func   TT      ser_status     68.6     68.6   +0.0     86.9     86.8   -0.1
+   func   TT      s_axi_in      836.8    836.8   +0.0   -184.8   -181.0   +3.8
+   func   TT      s_axi_out     588.8    588.5   -0.3    301.5    301.3   -0.2
+   func   TT      cw_data       150.0    149.8   -0.2     69.2     69.3   +0.1
+   func   TT      layer          90.6     90.2   -0.4    282.4    282.5   +0.1
+   shift  SS      scan_in      4969.4   4957.8  -11.6   -240.2   -237.3   +2.9
+   shift  SS      scan_out     4387.1   4386.7   -0.4    416.4    416.2   -0.2
+   shift  FF      scan_in      4981.3   4974.2   -7.1   -141.5   -138.6   +2.9
+   shift  FF      scan_out     4628.0   4627.8   -0.2    218.5    218.4   -0.1
+   shift  TT      scan_in      4976.2   4966.4   -9.8   -175.7   -172.8   +2.9
+   shift  TT      scan_out     4541.1   4540.9   -0.2    291.4    291.3   -0.1
+   =====  ======  ==========  =======  =======  =====  =======  =======  =====
+
+The models agree with the routed block within 1 ps on every output and
+within 4.1 ps on every functional input. The scan inputs read up to 11.6 ps
+of setup slack less in the model, which errs on the safe side. The models are
+estimates in the following respects:
+
+- The SRAM views are typical only. Each fakeram Liberty file has one
+  operating condition (0.70 V, 25 C), and the same file serves every corner,
+  with the block's 10% derate on the SRAM cells.
+- The models are written with propagated clocks, so every arc counts from
+  the clock pin and holds the block's clock tree (section 2.3). The chip's
+  tree must not add the block's tree again.
+- The delay arcs are written without the constraints' derates of 0.95 early
+  and 1.05 late, which the chip must apply, or the outputs read optimistic.
+- In shift mode the shift clock enters on all three clock pins, and each pin
+  is modelled as a clock of its own with the same edges, so the chip must
+  drive the three pins from one clock.
+- The router leaves path exceptions with -through or -to out of the models.
+
+8. Software notes
+=================
+
+8.1 Programming order
 ---------------------
 
 After a core reset the registers hold their reset values and the active
@@ -188,7 +525,7 @@ A core reset alone returns all registers to their reset values, and this
 order is then repeated, apart from the tables. A cfg reset alone changes no
 register.
 
-7.2 Choosing SAMPLE_DELAY
+8.2 Choosing SAMPLE_DELAY
 -------------------------
 
 Let D be the number of core cycles from the edge that samples a strobe to the
@@ -201,7 +538,7 @@ spare on either side. SAMPLE_DELAY reaches 4,095, which covers a front-end
 delay of up to about 4,099 cycles (3.86 us). A BOUNDARY_ERRORS count that
 grows shows that SAMPLE_DELAY or the symbol lengths are wrong.
 
-7.3 Beam search
+8.3 Beam search
 ---------------
 
 A sweep is written into the schedule as sweep symbols, each with its beam,
@@ -219,7 +556,7 @@ beams go into that strobe's codeword and its weights apply from that symbol's
 opening. A BEAMS write waiting at the same strobe wins for the beams, and a
 WEIGHT_COMMIT after the install replaces the winner's weights.
 
-7.4 Counters
+8.4 Counters
 ------------
 
 FIFO_DROPS stays at 0 in normal use. FIFO_DISCARDS grows in downlink and
@@ -227,22 +564,24 @@ guard symbols. STROBES_IGNORED counts strobes that came too close together,
 and SER_STATUS_STICKY holds every serializer status bit seen since it was
 last written.
 
-8. Measured figures
-===================
+9. Open items
+=============
 
-The figures that these notes left to later runs were measured on the
-layout of sign-off run 5 and are listed below. The run records are in
-runs/.
+The items below are not met or not checked in full.
 
-.. table:: Measured figures
-
-   ========================  ===============================================  ======================
-   Figure                    Value                                            From
-   ========================  ===============================================  ======================
-   Outline                   Die 147.96 x 272.16 um, core 145.80 x 270.00 um  Floorplan, RTL freeze
-   Cells, COMBINER_CMULS     59,561 cells after synthesis at 4                Synthesis (r01, r06)
-   core_clk insertion delay  146.0 to 183.4 ps at FF, 264.6 to 298.8 at SS    Trunk report (r06)
-   Straps on M8 and M9       2.0 um wide, 21.6 um pitch for each net          Power grid script, LEF
-   Static IR drop            2.27% on VDD, 1.68% on VSS                       Sign-off run 5
-   Idle power                16.6% of full load (limit 18%)                   Idle-power check (r06)
-   ========================  ===============================================  ======================
+- The early sign-off in CI reads the east port delays as written, without the
+  250 ps source latency of ser_vclk, and so fails two budgets that the whole
+  sign-off passes. The whole run's timing checks stand in for them.
+- The DRC deck of the sign-off command ran on a sample of the die's windows,
+  drawn by seed, and did not judge 74,852 markers in rules that stock blocks
+  also break (sign-off run 6).
+- In the sign-off command's RTL check, the next states of 1,293 of the
+  10,938 registers, in the complex multipliers, rest on 64 random runs of
+  20,000 cycles (sign-off run 6). The project's equivalence run proves the
+  routed netlist's outputs and SRAM inputs equal to the RTL with the
+  registers left free, which covers the multipliers' function but not their
+  registers one by one.
+- Two of the 30 mutants survive the testbench (the search's settle wait and
+  the measurement gate's clock inverted), and two of the 20 in the control
+  set (sign-off run 6). None changes what the specification fixes at the
+  ports and registers.

@@ -90,14 +90,14 @@ is bounded to one core period (941 ps) and has no hold check.
 3.1 Units
 ---------
 
-The units, their modules and clocks are listed below with the plan's
-estimates for four complex multipliers and the cells measured in the synthesis
-of the current RTL at COMBINER_CMULS 4. That synthesis gives 59,614 cells,
-which are 59,601 standard cells and the 13 SRAM macros. The macros are left
-out of the table, and the top level row holds the cells that synthesis places
-in ``bcc`` itself. The measured column is printed by scripts/unit_cells.py
-from the hierarchical netlist of the synthesis, with every cell below an
-instance counted in the unit of that instance.
+The units, their modules and clocks are listed below with the plan's estimates
+for four complex multipliers and the cells measured in the synthesis of
+sign-off run 6 (record r07), at COMBINER_CMULS 4. That synthesis gives
+59,614 cells, which are 59,601 standard cells and the 13 SRAM macros. The macros are
+left out of the table, and the top level row holds the cells that synthesis
+places in ``bcc`` itself. The measured column is printed by
+scripts/unit_cells.py from the hierarchical netlist of the synthesis, with
+every cell below an instance counted in the unit of that instance.
 
 .. table:: Units
 
@@ -596,8 +596,7 @@ The starting utilization is the area of the standard cells, taps and macros
 over the core area on the floorplan, after the scan flops are swapped in and
 the taps are placed, and before placement adds buffers. Cell areas are LEF
 footprints. The parts are listed below, as measured at the floorplan stage
-(2_floorplan) of the current flow on the frozen RTL with the two changes made
-since the freeze.
+(2_floorplan) of the layout of sign-off run 6 (record r07).
 
 .. table:: Starting utilization
 
