@@ -10,7 +10,11 @@ the plan was fixed. A second review of the plan as first written found five
 more faults, in rows 12 to 16, whose fixes are in the Interface
 Specification. Later work that changes the architecture is reviewed in the
 same way. Row 17 is a fault of the RTL, fixed there and in the Interface
-Specification.
+Specification. Rows 18 to 23 come from a review of the register-map change
+of release 1.1 (COUNTER_CLEAR), read against the Interface Specification
+before its RTL was written, at the limits of the change: an event in the
+clear's cycle, the lag of the FIFO_DROPS copy, a clear during each domain's
+reset, a counter at 0xFFFF and AXI accesses back to back.
 
 The results are listed below. A cover names a testbench run (+test=NAME), a
 sign-off check or a project script. Covers marked planned do not exist yet.
@@ -200,3 +204,56 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        search started by the dropped strobe reads the banks at that opening
        (Interface Specification, section 3.3).
      - waiting
+   * - 18
+     - A FIFO_DROPS clear written while the FIFO read side is held by the
+       reset handshake was answered OKAY but had no effect. Driver software
+       clears the counters right after a core_clk reset, which falls inside
+       the hold, so FIFO_DROPS then read every drop since the last adc_clk
+       reset (about 1,000 in the worked case) in place of about 0.
+     - High
+     - The clear of FIFO_DROPS is kept and applied at the last held edge,
+       where the kept value takes the copy's value. The other counters of the
+       same write are cleared at once (Interface Specification, section 7.4).
+     - reset_core, reset_adc
+   * - 19
+     - At the start of an adc_clk reset the hold is seen one edge before the
+       binary copy reaches 0, so a read could return the old total or
+       2^16 less the kept value, against the specification's "FIFO_DROPS
+       returns to 0".
+     - Medium
+     - A read of FIFO_DROPS returns 0 in every held cycle (Interface
+       Specification, sections 2.2 and 7.4).
+     - reset_adc
+   * - 20
+     - The edge of the clear was tied to nothing seen at the ports, so the
+       rule for an event in the clear's cycle could not be tested, and a
+       clear built like the other write pulses acts at the edge where BVALID
+       rises, not before it.
+     - Medium
+     - The clear acts after the edge that accepts the write and no later
+       than the edge where BVALID rises. An event in that window may fall
+       on either side (Interface Specification, section 7.4).
+     - tables
+   * - 21
+     - Section 2.2 said every core register returns to its reset value on a
+       core_clk reset, yet FIFO_DROPS then rises to every drop since the last
+       adc_clk reset and undoes an earlier clear.
+     - Medium
+     - Section 2.2 states it, since the kept value is a core register.
+     - reset_core
+   * - 22
+     - A clear performed and then caught by a core_clk reset before its
+       response is answered SLVERR although it cleared, against "no counter
+       is cleared".
+     - Low
+     - The row gives what a test sees: SLVERR, core counters at 0, FIFO_DROPS
+       at the adc_clk count.
+     - reset_core
+   * - 23
+     - The FIFO_DROPS copy was called Gray coded but subtracted as binary,
+       and the two sentences bounding its window counted from opposite ends.
+     - Low
+     - The copy is the binary register, and the window is stated from the
+       clear's edge and from the ports (Interface Specification, section
+       7.4).
+     - tables

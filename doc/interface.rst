@@ -79,7 +79,8 @@ A reset of one domain alone has the effects listed below.
    Domain      Effect
    ==========  ==================================================================================
    adc_clk     The FIFO write side stops taking samples and the FIFO is flushed through the
-               reset handshake (section 3.2). FIFO_DROPS returns to 0. Samples offered during
+               reset handshake (section 3.2). FIFO_DROPS reads 0 while the read side is held by
+               the handshake and then counts from 0 (section 7.4). Samples offered during
                the reset are neither stored nor counted. The core side goes on, and the open
                symbol receives no vectors until the write side runs again.
    cfg_clk     The AXI slave returns to idle and gives no response to an access that it had
@@ -87,7 +88,9 @@ A reset of one domain alone has the effects listed below.
                effect), and the slave accepts a new access only once that access has finished.
                No register changes.
    core_clk    Every register of the core domain returns to its reset value (section 7), the
-               FIFO is flushed through the handshake, the search stops, and the swept set is
+               FIFO is flushed through the handshake, FIFO_DROPS reads 0 while the read side is
+               held and then every drop since the last adc_clk reset, because the value kept by
+               a clear is reset with the core (section 7.4), the search stops, and the swept set is
                emptied. cw_valid, cw_data, layer_valid and the layer outputs are 0 from the
                third core edge after rst_core_n falls. An AXI access accepted before or during the reset
                is answered with SLVERR (RDATA 0) and has no effect if it had not yet been
@@ -486,7 +489,7 @@ The address map is listed below.
    ===============  ==================  ======  =============================================
    Address          Name                Access  Content
    ===============  ==================  ======  =============================================
-   0x0000           ID                  RO      0x0BCC0001
+   0x0000           ID                  RO      0x0BCC0002 (0x0BCC0001 in release 1.0)
    0x0004           SCHED_LEN           RW      8:0, symbols in the schedule cycle, reset 256
    0x0008           SAMPLE_DELAY        RW      11:0, delayed strobe offset, reset 0
    0x000C           LEAK_WEIGHT         RW      7:0, leakage weight in Q4.4, reset 16
@@ -511,6 +514,10 @@ The address map is listed below.
    0x0038           STROBES_IGNORED     RO      15:0, ignored strobes
    0x003C           SEARCH_IGNORED      RO      15:0, ignored search starts
    0x0040           BOUNDARY_ERRORS     RO      15:0, sample-side boundary errors
+   0x0044           COUNTER_CLEAR       WO      Clears each counter whose bit is 1:
+                                                0 FIFO_DROPS, 1 FIFO_DISCARDS,
+                                                2 STROBES_IGNORED, 3 SEARCH_IGNORED,
+                                                4 BOUNDARY_ERRORS. Bits 31:5 are ignored
    0x0100 - 0x011C  WEIGHT_STAGE        RW      Weight of layer l, chain c at 0x100 + 16l + 4c.
                                                 15:0 real, 31:16 imaginary, Q1.15, reset 0
    0x0140 - 0x015C  WEIGHT_ACTIVE       RO      Active weights, laid out as WEIGHT_STAGE
@@ -520,10 +527,7 @@ The address map is listed below.
    0x8000 - 0xBFFC  ENTRY               RO      Entry e, word w at 0x8000 + 64e + 4w
    ===============  ==================  ======  =============================================
 
-Counters are 16 bits wide, wrap at 2^16, and are cleared only by the reset
-of their domain. FIFO_DROPS is counted in adc_clk and read through a
-synchronized Gray-coded copy, so it can lag by a few cycles. SCHED_LEN values
-of 0 and above 256 act as 256. Unused bits read as 0.
+SCHED_LEN values of 0 and above 256 act as 256. Unused bits read as 0.
 
 7.3 Codebook rows
 -----------------
@@ -533,6 +537,69 @@ write go to a staging register that the four codebooks share, one slot for
 each word. A write of word 3 writes the staged words and word 3 to the row
 as one 128-bit write, so the sequencer never reads a half-updated row. Reads
 return the stored row, not the staging register.
+
+7.4 Counters
+------------
+
+The five counters are 16 bits wide and wrap from 0xFFFF to 0. Each is
+cleared by the reset of its domain and by a COUNTER_CLEAR write with its bit
+set. FIFO_DISCARDS, STROBES_IGNORED, SEARCH_IGNORED and BOUNDARY_ERRORS count
+in core_clk. FIFO_DROPS counts in adc_clk.
+
+A COUNTER_CLEAR write takes effect at one core_clk edge, after the edge at
+which the write is accepted and no later than the edge at which BVALID
+rises. At that edge each selected core_clk counter takes the number of its
+own events at that edge, so an event at the clear's edge is counted after
+the clear. The counter then reads 1, or 2 for BOUNDARY_ERRORS when a
+replacing strobe and a read-side time-out fall at the same edge. This holds
+from any value, 0xFFFF included. Seen from the ports, an event between the
+write's acceptance and the rise of BVALID can fall on either side of the
+clear.
+
+FIFO_DROPS is not cleared in adc_clk, because that would need a crossing
+from core_clk. The core side converts the synchronized Gray count to binary
+in a register, the copy, which holds a drop from the fourth core_clk edge
+after the adc_clk edge that counted it at the latest. At the clear the core
+side keeps the copy's value, and a read of FIFO_DROPS returns the copy less
+the kept value, modulo 2^16. A drop is on the cleared side when the clear's
+edge is the fifth or a later core_clk edge after it, and can fall on either
+side when the clear's edge is the first to fourth. Seen from the ports,
+drops counted before the third core_clk edge ahead of the write's acceptance
+are on the cleared side, and drops counted after BVALID rises are counted
+after the clear.
+
+The resets act on a clear as listed below.
+
+.. table:: Counter clear and resets
+
+   ====================================  ==================================================
+   Case                                  Outcome
+   ====================================  ==================================================
+   COUNTER_CLEAR write during a          SLVERR (section 2.2). The core_clk counters are 0
+   core_clk reset case                   from the reset and the kept value of FIFO_DROPS is
+                                         0, whether or not the clear was performed before
+                                         the reset.
+   core_clk reset after a clear          Every core_clk counter returns to 0 and the kept
+                                         value of FIFO_DROPS returns to 0, so FIFO_DROPS
+                                         again reads every drop since the last adc_clk
+                                         reset.
+   adc_clk reset                         The adc_clk count returns to 0. In every cycle in
+                                         which the read side is held by the reset handshake
+                                         (section 3.2), a read of FIFO_DROPS returns 0.
+                                         After the hold FIFO_DROPS reads the drops counted
+                                         since the adc_clk reset, less any clear applied
+                                         at the end of the hold.
+   Clear of FIFO_DROPS while the read    The write is answered OKAY. The clear of
+   side is held by the handshake         FIFO_DROPS is applied at the last held edge,
+                                         where the kept value takes the copy's value, so
+                                         the first read after the hold counts from there.
+                                         Drops counted between the write and the end of
+                                         the hold are on the cleared side. The other
+                                         counters selected by the same write are cleared at
+                                         once.
+   cfg_clk reset                         A clear already passed to core_clk takes effect
+                                         (section 2.2). No counter is reset.
+   ====================================  ==================================================
 
 8. Shared resources and collisions
 ==================================
@@ -569,6 +636,11 @@ resource is listed below.
    Write to a table and read of the      The read returns the old or the new value.
    same address, one after the other     AXI serves one access at a time, so a read that
    over AXI                              follows a write's response returns the new value.
+   COUNTER_CLEAR and a counted event in  The event is counted after the clear
+   the same cycle                        (section 7.4).
+   COUNTER_CLEAR and a counter read,     The read returns the count since the clear, with
+   one after the other over AXI          the window of section 7.4 for FIFO_DROPS, since AXI
+                                         serves one access at a time.
    ====================================  ==================================================
 
 9. Figures
@@ -587,3 +659,18 @@ The block is measured by these figures in the testbench.
                                cw_valid is 1                                        equal
    search_cycles               SEARCH_CYCLES of the longest search                  <= 9,480
    ==========================  ===================================================  ========
+
+10. Revisions
+=============
+
+The releases of the block and their changes at the ports and registers are
+listed below.
+
+.. table:: Revisions
+
+   =======  ==========  ============================================================
+   Release  ID          Change
+   =======  ==========  ============================================================
+   1.0      0x0BCC0001  First release
+   1.1      0x0BCC0002  COUNTER_CLEAR at 0x0044 clears the counters (section 7.4)
+   =======  ==========  ============================================================
