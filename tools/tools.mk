@@ -19,16 +19,18 @@ PINNED        = taskset -c $(CPU_SET)
 
 SYNTH_EFFORT ?= medium
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
-	rm -rf $(SYNTH_DIR)/stages
-	DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUT_DIR=$(abspath $(SYNTH_DIR)) NUM_CORES=$(THREADS) \
+# $(1) output folder, $(2) RTL files
+synthesize = mkdir -p $(1) && rm -rf $(1)/stages && \
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUT_DIR=$(abspath $(1)) NUM_CORES=$(THREADS) \
 	SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) RTL_FILES="$(abspath $(RTL_FILES))" \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) RTL_FILES="$(abspath $(2))" \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_DIR) SYNTH_SDC=$(abspath $(SDC_FUNC)) SYNTH_EFFORT=$(SYNTH_EFFORT) TREE_LATENCY=$(TREE_LATENCY) \
-	$(PINNED) $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl \
-	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
-	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+	$(PINNED) $(SYNTH_EXE) --run-record $(1)/run_record.json tools/synth.tcl \
+	    > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }; \
+	grep -E "FLOW-04[0-2]|PROOF-001" $(1)/synth.log || true
+
+$(SYNTH_NETLIST): $(BASE_RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	$(call synthesize,$(SYNTH_DIR),$(BASE_RTL_FILES))
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -52,6 +54,7 @@ EQ_LIBS  = $(filter-out %fakeram_256x64.lib %fakeram7_256x32.lib %fakeram_256x12
 EQ_BOXES = $(filter %fakeram_256x64.lib %fakeram7_256x32.lib %fakeram_256x128.lib,$(SLOW_LIB_FILES))
 EQ_WALL ?= 900
 EQ_ODB  ?= 3_3_place_gp.odb
+EQ_STAGES ?= $(SYNTH_DIR)/stages
 
 .PHONY: equivalence
 equivalence: $(RESULTS)/$(EQ_ODB) $(RTL_FILES)
@@ -62,7 +65,7 @@ equivalence: $(RESULTS)/$(EQ_ODB) $(RTL_FILES)
 	$(if $(EQ_BREAK),python3 $(EQ_BREAK)/generate.py $(EQ_DIR)/in/net.v)
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(filter %SEQ_RVT_SS_nldm_220123.lib,$(EQ_LIBS)) $(EQ_BOXES)) \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(abspath $(RTL_FILES))
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -96,6 +99,41 @@ equivalence-final-bad: $(RESULTS)/6_final.odb
 	    EQ_BREAK=$(EQ_BAD_CASE) > $(BUILD_DIR)/equivalence_bad.log 2>&1; then \
 	    echo "equivalence passed a changed netlist"; exit 1; fi
 	grep -F "$$(cat $(EQ_BAD_CASE)/expected.txt)" $(realpath $(BUILD_DIR))/eqcheck_bad/out/run.log
+
+# ------------------------------------------------------------------------------
+# ECO: the patched layout against the new synthesized netlist
+# ------------------------------------------------------------------------------
+
+# Register by register, so that every differing point is named; the points
+# go on to the next round of the patch. $(1) layout in the ECO variant,
+# $(2) list of forced points. Exit 0 equal, 1 points added, 2 otherwise.
+ECO_EQ = $(ECO_DIR)/eqcheck
+
+eco_equivalence = rm -rf $(ECO_EQ) && mkdir -p $(ECO_EQ)/in $(ECO_EQ)/out && \
+    $(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=7_netlist \
+        NETLIST_ODB=$(1) NETLIST_OUT=$(abspath $(ECO_EQ))/in/layout_full.v > /dev/null && \
+    python3 tools/drop_outputs.py $(ECO_EQ)/in/layout_full.v $(ECO_EQ)/in/layout.v $(DESIGN_NAME) scan_out && \
+    sed 's/^module $(DESIGN_NAME)(/module $(DESIGN_NAME) (/' $(ECO_SYNTH) > $(ECO_EQ)/in/synth_full.v && \
+    python3 tools/drop_outputs.py $(ECO_EQ)/in/synth_full.v $(ECO_EQ)/in/synth.v $(DESIGN_NAME) scan_out && \
+    $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(filter %SEQ_RVT_SS_nldm_220123.lib,$(EQ_LIBS)) $(EQ_BOXES)) \
+        -o $(ECO_EQ)/in/ref.v $(abspath $(ECO_SOURCE))/rtl/*.sv > $(ECO_EQ)/ref.log 2>&1 && \
+    { echo "input_paths:"; \
+      echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+      echo "  - ['in/layout.v', 'in/ref.v.boxes']"; \
+      echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+      echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+      echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS) $(EQ_BOXES),'$(lib)'))]"; \
+      echo "registers: paired"; \
+      echo "clock: ['core_clk', 'cfg_clk', 'adc_clk']"; \
+      echo "control_rule: off"; \
+      echo "constants: {scan_en: 0}"; \
+      echo "threads: $(THREADS)"; \
+      echo "budget_wall_s: $(EQ_WALL)"; \
+      echo "report_json: 'out/report.json'"; \
+      echo "log_file: 'out/eqcheck.log'"; } > $(ECO_EQ)/job.yaml && \
+    (cd $$(realpath $(ECO_EQ)) && $(PINNED) $(EQCHECK_EXE) --config job.yaml > out/run.log 2>&1; \
+        grep -E "Verdict" out/run.log); \
+    python3 tools/eco_points.py $(ECO_EQ)/out/report.json $(2) $(2)
 
 # ------------------------------------------------------------------------------
 # Four-state simulation for the project's checks
