@@ -21,8 +21,15 @@ SYNTH_NETLIST = $(SYNTH_DIR)/bcc_synth.v
 # Sources
 # ------------------------------------------------------------------------------
 
-RTL_PACKAGES = $(wildcard rtl/*_pkg.sv)
-RTL_FILES   ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
+# Release 1.0 is the RTL in rtl/. Release 1.1 is rtl/, model/ and tb/ with
+# the ECO patch applied, under build/eco/source (see ECO below).
+RTL_DIR     ?= rtl
+BENCH_ROOT  ?= .
+RTL_PACKAGES = $(wildcard $(RTL_DIR)/*_pkg.sv)
+RTL_FILES   ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard $(RTL_DIR)/*.sv))
+
+# Release 1.0's layout is always synthesized from rtl/
+BASE_RTL_FILES = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 
 SDC_FUNC     = constraints/bcc_func.sdc
 SDC_SHIFT    = constraints/bcc_shift.sdc
@@ -50,17 +57,21 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # Layout flow
 # ------------------------------------------------------------------------------
 
+# The variant base is the flow of release 1.0, eco the ECO of release 1.1 on
+# its routed database. The project checks run on either.
+FLOW_VARIANT ?= base
 LAYOUT_HOME  = $(abspath $(BUILD_DIR)/layout)
-RESULTS      = $(LAYOUT_HOME)/results/asap7/bcc/base
-LOGS         = $(LAYOUT_HOME)/logs/asap7/bcc/base
-REPORTS      = $(LAYOUT_HOME)/reports/asap7/bcc/base
+BASE_RESULTS = $(LAYOUT_HOME)/results/asap7/bcc/base
+RESULTS      = $(LAYOUT_HOME)/results/asap7/bcc/$(FLOW_VARIANT)
+LOGS         = $(LAYOUT_HOME)/logs/asap7/bcc/$(FLOW_VARIANT)
+REPORTS      = $(LAYOUT_HOME)/reports/asap7/bcc/$(FLOW_VARIANT)
 
 # The platform sets its own list, so this one goes on the command line
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 
 LAYOUT = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) \
-         FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) \
+         FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) \
          SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
          DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
@@ -68,6 +79,10 @@ comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
+
+# The flow's own rules exist only for release 1.0, so that a check run on the
+# ECO variant can never start the flow there
+ifeq ($(FLOW_VARIANT),base)
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
@@ -139,6 +154,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 # Written by the same stages as the final DEF
 $(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef: $(RESULTS)/6_final.def
 
+endif
+
 ROUTED_IMAGE ?= $(abspath $(BUILD_DIR))/routed.png
 
 .PHONY: routed-image
@@ -194,7 +211,7 @@ trunk-report-bad: $(TRUNK_REPORT)
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS_DIR     ?= build/views
+VIEWS_DIR     ?= build/views/$(FLOW_VARIANT)
 VIEWS_WORK    ?= $(VIEWS_DIR)_work
 VIEWS_LOGS     = $(abspath $(VIEWS_WORK))/logs
 VIEWS_MODES    = func shift
@@ -207,7 +224,7 @@ VIEWS_BAD_CASE = tests/cases/views_broken
 
 # The views take the routed results as they stand. Spelled relative, these
 # paths match no rule of the flow, so a stale flow is never run from here.
-ROUTED = $(BUILD_DIR)/layout/results/asap7/bcc/base
+ROUTED = $(BUILD_DIR)/layout/results/asap7/bcc/$(FLOW_VARIANT)
 
 $(ROUTED)/6_final.%:
 	@echo "VIEWS FAILED: $@ is missing, run make final first"; exit 1
@@ -291,6 +308,35 @@ views-bad: views
 	done < $(VIEWS_BAD_CASE)/expected.txt
 
 # ------------------------------------------------------------------------------
+# Pins of the abstract against release 1.0's
+# ------------------------------------------------------------------------------
+
+# The ECO keeps every pin, so the abstract of release 1.1 must have release
+# 1.0's pins exactly
+VIEWS_BASE_LEF = build/views/base/bcc.lef
+LEF_BAD_CASE   = tests/cases/lef_pin_moved
+
+ifneq ($(FLOW_VARIANT),base)
+$(VIEWS_BASE_LEF): $(BASE_RESULTS)/6_final.odb flow/write_views.tcl
+	mkdir -p $(dir $@)
+	$(call write_views,views_lef_base,VIEWS_LEF=$(abspath $@) FLOW_VARIANT=base)
+endif
+
+.PHONY: lef-pins lef-pins-bad
+lef-pins: $(VIEWS_DIR)/bcc.lef $(VIEWS_BASE_LEF)
+	@python3 scripts/lef_pins.py $(VIEWS_BASE_LEF) $(VIEWS_DIR)/bcc.lef $(DESIGN_NAME)
+
+# The check must reject an abstract with one pin moved along its edge
+lef-pins-bad: $(VIEWS_DIR)/bcc.lef $(VIEWS_BASE_LEF)
+	@mkdir -p $(VIEWS_WORK)/cases
+	@python3 $(LEF_BAD_CASE)/generate.py $(VIEWS_DIR)/bcc.lef $(VIEWS_WORK)/cases/bcc_pin_moved.lef
+	@if python3 scripts/lef_pins.py $(VIEWS_BASE_LEF) $(VIEWS_WORK)/cases/bcc_pin_moved.lef $(DESIGN_NAME) \
+	        > $(VIEWS_WORK)/lef_pins_bad.log; then \
+	    cat $(VIEWS_WORK)/lef_pins_bad.log; echo "pin check passed a moved pin"; exit 1; fi
+	@cat $(VIEWS_WORK)/lef_pins_bad.log
+	@grep -q -F "$$(cat $(LEF_BAD_CASE)/expected.txt)" $(VIEWS_WORK)/lef_pins_bad.log
+
+# ------------------------------------------------------------------------------
 # Slack of the timing models against the routed block
 # ------------------------------------------------------------------------------
 
@@ -372,11 +418,13 @@ check_floorplan = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) R
                   CHECK_STAGE=$(1) CHECK_DEF=$(abspath $(2)) CHECK_ASPECT="$(OUTLINE_ASPECT)" \
                   CHECK_UTIL="$(if $(filter floorplan,$(1)),$(START_UTIL),$(PLACED_UTIL))"
 
+ifeq ($(FLOW_VARIANT),base)
 $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb flow/floorplan_def.tcl
 	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/floorplan_def.tcl) RUN_LOG_NAME_STEM=2_floorplan_def
 
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/placed_review.tcl
 	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/placed_review.tcl) RUN_LOG_NAME_STEM=3_review
+endif
 
 .PHONY: floorplan-check floorplan-check-bad floorplan-check-util-bad
 floorplan-check: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
@@ -431,16 +479,22 @@ ci-floorplan-check: floorplan-check floorplan-check-bad floorplan-check-util-bad
 # Testbench and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: bench signoff
+.PHONY: bench bench-1.0 signoff signoff-1.0
 
 # The testbench on the RTL, with its coverage and mutants, as the sign-off
-# command runs it. Coverage is part of CI from RTL freeze on.
+# command runs it. Coverage is part of CI from RTL freeze on. The release
+# is 1.1, whose sources the ECO patch makes; bench-1.0 runs release 1.0's.
+RELEASE_CONFIG = signoff/eco/bcc.toml
 BENCH_OUT    ?= build/signoff/bench
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench:
+bench: eco-source
 	rm -rf $(BENCH_OUT)
-	$(PINNED) signoff run signoff/bcc.toml --only $(BENCH_CHECKS) --out $(BENCH_OUT) -j $(THREADS)
+	$(PINNED) signoff run $(RELEASE_CONFIG) --only $(BENCH_CHECKS) --out $(BENCH_OUT) -j $(THREADS)
+
+bench-1.0:
+	rm -rf $(BENCH_OUT)-1.0
+	$(PINNED) signoff run signoff/bcc.toml --only $(BENCH_CHECKS) --out $(BENCH_OUT)-1.0 -j $(THREADS)
 
 SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_JOBS  ?= 4
@@ -452,20 +506,193 @@ PROJECT_CHECKS = trunk-report trunk-report-bad reset-xcheck reset-xcheck-bad sca
                  slvt-share slvt-share-bad idle-power idle-power-bad equivalence-final equivalence-final-bad \
                  views views-bad
 
-# The whole sign-off and then every project check; a failing one does not
-# stop the rest. SIGNOFF_FLAGS=--record writes the run's figures to runs/.
-signoff: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
+# Release 1.1 adds the checks of the ECO: the pins against release 1.0's
+# abstract, the frozen table against the patch, and the list of spare cells
+ECO_CHECKS = lef-pins lef-pins-bad eco-frozen-check eco-frozen-check-bad spare-list
+
+# The whole sign-off of release 1.1 and then every project check on its
+# layout; a failing one does not stop the rest. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/.
+signoff: eco
 	rm -rf $(SIGNOFF_OUT)
-	$(PINNED) signoff run signoff/bcc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(PINNED) signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(PROJECT_CHECKS) $(ECO_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
+	done; exit $${status:-0}
+
+# Release 1.0 as it was signed off
+signoff-1.0: $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.gds $(BASE_RESULTS)/6_final.v
+	rm -rf $(SIGNOFF_OUT)-1.0
+	$(PINNED) signoff run signoff/bcc.toml --out $(SIGNOFF_OUT)-1.0 -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	    echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check FLOW_VARIANT=base || { echo "$$check FAILED"; status=1; }; \
 	done; exit $${status:-0}
 
 # Timing and electrical checks alone, between layouts
 .PHONY: signoff-timing
-signoff-timing: $(RESULTS)/6_final.def
+signoff-timing: eco
 	rm -rf build/signoff/timing
-	$(PINNED) signoff run signoff/bcc.toml --only slack,electrical --out build/signoff/timing -j $(SIGNOFF_JOBS)
+	$(PINNED) signoff run $(RELEASE_CONFIG) --only slack,electrical --out build/signoff/timing -j $(SIGNOFF_JOBS)
+
+# ==============================================================================
+# ECO of release 1.1 on the routed database of release 1.0
+# ==============================================================================
+
+# Release 1.0 stays as it is built above. Release 1.1 is its RTL, model and
+# testbench with the patch applied in a copy, synthesized by the same script,
+# and its layout is the routed release 1.0 database with the changed cones
+# copied in, spare cells added, and only the changed nets routed.
+ECO_DIR        = build/eco
+ECO_PATCH_FILE = eco/release_1_1.patch
+ECO_SOURCE     = $(ECO_DIR)/source
+ECO_STAMP      = $(ECO_SOURCE)/applied
+ECO_SYNTH      = $(ECO_DIR)/synth/bcc_synth.v
+ECO_RESULTS    = $(LAYOUT_HOME)/results/asap7/bcc/eco
+ECO_LAYOUT     = $(LAYOUT) FLOW_VARIANT=eco
+ECO_LOGS       = $(LAYOUT_HOME)/logs/asap7/bcc/eco
+ECO_ROUNDS     = 4
+ECO_SPARES    ?= 1
+BASE_SOURCES   = $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/macros/*.sv)
+
+# The checks of release 1.1 run in a make of their own on the ECO variant
+ECO_CHECK_VARS = FLOW_VARIANT=eco RTL_DIR=$(ECO_SOURCE)/rtl BENCH_ROOT=$(ECO_SOURCE) EQ_STAGES=$(ECO_DIR)/synth/stages
+
+.PHONY: eco-source eco-synth eco-place eco-route eco-repair eco
+eco-source: $(ECO_STAMP)
+eco-synth:  $(ECO_SYNTH)
+eco-place:  $(ECO_RESULTS)/7_1_eco_place.odb
+eco-route:  $(ECO_RESULTS)/7_2_eco_route.odb
+eco-repair: $(ECO_RESULTS)/5_route.odb
+eco:        $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+
+$(ECO_STAMP): $(ECO_PATCH_FILE) $(BASE_SOURCES)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH_FILE)
+	touch $@
+
+# The file names follow those of release 1.0, since the patch adds no file
+$(ECO_SYNTH): $(ECO_STAMP) $(SDC_FUNC) tools/synth.tcl
+	$(call synthesize,$(ECO_DIR)/synth,$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv)))
+
+# ------------------------------------------------------------------------------
+# Connectivity of the two netlists and of the routed release database
+# ------------------------------------------------------------------------------
+
+# $(1) log name, $(2) source setting
+eco_dump = mkdir -p $(ECO_DIR); $(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco_dump.tcl) RUN_LOG_NAME_STEM=$(1) \
+           $(2) DUMP_OUT=$(abspath $@) > /dev/null || { echo "ECO: no connectivity from $(1)"; exit 1; }
+
+$(ECO_DIR)/dump_old.txt: $(SYNTH_NETLIST) flow/eco_dump.tcl
+	$(call eco_dump,7_dump_old,DUMP_VERILOG=$(abspath $<))
+
+$(ECO_DIR)/dump_new.txt: $(ECO_SYNTH) flow/eco_dump.tcl
+	$(call eco_dump,7_dump_new,DUMP_VERILOG=$(abspath $<))
+
+$(ECO_DIR)/dump_layout.txt: $(BASE_RESULTS)/6_final.odb flow/eco_dump.tcl
+	$(call eco_dump,7_dump_layout,DUMP_ODB=$<)
+
+# ------------------------------------------------------------------------------
+# Patch, placement and spare cells
+# ------------------------------------------------------------------------------
+
+# Each round derives the patch, applies it to the routed release database and
+# proves the result equal to the new netlist register by register. Points
+# that simulation passed but the proof finds different are forced into the
+# next round's patch.
+ECO_DUMPS = $(ECO_DIR)/dump_old.txt $(ECO_DIR)/dump_new.txt $(ECO_DIR)/dump_layout.txt
+
+$(ECO_RESULTS)/7_1_eco_place.odb: $(ECO_DUMPS) $(BASE_RESULTS)/6_final.odb scripts/eco_patch.py \
+                                  flow/eco_apply.tcl flow/spare_cells.tcl tools/eco_points.py
+	@mkdir -p $(ECO_RESULTS)
+	@: > $(ECO_DIR)/forced.txt
+	@for round in $$(seq $(ECO_ROUNDS)); do \
+	    echo "ECO round $$round"; \
+	    python3 scripts/eco_patch.py $(ECO_DUMPS) $(LIB_DIR) $(ECO_DIR)/forced.txt \
+	        $(ECO_DIR)/patch.tcl $(ECO_DIR)/patch_report.txt || exit 1; \
+	    $(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=7_1_eco_place \
+	        ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_SDC=$(BASE_RESULTS)/6_final.sdc \
+	        ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) ECO_REPORT=$(abspath $(ECO_DIR)/apply_report.txt) \
+	        ECO_SPARES=$(ECO_SPARES) ECO_SPARE_SCRIPT=$(abspath flow/spare_cells.tcl) \
+	        ECO_OUT_ODB=$@.round > /dev/null || { tail -20 $(ECO_LOGS)/7_1_eco_place.log; exit 1; }; \
+	    grep -h "FLW-09[78]" $(ECO_LOGS)/7_1_eco_place.log; \
+	    $(call eco_equivalence,7_1_eco_place.odb.round,$(ECO_DIR)/forced.txt); status=$$?; \
+	    if [ $$status = 0 ]; then mv $@.round $@; exit 0; fi; \
+	    if [ $$status != 1 ]; then exit 1; fi; \
+	done; echo "ECO: the patch differs from the new netlist after $(ECO_ROUNDS) rounds"; exit 1
+
+# ------------------------------------------------------------------------------
+# Routing, fill and final results
+# ------------------------------------------------------------------------------
+
+$(ECO_RESULTS)/7_2_eco_route.odb: $(ECO_RESULTS)/7_1_eco_place.odb flow/eco_route.tcl
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=7_2_eco_route \
+	    ECO_IN_ODB=$< ECO_SDC=$(BASE_RESULTS)/6_final.sdc ECO_OUT_ODB=$@.run > /dev/null \
+	    || { tail -20 $(ECO_LOGS)/7_2_eco_route.log; exit 1; }
+	mv $@.run $@
+
+# ps of slack that repair keeps on the ECO's paths, on the flow's extraction.
+# Setup on the copied read path came out about 5 ps worse in sign-off than
+# in the flow, and a margin of 5 left it 18 ps short, so setup aims at 20.
+ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_MARGIN  ?= 5
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/7_2_eco_route.odb flow/eco_repair.tcl
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=7_3_eco_repair \
+	    ECO_IN_ODB=$< ECO_SDC=$(BASE_RESULTS)/6_final.sdc ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_OUT_ODB=$@.run > /dev/null \
+	    || { tail -20 $(ECO_LOGS)/7_3_eco_repair.log; exit 1; }
+	grep -h "FLW-0977\|RSZ-006[24]" $(ECO_LOGS)/7_3_eco_repair.log || true
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	mv $@.run $@
+
+# Spare cells with their places, from the final layout
+SPARE_LIST = $(BUILD_DIR)/spare_cells.txt
+
+.PHONY: spare-list
+spare-list: $(ECO_RESULTS)/6_final.def
+	python3 scripts/spare_list.py $< $(SPARE_LIST)
+
+# The check must reject a table that has lost one removed cell
+eco-frozen-check-bad: $(ECO_RESULTS)/7_1_eco_place.odb
+	grep -v -m1 -n '^    "' $(ECO_FROZEN) > /dev/null
+	awk '/^    "/ && !dropped { dropped = 1; next } { print }' $(ECO_FROZEN) > $(ECO_DIR)/frozen_short.toml
+	if $(MAKE) --no-print-directory eco-frozen-check ECO_FROZEN=$(ECO_DIR)/frozen_short.toml > $(ECO_DIR)/frozen_bad.log 2>&1; then \
+	    echo "frozen table check passed a table with a cell missing"; exit 1; fi
+	grep "is out of date" $(ECO_DIR)/frozen_bad.log
+
+# The ECO's new cells and the spare cells over the routed layout
+ECO_IMAGE       ?= $(abspath $(BUILD_DIR))/eco_cells.png
+ECO_IMAGE_CELLS  = eco_* u_table_access/counter_clear* u_sample_fifo/drops_since_clear* \
+                   u_sample_fifo/drop_clear_waiting*
+
+.PHONY: eco-image
+eco-image: $(ECO_RESULTS)/6_final.def
+	$(ECO_LAYOUT) run OPENROAD_EXE=$$(command -v $(VIEWER_EXE)) OPENROAD_ARGS="-no_init -gui -threads 2" \
+	    QT_QPA_PLATFORM=offscreen RUN_SCRIPT=$(abspath flow/routed_image.tcl) RUN_LOG_NAME_STEM=7_image \
+	    ROUTED_IMAGE=$(abspath $(BUILD_DIR))/routed_eco.png ECO_IMAGE=$(ECO_IMAGE) ECO_IMAGE_CELLS="$(ECO_IMAGE_CELLS)"
+	convert $(ECO_IMAGE) -resize 408x $(basename $(ECO_IMAGE))_small.png
+
+# The sign-off's [frozen] table names every removed cell, so it follows the
+# patch; the committed copy must equal a fresh one
+ECO_FROZEN = signoff/eco/frozen.toml
+
+.PHONY: eco-frozen eco-frozen-check eco-frozen-check-bad
+eco-frozen: $(ECO_RESULTS)/7_1_eco_place.odb
+	python3 scripts/eco_frozen.py $(ECO_DIR)/apply_report.txt build/flow/layout/results/asap7/bcc/base/6_final.def $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_RESULTS)/7_1_eco_place.odb
+	python3 scripts/eco_frozen.py $(ECO_DIR)/apply_report.txt build/flow/layout/results/asap7/bcc/base/6_final.def \
+	    $(ECO_DIR)/frozen.toml
+	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { echo "ECO: $(ECO_FROZEN) is out of date, run make eco-frozen"; exit 1; }
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb flow/final_setup.tcl
+	$(ECO_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_LAYOUT) do-gds
+
+$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.def
 
 # ------------------------------------------------------------------------------
 # Single stages
@@ -519,8 +746,8 @@ reset-xcheck: $(RTL_FILES) $(RESET_TOP)
 RESET_BAD_CASE = tests/cases/reset_removed
 
 reset-xcheck-bad: $(RTL_FILES) $(RESET_TOP)
-	@python3 $(RESET_BAD_CASE)/generate.py rtl $(CHECK_DIR)/cases/rtl_reset_removed
-	@if ($(call reset_xcheck,$(patsubst rtl/%,$(CHECK_DIR)/cases/rtl_reset_removed/%,$(RTL_FILES)),reset_xcheck_bad)); then \
+	@python3 $(RESET_BAD_CASE)/generate.py $(RTL_DIR) $(CHECK_DIR)/cases/rtl_reset_removed
+	@if ($(call reset_xcheck,$(patsubst $(RTL_DIR)/%,$(CHECK_DIR)/cases/rtl_reset_removed/%,$(RTL_FILES)),reset_xcheck_bad)); then \
 	    echo "reset check passed RTL with a reset removed"; exit 1; fi
 	@grep -q -F "$$(cat $(RESET_BAD_CASE)/expected.txt)" $(CHECK_DIR)/reset_xcheck_bad.log
 
@@ -597,7 +824,7 @@ POWER_WINDOW   = tests/idle_power/bcc_power_window.sv
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS    = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 CELL_MAP       = $(POWER_DIR)/cell_map.v
-BENCH_FILES    = $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/*.sv))
+BENCH_FILES    = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(BENCH_ROOT)/$(dir)/*.sv)))
 POWER_SIM_WALL ?= 900
 
 .PHONY: idle-power idle-power-bad

@@ -38,6 +38,36 @@ layout names the sign-off run that gave it, and the run records are in
                        included (sign-off run 6)
    ==================  ============================================================
 
+1.1 Releases
+------------
+
+The releases of the block are listed below. Release 1.1 is an ECO on the
+routed layout of release 1.0, so its pins, outline and the places of release
+1.0's cells are unchanged, and a chip floorplan made for release 1.0 takes it
+as it is.
+
+.. table:: Releases
+
+   =======  ==========  =================================================================
+   Release  ID          Change
+   =======  ==========  =================================================================
+   1.0      0x0BCC0001  First release
+   1.1      0x0BCC0002  COUNTER_CLEAR at 0x0044 (Interface Specification, section 7.4),
+                        made as an ECO; 50 clusters of spare cells in the free rows
+   =======  ==========  =================================================================
+
+1.2 Spare cells
+---------------
+
+From release 1.1 the block carries 700 spare cells in 50 clusters, so that a
+later logic fix can be made in metal alone. Each cluster has inverters, a
+buffer, NAND2, NOR2, AOI22, OAI22, AO22 (a 2:1 multiplexer with an inverter),
+XOR2 and two flip-flops, all RVT, with every input tied low through the
+cluster's own tie cell and every output open. The clusters stand on a grid
+about 24 um apart over the core, with four more at each of the register
+block, symbol control, sequencer and search. ``make spare-list`` lists each
+spare cell with its place. The spare flip-flops are not in the scan chains.
+
 2. Clocks and resets
 ====================
 
@@ -563,6 +593,13 @@ FIFO_DROPS stays at 0 in normal use. FIFO_DISCARDS grows in downlink and
 guard symbols. STROBES_IGNORED counts strobes that came too close together,
 and SER_STATUS_STICKY holds every serializer status bit seen since it was
 last written.
+
+From release 1.1, a write to COUNTER_CLEAR (0x0044) clears each counter
+whose bit is set, and software can read ID to tell the releases apart. A
+clear written right after a core_clk reset is kept for FIFO_DROPS until the
+FIFO's reset handshake ends, so the usual clear of all five counters after
+a reset works without waiting. FIFO_DROPS may still count a drop from the
+few cycles before the clear (Interface Specification, section 7.4).
 
 9. Open items
 =============

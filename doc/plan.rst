@@ -823,3 +823,131 @@ this plan.
    Function on netlists                        Testbench passes                 Sign-off gate-level simulation from
                                                                                 random starts and from all ones
    ==========================================  ===============================  =====================================
+
+12. Release 1.1
+===============
+
+12.1 Change
+-----------
+
+Release 1.1 adds the COUNTER_CLEAR register and reads ID as 0x0BCC0002
+(Interface Specification, sections 7.4 and 10). It is made as an ECO on the
+routed database of release 1.0, which keeps the block's pins, outline and
+placed cells. The RTL, reference model and testbench of release 1.0 stay as
+they are, and release 1.1's changes to them are a patch in eco/ that make
+applies to a copy under build/eco/source. The registers that the change adds
+or alters are listed below.
+
+.. table:: Registers of the change
+
+   ==============================================  =====  ==================  =========================================
+   Register                                        Bits   Clock               Change
+   ==============================================  =====  ==================  =========================================
+   u_table_access/counter_clear                    5      table region        New, a one-cycle clear pulse per counter
+   u_sample_fifo/drops_since_clear                 16     core_clk, ungated   New, FIFO_DROPS since the last clear
+   u_sample_fifo/drop_clear_waiting                1      core_clk, ungated   New, a clear that waits for the hold
+   discard_count, boundary_errors,                 64     core_clk, ungated   Clear input added
+   strobes_ignored, ignored_count
+   u_table_access/read_data, error                 17     table region        New ID, FIFO_DROPS read, 0x0044 mapped
+   ==============================================  =====  ==================  =========================================
+
+Every counter already ran on the ungated core_clk branch, so a clear reaches
+it whatever the regional gates do. The clear pulse leaves the table region in
+the cycle in which the gate is open for the access. Two choices keep the new
+paths within a cycle at the ECO's placement. Each counter takes its events
+through the adder as in release 1.0 and the clear selects after it, so the
+event's path gains one multiplexer. FIFO_DROPS is kept as its own count in
+the read side, which steps with the synchronized copy and is found on the
+Gray code, so the register read path is a register as in release 1.0 and no
+subtractor sits between the FIFO and the read multiplexer. The count equals
+the copy less its value at the clear, because the copy steps by one at most
+in a core cycle outside the reset hold (adc_clk runs at less than half of
+core_clk).
+
+12.2 ECO flow
+-------------
+
+The ECO starts from the routed, filled release 1.0 database, which make
+rebuilds from the committed files. Each step is a make stage, listed below.
+
+.. table:: ECO stages
+
+   ===============  ========================================================================
+   Stage            Work
+   ===============  ========================================================================
+   eco-source       Copy of rtl/, model/ and tb/ with the patch applied
+   eco-synth        Synthesis of the copy with the same script and constraints
+   eco-place        Connectivity of both netlists and of the layout; the patch derived by
+                    script; new registers, copied gates and spare cells placed in free rows
+                    with every release 1.0 cell locked; dead gates swept; a register by
+                    register proof against the new netlist, repeated until it holds
+   eco-route        Detailed routing of the changed nets only
+   eco-repair       Timing repair on extracted wires of the new cells alone, routing of
+                    what it changed, antenna repair and filler cells
+   eco              Final database, DEF, netlist, SPEF and GDS of the ECO variant
+   ===============  ========================================================================
+
+The patch is derived from the two netlists. Registers keep their names
+through synthesis, so every register input, clock gate enable, SRAM input and
+output port is compared by simulating its fan-in cone on random patterns,
+with registers, ports and SRAM outputs as inputs. Where a cone differs, the
+new netlist's cone is copied into the layout. A gate of it whose function the
+layout already has is not copied but connected, found by equal structure or
+equal simulated value. The layout's own net names cannot be used for this,
+since repair has put inverters into nets and moved loads behind them. The
+patched layout is then proved equal to the new netlist register by register.
+Points that simulation passed but the proof finds different, such as a read
+of one register address, are forced into the next round, whose cones are
+copied with structural matching only. Gates that drive nothing once the
+changed inputs are rewired are swept, with their repair buffers.
+
+New registers are scan flops. Each takes the clock leaf and scan enable of a
+nearby flop behind the same clock root as a register that shares its clock
+in the new netlist, with at most two new loads on any leaf or enable net, and
+goes ahead of that flop in its chain. Repair may size the copied gates and
+the new registers and buffer the nets that reach them. Every other cell and
+net is held by dont_touch and every other cell is locked in place.
+
+12.3 Spare cells
+----------------
+
+The spare cells allow a later logic fix to be made in metal alone. They are
+placed in the free rows during the ECO, after the patch, so that no cell of
+either release moves. Each cluster holds the cells listed below, enough for
+a gated term, a counter bit with its flop, or a select.
+
+.. table:: Spare cluster
+
+   ========================  =====  ==========================================
+   Cell                      Count  Use
+   ========================  =====  ==========================================
+   INVx1_ASAP7_75t_R         2      Inversion, select complement
+   INVx2_ASAP7_75t_R         1      Inversion with drive
+   BUFx2_ASAP7_75t_R         1      Buffer, delay
+   NAND2x1_ASAP7_75t_R       2      Gating terms
+   NOR2x1_ASAP7_75t_R        2      Gating terms
+   AOI22x1_ASAP7_75t_R       1      AND-OR terms
+   OAI22x1_ASAP7_75t_R       1      OR-AND terms
+   AO22x1_ASAP7_75t_R        1      2:1 multiplexer with a spare inverter
+   XOR2x1_ASAP7_75t_R        1      Counter and compare bits
+   DFFHQNx1_ASAP7_75t_R      2      State
+   TIELOx1_ASAP7_75t_R       1      Holds every input of the cluster low
+   ========================  =====  ==========================================
+
+The kit has no 2:1 multiplexer cell, so AO22 serves with an inverter. The
+cells are RVT, because a spare cell is not on a critical path when placed
+and RVT adds least leakage and nothing to the SLVT share. Every input, the
+flops' clock included, is tied low through the cluster's tie cell, and the
+outputs are left open. The spare flops are not scan flops, so the chains and
+the scan check are unchanged, and they are dont_touch so that repair does not
+use or remove them.
+
+About 1% of the block's 74,300 placed logic cells are spares. The clusters
+stand on a regular grid of 6 by 11 points, 24.3 um apart across and 24.5 um
+apart up the core, so that every point of the core away from the macros is
+within about 25 um, counted along x and y, of a cluster. Grid points within
+3 um of a macro are left out, which leaves 34. Four more clusters sit 6 um
+from the centre of each block where logic changes are likeliest: the register
+block (table access and AXI slave), symbol control, the sequencer and the
+search. That is 50 clusters of 14 cells, 700 cells (0.94%), with 50 tie
+cells. ``make spare-list`` lists every spare cell with its place.

@@ -28,3 +28,16 @@ save_image -area $area -width 1000 $::env(ROUTED_IMAGE)
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Clock" visible true
 save_image -area $area -width 1000 [file rootname $::env(ROUTED_IMAGE)]_clock.png
+
+# With ECO_IMAGE set, the ECO's new cells and the spare cells over the rows:
+# new cells in the first highlight colour, spare cells in the second
+if {[info exists ::env(ECO_IMAGE)]} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    foreach pattern $::env(ECO_IMAGE_CELLS) {
+        select -type Inst -name $pattern -highlight 0
+    }
+    select -type Inst -name "spare_*" -highlight 1
+    gui::clear_selections
+    save_image -area $area -width 1000 $::env(ECO_IMAGE)
+}
