@@ -32,8 +32,9 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 
 # Repair may size the copied gates and the new registers, and buffer the
-# nets that reach them. Every other cell and net is held by dont_touch and
-# every other cell is locked in place.
+# nets that reach them. Every other cell and net is held by dont_touch, and
+# every other cell is locked before repair, since dont_touch alone let repair
+# shift two cells of release 1.0 by a site.
 set new_cells [dict create]
 foreach entry $eco_cells {
     dict set new_cells [lindex $entry 0] 1
@@ -44,11 +45,15 @@ foreach entry $eco_registers {
 
 set masters [dict create]
 set held {}
+set touched_here {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set masters $name [[$inst getMaster] getName]
-    if {[dict exists $new_cells $name] || [$inst isDoNotTouch]} continue
+    if {[dict exists $new_cells $name]} continue
     lappend held $inst
+    if {![$inst isDoNotTouch]} {
+        lappend touched_here $inst
+    }
 }
 set free_nets [dict create]
 dict for {name _} $new_cells {
@@ -65,8 +70,13 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend held_nets $net
 }
-foreach inst $held {
+foreach inst $touched_here {
     $inst setDoNotTouch 1
+}
+foreach inst $held {
+    if {[$inst isPlaced]} {
+        $inst setPlacementStatus LOCKED
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -81,11 +91,6 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
-foreach inst $held {
-    if {[$inst isPlaced]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
 detailed_placement
 check_placement -verbose
 
@@ -111,6 +116,8 @@ foreach inst $held {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
+}
+foreach inst $touched_here {
     $inst setDoNotTouch 0
 }
 foreach net $held_nets {
