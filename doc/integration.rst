@@ -28,14 +28,15 @@ layout names the sign-off run that gave it, and the run records are in
    Top module          bcc
    Die                 147.96 x 272.16 um (40,268.8 um2)
    Core                145.80 x 270.00 um, inside a margin of 1.08 um
+   Release             1.1, ID 0x0BCC0002 (section 1.1)
    Signal pins         835 (west 135, east 529, south 35, north 136)
    Metal layers        Signals up to M7, supply straps on M8 and M9
    SRAM macros         13, ASAP7 fakeram
    Core clock          1.0625 GHz
    Timing corners      SS (0.63 V, 100 C) with 5% OCV, hold also at FF
-   Worst slack         +3.6 ps setup at SS, +3.9 ps hold at FF (sign-off run 6)
+   Worst slack         +3.5 ps setup at SS, +3.2 ps hold at FF (sign-off run 7)
    Power               88.7 mW, typical corner, sustained workload, SRAMs
-                       included (sign-off run 6)
+                       included (sign-off run 7)
    ==================  ============================================================
 
 1.1 Releases
@@ -398,8 +399,10 @@ carries its reason in the constraints.
 7.1 Files
 ---------
 
-The views are built from the routed database by ``make views`` into
-``build/views/``. The target fails if a file is missing or empty, or if the
+The views of release 1.1 are built from its routed database by ``make views
+FLOW_VARIANT=eco`` into ``build/views/eco/``, and those of release 1.0 by
+``make views`` into ``build/views/base/``. The abstract of release 1.1 has
+release 1.0's pins exactly, which ``make lef-pins`` checks. The target fails if a file is missing or empty, or if the
 check of the files finds a fault in one of them. The files are listed below.
 
 .. table:: Hand-off views
@@ -459,8 +462,9 @@ chip's constraints must put the block's instance path in front of them.
 7.5 Model accuracy
 ------------------
 
-Each timing model was compared with the routed block of sign-off run 6 by
-``make model-slack``, one mode and corner a session. The routed block was
+Each timing model of release 1.1 was compared with its routed block (the
+layout of sign-off run 7) by ``make model-slack FLOW_VARIANT=eco``, one mode
+and corner a session. The routed block was
 read with the SPEF of that corner, and the model as the one cell of a
 wrapper with the block's ports, both with the same mode constraints,
 driving cells and loads. The models have no clock tree on which a reference
@@ -479,33 +483,33 @@ differ by the same amounts as in func mode.
    =====  ======  ==========  =======  =======  =====  =======  =======  =====
    Mode   Corner  Group         Setup    Model   Diff     Hold    Model   Diff
    =====  ======  ==========  =======  =======  =====  =======  =======  =====
-   func   SS      rx_data       818.5    818.3   -0.2   -229.7   -229.4   +0.3
-   func   SS      sym_strobe    354.7    354.1   -0.6   -194.4   -193.8   +0.6
-   func   SS      ser_status     36.1     36.2   +0.1     46.2     46.0   -0.2
-   func   SS      s_axi_in      744.3    744.2   -0.1   -245.8   -241.7   +4.1
-   func   SS      s_axi_out     407.6    407.2   -0.4    424.6    424.3   -0.3
-   func   SS      cw_data         3.2      2.9   -0.3    186.1    185.9   -0.2
+   func   SS      rx_data       813.7    813.5   -0.2   -229.7   -229.4   +0.3
+   func   SS      sym_strobe    364.7    364.1   -0.6   -188.8   -188.2   +0.6
+   func   SS      ser_status     36.7     36.8   +0.1     45.4     45.3   -0.1
+   func   SS      s_axi_in      746.4    746.3   -0.1   -246.8   -242.7   +4.1
+   func   SS      s_axi_out     406.6    406.2   -0.4    424.3    424.0   -0.3
+   func   SS      cw_data         3.1      2.8   -0.3    186.5    186.1   -0.4
    func   SS      layer         -86.1    -86.8   -0.7    406.7    406.6   -0.1
-   func   FF      rx_data       913.5    913.3   -0.2   -136.8   -136.6   +0.2
-   func   FF      sym_strobe    447.5    446.9   -0.6   -126.1   -125.6   +0.5
-   func   FF      ser_status     78.3     78.4   +0.1    109.3    109.3   +0.0
-   func   FF      s_axi_in      890.5    890.5   +0.0   -147.4   -143.8   +3.6
-   func   FF      s_axi_out     692.2    691.9   -0.3    229.2    229.0   -0.2
-   func   FF      cw_data       232.9    232.5   -0.4      3.1      3.0   -0.1
+   func   FF      rx_data       911.3    911.1   -0.2   -136.8   -136.6   +0.2
+   func   FF      sym_strobe    455.5    454.8   -0.7   -126.5   -125.7   +0.8
+   func   FF      ser_status     78.7     78.8   +0.1    108.9    108.8   -0.1
+   func   FF      s_axi_in      891.9    891.9   +0.0   -148.2   -144.6   +3.6
+   func   FF      s_axi_out     691.4    691.2   -0.2    230.1    229.9   -0.2
+   func   FF      cw_data       232.7    232.3   -0.4      3.4      3.3   -0.1
    func   FF      layer         190.7    190.4   -0.3    212.4    212.4   +0.0
-   func   TT      rx_data       879.7    879.6   -0.1   -170.8   -170.5   +0.3
-   func   TT      sym_strobe    418.9    418.3   -0.6   -150.2   -149.7   +0.5
-   func   TT      ser_status     68.6     68.6   +0.0     86.9     86.8   -0.1
-   func   TT      s_axi_in      836.8    836.8   +0.0   -184.8   -181.0   +3.8
-   func   TT      s_axi_out     588.8    588.5   -0.3    301.5    301.3   -0.2
-   func   TT      cw_data       150.0    149.8   -0.2     69.2     69.3   +0.1
+   func   TT      rx_data       876.6    876.5   -0.1   -170.8   -170.5   +0.3
+   func   TT      sym_strobe    427.0    426.4   -0.6   -148.8   -147.9   +0.9
+   func   TT      ser_status     69.0     69.1   +0.1     86.4     86.3   -0.1
+   func   TT      s_axi_in      838.5    838.5   +0.0   -185.6   -181.8   +3.8
+   func   TT      s_axi_out     587.9    587.7   -0.2    301.5    301.3   -0.2
+   func   TT      cw_data       149.8    149.6   -0.2     69.5     69.6   +0.1
    func   TT      layer          90.6     90.2   -0.4    282.4    282.5   +0.1
-   shift  SS      scan_in      4969.4   4957.8  -11.6   -240.2   -237.3   +2.9
-   shift  SS      scan_out     4387.1   4386.7   -0.4    416.4    416.2   -0.2
-   shift  FF      scan_in      4981.3   4974.2   -7.1   -141.5   -138.6   +2.9
-   shift  FF      scan_out     4628.0   4627.8   -0.2    218.5    218.4   -0.1
-   shift  TT      scan_in      4976.2   4966.4   -9.8   -175.7   -172.8   +2.9
-   shift  TT      scan_out     4541.1   4540.9   -0.2    291.4    291.3   -0.1
+   shift  SS      scan_in      4969.4   4957.8  -11.6   -243.5   -240.7   +2.8
+   shift  SS      scan_out     4387.1   4386.8   -0.3    416.8    416.7   -0.1
+   shift  FF      scan_in      4981.3   4974.2   -7.1   -143.3   -140.4   +2.9
+   shift  FF      scan_out     4628.0   4627.8   -0.2    219.8    219.8   +0.0
+   shift  TT      scan_in      4976.2   4966.4   -9.8   -177.9   -175.0   +2.9
+   shift  TT      scan_out     4541.1   4540.9   -0.2    291.8    291.7   -0.1
    =====  ======  ==========  =======  =======  =====  =======  =======  =====
 
 The models agree with the routed block within 1 ps on every output and
@@ -610,15 +614,17 @@ The items below are not met or not checked in full.
   250 ps source latency of ser_vclk, and so fails two budgets that the whole
   sign-off passes. The whole run's timing checks stand in for them.
 - The DRC deck of the sign-off command ran on a sample of the die's windows,
-  drawn by seed, and did not judge 74,852 markers in rules that stock blocks
-  also break (sign-off run 6).
-- In the sign-off command's RTL check, the next states of 1,293 of the
-  10,938 registers, in the complex multipliers, rest on 64 random runs of
-  20,000 cycles (sign-off run 6). The project's equivalence run proves the
+  drawn by seed, and did not judge 75,711 markers in rules that stock blocks
+  also break (sign-off run 7).
+- In the sign-off command's RTL check, the next states of 1,292 of the
+  10,961 registers, in the complex multipliers, rest on 64 random runs of
+  20,000 cycles (sign-off run 7). The project's equivalence run proves the
   routed netlist's outputs and SRAM inputs equal to the RTL with the
   registers left free, which covers the multipliers' function but not their
   registers one by one.
 - Two of the 30 mutants survive the testbench (the search's settle wait and
   the measurement gate's clock inverted), and two of the 20 in the control
-  set (sign-off run 6). None changes what the specification fixes at the
-  ports and registers.
+  set (sign-off run 7). Which mutants survive varies between runs. None
+  changes what the specification fixes at the ports and registers.
+- A COUNTER_CLEAR with a counter at 0xFFFF and two BOUNDARY_ERRORS events at
+  the clear's own edge have no testbench case.

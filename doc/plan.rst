@@ -10,7 +10,8 @@ receive beams during sweep symbols, searches the best beam pair and its
 weights, and sends a 512-bit RF control codeword on every symbol strobe.
 
 The block is one flat ASAP7 design with the top module ``bcc``, 59,601
-standard cells and 13 SRAM macros after synthesis, clocked at 1.0625 GHz. It
+standard cells and 13 SRAM macros after synthesis of release 1.0 (60,174 for
+release 1.1, section 12), clocked at 1.0625 GHz. It
 is taken from RTL to GDS with OpenROAD-flow-scripts and the project's own Tcl
 hooks, and signed off as one level named ``bcc``, with no partition. The ports
 and registers are defined bit for bit in the Interface Specification, and this
@@ -769,10 +770,15 @@ Specification, section 9.
                  sample against the model, layer_msps, idle and full-load windows
    reset_core    core_clk reset alone in mid-traffic at several phases, and an access in
                  the first cycle after it. SLVERR for accepted accesses, FIFO restart,
-                 nothing installed from before the reset
+                 nothing installed from before the reset. From release 1.1, a clear open
+                 at the reset and one written during it
    reset_cfg     cfg_clk reset alone, with the held access completed in core_clk
-   reset_adc     adc_clk reset alone, with the FIFO flushed through the handshake
-   collisions    AXI against the sequencer, the entry writes and the search reads
+   reset_adc     adc_clk reset alone, with the FIFO flushed through the handshake. From
+                 release 1.1, FIFO_DROPS cleared during, among and after the drops, and
+                 read back to back across the reset
+   collisions    AXI against the sequencer, the entry writes and the search reads. From
+                 release 1.1, each counter cleared alone and together, clears moved
+                 across counted events, and a clear in a burst of discards
    boundaries    Front-end delay with a matching SAMPLE_DELAY, sweeps of very different
                  power, uplink-downlink-uplink, varying lengths, a disagreeing strobe
    search        Late and ignored requests, last swept beam read first, repeated sweeps,
@@ -780,7 +786,8 @@ Specification, section 9.
    leakage       Four similar subarrays with two users, a = b excluded, LEAK_WEIGHT
                  changing the winner
    schedule      SCHED_LEN of 70 over several wraps, SYM_COUNT load, an early strobe
-   tables        Table and weight rewrites, staged codebook rows, reset values, SLVERR
+   tables        Table and weight rewrites, staged codebook rows, reset values, SLVERR,
+                 and from release 1.1 the new ID and COUNTER_CLEAR's decode
    ============  =========================================================================
 
 11.2 Targets and checks

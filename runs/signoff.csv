@@ -6,17 +6,17 @@ bcc,bench_load_end_ns,12040.5
 bcc,bench_load_start_ns,4767.06
 bcc,bench_search_cycles,1333
 bcc,bench_strobe_latency_cycles,5
-bcc,cell_area_um2,10466.6
+bcc,cell_area_um2,10598.3
 bcc,core_area_um2,39366
 bcc,die_area_um2,40268.8
 bcc,excepted_endpoints,702
 bcc,exceptions,8
-bcc,hold_slack_ns,0.003909
+bcc,hold_slack_ns,0.003227
 bcc,max_delays_ns,0.941
 bcc,period_ns,0.941176
-bcc,power_mw,88.6665
-bcc,setup_slack_ns,0.003646
+bcc,power_mw,88.7132
+bcc,setup_slack_ns,0.003476
 bcc,strobe_latency_spread_cycles,0
-bcc,synth_cells,59601
-bcc,timed_endpoints,47317
-bcc,wire_length_um,547644
+bcc,synth_cells,60174
+bcc,timed_endpoints,47405
+bcc,wire_length_um,563754
