@@ -14,7 +14,14 @@ Specification. Rows 18 to 23 come from a review of the register-map change
 of release 1.1 (COUNTER_CLEAR), read against the Interface Specification
 before its RTL was written, at the limits of the change: an event in the
 clear's cycle, the lag of the FIFO_DROPS copy, a clear during each domain's
-reset, a counter at 0xFFFF and AXI accesses back to back.
+reset, a counter at 0xFFFF and AXI accesses back to back. Rows 24 to 27 come
+from the same kind of review of release 1.2's change (SER_STATUS_STICKY
+written one to clear), worked through cycle by cycle and in a directed
+simulation of the planned logic: a status bit rising at the clear's edge on a
+cleared and on a kept bit, writes of 0 and 0xFFFF, writes back to back, a
+write in each core_clk reset case, a cfg_clk reset and a bit held high across
+a clear. No case gave software a wrong value, and the planned logic gave the
+values that the specification asks for in all of them.
 
 The results are listed below. A cover names a testbench run (+test=NAME), a
 sign-off check or a project script. Covers marked planned do not exist yet.
@@ -257,3 +264,41 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        clear's edge and from the ports (Interface Specification, section
        7.4).
      - tables
+   * - 24
+     - Section 7.5 called every read of SER_STATUS_STICKY OKAY, yet a read
+       accepted in a core_clk reset case gets SLVERR with RDATA 0, as
+       sections 2.2 and 7.1 state.
+     - Medium
+     - The sentence is removed. Reads follow section 7.1.
+     - reset_core
+   * - 25
+     - The collision row named a bit captured at the clear's edge. With the
+       clear three edges after acceptance, a pulse on the pin one edge after
+       acceptance is set and then cleared (reads 0), and a pulse two edges
+       after acceptance is set at the clear's edge and kept (reads 1). A bit
+       captured at the clear's edge is set one edge later and never meets
+       the clear, so a test written from the row aims one edge late.
+     - Medium
+     - The rule names a bit captured as 1 at the edge before the clear's
+       edge (Interface Specification, sections 7.5 and 8).
+     - collisions
+   * - 26
+     - The end of a core_clk reset had no edge at the pins. With R the first
+       core_clk edge after rst_core_n rises, a status bit at R is lost, one
+       at R+1 is set at R+2, and the synchronizer can take the rise one edge
+       later.
+     - Medium
+     - Section 7.5 gives the rule from R: a bit only up to R reads 0, at R+1
+       either, from R+2 set.
+     - reset_core
+   * - 27
+     - Whether a write is "passed to core_clk" before a cfg_clk reset could
+       not be seen at the pins, and the slave still completed a handshake
+       at the edge where its logic entered reset, against "holds AWREADY
+       low". With G the first cfg_clk edge that samples rst_cfg_n low, a
+       write accepted at G or G+1 is performed, and one at G+2 is dropped
+       without a response. This holds since release 1.0.
+     - Medium
+     - Sections 2.2 and 7.5 state the rule from G. The logic is unchanged,
+       since a metal-only change leaves no room for it.
+     - reset_cfg

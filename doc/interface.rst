@@ -97,12 +97,17 @@ A reset of one domain alone has the effects listed below.
                performed. Strobes during the reset are ignored and not counted.
    ==========  ==================================================================================
 
-No port accepts a transfer while the logic behind it is in reset.
-rx samples are dropped while the write side is in reset or held by the
-handshake, and counted in FIFO_DROPS when the adc_clk domain itself is out of
-reset. The AXI slave holds AWREADY, WREADY and ARREADY low while cfg_clk or
-core_clk logic is in reset. A strobe is taken only when core_clk logic is out
-of reset.
+No port accepts a transfer while the logic behind it is in reset. A domain's
+logic enters reset at the second edge of its clock after the first edge that
+samples its pin low. For cfg_clk, let G be that first edge: a write or read
+accepted at G or at the next cfg_clk edge is passed to core_clk and
+completed there, and a handshake at the second edge after G, where AWREADY,
+WREADY or ARREADY may still be high, is dropped without a response. rx
+samples are dropped while the write side is in reset or held by the
+handshake, and counted in FIFO_DROPS when the adc_clk domain itself is out
+of reset. The AXI slave holds AWREADY, WREADY and ARREADY low while cfg_clk
+or core_clk logic is in reset. A strobe is taken only when core_clk logic is
+out of reset.
 
 2.3 Modes
 ---------
@@ -489,7 +494,7 @@ The address map is listed below.
    ===============  ==================  ======  =============================================
    Address          Name                Access  Content
    ===============  ==================  ======  =============================================
-   0x0000           ID                  RO      0x0BCC0002 (0x0BCC0001 in release 1.0)
+   0x0000           ID                  RO      0x0BCC0003 (section 10 for earlier releases)
    0x0004           SCHED_LEN           RW      8:0, symbols in the schedule cycle, reset 256
    0x0008           SAMPLE_DELAY        RW      11:0, delayed strobe offset, reset 0
    0x000C           LEAK_WEIGHT         RW      7:0, leakage weight in Q4.4, reset 16
@@ -507,8 +512,9 @@ The address map is listed below.
    0x0020           SEARCH_CYCLES       RO      15:0, cycles of the last search
    0x0024           WEIGHT_COMMIT       WO      Any write copies the staged set to pending
    0x0028           SER_STATUS          RO      15:0, ser_status of the last core cycle
-   0x002C           SER_STATUS_STICKY   RW      15:0, OR of ser_status since the last write.
-                                                Any write clears it
+   0x002C           SER_STATUS_STICKY   RW      15:0, OR of ser_status since each bit was
+                                                last cleared. A write clears the bits
+                                                written as 1 (section 7.5)
    0x0030           FIFO_DROPS          RO      15:0, dropped vectors
    0x0034           FIFO_DISCARDS       RO      15:0, discarded vectors
    0x0038           STROBES_IGNORED     RO      15:0, ignored strobes
@@ -601,6 +607,59 @@ The resets act on a clear as listed below.
                                          (section 2.2). No counter is reset.
    ====================================  ==================================================
 
+7.5 Serializer status
+---------------------
+
+ser_status is captured by a register at every core_clk edge. SER_STATUS
+reads the captured value. Each bit of SER_STATUS_STICKY is set at the edge
+after the one at which its ser_status bit was captured as 1, and stays set
+until it is cleared. The reset value is 0.
+
+A write to SER_STATUS_STICKY clears exactly the bits whose write data bit is
+1 and leaves the others (write one to clear). Bits 31:16 of the write data
+are ignored. The clear takes effect at one core_clk edge, after the edge at
+which the write is accepted and no later than the edge at which BVALID rises,
+as for COUNTER_CLEAR (section 7.4). A bit whose ser_status bit was captured
+as 1 at the edge before the clear's edge is set at the clear's edge, whether
+it is written as 1 or not, so setting wins over clearing. A write of 0
+changes nothing, and a write of 0xFFFF clears every bit that is not set
+again at the same edge.
+
+Seen from the ports, a bit that is 1 on ser_status only at core_clk edges
+up to the edge before the write's acceptance is cleared when it is written
+as 1. A bit that is 1 on ser_status at the edge before BVALID rises, or
+later, is set after the clear. A bit that is 1 on ser_status in between can
+fall on either side of the clear. A bit that stays 1 on ser_status across
+the write therefore reads 1 afterwards.
+
+Writes are served one at a time (section 7.1), so back-to-back writes clear
+at two different edges, each with its own write data. A bit set between the
+two clears is cleared by the second write only if that write has it as 1.
+
+The resets act on a write to SER_STATUS_STICKY as listed below.
+
+.. table:: Serializer status and resets
+
+   ====================================  ==================================================
+   Case                                  Outcome
+   ====================================  ==================================================
+   Write during a core_clk reset case    SLVERR (section 2.2). Every bit is 0 from the
+                                         reset, whether or not the clear was performed
+                                         before it.
+   End of a core_clk reset               Let R be the first core_clk edge after rst_core_n
+                                         rises. A bit that is 1 on ser_status only at
+                                         edges up to R reads 0. A bit that is 1 at R+1
+                                         can read 0 or 1. A bit that is 1 at R+2 or later
+                                         is set.
+   cfg_clk reset around the write        Let G be the first cfg_clk edge that samples
+                                         rst_cfg_n low. A write accepted at G or earlier,
+                                         or at the next cfg_clk edge, takes effect with
+                                         its own write data, and the bits are not reset.
+                                         A handshake at the second cfg_clk edge after G or
+                                         later is dropped without a response (section 2.2).
+   adc_clk reset                         No effect on either register.
+   ====================================  ==================================================
+
 8. Shared resources and collisions
 ==================================
 
@@ -641,6 +700,9 @@ resource is listed below.
    COUNTER_CLEAR and a counter read,     The read returns the count since the clear, with
    one after the other over AXI          the window of section 7.4 for FIFO_DROPS, since AXI
                                          serves one access at a time.
+   SER_STATUS_STICKY write and a         The bit is set at the clear's edge, written as 1
+   ser_status bit captured as 1 at the   or not (section 7.5).
+   edge before the clear's edge
    ====================================  ==================================================
 
 9. Figures
@@ -673,4 +735,6 @@ listed below.
    =======  ==========  ============================================================
    1.0      0x0BCC0001  First release
    1.1      0x0BCC0002  COUNTER_CLEAR at 0x0044 clears the counters (section 7.4)
+   1.2      0x0BCC0003  SER_STATUS_STICKY is write one to clear (section 7.5). In
+                        releases 1.0 and 1.1 any write cleared all 16 bits
    =======  ==========  ============================================================
