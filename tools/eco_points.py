@@ -2,11 +2,13 @@
 # ==============================================================================
 # eco_points.py          Differing points from an eqcheck report
 # ==============================================================================
-"""usage: eco_points.py REPORT_JSON OLD_POINTS OUT_POINTS
+"""usage: eco_points.py REPORT_JSON OLD_POINTS OUT_POINTS [COUNTEREXAMPLES]
 
 Reads the report of eqcheck with registers paired, between the new
 synthesized netlist and the patched layout, and writes the points that
-differ, one "instance pin" a line, after those of OLD_POINTS. Exit 0 when
+differ, one "instance pin" a line, after those of OLD_POINTS. With
+COUNTEREXAMPLES, each failing point's values of registers, SRAM outputs and
+input ports are appended to that file, one JSON object a line. Exit 0 when
 the designs are equivalent, 1 when points were added, 2 on anything else.
 """
 
@@ -17,7 +19,7 @@ PIN_OF_POINT = {"data": "D"}
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         raise SystemExit(__doc__)
     with open(sys.argv[1]) as report_file:
         report = json.load(report_file)
@@ -52,6 +54,14 @@ def main():
 
     with open(sys.argv[3], "w") as out:
         out.write("".join(point + "\n" for point in points))
+    if len(sys.argv) == 5:
+        witnesses = {d.get("golden"): d.get("witness", {})
+                     for d in report.get("comparison", {}).get("differences", [])}
+        with open(sys.argv[4], "a") as out:
+            for entry in failing:
+                ports = {k: v for k, v in witnesses.get(entry["golden"], {}).items() if not k.startswith("$")}
+                out.write(json.dumps({"point": entry["golden"], "leaves": entry.get("leaves", {}),
+                                      "ports": ports}, sort_keys=True) + "\n")
     print(f"eco_points: {added} points added")
     return 1
 

@@ -105,18 +105,18 @@ equivalence-final-bad: $(RESULTS)/6_final.odb
 # ------------------------------------------------------------------------------
 
 # Register by register, so that every differing point is named; the points
-# go on to the next round of the patch. $(1) layout in the ECO variant,
-# $(2) list of forced points. Exit 0 equal, 1 points added, 2 otherwise.
-ECO_EQ = $(ECO_DIR)/eqcheck
-
-eco_equivalence = rm -rf $(ECO_EQ) && mkdir -p $(ECO_EQ)/in $(ECO_EQ)/out && \
-    $(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=7_netlist \
-        NETLIST_ODB=$(1) NETLIST_OUT=$(abspath $(ECO_EQ))/in/layout_full.v > /dev/null && \
-    python3 tools/drop_outputs.py $(ECO_EQ)/in/layout_full.v $(ECO_EQ)/in/layout.v $(DESIGN_NAME) scan_out && \
-    sed 's/^module $(DESIGN_NAME)(/module $(DESIGN_NAME) (/' $(ECO_SYNTH) > $(ECO_EQ)/in/synth_full.v && \
-    python3 tools/drop_outputs.py $(ECO_EQ)/in/synth_full.v $(ECO_EQ)/in/synth.v $(DESIGN_NAME) scan_out && \
+# go on to the next round of the patch. $(1) layout in the patch's variant,
+# $(2) list of forced points, $(3) layout command of the variant, $(4) work
+# folder, $(5) new synthesized netlist, $(6) new sources, $(7) optional file
+# that collects counterexamples. Exit 0 equal, 1 points added, 2 otherwise.
+patch_equivalence = rm -rf $(4) && mkdir -p $(4)/in $(4)/out && \
+    $(3) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=7_netlist \
+        NETLIST_ODB=$(1) NETLIST_OUT=$(abspath $(4))/in/layout_full.v > /dev/null && \
+    python3 tools/drop_outputs.py $(4)/in/layout_full.v $(4)/in/layout.v $(DESIGN_NAME) scan_out && \
+    sed 's/^module $(DESIGN_NAME)(/module $(DESIGN_NAME) (/' $(5) > $(4)/in/synth_full.v && \
+    python3 tools/drop_outputs.py $(4)/in/synth_full.v $(4)/in/synth.v $(DESIGN_NAME) scan_out && \
     $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(filter %SEQ_RVT_SS_nldm_220123.lib,$(EQ_LIBS)) $(EQ_BOXES)) \
-        -o $(ECO_EQ)/in/ref.v $(abspath $(ECO_SOURCE))/rtl/*.sv > $(ECO_EQ)/ref.log 2>&1 && \
+        -o $(4)/in/ref.v $(abspath $(6))/rtl/*.sv > $(4)/ref.log 2>&1 && \
     { echo "input_paths:"; \
       echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
       echo "  - ['in/layout.v', 'in/ref.v.boxes']"; \
@@ -130,10 +130,25 @@ eco_equivalence = rm -rf $(ECO_EQ) && mkdir -p $(ECO_EQ)/in $(ECO_EQ)/out && \
       echo "threads: $(THREADS)"; \
       echo "budget_wall_s: $(EQ_WALL)"; \
       echo "report_json: 'out/report.json'"; \
-      echo "log_file: 'out/eqcheck.log'"; } > $(ECO_EQ)/job.yaml && \
-    (cd $$(realpath $(ECO_EQ)) && $(PINNED) $(EQCHECK_EXE) --config job.yaml > out/run.log 2>&1; \
+      echo "log_file: 'out/eqcheck.log'"; } > $(4)/job.yaml && \
+    (cd $$(realpath $(4)) && $(PINNED) $(EQCHECK_EXE) --config job.yaml > out/run.log 2>&1; \
         grep -E "Verdict" out/run.log); \
-    python3 tools/eco_points.py $(ECO_EQ)/out/report.json $(2) $(2)
+    python3 tools/eco_points.py $(4)/out/report.json $(2) $(2) $(7)
+
+ECO_EQ   = $(ECO_DIR)/eqcheck
+METAL_EQ = $(METAL_DIR)/eqcheck
+
+eco_equivalence   = $(call patch_equivalence,$(1),$(2),$(ECO_LAYOUT),$(ECO_EQ),$(ECO_SYNTH),$(ECO_SOURCE))
+metal_equivalence = $(call patch_equivalence,$(1),$(2),$(METAL_LAYOUT),$(METAL_EQ),$(METAL_SYNTH),$(METAL_SOURCE),$(3))
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO: patch logic onto the spare cells' types
+# ------------------------------------------------------------------------------
+
+# $(1) patch module, $(2) mapped netlist
+map_spares = SYNTH_LIB_FILES="$(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz,$(SLOW_LIB_FILES))" \
+    SPARE_MASTERS="$(SPARE_MASTERS)" PATCH_VERILOG=$(abspath $(1)) PATCH_MAPPED=$(abspath $(2)) \
+    $(PINNED) $(SYNTH_EXE) tools/spare_map.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Four-state simulation for the project's checks
