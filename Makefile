@@ -479,18 +479,23 @@ ci-floorplan-check: floorplan-check floorplan-check-bad floorplan-check-util-bad
 # Testbench and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: bench bench-1.0 signoff signoff-1.0
+.PHONY: bench bench-1.1 bench-1.0 signoff signoff-1.1 signoff-1.0
 
 # The testbench on the RTL, with its coverage and mutants, as the sign-off
 # command runs it. Coverage is part of CI from RTL freeze on. The release
-# is 1.1, whose sources the ECO patch makes; bench-1.0 runs release 1.0's.
-RELEASE_CONFIG = signoff/eco/bcc.toml
+# is 1.2, whose sources the two ECO patches make; bench-1.1 and bench-1.0
+# run the earlier releases'.
+RELEASE_CONFIG = signoff/metal/bcc.toml
 BENCH_OUT    ?= build/signoff/bench
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench: eco-source
+bench: metal-source
 	rm -rf $(BENCH_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --only $(BENCH_CHECKS) --out $(BENCH_OUT) -j $(THREADS)
+
+bench-1.1: eco-source
+	rm -rf $(BENCH_OUT)-1.1
+	$(PINNED) signoff run signoff/eco/bcc.toml --only $(BENCH_CHECKS) --out $(BENCH_OUT)-1.1 -j $(THREADS)
 
 bench-1.0:
 	rm -rf $(BENCH_OUT)-1.0
@@ -510,12 +515,24 @@ PROJECT_CHECKS = trunk-report trunk-report-bad reset-xcheck reset-xcheck-bad sca
 # abstract, the frozen table against the patch, and the list of spare cells
 ECO_CHECKS = lef-pins lef-pins-bad eco-frozen-check eco-frozen-check-bad spare-list
 
-# The whole sign-off of release 1.1 and then every project check on its
+# Release 1.2 adds the layers that the metal-only change touched, and the
+# counter clears at the units' ports
+METAL_CHECKS = lef-pins lef-pins-bad spare-list metal-layers metal-layers-bad unit-bench unit-bench-bad
+
+# The whole sign-off of release 1.2 and then every project check on its
 # layout; a failing one does not stop the rest. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/.
-signoff: eco
+signoff: metal
 	rm -rf $(SIGNOFF_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(PROJECT_CHECKS) $(METAL_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(METAL_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
+	done; exit $${status:-0}
+
+# Release 1.1 as it was signed off
+signoff-1.1: eco
+	rm -rf $(SIGNOFF_OUT)-1.1
+	$(PINNED) signoff run signoff/eco/bcc.toml --out $(SIGNOFF_OUT)-1.1 -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(PROJECT_CHECKS) $(ECO_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
 	done; exit $${status:-0}
@@ -530,7 +547,7 @@ signoff-1.0: $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.gds $(BASE_RESU
 
 # Timing and electrical checks alone, between layouts
 .PHONY: signoff-timing
-signoff-timing: eco
+signoff-timing: metal
 	rm -rf build/signoff/timing
 	$(PINNED) signoff run $(RELEASE_CONFIG) --only slack,electrical --out build/signoff/timing -j $(SIGNOFF_JOBS)
 
@@ -650,7 +667,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/7_2_eco_route.odb flow/eco_repair.tcl
 SPARE_LIST = $(BUILD_DIR)/spare_cells.txt
 
 .PHONY: spare-list
-spare-list: $(ECO_RESULTS)/6_final.def
+spare-list: $(RESULTS)/6_final.def
 	python3 scripts/spare_list.py $< $(SPARE_LIST)
 
 # The check must reject a table that has lost one removed cell
@@ -694,6 +711,194 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.def
 
+# ==============================================================================
+# Metal-only ECO of release 1.2 on the routed release 1.1 database
+# ==============================================================================
+
+# Release 1.1 stays as it is built above. Release 1.2 is its sources with a
+# second patch applied in a copy, synthesized by the same script. Its layout
+# is the routed, filled release 1.1 database in which spare cells take the
+# changed logic: only connections and the changed nets' wires differ.
+METAL_DIR        = build/metal
+METAL_PATCH_FILE = eco/release_1_2.patch
+METAL_SOURCE     = $(METAL_DIR)/source
+METAL_STAMP      = $(METAL_SOURCE)/applied
+METAL_SYNTH      = $(METAL_DIR)/synth/bcc_synth.v
+METAL_RESULTS    = $(LAYOUT_HOME)/results/asap7/bcc/metal
+METAL_LAYOUT     = $(LAYOUT) FLOW_VARIANT=metal
+METAL_LOGS       = $(LAYOUT_HOME)/logs/asap7/bcc/metal
+METAL_ROUNDS     = 8
+
+# The masters of the spare cells that release 1.1 placed
+SPARE_MASTERS = INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+                NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R \
+                XOR2x1_ASAP7_75t_R
+
+# The checks of release 1.2 run in a make of their own on the metal variant
+METAL_CHECK_VARS = FLOW_VARIANT=metal RTL_DIR=$(METAL_SOURCE)/rtl BENCH_ROOT=$(METAL_SOURCE) \
+                   EQ_STAGES=$(METAL_DIR)/synth/stages
+
+.PHONY: metal-source metal-synth metal-place metal-route metal
+metal-source: $(METAL_STAMP)
+metal-synth:  $(METAL_SYNTH)
+metal-place:  $(METAL_RESULTS)/7_1_metal_place.odb
+metal-route:  $(METAL_DIR)/spliced.def
+metal:        $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.gds
+
+$(METAL_STAMP): $(ECO_STAMP) $(METAL_PATCH_FILE)
+	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(METAL_SOURCE)/
+	patch -s -p1 -d $(METAL_SOURCE) < $(METAL_PATCH_FILE)
+	touch $@
+
+$(METAL_SYNTH): $(METAL_STAMP) $(SDC_FUNC) tools/synth.tcl
+	$(call synthesize,$(METAL_DIR)/synth,$(patsubst rtl/%,$(METAL_SOURCE)/rtl/%,$(wildcard rtl/*.sv)))
+
+# ------------------------------------------------------------------------------
+# Patch onto the spare cells
+# ------------------------------------------------------------------------------
+
+metal_dump = mkdir -p $(METAL_DIR); $(METAL_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco_dump.tcl) RUN_LOG_NAME_STEM=$(1) \
+             $(2) DUMP_OUT=$(abspath $@) > /dev/null || { echo "Metal ECO: no connectivity from $(1)"; exit 1; }
+
+$(METAL_DIR)/dump_new.txt: $(METAL_SYNTH) flow/eco_dump.tcl
+	$(call metal_dump,7_dump_new,DUMP_VERILOG=$(abspath $<))
+
+$(METAL_DIR)/dump_layout.txt: $(ECO_RESULTS)/6_final.odb flow/eco_dump.tcl
+	$(call metal_dump,7_dump_layout,DUMP_ODB=$<)
+
+# The old netlist is release 1.1's, whose connectivity the ECO above dumped
+METAL_DUMPS = $(ECO_DIR)/dump_new.txt $(METAL_DIR)/dump_new.txt $(METAL_DIR)/dump_layout.txt
+
+# Each round derives the patch logic, maps it onto the spare cells' types,
+# gives each gate the nearest free spare, wires them into the routed
+# database and proves the result equal to the new netlist register by
+# register. A point that simulation passed but the proof finds different
+# goes into the next round with the proof's counterexample among the
+# simulation patterns.
+$(METAL_RESULTS)/7_1_metal_place.odb: $(METAL_DUMPS) $(ECO_RESULTS)/6_final.odb scripts/metal_patch.py \
+                                      scripts/eco_patch.py scripts/spare_assign.py tools/spare_map.tcl \
+                                      flow/metal_apply.tcl tools/eco_points.py
+	@mkdir -p $(METAL_RESULTS)
+	@: > $(METAL_DIR)/forced.txt; : > $(METAL_DIR)/counterexamples.txt
+	@for round in $$(seq $(METAL_ROUNDS)); do \
+	    echo "Metal ECO round $$round"; \
+	    python3 scripts/metal_patch.py $(METAL_DUMPS) $(LIB_DIR) $(METAL_DIR)/forced.txt \
+	        $(METAL_DIR)/counterexamples.txt $(METAL_DIR)/patch.v $(METAL_DIR)/boundary.json || exit 1; \
+	    $(call map_spares,$(METAL_DIR)/patch.v,$(METAL_DIR)/patch_mapped.v); \
+	    python3 scripts/spare_assign.py $(METAL_DIR)/patch_mapped.v $(METAL_DIR)/boundary.json \
+	        $(METAL_DIR)/dump_layout.txt $(LIB_DIR) $(METAL_DIR)/patch.tcl $(METAL_DIR)/spare_use.txt || exit 1; \
+	    $(METAL_LAYOUT) run RUN_SCRIPT=$(abspath flow/metal_apply.tcl) RUN_LOG_NAME_STEM=7_1_metal_place \
+	        METAL_START_ODB=$(ECO_RESULTS)/6_final.odb METAL_PATCH=$(abspath $(METAL_DIR)/patch.tcl) \
+	        METAL_REPORT=$(abspath $(METAL_DIR)/apply_report.txt) METAL_OUT_DEF=$(abspath $(METAL_DIR)/patched.def) \
+	        METAL_OUT_ODB=$@.round > /dev/null || { tail -20 $(METAL_LOGS)/7_1_metal_place.log; exit 1; }; \
+	    grep -h "FLW-0963" $(METAL_LOGS)/7_1_metal_place.log; \
+	    : > $(METAL_DIR)/points.txt; \
+	    $(call metal_equivalence,7_1_metal_place.odb.round,$(METAL_DIR)/points.txt,$(METAL_DIR)/counterexamples.txt); \
+	    status=$$?; \
+	    if [ $$status = 0 ]; then mv $@.round $@; exit 0; fi; \
+	    if [ $$status != 1 ]; then exit 1; fi; \
+	    sort -u $(METAL_DIR)/forced.txt $(METAL_DIR)/points.txt -o $(METAL_DIR)/forced.txt; \
+	done; echo "Metal ECO: the patch differs from the new netlist after $(METAL_ROUNDS) rounds"; exit 1
+
+# ------------------------------------------------------------------------------
+# Routing of the changed nets alone, and final results
+# ------------------------------------------------------------------------------
+
+$(METAL_DIR)/routed.def: $(METAL_RESULTS)/7_1_metal_place.odb flow/metal_route.tcl
+	$(METAL_LAYOUT) run RUN_SCRIPT=$(abspath flow/metal_route.tcl) RUN_LOG_NAME_STEM=7_2_metal_route \
+	    METAL_IN_DEF=$(abspath $(METAL_DIR)/patched.def) METAL_REPORT=$(abspath $(METAL_DIR)/apply_report.txt) \
+	    METAL_OUT_DEF=$(abspath $@).run > /dev/null || { tail -20 $(METAL_LOGS)/7_2_metal_route.log; exit 1; }
+	grep -h "FLW-0965\|DRT-0199\|Total wire length" $(METAL_LOGS)/7_2_metal_route.log | tail -4
+	mv $@.run $@
+
+$(METAL_DIR)/spliced.def: $(METAL_DIR)/routed.def scripts/metal_splice.py
+	python3 scripts/metal_splice.py $(METAL_DIR)/patched.def $< $(METAL_DIR)/apply_report.txt $@
+
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_DIR)/spliced.def flow/metal_final.tcl
+	$(METAL_LAYOUT) run RUN_SCRIPT=$(abspath flow/metal_final.tcl) RUN_LOG_NAME_STEM=7_3_metal_final \
+	    METAL_IN_DEF=$(abspath $<) METAL_OUT_ODB=$@.run > /dev/null || { tail -20 $(METAL_LOGS)/7_3_metal_final.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	mv $@.run $@
+
+$(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_1_fill.odb flow/final_setup.tcl
+	$(METAL_LAYOUT) do-6_final.sdc do-6_report
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def
+	$(METAL_LAYOUT) do-gds
+
+$(METAL_RESULTS)/6_final.v $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.spef: $(METAL_RESULTS)/6_final.def
+
+# ------------------------------------------------------------------------------
+# Layers that the change touched, and pictures
+# ------------------------------------------------------------------------------
+
+# Wiring per layer against release 1.1, so that the masks of the fix are
+# known. The script fails where cells, pins or supply wiring differ.
+METAL_LAYERS   = $(BUILD_DIR)/metal_layers.txt
+LAYER_BAD_CASE = tests/cases/metal_cell_moved
+
+.PHONY: metal-layers metal-layers-bad
+metal-layers: $(METAL_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def scripts/metal_layers.py
+	python3 scripts/metal_layers.py $(TECH_LEF) $(ECO_RESULTS)/6_final.def $< $(METAL_LAYERS)
+
+# The script must reject a layout in which one spare cell moved by a site
+metal-layers-bad: $(METAL_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def scripts/metal_layers.py
+	mkdir -p $(BUILD_DIR)/cases
+	python3 $(LAYER_BAD_CASE)/generate.py $< $(BUILD_DIR)/cases/metal_cell_moved.def
+	if python3 scripts/metal_layers.py $(TECH_LEF) $(ECO_RESULTS)/6_final.def $(BUILD_DIR)/cases/metal_cell_moved.def \
+	        $(BUILD_DIR)/cases/metal_layers_bad.txt > $(BUILD_DIR)/cases/metal_layers_bad.log 2>&1; then \
+	    echo "layer script passed a layout with a cell moved"; exit 1; fi
+	grep -F "$$(cat $(LAYER_BAD_CASE)/expected.txt)" $(BUILD_DIR)/cases/metal_layers_bad.log
+
+# The whole die with the used spares, the free spares and the rerouted nets,
+# and the area around the change with its layers
+METAL_IMAGE ?= $(abspath $(BUILD_DIR))/metal_changes.png
+
+.PHONY: metal-image
+metal-image: $(METAL_RESULTS)/6_final.def
+	cat $(METAL_DIR)/spare_use.txt $(METAL_DIR)/apply_report.txt > $(METAL_DIR)/image_list.txt
+	$(METAL_LAYOUT) run OPENROAD_EXE=$$(command -v $(VIEWER_EXE)) OPENROAD_ARGS="-no_init -gui -threads 2" \
+	    QT_QPA_PLATFORM=offscreen RUN_SCRIPT=$(abspath flow/routed_image.tcl) RUN_LOG_NAME_STEM=7_image \
+	    ROUTED_IMAGE=$(abspath $(BUILD_DIR))/routed_metal.png METAL_IMAGE=$(METAL_IMAGE) \
+	    METAL_IMAGE_LIST=$(abspath $(METAL_DIR)/image_list.txt)
+	convert $(abspath $(BUILD_DIR))/routed_metal.png -resize 272x $(abspath $(BUILD_DIR))/routed_metal_small.png
+
+# ------------------------------------------------------------------------------
+# Counter clears at the units' ports
+# ------------------------------------------------------------------------------
+
+# The whole-block bench cannot reach a counter at 0xFFFF or two boundary
+# errors at a clear's edge in its time; this bench drives the units that
+# hold the counters, on release 1.2's RTL
+UNIT_DIR      ?= build/unit
+UNIT_RTL      ?= $(METAL_SOURCE)/rtl
+UNIT_LIST      = tb/unit/bcc_counter_tb.f
+UNIT_BENCH     = $(UNIT_LIST) $(wildcard tb/unit/*.sv)
+UNIT_WALL     ?= 300
+UNIT_BAD_CASE  = tests/cases/counter_clear_broken
+
+# $(1) RTL folder, $(2) run name
+unit_bench = mkdir -p $(UNIT_DIR); \
+    UNIT_RTL=$(1) timeout $(UNIT_WALL) $(call bench_sim,$(UNIT_LIST),bcc_counter_tb,) \
+        > $(UNIT_DIR)/$(2).log 2>&1; status=$$?; \
+    grep -q "^UNIT BENCH PASS" $(UNIT_DIR)/$(2).log || status=1; \
+    grep -o "UNIT BENCH .*" $(UNIT_DIR)/$(2).log \
+        || echo "UNIT BENCH FAIL no result in $(UNIT_DIR)/$(2).log"; \
+    exit $$status
+
+.PHONY: unit-bench unit-bench-bad
+unit-bench: $(UNIT_BENCH) $(METAL_STAMP)
+	@$(call unit_bench,$(UNIT_RTL),unit_bench)
+
+# The bench must reject RTL whose BOUNDARY_ERRORS clear fails at 0xFFFF
+unit-bench-bad: $(UNIT_BENCH) $(METAL_STAMP)
+	@python3 $(UNIT_BAD_CASE)/generate.py $(UNIT_RTL) $(UNIT_DIR)/cases/rtl_counter_clear_broken
+	@if ($(call unit_bench,$(UNIT_DIR)/cases/rtl_counter_clear_broken,unit_bench_bad)); then \
+	    echo "unit bench passed RTL whose BOUNDARY_ERRORS clear fails at 0xFFFF"; exit 1; fi
+	@grep -q -F "$$(cat $(UNIT_BAD_CASE)/expected.txt)" $(UNIT_DIR)/unit_bench_bad.log
+
 # ------------------------------------------------------------------------------
 # Single stages
 # ------------------------------------------------------------------------------
@@ -710,6 +915,8 @@ stage-%:
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory unit-bench
+	$(MAKE) --no-print-directory unit-bench-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-equivalence
 	$(MAKE) --no-print-directory ci-early

@@ -28,15 +28,15 @@ layout names the sign-off run that gave it, and the run records are in
    Top module          bcc
    Die                 147.96 x 272.16 um (40,268.8 um2)
    Core                145.80 x 270.00 um, inside a margin of 1.08 um
-   Release             1.1, ID 0x0BCC0002 (section 1.1)
+   Release             1.2, ID 0x0BCC0003 (section 1.1)
    Signal pins         835 (west 135, east 529, south 35, north 136)
    Metal layers        Signals up to M7, supply straps on M8 and M9
    SRAM macros         13, ASAP7 fakeram
    Core clock          1.0625 GHz
    Timing corners      SS (0.63 V, 100 C) with 5% OCV, hold also at FF
-   Worst slack         +3.5 ps setup at SS, +3.2 ps hold at FF (sign-off run 7)
+   Worst slack         +3.5 ps setup at SS, +3.2 ps hold at FF (sign-off run 8)
    Power               88.7 mW, typical corner, sustained workload, SRAMs
-                       included (sign-off run 7)
+                       included (sign-off run 8)
    ==================  ============================================================
 
 1.1 Releases
@@ -45,7 +45,9 @@ layout names the sign-off run that gave it, and the run records are in
 The releases of the block are listed below. Release 1.1 is an ECO on the
 routed layout of release 1.0, so its pins, outline and the places of release
 1.0's cells are unchanged, and a chip floorplan made for release 1.0 takes it
-as it is.
+as it is. Release 1.2 changes only metal and via layers of release 1.1: every
+cell, spare and filler keeps its master and place, so release 1.1's base
+masks serve it.
 
 .. table:: Releases
 
@@ -55,6 +57,8 @@ as it is.
    1.0      0x0BCC0001  First release
    1.1      0x0BCC0002  COUNTER_CLEAR at 0x0044 (Interface Specification, section 7.4),
                         made as an ECO; 50 clusters of spare cells in the free rows
+   1.2      0x0BCC0003  SER_STATUS_STICKY written one to clear (Interface
+                        Specification, section 7.5), made in metal with 27 spare cells
    =======  ==========  =================================================================
 
 1.2 Spare cells
@@ -67,7 +71,29 @@ XOR2 and two flip-flops, all RVT, with every input tied low through the
 cluster's own tie cell and every output open. The clusters stand on a grid
 about 24 um apart over the core, with four more at each of the register
 block, symbol control, sequencer and search. ``make spare-list`` lists each
-spare cell with its place. The spare flip-flops are not in the scan chains.
+spare cell with its place and whether it is used. The spare flip-flops are
+not in the scan chains.
+
+Release 1.2 uses 27 of the spare cells (16 NAND2, 1 NOR2 and 10 inverters) in
+clusters 3, 12 to 15 and 44 to 46, around the sequencer's status registers.
+The spares left free are listed below, and ``runs/spare_cells.txt`` gives
+each one's place.
+
+.. table:: Spare cells after release 1.2
+
+   ======================  =====  ====  ====
+   Cell                    All    Used  Free
+   ======================  =====  ====  ====
+   INVx1, INVx2            150    10    140
+   BUFx2                   50     0     50
+   NAND2x1                 100    16    84
+   NOR2x1                  100    1     99
+   AOI22x1                 50     0     50
+   OAI22x1                 50     0     50
+   AO22x1                  50     0     50
+   XOR2x1                  50     0     50
+   DFFHQNx1                100    0     100
+   ======================  =====  ====  ====
 
 2. Clocks and resets
 ====================
@@ -399,11 +425,13 @@ carries its reason in the constraints.
 7.1 Files
 ---------
 
-The views of release 1.1 are built from its routed database by ``make views
-FLOW_VARIANT=eco`` into ``build/views/eco/``, and those of release 1.0 by
-``make views`` into ``build/views/base/``. The abstract of release 1.1 has
-release 1.0's pins exactly, which ``make lef-pins`` checks. The target fails if a file is missing or empty, or if the
-check of the files finds a fault in one of them. The files are listed below.
+The views of release 1.2 are built from its routed database by ``make views
+FLOW_VARIANT=metal`` into ``build/views/metal/``, those of release 1.1 with
+``FLOW_VARIANT=eco`` and those of release 1.0 by ``make views`` into
+``build/views/base/``. The abstracts of releases 1.1 and 1.2 have release
+1.0's pins exactly, which ``make lef-pins`` checks. The target fails if a
+file is missing or empty, or if the check of the files finds a fault in one
+of them. The files are listed below.
 
 .. table:: Hand-off views
 
@@ -596,7 +624,11 @@ WEIGHT_COMMIT after the install replaces the winner's weights.
 FIFO_DROPS stays at 0 in normal use. FIFO_DISCARDS grows in downlink and
 guard symbols. STROBES_IGNORED counts strobes that came too close together,
 and SER_STATUS_STICKY holds every serializer status bit seen since it was
-last written.
+last cleared. From release 1.2 a write clears only the bits written as 1, so
+software clears exactly the bits that it has read and no status bit that
+rises in between is lost. A bit that the serializer holds high stays 1 after
+its clear (Interface Specification, section 7.5). In releases 1.0 and 1.1 any
+write cleared all sixteen bits.
 
 From release 1.1, a write to COUNTER_CLEAR (0x0044) clears each counter
 whose bit is set, and software can read ID to tell the releases apart. A
@@ -615,10 +647,10 @@ The items below are not met or not checked in full.
   sign-off passes. The whole run's timing checks stand in for them.
 - The DRC deck of the sign-off command ran on a sample of the die's windows,
   drawn by seed, and did not judge 75,711 markers in rules that stock blocks
-  also break (sign-off run 7).
+  also break (sign-off run 8).
 - In the sign-off command's RTL check, the next states of 1,292 of the
   10,961 registers, in the complex multipliers, rest on 64 random runs of
-  20,000 cycles (sign-off run 7). The project's equivalence run proves the
+  20,000 cycles (sign-off run 8). The project's equivalence run proves the
   routed netlist's outputs and SRAM inputs equal to the RTL with the
   registers left free, which covers the multipliers' function but not their
   registers one by one.
@@ -627,4 +659,11 @@ The items below are not met or not checked in full.
   set (sign-off run 7). Which mutants survive varies between runs. None
   changes what the specification fixes at the ports and registers.
 - A COUNTER_CLEAR with a counter at 0xFFFF and two BOUNDARY_ERRORS events at
-  the clear's own edge have no testbench case.
+  the clear's own edge are tested only in the unit-level bench, which drives
+  the clear inputs of the units that hold the counters. The path through AXI
+  and the register block is not part of those cases.
+- That a status bit set at the clear's edge wins over the clear of
+  SER_STATUS_STICKY cannot be seen at the ports, since that edge lies inside
+  the window of section 7.5 of the Interface Specification. The bench checks
+  the window, and the logic was read and proved equal to its RTL, but no test
+  would fail if the clear won.

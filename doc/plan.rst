@@ -958,3 +958,100 @@ from the centre of each block where logic changes are likeliest: the register
 block (table access and AXI slave), symbol control, the sequencer and the
 search. That is 50 clusters of 14 cells, 700 cells (0.94%), with 50 tie
 cells. ``make spare-list`` lists every spare cell with its place.
+
+13. Release 1.2
+===============
+
+13.1 Change
+-----------
+
+Release 1.2 makes SER_STATUS_STICKY write one to clear and reads ID as
+0x0BCC0003 (Interface Specification, sections 7.5 and 10). The base layers of
+release 1.1 are taken as ordered, so the change is made in metal and vias
+alone, with the spare cells of section 12.3. Its RTL is written for that.
+The clear keeps its pulse, u_table_access/ser_sticky_clear, and takes its
+mask from the write data register of the AXI slave, u_axi_regs/write_data,
+which holds the accepted data from acceptance until the access is done. So
+each sticky bit's next state gains one term and the block no register:
+
+    ser_status_sticky <= (ser_status_sticky & ~(ser_sticky_clear ? mask : 0)) | ser_status_sample
+
+The read of ID changes one bit of the register read path. No spare flop is
+used, so the clock tree and its report are unchanged. The patch to release
+1.1's RTL, model and testbench is eco/release_1_2.patch, applied by make to
+a copy under build/metal/source.
+
+13.2 Metal-only ECO flow
+------------------------
+
+The ECO starts from the routed, filled release 1.1 database, which make
+rebuilds from the committed files, and ends in the routed, filled release
+1.2 database. Each step is a make stage, listed below.
+
+.. table:: Metal ECO stages
+
+   ==============  =========================================================================
+   Stage           Work
+   ==============  =========================================================================
+   metal-source    Release 1.1's sources with the patch applied in a copy
+   metal-synth     Synthesis of the copy with the same script and constraints
+   metal-place     Patch logic derived from the two netlists, mapped onto the spare cells'
+                   types, each gate given the nearest free spare of its type, spares wired
+                   into the database, and a register by register proof against the new
+                   netlist, repeated with its counterexamples until it holds
+   metal-route     Routing of the changed nets, with every other net held as it is
+   metal           Final database, DEF, netlist, SPEF and GDS of the metal variant
+   ==============  =========================================================================
+
+For each point whose function differs, the script first looks for one input
+pin in the point's old cone that can take one signal, as it is, inverted, or
+ORed or ANDed with the pin's own signal, and so give the point its new
+function. The signal is a layout net where one fits, and a cone copied from
+the new netlist otherwise. A pin's signal is replaced whole only by a net of
+the new cone, and a layout net is taken only if it depends on nothing but
+the leaves of the point's old and new cones. These rules matter because the
+choice rests on random simulation: for the ID bit, where old and new differ
+in few patterns, unrelated read-path nets fitted the patterns until they
+were ruled out. The script therefore seeds the simulation with patterns in
+which a point's change shows, and with each counterexample of the proof.
+For the sticky bits the pin is the clear input of each bit's gate, which
+takes the NAND of the clear and the bit's write data. For the ID bit it is
+the immediate-value input of the read data multiplexer, which takes the OR
+of its old signal and the existing decode of address 0. A point that fits
+no pin gets the new netlist's cone, as in release 1.1.
+
+Synthesis maps the patch logic onto the nine spare cell types alone. Gates
+are placed by their pins, the scarce types first, and each takes the free
+spare of its type nearest its place. An inverter or buffer that feeds spares
+in several clusters is copied into each, because one INVx1 driving sixteen
+gates across eight clusters gave a 538 ps slew against the limit of 320 ps.
+Used spares leave their tie net, and an input that a mapping leaves open is
+tied again. No cell is added, removed, moved or resized.
+
+The router rips up and moves neighbouring wires, whatever their wire type.
+The changed nets are therefore routed in a scratch session read from the
+DEF, in which every other net is made special with its shapes as special
+wires, so that the router sees them as obstructions only. The changed nets'
+wiring is then spliced into the patched DEF, and every other net keeps its
+release 1.1 wiring byte for byte.
+
+13.3 Spares and masks
+---------------------
+
+The change takes 27 of the 700 spare cells: 16 NAND2 and 9 inverters for the
+sticky bits, and one NOR2 and one inverter for the ID bit. Eight of the
+inverters make the clear's true polarity, one in each of the eight clusters
+that hold the NAND2 gates, and one inverts a write data bit whose layout net
+has the other polarity. Only two NAND2 gates stand in each cluster, so
+the sixteen bits reach from cluster 3 to 46, up to about 45 um from their
+registers. Setup and hold stay at release 1.1's margins.
+
+Every signal metal and via layer, V1 to M7, is touched, 12 masks. Most new
+wires are on M2 to M5, but the changed nets include the write data bits,
+which release 1.1 routed on M6 and M7. The router cannot add a branch to a
+routed net, so each such net is routed anew and its upper-layer wires are
+removed. A next spare plan should hold more gates of the commonest types
+(NAND2, inverter) in each cluster, so that a bus-wide change stays within a
+few clusters, and a fix that is to stay off the upper masks needs its taps
+on nets that are routed below M6, or a router that keeps a net's wires and
+adds the branch.

@@ -41,3 +41,49 @@ if {[info exists ::env(ECO_IMAGE)]} {
     gui::clear_selections
     save_image -area $area -width 1000 $::env(ECO_IMAGE)
 }
+
+# With METAL_IMAGE set, the used spare cells and the rerouted nets over the
+# cells, on the area around them; the free spares in the second colour
+if {[info exists ::env(METAL_IMAGE)]} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    set block [ord::get_db_block]
+    set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+    set box {}
+    set in [open $::env(METAL_IMAGE_LIST)]
+    foreach line [split [read $in] "\n"] {
+        lassign $line kind name
+        if {$kind eq "used"} {
+            select -type Inst -name $name -highlight 0
+            set shape [[$block findInst $name] getBBox]
+        } elseif {$kind eq "free"} {
+            select -type Inst -name $name -highlight 1
+            continue
+        } elseif {$kind eq "changed"} {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+            select -type Net -name $name -highlight 2
+            set shape [[$net getWire] getBBox]
+        } else {
+            continue
+        }
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        if {$box eq {}} {
+            set box [list $x0 $y0 $x1 $y1]
+        } else {
+            lassign $box bx0 by0 bx1 by1
+            set box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+        }
+    }
+    close $in
+    gui::clear_selections
+    save_image -area $area -width 1000 $::env(METAL_IMAGE)
+    if {$box ne {}} {
+        lassign $box x0 y0 x1 y1
+        set zoom [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
+            ord::dbu_to_microns $value
+        }]
+        gui::set_display_controls "Layers/*" visible true
+        save_image -area $zoom -width 1000 [file rootname $::env(METAL_IMAGE)]_zoom.png
+    }
+}
