@@ -63,7 +63,7 @@ if {[info exists ::env(METAL_IMAGE)]} {
             set net [$block findNet $name]
             if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
             select -type Net -name $name -highlight 2
-            set shape [[$net getWire] getBBox]
+            set shape [[[lindex [$net getITerms] 0] getInst] getBBox]
         } else {
             continue
         }
