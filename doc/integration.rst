@@ -490,8 +490,8 @@ chip's constraints must put the block's instance path in front of them.
 7.5 Model accuracy
 ------------------
 
-Each timing model of release 1.1 was compared with its routed block (the
-layout of sign-off run 7) by ``make model-slack FLOW_VARIANT=eco``, one mode
+Each timing model of release 1.2 was compared with its routed block (the
+layout of sign-off run 8) by ``make model-slack FLOW_VARIANT=metal``, one mode
 and corner a session. The routed block was
 read with the SPEF of that corner, and the model as the one cell of a
 wrapper with the block's ports, both with the same mode constraints,
@@ -511,33 +511,33 @@ differ by the same amounts as in func mode.
    =====  ======  ==========  =======  =======  =====  =======  =======  =====
    Mode   Corner  Group         Setup    Model   Diff     Hold    Model   Diff
    =====  ======  ==========  =======  =======  =====  =======  =======  =====
-   func   SS      rx_data       813.7    813.5   -0.2   -229.7   -229.4   +0.3
-   func   SS      sym_strobe    364.7    364.1   -0.6   -188.8   -188.2   +0.6
-   func   SS      ser_status     36.7     36.8   +0.1     45.4     45.3   -0.1
+   func   SS      rx_data       813.2    813.0   -0.2   -229.7   -229.4   +0.3
+   func   SS      sym_strobe    363.5    362.9   -0.6   -187.7   -187.1   +0.6
+   func   SS      ser_status     36.8     36.9   +0.1     45.4     45.2   -0.2
    func   SS      s_axi_in      746.4    746.3   -0.1   -246.8   -242.7   +4.1
    func   SS      s_axi_out     406.6    406.2   -0.4    424.3    424.0   -0.3
    func   SS      cw_data         3.1      2.8   -0.3    186.5    186.1   -0.4
    func   SS      layer         -86.1    -86.8   -0.7    406.7    406.6   -0.1
-   func   FF      rx_data       911.3    911.1   -0.2   -136.8   -136.6   +0.2
-   func   FF      sym_strobe    455.5    454.8   -0.7   -126.5   -125.7   +0.8
+   func   FF      rx_data       911.2    911.0   -0.2   -136.8   -136.6   +0.2
+   func   FF      sym_strobe    454.9    454.3   -0.6   -126.0   -125.1   +0.9
    func   FF      ser_status     78.7     78.8   +0.1    108.9    108.8   -0.1
    func   FF      s_axi_in      891.9    891.9   +0.0   -148.2   -144.6   +3.6
    func   FF      s_axi_out     691.4    691.2   -0.2    230.1    229.9   -0.2
    func   FF      cw_data       232.7    232.3   -0.4      3.4      3.3   -0.1
    func   FF      layer         190.7    190.4   -0.3    212.4    212.4   +0.0
-   func   TT      rx_data       876.6    876.5   -0.1   -170.8   -170.5   +0.3
-   func   TT      sym_strobe    427.0    426.4   -0.6   -148.8   -147.9   +0.9
-   func   TT      ser_status     69.0     69.1   +0.1     86.4     86.3   -0.1
+   func   TT      rx_data       876.3    876.1   -0.2   -170.8   -170.5   +0.3
+   func   TT      sym_strobe    426.2    425.6   -0.6   -148.1   -147.2   +0.9
+   func   TT      ser_status     69.1     69.1   +0.0     86.3     86.2   -0.1
    func   TT      s_axi_in      838.5    838.5   +0.0   -185.6   -181.8   +3.8
    func   TT      s_axi_out     587.9    587.7   -0.2    301.5    301.3   -0.2
    func   TT      cw_data       149.8    149.6   -0.2     69.5     69.6   +0.1
    func   TT      layer          90.6     90.2   -0.4    282.4    282.5   +0.1
-   shift  SS      scan_in      4969.4   4957.8  -11.6   -243.5   -240.7   +2.8
+   shift  SS      scan_in      4969.4   4957.8  -11.6   -243.8   -240.9   +2.9
    shift  SS      scan_out     4387.1   4386.8   -0.3    416.8    416.7   -0.1
-   shift  FF      scan_in      4981.3   4974.2   -7.1   -143.3   -140.4   +2.9
+   shift  FF      scan_in      4981.3   4974.2   -7.1   -143.4   -140.5   +2.9
    shift  FF      scan_out     4628.0   4627.8   -0.2    219.8    219.8   +0.0
-   shift  TT      scan_in      4976.2   4966.4   -9.8   -177.9   -175.0   +2.9
-   shift  TT      scan_out     4541.1   4540.9   -0.2    291.8    291.7   -0.1
+   shift  TT      scan_in      4976.2   4966.4   -9.8   -178.1   -175.2   +2.9
+   shift  TT      scan_out     4541.1   4540.9   -0.2    291.7    291.6   -0.1
    =====  ======  ==========  =======  =======  =====  =======  =======  =====
 
 The models agree with the routed block within 1 ps on every output and

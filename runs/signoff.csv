@@ -11,12 +11,12 @@ bcc,core_area_um2,39366
 bcc,die_area_um2,40268.8
 bcc,excepted_endpoints,702
 bcc,exceptions,8
-bcc,hold_slack_ns,0.003227
+bcc,hold_slack_ns,0.003226
 bcc,max_delays_ns,0.941
 bcc,period_ns,0.941176
-bcc,power_mw,88.7132
+bcc,power_mw,88.7141
 bcc,setup_slack_ns,0.003476
 bcc,strobe_latency_spread_cycles,0
-bcc,synth_cells,60174
+bcc,synth_cells,60020
 bcc,timed_endpoints,47405
-bcc,wire_length_um,563754
+bcc,wire_length_um,564613
