@@ -23,6 +23,20 @@ write in each core_clk reset case, a cfg_clk reset and a bit held high across
 a clear. No case gave software a wrong value, and the planned logic gave the
 values that the specification asks for in all of them.
 
+Rows 28 to 34 come from a review of release 2.0's change (a clock gate for
+each SRAM, and the candidates for standard-cell power), read before its RTL
+and layout scripts were final. The reviewer worked each case through the RTL
+and the layout hooks, ran the twelve bench runs on the release 1.2 and 2.0
+RTL with a checker of SRAM read data beside the bench, ran a directed bench
+of one wrapper, and timed the release 1.2 layout for the margins. The cases
+were an access in the first cycle after a gate shut and in the cycle it
+shuts, reads and writes back to back, read data used in the cycle after a
+read while the clock is stopped, AXI accesses colliding with the sequencer,
+an entry write and a search read, each core_clk and cfg_clk reset case during
+an access, scan shift and the return to functional mode, the strobe to
+codeword latency and the codebook to cw path. None gave a wrong value at a
+port with the SRAM gates alone.
+
 The results are listed below. A cover names a testbench run (+test=NAME), a
 sign-off check or a project script. Covers marked planned do not exist yet.
 
@@ -302,3 +316,71 @@ sign-off check or a project script. Covers marked planned do not exist yet.
      - Sections 2.2 and 7.5 state the rule from G. The logic is unchanged,
        since a metal-only change leaves no room for it.
      - reset_cfg
+   * - 28
+     - The layout hooks moved only macro clock pins to the SRAM branch, so
+       the 13 new gates would join the ungated register branch, the SRAM
+       branch would be left empty (its balance divides by zero), no gate
+       would sit by its macro, and no report would show the macros'
+       insertion, skew or enable slack.
+     - High
+     - The hooks find the SRAM gates by query, put their clock pins on the
+       SRAM branch, place each by its macro, measure the branch at the macro
+       pins and stop unless 13 are found. The trunk report lists each SRAM
+       gate with its insertion, skew and enable slack (Design Plan, section
+       14).
+     - trunk-report, trunk-report-bad, sram-clock
+   * - 29
+     - With the gate's delay added below the SRAM branch, hold into the
+       macro inputs at FF drops from +22 ps to between +3 and -10 ps, and
+       about 600 of the 1,186 macro inputs need more hold buffers.
+     - Medium
+     - The branch is balanced at the macro pins, so its delay stages absorb
+       the gate and the macro pins keep their arrival.
+     - Sign-off slack (hold, FF)
+   * - 30
+     - Unbalanced, the gate would take SRAM insertion to 325 to 345 ps and
+       core_clk skew to 51 to 71 ps, and no check covered the gates'
+       enable slack.
+     - Medium
+     - As row 28. The trunk report fails on a negative SRAM gate enable
+       slack.
+     - trunk-report
+   * - 31
+     - The specification and the plan still described ungated SRAM clocks,
+       the ID and revision table were release 1.2's, and the wrapper's
+       comment that read data holds until the next access is false after a
+       scan shift and after a write.
+     - Medium
+     - Interface Specification, sections 2.2, 2.3, 7.2 and 10, and Design
+       Plan, section 4.2 rule 6, are updated, and the comment is removed.
+       A checker asserts that every reader takes SRAM read data only in the
+       cycle after a read.
+     - sram-read, sram-read-bad
+   * - 32
+     - A combiner gate keyed to a vector's arrival would hold the multiplier
+       operands through the second issue cycle of each vector (four
+       multipliers take two cycles a vector, 92.5% of cycles in a data
+       symbol) and repeat the first half on layer 1, and would keep the
+       layer outputs from returning to 0.
+     - High
+     - No gate is keyed to the arrival. Multiplier stages hold on their own
+       issue and tags only, and the layer output and valid registers are
+       left alone (Design Plan, section 14).
+     - workload, saturation
+   * - 33
+     - A gate on a weight set enabled by its load alone would block the
+       synchronous reset of WEIGHT_STAGE and the active set, and an enable
+       decoded from the AXI address loses about 100 ps of slack.
+     - Medium
+     - The weight sets get no gate in release 2.0. Any later gate keeps
+       reset_core in its enable and no word decode.
+     - reset_core
+   * - 34
+     - A threshold swap for leakage on the cw and ser_status port
+       registers, the east delay stages, clock cells or macro hold buffers
+       would break the +3.5 ps setup and +3.2 ps hold margins at the east
+       edge, the clock targets or macro hold.
+     - Medium
+     - No swap is made on those cells (Design Plan, section 14).
+     - Sign-off slack, trunk-report
+

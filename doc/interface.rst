@@ -69,7 +69,8 @@ Each domain has its own active-low reset pin. A pin must stay low for at
 least four cycles of its clock. Each pin passes a two-flop synchronizer in
 its own domain, and the synchronizer output resets the domain's registers
 synchronously. While a domain is in reset its regional clock gates are open.
-The SRAM contents are not reset.
+The SRAM contents are not reset, and from release 2.0 on an SRAM takes no
+clock edge during a reset unless it is accessed.
 
 A reset of one domain alone has the effects listed below.
 
@@ -114,8 +115,11 @@ out of reset.
 
 In functional mode scan_en is 0. In scan shift mode scan_en is 1, the tester
 drives the scan clock on all three clock pins, every regional clock gate is
-open and every SRAM chip enable is held low. scan_out is 0 in functional mode
-in the RTL; the chains are added by the implementation flow.
+open and every SRAM chip enable is held low. From release 2.0 on, each SRAM
+has a clock gate of its own, which is open in scan shift as well, so the SRAM
+contents are kept and its read data is unknown until its next read in
+functional mode. scan_out is 0 in functional mode in the RTL; the chains are
+added by the implementation flow.
 
 3. Sample path
 ==============
@@ -494,7 +498,7 @@ The address map is listed below.
    ===============  ==================  ======  =============================================
    Address          Name                Access  Content
    ===============  ==================  ======  =============================================
-   0x0000           ID                  RO      0x0BCC0003 (section 10 for earlier releases)
+   0x0000           ID                  RO      0x0BCC0004 (section 10 for earlier releases)
    0x0004           SCHED_LEN           RW      8:0, symbols in the schedule cycle, reset 256
    0x0008           SAMPLE_DELAY        RW      11:0, delayed strobe offset, reset 0
    0x000C           LEAK_WEIGHT         RW      7:0, leakage weight in Q4.4, reset 16
@@ -737,4 +741,7 @@ listed below.
    1.1      0x0BCC0002  COUNTER_CLEAR at 0x0044 clears the counters (section 7.4)
    1.2      0x0BCC0003  SER_STATUS_STICKY is write one to clear (section 7.5). In
                         releases 1.0 and 1.1 any write cleared all 16 bits
+   2.0      0x0BCC0004  The ID alone. Release 2.0 is a new layout that clocks each
+                        SRAM only in cycles that access it, with no change at the
+                        ports or registers
    =======  ==========  ============================================================

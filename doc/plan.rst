@@ -392,8 +392,12 @@ All units follow these rules.
    unit's enabled_x is high, and holds it until then. The exception is a unit
    that keeps its clock on at that time by these rules, such as the search,
    whose clock runs while a winner waits, so that it sees strobe_accepted.
-6. The SRAM macros are clocked by the ungated core_clk. The registers that
-   capture their read data belong to the reader's region.
+6. Each SRAM macro is clocked through a gate of its own in its wrapper
+   (release 2.0, section 14), whose ENA is the wrapper's enable and whose SE
+   is scan_en, so it takes an edge only in a cycle that reads or writes it.
+   The gate's clock comes from the ungated core_clk. Read data is used only
+   in the cycle after a read, by a register of the reader's region. Releases
+   1.0 to 1.2 clock the macros by the ungated core_clk directly.
 7. Signals from cfg_clk to core_clk cross synchronously and are stable for
    two core cycles. adc_clk is crossed only in the sample FIFO.
 8. The sample FIFO's storage has a gate of its own in adc_clk, u_gate_storage,
@@ -1055,3 +1059,100 @@ removed. A next spare plan should hold more gates of the commonest types
 few clusters, and a fix that is to stay off the upper masks needs its taps
 on nets that are routed below M6, or a router that keeps a net's wires and
 adds the branch.
+
+14. Release 2.0
+===============
+
+14.1 Change
+-----------
+
+Release 2.0 is the next base-layer revision of the block and recovers power.
+Its function is release 1.2's, and only ID changes, to 0x0BCC0004
+(Interface Specification, section 10). It keeps release 1.0's outline, pins
+and macro places and every target of the specification, and it is placed
+and routed anew from its own synthesis. Each SRAM macro gets a clock gate of
+its own, and the standard cells lose what section 14.3 finds worth taking.
+The patch to release 1.2's RTL and reference model is eco/release_2_0.patch,
+applied by make to a copy under build/lp/source. The testbench is release
+1.2's, unchanged.
+
+14.2 Where the power goes
+-------------------------
+
+Sign-off's power figure is the whole sustained workload at the typical
+corner, with the macros' Liberty power and the specification's 3 mW added
+for each SRAM. Release 1.2 reads 88.71 mW, made up as listed below
+(runs/power_breakdown.txt gives the units, branches and macros).
+
+.. table:: Release 1.2 power over the whole workload
+
+   ===================================================  ========
+   Part                                                 mW
+   ===================================================  ========
+   13 macros, 3 mW each added                           39.00
+   13 macros, Liberty: clock pin, 1.345 pJ an edge      37.15
+   13 macros, Liberty: leakage                          1.68
+   Standard cells                                       10.88
+   Total                                                88.71
+   ===================================================  ========
+
+The macros' Liberty charges 1.345 pJ for each edge of the clock pin, accessed
+or not. On the ungated core_clk (section 4.2, rule 6, as it stood in release
+1.2) that is 13 x 1.345 pJ x 2 x 1.0625 GHz = 37.2 mW, which the run
+confirms. The macros are accessed in few cycles: in the workload each bank
+is accessed in 12 of 20,745 core cycles, the schedule in 66 and each
+codebook in 41.
+
+Of the standard cells, the combiner takes 5.47 mW and the clock tree and
+repair buffers at the top level 3.38 mW. In the load window of the project's
+idle-power check (15.05 mW of standard cells), the four complex multipliers
+take 7.53 mW, the comb region's clock branch 1.57 mW of leaf buffers, and
+all flops 5.46 mW. Leakage of all standard cells is 0.15 mW, 0.12 of it in
+SLVT cells. A sample vector arrives in 46% of core cycles, and each takes
+two issue cycles on the four multipliers, so the multipliers work in 92.5%
+of cycles in a data symbol.
+
+14.3 Power plan
+---------------
+
+Each recovery, its expected saving from the breakdown, its cost and its
+measure are listed below.
+
+.. table:: Power recoveries
+
+   ==============================  ===============  ==================================  ================================
+   Recovery                        Expected saving  Cost                                Measured by
+   ==============================  ===============  ==================================  ================================
+   A gate for each SRAM            37 mW of the     13 ICGx4 cells, enables timed to    sign-off power, make sram-clock,
+                                   whole workload   the gate by its macro, the SRAM     trunk report
+                                                    branch balanced at the macro pins
+   Multipliers: three products     about 1 mW at    A 17-bit sum ahead of each          stage power at placement, and
+   in place of four, stages held   load             product, area smaller               make idle-power's load figure
+   when nothing is issued
+   Leakage by threshold            at most 0.12 mW  Slack on the swapped paths          not taken, section 14.5
+   ==============================  ===============  ==================================  ================================
+
+The five regional gates stay, with the same share of core_clk flops behind
+them. Clock gates for register groups that load in few cycles pay little at
+load: the only large group, the multiplier pipeline, works in 92.5% of
+cycles, and a gate keyed to the vector's arrival would give wrong layer
+samples (Design Review, row 32).
+
+14.4 SRAM gates
+---------------
+
+Each wrapper holds its gate as u_gate (a bcc_clock_gate). The gate's ENA is
+the wrapper's enable, the same signal that with scan_en low is the macro's
+chip enable, and its SE is scan_en. An edge reaches the macro exactly at an
+edge that reads or writes it, and in scan shift every SRAM gate is open
+while the chip enables are held low. Read data is used only in the cycle
+after a read (section 4.2, rule 6).
+
+The gates' clock pins hang on the SRAM branch of the core_clk trunk, which
+release 1.0 gave the macro pins. Each gate stands beside its macro's clock
+pin, so its output net is a few microns long and needs no tree, and its
+enable is timed against a clock that arrives with the macro's. The branch is
+measured and balanced at the macro pins, so its delay stages absorb the
+gate, the macro pins keep their arrival and hold into the macro inputs is
+unchanged. The trunk report lists each SRAM gate with its insertion, skew
+and enable slack.
