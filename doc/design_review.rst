@@ -35,7 +35,14 @@ read while the clock is stopped, AXI accesses colliding with the sequencer,
 an entry write and a search read, each core_clk and cfg_clk reset case during
 an access, scan shift and the return to functional mode, the strobe to
 codeword latency and the codebook to cw path. None gave a wrong value at a
-port with the SRAM gates alone.
+port with the SRAM gates alone. Rows 35 to 37 come from a second review of
+the multiplier change of release 2.0 (three products, and a clock gate for
+each register stage and for the combiner's slot), in which the reviewer
+compared release 1.2's and 2.0's combiners cycle by cycle over 200,000 cycles
+at each multiplier count from 1 to 8, with operands at their extremes, weight
+switches between the two issues of a vector and core resets in mid-vector,
+and built the combiner's clock tree with the flow's settings. No port value
+differed.
 
 The results are listed below. A cover names a testbench run (+test=NAME), a
 sign-off check or a project script. Covers marked planned do not exist yet.
@@ -363,10 +370,12 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        symbol) and repeat the first half on layer 1, and would keep the
        layer outputs from returning to 0.
      - High
-     - No gate is keyed to the arrival. Multiplier stages hold on their own
-       issue and tags only, and the layer output and valid registers are
-       left alone (Design Plan, section 14).
-     - workload, saturation
+     - Only the slot and the sample operands load on the arrival (take),
+       since both issues of a vector use the same sample. The weight
+       operands load on every issue, the later stages on their tags, and the
+       layer output and valid registers are not gated (Design Plan, section
+       14). A check asserts each stage's clock against its enable.
+     - workload, comb-stage, comb-stage-bad
    * - 33
      - A gate on a weight set enabled by its load alone would block the
        synchronous reset of WEIGHT_STAGE and the active set, and an enable
@@ -382,5 +391,30 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        edge, the clock targets or macro hold.
      - Medium
      - No swap is made on those cells (Design Plan, section 14).
+     - Sign-off slack, trunk-report
+   * - 35
+     - Given to the tree builder in one pass with the comb branch, the nets
+       behind the multiplier stage gates got trees that left their flops 120
+       to 160 ps after the other comb flops: about 80 ps of setup lost on the
+       product to sum path, 390 hold misses on the operand inputs, and the
+       80 ps skew target missed.
+     - High
+     - The flow builds the trees below the group gates first, and the comb
+       branch then takes each gate as a sink with its subtree's delay.
+     - trunk-report, sign-off slack and clocks
+   * - 36
+     - The stage gates stay shut during a core reset, against rule 3 of
+       section 4.2 as it stood.
+     - Low
+     - No register behind them has a reset. Rule 3 now covers the regional
+       gates and says so (Design Plan, section 4.2).
+     - reset-xcheck
+   * - 37
+     - The plan and the trunk report knew only the five regional gates, and
+       gave no enable slack for the new gates.
+     - Low
+     - Design Plan, section 14, describes the second level of gates. The
+       sign-off's slack check times every gate's enable, and the trunk
+       report lists the SRAM gates'.
      - Sign-off slack, trunk-report
 

@@ -384,8 +384,10 @@ All units follow these rules.
 2. need_x high in cycle k makes enabled_x high in cycle k + 1, and the edge
    that ends cycle k + 1 reaches region x. An enable therefore acts at the
    second edge after its need.
-3. While reset_core is asserted each enable flop is 1 and all gates are open,
-   so gated registers see the reset.
+3. While reset_core is asserted each enable flop is 1 and all regional gates
+   are open, so gated registers see the reset. The gates of release 2.0
+   (section 14) open only on an access or a product, since no register behind
+   them has a reset.
 4. A gated unit keeps its need high while any of its registered pulse outputs
    is high, so that each pulse lasts exactly one cycle, and while it has work.
 5. Ungated logic gives a pulse to a gated unit only in a cycle in which that
