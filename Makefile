@@ -58,7 +58,8 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # ------------------------------------------------------------------------------
 
 # The variant base is the flow of release 1.0, eco the ECO of release 1.1 on
-# its routed database. The project checks run on either.
+# its routed database, metal the metal-only ECO of release 1.2 and lp the new
+# base layout of release 2.0. The project checks run on any of them.
 FLOW_VARIANT ?= base
 LAYOUT_HOME  = $(abspath $(BUILD_DIR)/layout)
 BASE_RESULTS = $(LAYOUT_HOME)/results/asap7/bcc/base
@@ -69,10 +70,15 @@ REPORTS      = $(LAYOUT_HOME)/reports/asap7/bcc/$(FLOW_VARIANT)
 # The platform sets its own list, so this one goes on the command line
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 
+# Release 2.0 runs the whole flow again from its own netlist
+LP_DIR       = build/lp
+LP_SYNTH     = $(LP_DIR)/synth/bcc_synth.v
+FLOW_NETLIST = $(if $(filter lp,$(FLOW_VARIANT)),$(LP_SYNTH),$(SYNTH_NETLIST))
+
 LAYOUT = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) \
          FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) \
-         SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+         SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
          DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 comma := ,
@@ -80,11 +86,11 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-# The flow's own rules exist only for release 1.0, so that a check run on the
-# ECO variant can never start the flow there
-ifeq ($(FLOW_VARIANT),base)
+# The flow's own rules exist only for releases 1.0 and 2.0, so that a check
+# run on an ECO variant can never start the flow there
+ifneq ($(filter base lp,$(FLOW_VARIANT)),)
 
-$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+$(RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(RESULTS)
 	cp $< $@
 
@@ -93,7 +99,7 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
 	cp $< $@
 
 .PHONY: synth floorplan global-place place
-synth: $(SYNTH_NETLIST)
+synth: $(FLOW_NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
@@ -121,7 +127,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
 	$(LAYOUT) do-3_4_place_resized
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb flow/place_spares.tcl flow/spare_cells.tcl
 	$(LAYOUT) do-3_5_place_dp do-3_place do-3_place.sdc
 
 # ------------------------------------------------------------------------------
@@ -206,6 +212,21 @@ trunk-report-bad: $(TRUNK_REPORT)
 	while read -r line; do \
 	    grep -q -F "$$line" $(LOGS)/trunk_check_bad.log || { echo "not reported: $$line"; exit 1; }; \
 	done < $(TRUNK_BAD_CASE)/expected.txt
+
+# The check must reject a report of a layout with SRAM gates whose slow
+# section is missing and whose fast section has lost a gate
+TRUNK_SRAM_BAD_CASE = tests/cases/trunk_report_sram_missing
+
+.PHONY: trunk-report-sram-bad
+trunk-report-sram-bad: $(TRUNK_REPORT)
+	mkdir -p $(BUILD_DIR)/cases
+	python3 $(TRUNK_SRAM_BAD_CASE)/generate.py $< $(BUILD_DIR)/cases/trunk_report_sram_bad.txt
+	if $(call trunk_check,$(BUILD_DIR)/cases/trunk_report_sram_bad.txt,trunk_check_sram_bad) > /dev/null; then \
+	    echo "trunk report check passed a report without its SRAM gates"; exit 1; fi
+	grep "TRUNK REPORT FAILED" $(LOGS)/trunk_check_sram_bad.log
+	while read -r line; do \
+	    grep -q -F "$$line" $(LOGS)/trunk_check_sram_bad.log || { echo "not reported: $$line"; exit 1; }; \
+	done < $(TRUNK_SRAM_BAD_CASE)/expected.txt
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -418,7 +439,7 @@ check_floorplan = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) R
                   CHECK_STAGE=$(1) CHECK_DEF=$(abspath $(2)) CHECK_ASPECT="$(OUTLINE_ASPECT)" \
                   CHECK_UTIL="$(if $(filter floorplan,$(1)),$(START_UTIL),$(PLACED_UTIL))"
 
-ifeq ($(FLOW_VARIANT),base)
+ifneq ($(filter base lp,$(FLOW_VARIANT)),)
 $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb flow/floorplan_def.tcl
 	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/floorplan_def.tcl) RUN_LOG_NAME_STEM=2_floorplan_def
 
@@ -462,7 +483,8 @@ floorplan-check-util-bad: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-EARLY_DIR = $(BUILD_DIR)/early
+EARLY_DIR    = $(BUILD_DIR)/early
+EARLY_CONFIG = $(if $(filter lp,$(FLOW_VARIANT)),signoff/bcc_lp.toml,signoff/bcc.toml)
 
 .PHONY: ci-flow ci-equivalence ci-early ci-floorplan-check
 ci-flow: flow-check
@@ -471,7 +493,7 @@ ci-equivalence: equivalence
 
 ci-early: $(RESULTS)/3_place.def
 	rm -rf $(EARLY_DIR)
-	$(PINNED) signoff run signoff/bcc.toml --early $< --out $(EARLY_DIR) -j 4
+	$(PINNED) signoff run $(EARLY_CONFIG) --early $< --out $(EARLY_DIR) -j 4
 
 ci-floorplan-check: floorplan-check floorplan-check-bad floorplan-check-util-bad
 
@@ -479,19 +501,23 @@ ci-floorplan-check: floorplan-check floorplan-check-bad floorplan-check-util-bad
 # Testbench and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: bench bench-1.1 bench-1.0 signoff signoff-1.1 signoff-1.0
+.PHONY: bench bench-1.2 bench-1.1 bench-1.0 signoff signoff-1.2 signoff-1.1 signoff-1.0
 
 # The testbench on the RTL, with its coverage and mutants, as the sign-off
 # command runs it. Coverage is part of CI from RTL freeze on. The release
-# is 1.2, whose sources the two ECO patches make; bench-1.1 and bench-1.0
-# run the earlier releases'.
-RELEASE_CONFIG = signoff/metal/bcc.toml
+# is 2.0, whose sources the three patches make; bench-1.2, bench-1.1 and
+# bench-1.0 run the earlier releases'.
+RELEASE_CONFIG = signoff/bcc_lp.toml
 BENCH_OUT    ?= build/signoff/bench
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench: metal-source
+bench: lp-source
 	rm -rf $(BENCH_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --only $(BENCH_CHECKS) --out $(BENCH_OUT) -j $(THREADS)
+
+bench-1.2: metal-source
+	rm -rf $(BENCH_OUT)-1.2
+	$(PINNED) signoff run signoff/metal/bcc.toml --only $(BENCH_CHECKS) --out $(BENCH_OUT)-1.2 -j $(THREADS)
 
 bench-1.1: eco-source
 	rm -rf $(BENCH_OUT)-1.1
@@ -519,12 +545,27 @@ ECO_CHECKS = lef-pins lef-pins-bad eco-frozen-check eco-frozen-check-bad spare-l
 # counter clears at the units' ports
 METAL_CHECKS = lef-pins lef-pins-bad spare-list metal-layers metal-layers-bad unit-bench unit-bench-bad
 
-# The whole sign-off of release 1.2 and then every project check on its
+# Release 2.0 keeps release 1.0's pins and places its own spare cells. Its
+# SRAM gates must stop the macros' clocks and show in the trunk report, SRAM
+# read data is used only in the cycle after a read, and each multiplier stage
+# is clocked exactly when it loads.
+LP_CHECKS = lef-pins lef-pins-bad spare-list trunk-report-sram-bad sram-clock sram-clock-netlist sram-clock-bad \
+            sram-read sram-read-bad comb-stage comb-stage-bad unit-bench unit-bench-bad
+
+# The whole sign-off of release 2.0 and then every project check on its
 # layout; a failing one does not stop the rest. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/.
-signoff: metal
+signoff: lp metal
 	rm -rf $(SIGNOFF_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(PROJECT_CHECKS) $(LP_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(LP_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
+	done; exit $${status:-0}
+
+# Release 1.2 as it was signed off
+signoff-1.2: metal
+	rm -rf $(SIGNOFF_OUT)-1.2
+	$(PINNED) signoff run signoff/metal/bcc.toml --out $(SIGNOFF_OUT)-1.2 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS) $(METAL_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(METAL_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
 	done; exit $${status:-0}
@@ -545,11 +586,11 @@ signoff-1.0: $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.gds $(BASE_RESU
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check FLOW_VARIANT=base || { echo "$$check FAILED"; status=1; }; \
 	done; exit $${status:-0}
 
-# Timing and electrical checks alone, between layouts
+# Timing, electrical and clock checks alone, between layouts
 .PHONY: signoff-timing
-signoff-timing: metal
+signoff-timing: lp
 	rm -rf build/signoff/timing
-	$(PINNED) signoff run $(RELEASE_CONFIG) --only slack,electrical --out build/signoff/timing -j $(SIGNOFF_JOBS)
+	$(PINNED) signoff run $(RELEASE_CONFIG) --only slack,electrical,clocks --out build/signoff/timing -j $(SIGNOFF_JOBS)
 
 # ==============================================================================
 # ECO of release 1.1 on the routed database of release 1.0
@@ -909,18 +950,18 @@ stage-%:
 
 # ------------------------------------------------------------------------------
 # Continuous integration: testbench, flow through global placement,
-# equivalence, early sign-off and the floorplan check
+# equivalence, early sign-off and the floorplan check, all on release 2.0
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory unit-bench
-	$(MAKE) --no-print-directory unit-bench-bad
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory ci-equivalence
-	$(MAKE) --no-print-directory ci-early
-	$(MAKE) --no-print-directory ci-floorplan-check
+	$(MAKE) --no-print-directory unit-bench UNIT_RTL=$(LP_SOURCE)/rtl
+	$(MAKE) --no-print-directory unit-bench-bad UNIT_RTL=$(LP_SOURCE)/rtl
+	$(MAKE) --no-print-directory ci-flow $(LP_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-equivalence $(LP_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-early $(LP_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-floorplan-check $(LP_CHECK_VARS)
 	@echo "CI PASS"
 
 # ==============================================================================
@@ -1107,3 +1148,360 @@ idle-power-bad: $(POWER_DIR)/load.part
 	    cat $(CHECK_DIR)/idle_power_bad.log; echo "idle power check passed an idle slot under load"; exit 1; fi
 	@grep "CHECK idle-power" $(CHECK_DIR)/idle_power_bad.log
 	@grep -q -F "$$(cat $(POWER_BAD_CASE)/expected.txt)" $(CHECK_DIR)/idle_power_bad.log
+
+# ==============================================================================
+# Release 2.0: new base layout with a clock gate for each SRAM
+# ==============================================================================
+
+# Release 2.0 is release 1.2's sources with a third patch applied in a copy,
+# which puts a clock gate ahead of every SRAM macro; the testbench stays
+# release 1.2's. It is synthesized by the same script and laid out by the
+# whole flow of release 1.0 on the same outline, pins and macro places.
+LP_PATCH_FILE = eco/release_2_0.patch
+LP_SOURCE     = $(LP_DIR)/source
+LP_STAMP      = $(LP_SOURCE)/applied
+LP_RESULTS    = $(LAYOUT_HOME)/results/asap7/bcc/lp
+
+# The checks of release 2.0 run in a make of their own on the lp variant
+LP_CHECK_VARS = FLOW_VARIANT=lp RTL_DIR=$(LP_SOURCE)/rtl BENCH_ROOT=$(LP_SOURCE) EQ_STAGES=$(LP_DIR)/synth/stages \
+                UNIT_RTL=$(LP_SOURCE)/rtl
+
+.PHONY: lp-source lp-synth lp
+lp-source: $(LP_STAMP)
+lp-synth:  $(LP_SYNTH)
+
+lp: $(LP_SYNTH)
+	$(MAKE) --no-print-directory FLOW_VARIANT=lp $(LP_RESULTS)/6_final.def $(LP_RESULTS)/6_final.gds
+
+$(LP_STAMP): $(METAL_STAMP) $(LP_PATCH_FILE)
+	rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)
+	cp -r $(METAL_SOURCE)/rtl $(METAL_SOURCE)/model $(METAL_SOURCE)/tb $(LP_SOURCE)/
+	patch -s -p1 -d $(LP_SOURCE) < $(LP_PATCH_FILE)
+	touch $@
+
+# The patch adds no file, so the file names follow those of release 1.0
+$(LP_SYNTH): $(LP_STAMP) $(SDC_FUNC) tools/synth.tcl
+	$(call synthesize,$(LP_DIR)/synth,$(patsubst rtl/%,$(LP_SOURCE)/rtl/%,$(wildcard rtl/*.sv)))
+
+# ==============================================================================
+# SRAM clocks
+# ==============================================================================
+
+# Release 2.0 clocks each SRAM macro only in cycles that access it. The
+# workload runs with a counter on each macro's clock and chip enable pins.
+# Every edge must fall in a cycle whose chip enable is high, and every such
+# cycle must have its edge.
+SRAM_CLOCK_DIR      = $(CHECK_DIR)/sram_clock
+SRAM_CLOCK_SOURCE   = $(or $(LP_SOURCE),build/lp/source)
+SRAM_CLOCK_NETLIST ?= $(BUILD_DIR)/layout/results/asap7/bcc/lp/6_final.v
+SRAM_CLOCK_COUNT    = tests/sram_clock/bcc_sram_clock_pkg.sv tests/sram_clock/bcc_sram_clock_count.sv
+SRAM_CLOCK_BENCH    = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(SRAM_CLOCK_SOURCE)/$(dir)/*.sv)))
+SRAM_CLOCK_WALL    ?= 900
+
+.PHONY: sram-clock sram-clock-netlist sram-clock-bad
+
+# $(1) RTL folder
+sram_clock_rtl = $(wildcard $(1)/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(1)/*.sv))
+
+# $(1) design files, $(2) check top, $(3) run name, $(4) simulation macro
+sram_clock = mkdir -p $(SRAM_CLOCK_DIR); \
+    printf '%s\n' $(1) $(SRAM_CLOCK_BENCH) $(SRAM_CLOCK_COUNT) > $(SRAM_CLOCK_DIR)/$(3).f; \
+    timeout $(SRAM_CLOCK_WALL) $(call $(4),$(SRAM_CLOCK_DIR)/$(3).f,bcc_tb $(2),+test=workload) \
+        > $(SRAM_CLOCK_DIR)/$(3).log 2>&1; status=$$?; \
+    if ! grep -q "^BENCH PASS" $(SRAM_CLOCK_DIR)/$(3).log; then \
+        tail -5 $(SRAM_CLOCK_DIR)/$(3).log; echo "CHECK sram-clock FAIL the workload fails, see $(SRAM_CLOCK_DIR)/$(3).log"; exit 1; fi; \
+    grep "^SRAM CLOCK" $(SRAM_CLOCK_DIR)/$(3).log; \
+    grep -q "^CHECK sram-clock PASS" $(SRAM_CLOCK_DIR)/$(3).log || status=1; \
+    grep -o "CHECK sram-clock .*" $(SRAM_CLOCK_DIR)/$(3).log \
+        || echo "CHECK sram-clock FAIL no result in $(SRAM_CLOCK_DIR)/$(3).log"; \
+    exit $$status
+
+# ------------------------------------------------------------------------------
+# RTL and netlist
+# ------------------------------------------------------------------------------
+
+sram-clock: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/bcc_sram_clock.sv
+	@$(call sram_clock,$(call sram_clock_rtl,$(SRAM_CLOCK_SOURCE)/rtl) tests/reset_xcheck/icg_model.sv \
+	    tests/sram_clock/bcc_sram_clock.sv,bcc_sram_clock,sram_clock_rtl,bench_sim)
+
+# The routed netlist is flat, with the macros under escaped names, and the
+# synthesized one keeps the RTL hierarchy. The netlist is looked for, never
+# built, so that the check does not start the flow.
+sram-clock-netlist: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) $(CELL_MAP) \
+                    tests/sram_clock/bcc_sram_clock.sv tests/sram_clock/bcc_sram_clock_flat.sv
+	@test -s $(SRAM_CLOCK_NETLIST) || { echo "CHECK sram-clock FAIL $(SRAM_CLOCK_NETLIST) is missing"; exit 1; }
+	@echo "netlist $(SRAM_CLOCK_NETLIST)"
+	@top=bcc_sram_clock; \
+	if grep -q -F '\u_measure/u_bank_0/u_ram ' $(SRAM_CLOCK_NETLIST); then top=bcc_sram_clock_flat; fi; \
+	$(call sram_clock,$(CELL_MODELS) $(CELL_MAP) $(SRAM_CLOCK_NETLIST) \
+	    tests/sram_clock/$$top.sv,$$top,sram_clock_netlist,bench_netlist_sim)
+
+# ------------------------------------------------------------------------------
+# Bad case
+# ------------------------------------------------------------------------------
+
+# The check must reject RTL in which the gate of one bank is held open while
+# its chip enable is unchanged
+SRAM_GATE_BAD_CASE = tests/cases/sram_gate_open
+SRAM_GATE_OPEN     = u_measure/u_bank_5
+SRAM_GATE_BAD_RTL  = $(SRAM_CLOCK_DIR)/cases/rtl_gate_open
+
+sram-clock-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/bcc_sram_clock.sv
+	@python3 $(SRAM_GATE_BAD_CASE)/generate.py $(SRAM_CLOCK_SOURCE)/rtl $(SRAM_GATE_BAD_RTL) $(SRAM_GATE_OPEN)
+	@if ($(call sram_clock,$(SRAM_GATE_BAD_RTL)/*.sv tests/reset_xcheck/icg_model.sv \
+	        tests/sram_clock/bcc_sram_clock.sv,bcc_sram_clock,sram_clock_bad,bench_sim)); then \
+	    echo "SRAM clock check passed RTL with the gate of $(SRAM_GATE_OPEN) held open"; exit 1; fi
+	@grep -q -x -E "$$(cat $(SRAM_GATE_BAD_CASE)/expected.txt)" $(SRAM_CLOCK_DIR)/sram_clock_bad.log
+
+# ------------------------------------------------------------------------------
+# Read data
+# ------------------------------------------------------------------------------
+
+# A gated macro's read data holds, or stays unknown, while its clock is
+# stopped, so every reader must take it in the cycle after a read. Each bench
+# test runs with the read check beside the testbench.
+SRAM_READ_DIR      = $(CHECK_DIR)/sram_read
+SRAM_READ_CHECK    = tests/sram_gate/bcc_sram_read_check.sv
+SRAM_READ_RTL      = $(call sram_clock_rtl,$(SRAM_CLOCK_SOURCE)/rtl)
+SRAM_READ_DESIGN   = eco/design_1_2.json
+SRAM_READ_TESTS    = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"])' \
+                         $(SRAM_READ_DESIGN))
+SRAM_READ_WALL    ?= 120
+
+.PHONY: sram-read sram-read-bad
+
+# $(1) RTL files, $(2) run name, $(3) plusargs
+sram_read = mkdir -p $(SRAM_READ_DIR); \
+    printf '%s\n' $(1) tests/reset_xcheck/icg_model.sv $(SRAM_CLOCK_BENCH) $(SRAM_READ_CHECK) \
+        > $(SRAM_READ_DIR)/$(2).f; \
+    timeout $(SRAM_READ_WALL) $(call bench_sim,$(SRAM_READ_DIR)/$(2).f,bcc_tb bcc_sram_read_check,$(3)) \
+        > $(SRAM_READ_DIR)/$(2).log 2>&1
+
+# Every test must pass the testbench and the check, and the simulator must
+# exit cleanly
+sram-read: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_READ_CHECK) $(SRAM_READ_DESIGN)
+	@test -n "$(SRAM_READ_TESTS)" || { echo "CHECK sram-read FAIL no bench tests in $(SRAM_READ_DESIGN)"; exit 1; }
+	@status=0; tests=0; passed=0; \
+	for plusarg in $(SRAM_READ_TESTS); do \
+	    run=$${plusarg#+test=}; tests=$$((tests + 1)); \
+	    $(call sram_read,$(SRAM_READ_RTL),$$run,$$plusarg); exit_code=$$?; \
+	    bench=$$(grep -o -m 1 "^BENCH [A-Z]*" $(SRAM_READ_DIR)/$$run.log || echo "BENCH none"); \
+	    verdict=$$(grep -o -m 1 "CHECK sram-read .*" $(SRAM_READ_DIR)/$$run.log \
+	        || echo "CHECK sram-read FAIL no result in $(SRAM_READ_DIR)/$$run.log"); \
+	    printf '%-12s %-11s exit %-3s %s\n' "$$run" "$$bench" "$$exit_code" "$$verdict"; \
+	    case "$$exit_code $$bench $$verdict" in \
+	        "0 BENCH PASS CHECK sram-read PASS"*) passed=$$((passed + 1)) ;; \
+	        *) status=1 ;; \
+	    esac; \
+	done; \
+	echo "SRAM READ $$passed of $$tests bench tests pass with the read check"; \
+	exit $$status
+
+# The check must reject RTL whose schedule read comes one cycle late, at the
+# edge that loads symbol_word
+SRAM_READ_BAD_CASE = tests/cases/sram_read_late
+SRAM_READ_BAD_RTL  = $(SRAM_READ_DIR)/cases/rtl_read_late
+SRAM_READ_BAD_TEST = +test=schedule
+
+sram-read-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_READ_CHECK) $(SRAM_READ_BAD_CASE)/generate.py
+	@python3 $(SRAM_READ_BAD_CASE)/generate.py $(SRAM_CLOCK_SOURCE)/rtl $(SRAM_READ_BAD_RTL)
+	@$(call sram_read,$(SRAM_READ_BAD_RTL)/*.sv,sram_read_bad,$(SRAM_READ_BAD_TEST)); \
+	grep -E "^BENCH (PASS|FAIL)" $(SRAM_READ_DIR)/sram_read_bad.log; \
+	grep -o "CHECK sram-read .*" $(SRAM_READ_DIR)/sram_read_bad.log \
+	    || { echo "CHECK sram-read FAIL no result in $(SRAM_READ_DIR)/sram_read_bad.log"; exit 1; }
+	@if grep -q "CHECK sram-read PASS" $(SRAM_READ_DIR)/sram_read_bad.log; then \
+	    echo "SRAM read check passed RTL whose schedule read is one cycle late"; exit 1; fi
+	@grep -q -x -E "$$(cat $(SRAM_READ_BAD_CASE)/expected.txt)" $(SRAM_READ_DIR)/sram_read_bad.log
+
+# ==============================================================================
+# Power at placement
+# ==============================================================================
+
+# A power change is judged on its placed or globally routed layout before
+# the whole flow runs. The stage's own netlist runs the workload in the
+# simulator, and the layout tool reads the stage at the typical corner with
+# estimated parasitics: make stage-power POWER_STAGE=5_1_grt.odb. Release
+# 2.0 needs the settings of LP_CHECK_VARS on the command line.
+POWER_STAGE     ?= 3_place.odb
+STAGE_NAME       = $(basename $(POWER_STAGE))
+STAGE_POWER_DIR  = $(CHECK_DIR)/stage_power/$(FLOW_VARIANT)
+STAGE_WORK       = $(STAGE_POWER_DIR)/$(STAGE_NAME)
+STAGE_RESULT     = $(STAGE_POWER_DIR)/stage_power_$(STAGE_NAME).txt
+STAGE_RTL_LOG    = $(STAGE_POWER_DIR)/rtl_workload.log
+STAGE_CELL_MAP   = $(CHECK_DIR)/stage_power/cell_map.v
+
+# Sign-off adds this to the Liberty power of each SRAM macro (mW)
+SRAM_ADDED_MW    = 3.0
+
+# The window module dumps the whole workload when its load window opens at
+# zero and outlasts the run (ns)
+WORKLOAD_DUMP_NS = 1000000
+
+# Spelled relative, the stage matches no rule of the flow, so a stale flow
+# is never started from here
+STAGE_RESULTS    = $(BUILD_DIR)/layout/results/asap7/bcc/$(FLOW_VARIANT)
+STAGE_INPUTS     = $(STAGE_RESULTS)/$(POWER_STAGE) $(if $(filter 6_%,$(POWER_STAGE)),$(STAGE_RESULTS)/6_final.spef)
+
+# The final stage holds filler and decap cells, which have no model, so it
+# runs the flow's own netlist as the idle-power check does
+STAGE_WRITTEN    = $(STAGE_WORK)/netlist.v
+STAGE_NETLIST    = $(if $(filter 6_final.odb,$(POWER_STAGE)),$(STAGE_RESULTS)/6_final.v,$(STAGE_WRITTEN))
+
+.PHONY: stage-power
+
+$(STAGE_RESULTS)/%.odb:
+	@echo "STAGE POWER FAIL $@ is missing"; exit 1
+
+# ------------------------------------------------------------------------------
+# Windows from the workload on the RTL
+# ------------------------------------------------------------------------------
+
+# Release 2.0's netlist runs its own bench, and its windows come from its
+# own RTL
+stage_sources = if [ $(FLOW_VARIANT) = lp ] && [ "$(RTL_DIR) $(BENCH_ROOT)" != "$(LP_SOURCE)/rtl $(LP_SOURCE)" ]; then \
+    echo "STAGE POWER FAIL the lp variant needs $(LP_CHECK_VARS)"; exit 1; fi
+
+$(STAGE_RTL_LOG): $(RTL_FILES) $(BENCH_FILES)
+	@$(stage_sources)
+	@mkdir -p $(STAGE_POWER_DIR)
+	@printf '%s\n' $(RTL_FILES) tests/reset_xcheck/icg_model.sv $(BENCH_FILES) > $(STAGE_POWER_DIR)/rtl_workload.f
+	@$(call bench_sim,$(STAGE_POWER_DIR)/rtl_workload.f,bcc_tb,+test=workload) > $@.run 2>&1; \
+	grep -q "^BENCH PASS" $@.run || { tail -5 $@.run; echo "STAGE POWER FAIL workload fails on the RTL"; exit 1; }
+	@mv $@.run $@
+
+# ------------------------------------------------------------------------------
+# Netlist of the stage and its activity
+# ------------------------------------------------------------------------------
+
+# A map of its own, so that the idle-power check is not made stale
+$(STAGE_CELL_MAP): tests/idle_power/cell_map.py $(CELL_MODELS)
+	@python3 $< $(CELL_MODEL_DIR) $@
+
+$(STAGE_WRITTEN): $(STAGE_RESULTS)/$(POWER_STAGE) flow/write_netlist.tcl
+	@mkdir -p $(STAGE_WORK)
+	@$(LAYOUT) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=stage_netlist_$(STAGE_NAME) \
+	    NETLIST_ODB=$(POWER_STAGE) NETLIST_OUT=$(abspath $@).run > /dev/null \
+	    || { echo "STAGE POWER FAIL no netlist from $(POWER_STAGE)"; exit 1; }
+	@mv $@.run $@
+
+# $(1) run name, $(2) dump, $(3) window plusargs
+stage_sim = $(stage_sources); mkdir -p $(STAGE_WORK); \
+    printf '%s\n' $(CELL_MODELS) $(STAGE_CELL_MAP) $(STAGE_NETLIST) $(BENCH_FILES) $(POWER_WINDOW) > $(STAGE_WORK)/$(1).f; \
+    timeout $(POWER_SIM_WALL) $(call bench_netlist_sim,$(STAGE_WORK)/$(1).f,bcc_tb bcc_power_window,\
+        +test=workload +power_vcd=$(2) $(3)) > $(STAGE_WORK)/$(1).log 2>&1; \
+    grep -q "^BENCH PASS" $(STAGE_WORK)/$(1).log || { tail -5 $(STAGE_WORK)/$(1).log; \
+        echo "STAGE POWER FAIL workload fails on the $(STAGE_NAME) netlist, see $(STAGE_WORK)/$(1).log"; exit 1; }
+
+$(STAGE_WORK)/windows.txt: $(STAGE_RTL_LOG) $(STAGE_NETLIST) $(STAGE_CELL_MAP) $(BENCH_FILES) $(POWER_WINDOW) \
+                           scripts/vcd_windows.py
+	@windows=$$($(call window_args,$<)) || { echo "STAGE POWER FAIL no window figures in $<"; exit 1; }; \
+	$(call stage_sim,windows,$(STAGE_WORK)/dump.vcd,$$windows)
+	@grep -E "^FIGURE (idle|load)_" $< > $(STAGE_WORK)/rtl_windows.txt
+	@grep -E "^FIGURE (idle|load)_" $(STAGE_WORK)/windows.log > $(STAGE_WORK)/netlist_windows.txt
+	@cmp -s $(STAGE_WORK)/rtl_windows.txt $(STAGE_WORK)/netlist_windows.txt \
+	    || { echo "STAGE POWER FAIL the $(STAGE_NAME) netlist moves the windows"; exit 1; }
+	@python3 scripts/vcd_windows.py $(STAGE_WORK)/dump.vcd $(STAGE_WORK)/load.vcd $(STAGE_WORK)/idle.vcd > $@.run \
+	    || { rm -f $@.run; echo "STAGE POWER FAIL no windows in $(STAGE_WORK)/dump.vcd"; exit 1; }
+	@rm -f $(STAGE_WORK)/dump.vcd
+	@mv $@.run $@
+
+# ------------------------------------------------------------------------------
+# Power of each dump, and the result
+# ------------------------------------------------------------------------------
+
+# $(1) activity, $(2) report, $(3) log name
+stage_power = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/stage_power.tcl) RUN_LOG_NAME_STEM=$(3) \
+    STAGE_ODB=$(POWER_STAGE) STAGE_SDC=$(abspath $(SDC_FUNC)) STAGE_VCD=$(abspath $(1)) \
+    STAGE_PART=$(abspath $(2)) > /dev/null \
+    || { rm -f $(2); echo "STAGE POWER FAIL no power for $(1), see $(LOGS)/$(3).log"; exit 1; }
+
+# The whole dump takes about 2 GB, so it is removed once its power is read
+$(STAGE_WORK)/workload.part: $(STAGE_NETLIST) $(STAGE_CELL_MAP) $(BENCH_FILES) $(POWER_WINDOW) $(STAGE_INPUTS) \
+                             flow/stage_power.tcl
+	@rm -f $@ $(STAGE_WORK)/workload.txt
+	@$(call stage_sim,workload,$(STAGE_WORK)/workload.vcd,+power_load_ns=0 +power_idle_ns=$(WORKLOAD_DUMP_NS) \
+	    +power_length_ns=$(WORKLOAD_DUMP_NS))
+	@python3 scripts/stage_power.py span $(STAGE_WORK)/workload.vcd > $(STAGE_WORK)/workload.txt.run \
+	    || { cat $(STAGE_WORK)/workload.txt.run; exit 1; }
+	@$(call stage_power,$(STAGE_WORK)/workload.vcd,$@,stage_power_$(STAGE_NAME)_workload)
+	@mv $(STAGE_WORK)/workload.txt.run $(STAGE_WORK)/workload.txt
+	@rm -f $(STAGE_WORK)/workload.vcd
+
+$(STAGE_WORK)/load.part $(STAGE_WORK)/idle.part: $(STAGE_WORK)/%.part: $(STAGE_WORK)/windows.txt $(STAGE_INPUTS) \
+                                                 flow/stage_power.tcl
+	@rm -f $@
+	@$(call stage_power,$(STAGE_WORK)/$*.vcd,$@,stage_power_$(STAGE_NAME)_$*)
+
+stage-power: $(STAGE_WORK)/workload.part $(STAGE_WORK)/load.part $(STAGE_WORK)/idle.part scripts/stage_power.py
+	@$(stage_sources)
+	@rm -f $(STAGE_RESULT)
+	@python3 scripts/stage_power.py summary $(STAGE_WORK)/workload.txt $(STAGE_WORK)/windows.txt $(filter %.part,$^) \
+	    $(STAGE_RESULT) --sram-mw $(SRAM_ADDED_MW) --variant $(FLOW_VARIANT) \
+	    --netlist $(STAGE_NETLIST) --rtl $(RTL_DIR) --rtl-log $(STAGE_RTL_LOG) --bench $(BENCH_ROOT)
+
+# ==============================================================================
+# Combiner stages
+# ==============================================================================
+
+# Release 2.0 clocks each register stage of the complex multipliers through a
+# gate of its own: the sample operands on take, the weight operands on issue,
+# the half products on tag_valid[0] and the products on tag_valid[1]. Each
+# test runs with the stage check beside the testbench. A stage clocked at an
+# edge without its enable fails, and so does one left unclocked at an edge
+# with it, because a gate held open changes no register value.
+COMB_STAGE_DIR    = $(CHECK_DIR)/comb_stage
+COMB_STAGE_CHECK  = tests/comb_gate/bcc_comb_stage_check.sv
+COMB_STAGE_RTL    = $(wildcard $(LP_SOURCE)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(LP_SOURCE)/rtl/*.sv))
+COMB_STAGE_BENCH  = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(LP_SOURCE)/$(dir)/*.sv)))
+COMB_STAGE_DUTY   = workload
+COMB_STAGE_WALL  ?= 120
+
+# The saturation and schedule tests carry no data symbol, so the combiner
+# never runs in them and the check would fail for want of a single edge
+COMB_STAGE_TESTS  = $(addprefix +test=,workload tables reset_core reset_cfg reset_adc collisions boundaries \
+                      waiting search leakage)
+
+.PHONY: comb-stage comb-stage-bad
+
+# $(1) RTL files, $(2) run name, $(3) plusargs
+comb_stage = mkdir -p $(COMB_STAGE_DIR); \
+    printf '%s\n' $(1) tests/reset_xcheck/icg_model.sv $(COMB_STAGE_BENCH) $(COMB_STAGE_CHECK) \
+        > $(COMB_STAGE_DIR)/$(2).f; \
+    timeout $(COMB_STAGE_WALL) $(call bench_sim,$(COMB_STAGE_DIR)/$(2).f,bcc_tb bcc_comb_stage_check,$(3)) \
+        > $(COMB_STAGE_DIR)/$(2).log 2>&1
+
+# Every test must pass the testbench and the check, and the simulator must
+# exit cleanly
+comb-stage: $(LP_STAMP) $(COMB_STAGE_CHECK)
+	@status=0; tests=0; passed=0; \
+	for plusarg in $(COMB_STAGE_TESTS); do \
+	    run=$${plusarg#+test=}; tests=$$((tests + 1)); \
+	    $(call comb_stage,$(COMB_STAGE_RTL),$$run,$$plusarg); exit_code=$$?; \
+	    bench=$$(grep -o -m 1 "^BENCH [A-Z]*" $(COMB_STAGE_DIR)/$$run.log || echo "BENCH none"); \
+	    verdict=$$(grep -o -m 1 "CHECK comb-stage .*" $(COMB_STAGE_DIR)/$$run.log \
+	        || echo "CHECK comb-stage FAIL no result in $(COMB_STAGE_DIR)/$$run.log"); \
+	    printf '%-12s %-11s exit %-3s %s\n' "$$run" "$$bench" "$$exit_code" "$$verdict"; \
+	    if [ $$run = $(COMB_STAGE_DUTY) ]; then grep "^COMB STAGE [a-z0-9]" $(COMB_STAGE_DIR)/$$run.log | sed 's/^/    /'; fi; \
+	    case "$$exit_code $$bench $$verdict" in \
+	        "0 BENCH PASS CHECK comb-stage PASS"*) passed=$$((passed + 1)) ;; \
+	        *) status=1 ;; \
+	    esac; \
+	done; \
+	echo "COMB STAGE $$passed of $$tests bench tests pass with the stage check"; \
+	exit $$status
+
+# The check must reject RTL in which the half products' gate is held open.
+# The register values stay right, so the testbench still passes.
+COMB_STAGE_BAD_CASE = tests/cases/comb_gate_open
+COMB_STAGE_BAD_RTL  = $(COMB_STAGE_DIR)/cases/rtl_gate_open
+COMB_STAGE_BAD_TEST = +test=workload
+
+comb-stage-bad: $(LP_STAMP) $(COMB_STAGE_CHECK) $(COMB_STAGE_BAD_CASE)/generate.py
+	@python3 $(COMB_STAGE_BAD_CASE)/generate.py $(LP_SOURCE)/rtl $(COMB_STAGE_BAD_RTL)
+	@$(call comb_stage,$(COMB_STAGE_BAD_RTL)/*.sv,comb_stage_bad,$(COMB_STAGE_BAD_TEST)); \
+	grep -E "^BENCH (PASS|FAIL)" $(COMB_STAGE_DIR)/comb_stage_bad.log; \
+	grep -o "CHECK comb-stage .*" $(COMB_STAGE_DIR)/comb_stage_bad.log \
+	    || { echo "CHECK comb-stage FAIL no result in $(COMB_STAGE_DIR)/comb_stage_bad.log"; exit 1; }
+	@if grep -q "CHECK comb-stage PASS" $(COMB_STAGE_DIR)/comb_stage_bad.log; then \
+	    echo "combiner stage check passed RTL with the half products' gate held open"; exit 1; fi
+	@grep -q -x -E "$$(cat $(COMB_STAGE_BAD_CASE)/expected.txt)" $(COMB_STAGE_DIR)/comb_stage_bad.log

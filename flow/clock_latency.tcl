@@ -6,9 +6,13 @@ namespace eval clock_branch {
     variable regions {comb meas search seq table}
 }
 
-# Sink pins of a clock net, followed through buffers and inverters. Clock
-# gates stop the walk and count as sinks.
+# Sink pins of a clock net, followed through buffers and inverters. A clock
+# gate that heads a branch of its own (a region, the FIFO storage) stops the
+# walk and counts as a sink; the walk goes on through any other gate, such as
+# an SRAM's, to the pins behind it.
 proc clock_branch::sinks {net} {
+    variable regions
+    set heads [concat [lmap region $regions { string cat core_clk_ $region }] adc_clk_storage]
     set found {}
     set queue [list $net]
     while {[llength $queue] > 0} {
@@ -18,7 +22,12 @@ proc clock_branch::sinks {net} {
             if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
             set inst   [$iterm getInst]
             set master [$inst getMaster]
-            if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+            set through [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+            if {[string match ICG* [$master getName]] && [$iterm getMTerm] eq [$master findMTerm CLK]} {
+                set out [[$inst findITerm GCLK] getNet]
+                set through [expr {$out ne "NULL" && [$out getName] ni $heads}]
+            }
+            if {$through} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
                 }
@@ -88,4 +97,22 @@ proc clock_branch::summary {pins} {
     }
     set mean [expr {[tcl::mathop::+ {*}$means] / double([llength $means])}]
     return [list [tcl::mathfunc::min {*}$means] $mean [tcl::mathfunc::max {*}$means] $early $late [llength $means]]
+}
+
+# SRAM clock gates: gate instance to the macro clock pin that it drives
+proc clock_branch::sram_gates {} {
+    set block [ord::get_db_block]
+    set gates [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                    dict set gates [[$driver getInst] getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    return $gates
 }

@@ -67,6 +67,24 @@ foreach region $regions {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM clock gates
+# ------------------------------------------------------------------------------
+
+# A clock gate that drives a macro's clock pin serves that SRAM alone. Its
+# clock input joins the SRAM branch in place of the macro pin.
+set sram_gates [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+            dict set sram_gates $driver $iterm
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Root buffer at the mid-west pin
 # ------------------------------------------------------------------------------
 
@@ -98,7 +116,7 @@ move_to $sram_buf [expr {$root_x + $gate_offset}] [expr {$root_y + 4 * $gate_pit
 set sram_pins 0
 foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [dict exists $sram_gates $inst]} {
         $iterm disconnect
         $iterm connect $sram_net
         incr sram_pins
@@ -144,6 +162,57 @@ foreach region $regions {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM gates beside their macros
+# ------------------------------------------------------------------------------
+
+# Each gate takes the row end nearest to its macro's clock pin, on the pin's
+# side and level with it, so that its output net needs no tree. The net is
+# named after the SRAM's wrapper (core_clk_sram_bank_0 for u_measure/u_bank_0).
+dict for {gate pin} $sram_gates {
+    set macro_box [[$pin getInst] getBBox]
+    set pin_box   [$pin getBBox]
+    set west      [expr {[$pin_box xCenter] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xCenter]}]
+    set gate_w    [[$gate getMaster] getWidth]
+
+    set best ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$pin_box yCenter] < [$row_box yMin] || [$pin_box yCenter] >= [$row_box yMax]} continue
+        set site_w [[$row getSite] getWidth]
+        if {$west && [$row_box xMax] <= [$macro_box xMin]} {
+            set x [expr {[$row_box xMax] - $gate_w - $site_w}]
+        } elseif {!$west && [$row_box xMin] >= [$macro_box xMax]} {
+            set x [expr {[$row_box xMin] + $site_w}]
+        } else {
+            continue
+        }
+        set distance [expr {abs($x - [$pin_box xCenter])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x [$row_box yMin]]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 938 "no row beside the clock pin of [[$pin getInst] getName]"
+    }
+    lassign $best - x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+
+    set path  [split [$gate getName] /]
+    set label [expr {[llength $path] > 2 ? [lindex $path end-2] : [[$pin getInst] getName]}]
+    regsub {^u_} [string map {/ _} $label] "" label
+    set gclk  [[$gate findITerm GCLK] getNet]
+    if {[$block findNet core_clk_sram_$label] eq "NULL"} {
+        $gclk rename core_clk_sram_$label
+    }
+    $gclk setSigType CLOCK
+    utl::info FLW 935 "SRAM gate [$gate getName] at [format {%.3f %.3f} [microns $x] [microns $y]], net [$gclk getName]"
+}
+if {[dict size $sram_gates] > 0} {
+    utl::info FLW 936 "core_clk: [dict size $sram_gates] SRAM clock gates on the SRAM branch"
+}
+
+# ------------------------------------------------------------------------------
 # adc_clk root
 # ------------------------------------------------------------------------------
 
@@ -175,6 +244,22 @@ foreach iterm [$adc_net getITerms] {
 move_to $adc_buf      $adc_x $adc_y
 move_to $storage_gate $adc_x [expr {$adc_y - $gate_pitch}]
 
+# ------------------------------------------------------------------------------
+# Gates of register groups
+# ------------------------------------------------------------------------------
+
+# Any further gate, for a group of registers inside a branch, gets a tree of
+# its own below it: the tree builder builds only the nets that it is given
+set group_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {$inst in [dict values $gates] || $inst eq $storage_gate || [dict exists $sram_gates $inst]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    $net setSigType CLOCK
+    lappend group_nets [$net getName]
+}
+
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -183,3 +268,17 @@ detailed_placement
 
 # The tree is routed mainly on M5, far below the platform's clock estimate
 set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Trees below the group gates
+# ------------------------------------------------------------------------------
+
+# The group gates' trees are built first, so that the branch above them
+# takes each gate as a sink with its subtree's delay. Built in one pass with
+# the branch, the flops behind the gates came out 120 to 160 ps late.
+if {[llength $group_nets] > 0} {
+    set index [expr {[lsearch -exact $::env(CTS_ARGS) -clk_nets] + 1}]
+    clock_tree_synthesis {*}[lreplace $::env(CTS_ARGS) $index $index $group_nets]
+    detailed_placement
+    utl::info FLW 937 "[llength $group_nets] gated nets of register groups given their trees first"
+}

@@ -64,6 +64,11 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 
 export TNS_END_PERCENT = 100
 
+# Release 2.0's base layout carries its own spare cells
+ifeq ($(FLOW_VARIANT),lp)
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_spares.tcl
+endif
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

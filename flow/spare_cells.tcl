@@ -7,6 +7,7 @@
 # has its own tie cell, which holds every spare input low; outputs stay open.
 # The kit has no 2:1 multiplexer cell, so AO22 with a spare inverter serves.
 
+# A flow that plans its own mix sets ::spare_plan before sourcing this script
 set spare_mix {
     INVx1_ASAP7_75t_R    inv    2
     INVx2_ASAP7_75t_R    inv_x2 1
@@ -18,6 +19,9 @@ set spare_mix {
     AO22x1_ASAP7_75t_R   mux    1
     XOR2x1_ASAP7_75t_R   xor2   1
     DFFHQNx1_ASAP7_75t_R flop   2
+}
+if {[info exists ::spare_plan]} {
+    set spare_mix $::spare_plan
 }
 set spare_tie   TIELOx1_ASAP7_75t_R
 

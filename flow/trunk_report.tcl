@@ -19,6 +19,22 @@ set corners {slow fast}
 # Measure one mode at one corner
 # ------------------------------------------------------------------------------
 
+# Each clock gate that drives a macro's clock pin, with that pin
+proc sram_gates {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend found [$inst getName] [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $found
+}
+
 proc measure_part {mode corner odb sdc part} {
     read_db $odb
     set ::clock_tree_built 1
@@ -86,6 +102,20 @@ proc measure_part {mode corner odb sdc part} {
         puts $out "# shift mode: scan_en holds every gate open, so no enable path is timed"
     }
 
+    # SRAM gates: each macro's clock pin against the core_clk mean, and the
+    # gate's enable slack
+    set sram_gates [sram_gates $block]
+    if {$mode eq "func" && [llength $sram_gates] > 0} {
+        lassign [clock_branch::summary [dict get $domains core_clk]] - core_mean -
+        puts $out "\[sram $mode $corner\]"
+        puts $out [format "%-38s %9s %8s %8s" gate insertion skew enable]
+        foreach {gate macro_pin} $sram_gates {
+            lassign [clock_branch::summary [list $macro_pin]] - arrival -
+            set slack [get_property [get_pins $gate/ENA] slack_max]
+            puts $out [format "%-38s %9.1f %8.1f %8.1f" $gate $arrival [expr {$arrival - $core_mean}] $slack]
+        }
+    }
+
     # Gates and the share of core_clk flops behind them
     if {$mode eq "func" && $corner eq "slow"} {
         set gated 0
@@ -102,6 +132,7 @@ proc measure_part {mode corner odb sdc part} {
         }
         puts $out "\[gates\]"
         puts $out [format "gates %d" $gates]
+        puts $out [format "sram_gates %d" [expr {[llength [sram_gates $block]] / 2}]]
         puts $out [format "gated_flops %d" $gated]
         puts $out [format "core_clk_flops %d" $flops]
         puts $out [format "gated_share %.1f" [expr {100.0 * $gated / $flops}]]
@@ -154,6 +185,13 @@ proc check_report {file} {
                 continue
             }
             dict set sections $section $name [list $start $end]
+        } elseif {$kind eq "sram"} {
+            if {[lindex $line 0] eq "gate"} continue
+            if {![regexp "^(\\S+)\\s+($number)\\s+($number)\\s+($number)$" $line -> name insertion - skew - slack -]} {
+                lappend failures "line $line_number can't be read: $line"
+                continue
+            }
+            dict set sections $section $name [list $insertion $skew $slack]
         } elseif {$kind eq "gates" || $kind eq "idle"} {
             if {![regexp "^(\\S+)\\s+($number)$" $line -> name value]} {
                 lappend failures "line $line_number can't be read: $line"
@@ -220,7 +258,7 @@ proc check_report {file} {
     if {![dict exists $sections gates]} {
         lappend failures "section \[gates\] is missing"
     } else {
-        foreach row {gates gated_flops core_clk_flops gated_share} {
+        foreach row {gates sram_gates gated_flops core_clk_flops gated_share} {
             if {![dict exists $sections gates $row]} {
                 lappend failures "section \[gates\] has no row $row"
             }
@@ -230,6 +268,34 @@ proc check_report {file} {
         }
         if {[dict exists $sections gates gated_share] && [dict get $sections gates gated_share] < $::share_limit} {
             lappend failures "[dict get $sections gates gated_share]% of core_clk flops behind gates, at least $::share_limit% wanted"
+        }
+    }
+
+    # SRAM gates, where the layout has them: one row each at both corners
+    if {[dict exists $sections gates sram_gates] && [dict get $sections gates sram_gates] > 0} {
+        set expected [dict get $sections gates sram_gates]
+        foreach corner $::corners {
+            set name "sram func $corner"
+            if {![dict exists $sections $name]} {
+                lappend failures "section \[$name\] is missing"
+                continue
+            }
+            set rows [dict get $sections $name]
+            if {[dict size $rows] != $expected} {
+                lappend failures "section \[$name\] has [dict size $rows] gates, $expected expected"
+            }
+            dict for {gate figures} $rows {
+                lassign $figures insertion skew slack
+                if {$insertion > $::insertion_limit} {
+                    lappend failures "func $corner $gate: insertion delay $insertion ps, over $::insertion_limit"
+                }
+                if {abs($skew) > $::skew_limit} {
+                    lappend failures "func $corner $gate: $skew ps from the core_clk mean, over $::skew_limit"
+                }
+                if {$slack < 0} {
+                    lappend failures "func $corner $gate: enable slack $slack ps"
+                }
+            }
         }
     }
     return $failures

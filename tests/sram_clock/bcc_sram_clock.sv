@@ -1,0 +1,160 @@
+// =============================================================================
+// bcc_sram_clock.sv       SRAM clock edges against accesses, by RTL names
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module bcc_sram_clock;
+
+    import bcc_sram_clock_pkg::*;
+
+    localparam int MACROS = 13;
+
+    string   names [MACROS] = '{
+        "u_measure/u_bank_0",
+        "u_measure/u_bank_1",
+        "u_measure/u_bank_2",
+        "u_measure/u_bank_3",
+        "u_measure/u_bank_4",
+        "u_measure/u_bank_5",
+        "u_measure/u_bank_6",
+        "u_measure/u_bank_7",
+        "u_sequencer/u_schedule",
+        "u_sequencer/u_codebook_0",
+        "u_sequencer/u_codebook_1",
+        "u_sequencer/u_codebook_2",
+        "u_sequencer/u_codebook_3"
+    };
+    counts_t counts [MACROS];
+    logic    counting = 1'b0;
+
+    // Counting starts at the first core edge after the core reset pin rises,
+    // because the chip enables and the gates' latches are unknown until the
+    // reset reaches them
+    always @(posedge bcc_tb.core_clk) begin
+        if (bcc_tb.rst_core_n === 1'b1)
+            counting <= 1'b1;
+    end
+
+    // Macro pins
+    bcc_sram_clock_count count_bank_0 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_measure.u_bank_0.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_measure.u_bank_0.u_ram.ce_in),
+        .counts      (counts[0])
+    );
+
+    bcc_sram_clock_count count_bank_1 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_measure.u_bank_1.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_measure.u_bank_1.u_ram.ce_in),
+        .counts      (counts[1])
+    );
+
+    bcc_sram_clock_count count_bank_2 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_measure.u_bank_2.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_measure.u_bank_2.u_ram.ce_in),
+        .counts      (counts[2])
+    );
+
+    bcc_sram_clock_count count_bank_3 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_measure.u_bank_3.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_measure.u_bank_3.u_ram.ce_in),
+        .counts      (counts[3])
+    );
+
+    bcc_sram_clock_count count_bank_4 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_measure.u_bank_4.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_measure.u_bank_4.u_ram.ce_in),
+        .counts      (counts[4])
+    );
+
+    bcc_sram_clock_count count_bank_5 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_measure.u_bank_5.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_measure.u_bank_5.u_ram.ce_in),
+        .counts      (counts[5])
+    );
+
+    bcc_sram_clock_count count_bank_6 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_measure.u_bank_6.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_measure.u_bank_6.u_ram.ce_in),
+        .counts      (counts[6])
+    );
+
+    bcc_sram_clock_count count_bank_7 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_measure.u_bank_7.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_measure.u_bank_7.u_ram.ce_in),
+        .counts      (counts[7])
+    );
+
+    bcc_sram_clock_count count_schedule (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_sequencer.u_schedule.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_sequencer.u_schedule.u_ram.ce_in),
+        .counts      (counts[8])
+    );
+
+    bcc_sram_clock_count count_codebook_0 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_sequencer.u_codebook_0.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_sequencer.u_codebook_0.u_ram.ce_in),
+        .counts      (counts[9])
+    );
+
+    bcc_sram_clock_count count_codebook_1 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_sequencer.u_codebook_1.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_sequencer.u_codebook_1.u_ram.ce_in),
+        .counts      (counts[10])
+    );
+
+    bcc_sram_clock_count count_codebook_2 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_sequencer.u_codebook_2.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_sequencer.u_codebook_2.u_ram.ce_in),
+        .counts      (counts[11])
+    );
+
+    bcc_sram_clock_count count_codebook_3 (
+        .core_clk    (bcc_tb.core_clk),
+        .counting    (counting),
+        .scan_en     (bcc_tb.scan_en),
+        .macro_clk   (bcc_tb.dut.u_sequencer.u_codebook_3.u_ram.clk),
+        .chip_enable (bcc_tb.dut.u_sequencer.u_codebook_3.u_ram.ce_in),
+        .counts      (counts[12])
+    );
+
+    final
+        report(names, counts);
+
+endmodule
