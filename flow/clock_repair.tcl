@@ -58,6 +58,27 @@ foreach port {rst_core_n rst_cfg_n rst_adc_n} {
 }
 set_dont_touch $delays
 
+# Ports that a layout names in SHIFT_HOLD_PORTS get one delay stage each in
+# the same way. In release 2.0 the ser_status registers sit on the ungated
+# branch, which ends about 15 ps after the core_clk mean, and their shift-mode
+# hold at FF came to 1.5 ps.
+set shift_delays {}
+if {[info exists ::env(SHIFT_HOLD_PORTS)]} {
+    foreach port [get_ports $::env(SHIFT_HOLD_PORTS)] {
+        set net   [[$block findBTerm [get_full_name $port]] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set box [[[lindex [$net getITerms] 0] getInst] getBBox]
+        set name [regsub -all {[][]} [get_full_name $port] _]
+        lappend shift_delays [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $loads] \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name ${name}_hold -net_name ${name}_hold]
+    }
+    set_dont_touch $shift_delays
+}
+
 # The FIFO's synchronizers into core_clk take their inputs from the ungated
 # adc_clk flops, whose branch ends up to 30 ps ahead of core_clk's latest
 # flops. Shift mode times these crossings with hold, so each synchronizer

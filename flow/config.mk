@@ -116,6 +116,14 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/east_hold.tcl
 export EAST_HOLD_TARGET ?= 6.0
 export EAST_SETUP_FLOOR ?= 6.0
 
+# Release 2.0's first layout left the cw outputs at +7.6 ps setup and +2.3 ps
+# hold, so its hold target takes 1.5 ps more from the setup side, and the
+# ser_status inputs get a delay stage for shift-mode hold (clock_repair.tcl)
+ifeq ($(FLOW_VARIANT),lp)
+export EAST_HOLD_TARGET = 7.5
+export SHIFT_HOLD_PORTS = ser_status[*]
+endif
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
