@@ -168,7 +168,7 @@ ROUTED_IMAGE ?= $(abspath $(BUILD_DIR))/routed.png
 routed-image: $(RESULTS)/6_final.def
 	$(LAYOUT) run OPENROAD_EXE=$$(command -v $(VIEWER_EXE)) OPENROAD_ARGS="-no_init -gui -threads 2" \
 	    QT_QPA_PLATFORM=offscreen RUN_SCRIPT=$(abspath flow/routed_image.tcl) \
-	    RUN_LOG_NAME_STEM=6_image ROUTED_IMAGE=$(ROUTED_IMAGE)
+	    RUN_LOG_NAME_STEM=6_image ROUTED_IMAGE=$(ROUTED_IMAGE) $(ROUTED_IMAGE_ENV)
 	for image in $(basename $(ROUTED_IMAGE)) $(basename $(ROUTED_IMAGE))_clock; do \
 	    convert $$image.png -resize 272x $${image}_small.png || exit 1; done
 
@@ -1172,6 +1172,14 @@ lp-synth:  $(LP_SYNTH)
 
 lp: $(LP_SYNTH)
 	$(MAKE) --no-print-directory FLOW_VARIANT=lp $(LP_RESULTS)/6_final.def $(LP_RESULTS)/6_final.gds
+
+# The SRAM gates by their macros, over the routed layout
+SRAM_IMAGE ?= $(abspath $(BUILD_DIR))/sram_gates.png
+
+.PHONY: sram-image
+sram-image: $(LP_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory FLOW_VARIANT=lp routed-image ROUTED_IMAGE=$(abspath $(BUILD_DIR))/routed_lp.png \
+	    ROUTED_IMAGE_ENV="SRAM_IMAGE=$(SRAM_IMAGE)"
 
 $(LP_STAMP): $(METAL_STAMP) $(LP_PATCH_FILE)
 	rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)

@@ -42,6 +42,18 @@ if {[info exists ::env(ECO_IMAGE)]} {
     save_image -area $area -width 1000 $::env(ECO_IMAGE)
 }
 
+# With SRAM_IMAGE set, each SRAM gate and its clock net to the macro in the
+# first highlight colour, the macros in the second, over the rows
+if {[info exists ::env(SRAM_IMAGE)]} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    select -type Inst -name "*/u_gate/u_icg" -highlight 0
+    select -type Net -name "core_clk_sram_*" -highlight 0
+    select -type Inst -name "*/u_ram" -highlight 1
+    gui::clear_selections
+    save_image -area $area -width 1000 $::env(SRAM_IMAGE)
+}
+
 # With METAL_IMAGE set, the used spare cells and the rerouted nets over the
 # cells, on the area around them; the free spares in the second colour
 if {[info exists ::env(METAL_IMAGE)]} {
