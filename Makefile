@@ -550,6 +550,7 @@ METAL_CHECKS = lef-pins lef-pins-bad spare-list metal-layers metal-layers-bad un
 # read data is used only in the cycle after a read, and each multiplier stage
 # is clocked exactly when it loads.
 LP_CHECKS = lef-pins lef-pins-bad spare-list trunk-report-sram-bad sram-clock sram-clock-netlist sram-clock-bad \
+            sram-clock-mutant \
             sram-read sram-read-bad comb-stage comb-stage-bad unit-bench unit-bench-bad
 
 # The whole sign-off of release 2.0 and then every project check on its
@@ -1260,6 +1261,19 @@ sram-clock-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_cloc
 	        tests/sram_clock/bcc_sram_clock.sv,bcc_sram_clock,sram_clock_bad,bench_sim)); then \
 	    echo "SRAM clock check passed RTL with the gate of $(SRAM_GATE_OPEN) held open"; exit 1; fi
 	@grep -q -x -E "$$(cat $(SRAM_GATE_BAD_CASE)/expected.txt)" $(SRAM_CLOCK_DIR)/sram_clock_bad.log
+
+# The check must also reject RTL whose codebook 2 gate has its test enable
+# stuck at 1, a mutant that the testbench lets through, since the gate only
+# saves power
+SRAM_MUTANT_CASE = tests/cases/sram_gate_test_enable
+
+.PHONY: sram-clock-mutant
+sram-clock-mutant: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/bcc_sram_clock.sv
+	@if ($(call sram_clock,$(call sram_clock_rtl,$(SRAM_CLOCK_SOURCE)/rtl) tests/reset_xcheck/icg_model.sv \
+	        tests/sram_clock/bcc_sram_clock.sv $(SRAM_MUTANT_CASE)/bcc_gate_test_enable.sv,\
+	        bcc_sram_clock bcc_gate_test_enable,sram_clock_mutant,bench_sim)); then \
+	    echo "SRAM clock check passed RTL with a gate's test enable stuck at 1"; exit 1; fi
+	@grep -q -x -E "$$(cat $(SRAM_MUTANT_CASE)/expected.txt)" $(SRAM_CLOCK_DIR)/sram_clock_mutant.log
 
 # ------------------------------------------------------------------------------
 # Read data

@@ -56,6 +56,10 @@ def clock_nets(path):
 
 
 def branch_of(name):
+    # Nets behind the multiplier and slot gates of release 2.0 keep the
+    # combiner's name and belong to the comb branch
+    if "u_combiner_" in name:
+        return "core_clk_comb"
     for branch in sorted(BRANCHES, key=len, reverse=True):
         if name.endswith(branch) or f"_{branch}" in name:
             return branch
