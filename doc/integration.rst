@@ -28,15 +28,15 @@ layout names the sign-off run that gave it, and the run records are in
    Top module          bcc
    Die                 147.96 x 272.16 um (40,268.8 um2)
    Core                145.80 x 270.00 um, inside a margin of 1.08 um
-   Release             1.2, ID 0x0BCC0003 (section 1.1)
+   Release             2.0, ID 0x0BCC0004 (section 1.1)
    Signal pins         835 (west 135, east 529, south 35, north 136)
    Metal layers        Signals up to M7, supply straps on M8 and M9
    SRAM macros         13, ASAP7 fakeram
    Core clock          1.0625 GHz
    Timing corners      SS (0.63 V, 100 C) with 5% OCV, hold also at FF
-   Worst slack         +3.5 ps setup at SS, +3.2 ps hold at FF (sign-off run 8)
-   Power               88.7 mW, typical corner, sustained workload, SRAMs
-                       included (sign-off run 8)
+   Worst slack         +8.7 ps setup at SS, +3.1 ps hold at FF (sign-off run 9)
+   Power               50.5 mW, typical corner, sustained workload, SRAMs
+                       included (sign-off run 9)
    ==================  ============================================================
 
 1.1 Releases
@@ -47,7 +47,12 @@ routed layout of release 1.0, so its pins, outline and the places of release
 1.0's cells are unchanged, and a chip floorplan made for release 1.0 takes it
 as it is. Release 1.2 changes only metal and via layers of release 1.1: every
 cell, spare and filler keeps its master and place, so release 1.1's base
-masks serve it.
+masks serve it. Release 2.0 is a new layout with a full mask set, on the same
+outline, pins and macro places, so a chip floorplan made for release 1.0
+takes it as it is, with the same abstract pins and supply straps. Its
+function is release 1.2's but for the ID, and it draws about 38 mW less in
+the sustained workload, because each SRAM is clocked only in cycles that
+access it.
 
 .. table:: Releases
 
@@ -59,41 +64,45 @@ masks serve it.
                         made as an ECO; 50 clusters of spare cells in the free rows
    1.2      0x0BCC0003  SER_STATUS_STICKY written one to clear (Interface
                         Specification, section 7.5), made in metal with 27 spare cells
+   2.0      0x0BCC0004  New base layout: a clock gate for each SRAM, multipliers of three
+                        products, 50 new clusters of 18 spare cells
    =======  ==========  =================================================================
 
 1.2 Spare cells
 ---------------
 
-From release 1.1 the block carries 700 spare cells in 50 clusters, so that a
-later logic fix can be made in metal alone. Each cluster has inverters, a
-buffer, NAND2, NOR2, AOI22, OAI22, AO22 (a 2:1 multiplexer with an inverter),
-XOR2 and two flip-flops, all RVT, with every input tied low through the
-cluster's own tie cell and every output open. The clusters stand on a grid
-about 24 um apart over the core, with four more at each of the register
-block, symbol control, sequencer and search. ``make spare-list`` lists each
-spare cell with its place and whether it is used. The spare flip-flops are
-not in the scan chains.
+Release 2.0 carries 900 spare cells in 50 clusters, so that a later logic fix
+can be made in metal alone. Each cluster has four INVx1, one INVx2, a
+buffer, four NAND2, two NOR2, AOI22, OAI22, AO22 (a 2:1 multiplexer with an
+inverter), XOR2 and two flip-flops, all RVT, with every input tied low
+through the cluster's own tie cell and every output open. The clusters
+stand on a grid about 24 um apart over the core, with four more at each of
+the register block, symbol control, sequencer and search. The mix holds
+twice release 1.2's NAND2 and inverters per cluster, because release 1.2's
+fix of sixteen bits needed eight clusters (Design Plan, section 14.5).
+``make spare-list`` lists each spare cell with its place and whether it is
+used, and ``runs/spare_cells.txt`` gives the list of release 2.0, with all
+of them free. The spare flip-flops are not in the scan chains, and the block
+has no spare clock gate.
 
-Release 1.2 uses 27 of the spare cells (16 NAND2, 1 NOR2 and 10 inverters) in
-clusters 3, 12 to 15 and 44 to 46, around the sequencer's status registers.
-The spares left free are listed below, and ``runs/spare_cells.txt`` gives
-each one's place.
+.. table:: Spare cells of release 2.0
 
-.. table:: Spare cells after release 1.2
+   ======================  =====
+   Cell                    Count
+   ======================  =====
+   INVx1, INVx2            250
+   BUFx2                   50
+   NAND2x1                 200
+   NOR2x1                  100
+   AOI22x1                 50
+   OAI22x1                 50
+   AO22x1                  50
+   XOR2x1                  50
+   DFFHQNx1                100
+   ======================  =====
 
-   ======================  =====  ====  ====
-   Cell                    All    Used  Free
-   ======================  =====  ====  ====
-   INVx1, INVx2            150    10    140
-   BUFx2                   50     0     50
-   NAND2x1                 100    16    84
-   NOR2x1                  100    1     99
-   AOI22x1                 50     0     50
-   OAI22x1                 50     0     50
-   AO22x1                  50     0     50
-   XOR2x1                  50     0     50
-   DFFHQNx1                100    0     100
-   ======================  =====  ====  ====
+Releases 1.1 and 1.2 carry release 1.1's 700 spare cells, of which release
+1.2 uses 27.
 
 2. Clocks and resets
 ====================
@@ -136,20 +145,27 @@ core_clk edge at the block's pin.
 2.3 Clock tree
 --------------
 
-The block's clock trees were measured on the layout of sign-off run 6, with
-the results listed below. The timing models of section 7 include them.
+The block's clock trees were measured on the layout of sign-off run 9
+(release 2.0), with the results listed below. The timing models of section 7
+include them. Each SRAM is clocked through a gate of its own beside its clock
+pin, and the SRAM branch is balanced at the macro pins, so the macros are
+clocked with the registers. The multipliers' register stages sit behind five
+gates below the comb region's gate, whose trees are built first.
 
 .. table:: Clock tree
 
    ===================================  ==============================  ======
-   Figure                               Sign-off run 6                  Limit
+   Figure                               Sign-off run 9                  Limit
    ===================================  ==============================  ======
-   core_clk insertion delay, SS         271.3 to 296.9 ps               350 ps
-   core_clk insertion delay, FF         149.4 to 180.9 ps               350 ps
-   Largest insertion delay, any clock   298.6 ps (cfg_clk, SS)          350 ps
-   core_clk skew                        25.6 ps at SS, 31.5 ps at FF    80 ps
-   adc_clk skew, SS                     25.3 ps                         80 ps
-   scan_clk skew in shift               27.3 ps at SS, 31.5 ps at FF    80 ps
+   core_clk insertion delay, SS         267.2 to 295.2 ps               350 ps
+   core_clk insertion delay, FF         153.9 to 174.0 ps               350 ps
+   SRAM clock pins, SS                  271.5 to 279.8 ps               350 ps
+   Largest insertion delay, any clock   295.8 ps (adc_clk, SS)          350 ps
+   core_clk skew                        28.0 ps at SS, 20.1 ps at FF    80 ps
+   adc_clk skew, SS                     16.9 ps                         80 ps
+   scan_clk skew in shift               28.6 ps at SS, 23.2 ps at FF    80 ps
+   Clock gates                          24 (5 regions, FIFO storage,    at least 5
+                                        13 SRAMs, 5 in the combiner)
    ===================================  ==============================  ======
 
 2.4 Resets
@@ -354,19 +370,24 @@ to the block's straps is listed below.
 .. table:: Static IR drop for each rail
 
    ====  ===============  =======================  =======================
-   Rail  Limit            Block, sign-off run 6    Left for the chip
+   Rail  Limit            Block, sign-off run 9    Left for the chip
    ====  ===============  =======================  =======================
-   VDD   3% (21.0 mV)     2.27% (15.9 mV)          0.73% (5.1 mV)
-   VSS   3% (21.0 mV)     1.68% (11.7 mV)          1.32% (9.3 mV)
+   VDD   3% (21.0 mV)     1.19% (8.3 mV)           1.81% (12.7 mV)
+   VSS   3% (21.0 mV)     0.89% (6.2 mV)           2.11% (14.8 mV)
    ====  ===============  =======================  =======================
 
 4.4 Power
 ---------
 
-The block draws 88.7 mW at the typical corner in the sustained workload, SRAMs
-included (sign-off run 6). In a downlink slot the uplink regions are gated,
-and the standard-cell power is 15.8% of that at full uplink load
-(2.373 mW against 14.992 mW, trunk report of sign-off run 6).
+Release 2.0 draws 50.5 mW at the typical corner in the sustained workload,
+with each SRAM taken as 3 mW (sign-off run 9), against 88.7 mW for releases
+1.0 to 1.2. Of it, 39.0 mW is the 3 mW per SRAM, 1.7 mW the SRAMs' Liberty
+power (almost all leakage, since each SRAM is clocked only when accessed)
+and 9.7 mW the standard cells. A radio unit with two blocks draws about
+101 mW. In a downlink slot the uplink regions are gated, and the
+standard-cell power is 15.6% of that at full uplink load (2.093 mW against
+13.406 mW, trunk report of sign-off run 9). ``runs/power_breakdown.txt``
+gives the parts of both releases.
 
 5. Scan
 =======
@@ -374,15 +395,15 @@ and the standard-cell power is 15.8% of that at full uplink load
 The block has ten scan chains, added by the layout flow. Chain k runs from
 scan_in[k] to scan_out[k], within one clock domain. The chains are stitched
 by placed location, and no chain ends on the first stage of a synchronizer.
-They hold 10,938 flops in all (sign-off run 6), as listed below.
+They hold 10,920 flops in all in release 2.0 (sign-off run 9), as listed
+below.
 
-.. table:: Scan chains, sign-off run 6
+.. table:: Scan chains, sign-off run 9
 
    ======  ========  =====  ================
    Chain   Clock     Flops  Data at scan_out
    ======  ========  =====  ================
-   0, 1    core_clk  1,222  True
-   2 to 7  core_clk  1,221  Inverted
+   0 to 7  core_clk  1,219  Inverted
    8       cfg_clk   87     Inverted
    9       adc_clk   1,081  Inverted
    ======  ========  =====  ================
@@ -394,8 +415,11 @@ at scan_out L shift cycles after it enters, and at 100 MHz the longest chain
 loads in about 12.2 us.
 
 In scan shift, scan_en is 1 and the tester drives scan_clk into all three
-clock pins. scan_en is also the test enable of every regional clock gate, so
-all gates are open, and every SRAM chip enable is held low. The reset pins
+clock pins. scan_en is also the test enable of every clock gate, the SRAM
+gates and the combiner's stage gates included, so all gates are open, and
+every SRAM chip enable is held low. The SRAMs therefore take the scan clock
+with their chip enables low, keep their contents, and give unknown read data
+until their next read in functional mode. The reset pins
 have no effect on shifting, because every reset acts through the flops' data
 inputs. In functional use scan_en must be held at 0.
 
@@ -492,7 +516,9 @@ chip's constraints must put the block's instance path in front of them.
 
 Each timing model of release 1.2 was compared with its routed block (the
 layout of sign-off run 8) by ``make model-slack FLOW_VARIANT=metal``, one mode
-and corner a session. The routed block was
+and corner a session. Release 2.0's models were built and read back by
+sign-off run 9's view check, but not compared with its routed block in this
+way, so the figures below are release 1.2's. The routed block was
 read with the SPEF of that corner, and the model as the one cell of a
 wrapper with the block's ports, both with the same mode constraints,
 driving cells and loads. The models have no clock tree on which a reference
@@ -646,18 +672,23 @@ The items below are not met or not checked in full.
   250 ps source latency of ser_vclk, and so fails two budgets that the whole
   sign-off passes. The whole run's timing checks stand in for them.
 - The DRC deck of the sign-off command ran on a sample of the die's windows,
-  drawn by seed, and did not judge 75,711 markers in rules that stock blocks
-  also break (sign-off run 8).
-- In the sign-off command's RTL check, the next states of 1,292 of the
-  10,961 registers, in the complex multipliers, rest on 64 random runs of
-  20,000 cycles (sign-off run 8). The project's equivalence run proves the
+  drawn by seed, and did not judge 75,401 markers in rules that stock blocks
+  also break (sign-off run 9).
+- In the sign-off command's RTL check, the next states of 1,120 of the
+  10,934 registers, in the complex multipliers, rest on 64 random runs of
+  20,000 cycles (sign-off run 9). The project's equivalence run proves the
   routed netlist's outputs and SRAM inputs equal to the RTL with the
   registers left free, which covers the multipliers' function but not their
   registers one by one.
-- Two of the 30 mutants survive the testbench (the search's settle wait and
-  the measurement gate's clock inverted), and two of the 20 in the control
-  set (sign-off run 7). Which mutants survive varies between runs. None
-  changes what the specification fixes at the ports and registers.
+- Two of the 30 mutants survive the testbench (the search's settle wait, and
+  the test enable of one SRAM gate held at 1, which only costs power and
+  which the SRAM clock check catches), and two of the 20 in the control set
+  (sign-off run 9). Which mutants survive varies between runs. None changes
+  what the specification fixes at the ports and registers.
+- Hold at FF is +3.1 ps, 0.1 ps below release 1.2's, on the ser_status
+  inputs in shift mode (sign-off run 9).
+- Release 2.0's timing models were not compared with its routed block
+  (section 7.5).
 - A COUNTER_CLEAR with a counter at 0xFFFF and two BOUNDARY_ERRORS events at
   the clear's own edge are tested only in the unit-level bench, which drives
   the clear inputs of the units that hold the counters. The path through AXI
@@ -667,3 +698,6 @@ The items below are not met or not checked in full.
   the window of section 7.5 of the Interface Specification. The bench checks
   the window, and the logic was read and proved equal to its RTL, but no test
   would fail if the clear won.
+- The power figures come from simulations without cell delays, so glitch
+  power is not counted, and the SRAMs' power is what their Liberty states
+  plus the specification's 3 mW each.

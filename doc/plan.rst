@@ -1128,17 +1128,34 @@ measure are listed below.
    A gate for each SRAM            37 mW of the     13 ICGx4 cells, enables timed to    sign-off power, make sram-clock,
                                    whole workload   the gate by its macro, the SRAM     trunk report
                                                     branch balanced at the macro pins
-   Multipliers: three products     about 1 mW at    A 17-bit sum ahead of each          stage power at placement, and
-   in place of four, stages held   load             product, area smaller               make idle-power's load figure
-   when nothing is issued
-   Leakage by threshold            at most 0.12 mW  Slack on the swapped paths          not taken, section 14.5
+   Multipliers: three products     about 1 mW at    A 17-bit sum ahead of each          make idle-power's load figure,
+   in place of four, each stage    load             product; 9 of 321 flops fewer per   make comb-stage
+   and the slot clocked only when                   multiplier; five gates under the
+   it loads                                         comb gate, whose trees are built
+                                                    ahead of the comb branch
+   Leakage by threshold            at most 0.12 mW  Slack on the swapped paths, and     not taken
+                                                    the east margins (Design Review,
+                                                    row 34)
    ==============================  ===============  ==================================  ================================
 
 The five regional gates stay, with the same share of core_clk flops behind
-them. Clock gates for register groups that load in few cycles pay little at
-load: the only large group, the multiplier pipeline, works in 92.5% of
-cycles, and a gate keyed to the vector's arrival would give wrong layer
-samples (Design Review, row 32).
+them. Of the register groups that load in few cycles, the largest at load is
+the multiplier pipeline, and it works in 92.5% of a data symbol's cycles. Its
+weight operands and later stages therefore take their clock on every issue
+and tag, and only the sample operands and the slot, which both issues of a
+vector share, load at the take alone. A gate keyed to the vector's arrival on
+the whole pipeline would give wrong layer samples (Design Review, row 32).
+The three-product form is exact in integers: with a, b the sample's parts
+and c, d the weight's, re = c(a + b) - b(c + d) and im = c(a + b) + a(d - c).
+The weight sums c + d and d - c are formed ahead of the operand registers
+from weights that hold still for whole symbols.
+
+The five multiplier and slot gates sit below the comb gate and hold no
+register with a reset, so they open only when their stage loads (section
+4.2, rule 3). Their nets get trees of their own before the comb branch is
+built, so that the branch takes each gate as a sink with its subtree's delay
+and the gated flops stay within the branch's skew. The judgement of each
+recovery, with the figures of every layout tried, is in run record r15.
 
 14.4 SRAM gates
 ---------------
@@ -1158,3 +1175,20 @@ measured and balanced at the macro pins, so its delay stages absorb the
 gate, the macro pins keep their arrival and hold into the macro inputs is
 unchanged. The trunk report lists each SRAM gate with its insertion, skew
 and enable slack.
+
+14.5 Spares and layout
+----------------------
+
+The base layout of release 2.0 places its own spare cells after detailed
+placement, in 50 clusters of 18 cells and a tie: four INVx1, one INVx2, one
+BUFx2, four NAND2, two NOR2, AOI22, OAI22, AO22, XOR2 and two flip-flops.
+Release 1.2's fix took 16 NAND2 and 10 inverters, and with two NAND2 in a
+cluster its sixteen bits spread over eight clusters (section 13.3), so each
+cluster now holds four of each. The spare flip-flops are not in the scan
+chains. A fix that is to stay off the upper masks still needs its taps on
+nets routed below M6.
+
+The leakage of the standard cells is 0.15 mW at the typical corner, so no
+threshold swap was made. Release 2.0 has no spare clock gate, so a later
+gate is a base-layer change.
+

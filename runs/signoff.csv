@@ -20,3 +20,24 @@ bcc,strobe_latency_spread_cycles,0
 bcc,synth_cells,60020
 bcc,timed_endpoints,47405
 bcc,wire_length_um,564613
+bcc_lp,bench_idle_end_ns,15183.1
+bcc_lp,bench_idle_start_ns,12655.1
+bcc_lp,bench_layer_msps,491.743
+bcc_lp,bench_load_end_ns,12040.5
+bcc_lp,bench_load_start_ns,4767.06
+bcc_lp,bench_search_cycles,1333
+bcc_lp,bench_strobe_latency_cycles,5
+bcc_lp,cell_area_um2,10318
+bcc_lp,core_area_um2,39366
+bcc_lp,die_area_um2,40268.8
+bcc_lp,excepted_endpoints,838
+bcc_lp,exceptions,8
+bcc_lp,hold_slack_ns,0.003105
+bcc_lp,max_delays_ns,0.941
+bcc_lp,period_ns,0.941176
+bcc_lp,power_mw,50.4547
+bcc_lp,setup_slack_ns,0.008711
+bcc_lp,strobe_latency_spread_cycles,0
+bcc_lp,synth_cells,58135
+bcc_lp,timed_endpoints,47281
+bcc_lp,wire_length_um,548209
