@@ -10,7 +10,7 @@ that run and from sign-off run 9, r16) gives the groups, units, clock
 branches and macros of both releases side by side. The macros took 77.84 mW:
 39.00 mW of the specification's 3 mW per SRAM, and 38.84 mW of Liberty power,
 of which 37.15 mW is the 1.345 pJ charged at each edge of the clock pins
-(13 x 1.345 pJ x 2 x 1.0625 GHz = 37.2 mW, as the issue estimated) and 1.68 mW
+(13 x 1.345 pJ x 2 x 1.0625 GHz = 37.2 mW) and 1.68 mW
 leakage. The standard cells took 10.88 mW over the whole workload.
 
 The load window of the idle-power check (15.05 mW of standard cells) was
