@@ -9,9 +9,27 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ------------------------------------------------------------------------------
 
-set core_period   941.176
-set cfg_period    1882.353
-set adc_period    2034.505
+# Release 3.0 is the 1.2288 GHz grade (SPEED_GRADE hs), every earlier
+# release the 1.0625 GHz grade. Each port budget keeps its share of the
+# period, and crossings keep one core period.
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "hs"} {
+    set core_period    813.802
+    set cfg_period     1627.604
+    set east_budget    529
+    set south_budget   367
+    set north_budget   733
+    set strobe_budget  326
+    set crossing_bound 813
+} else {
+    set core_period    941.176
+    set cfg_period     1882.353
+    set east_budget    612
+    set south_budget   423
+    set north_budget   850
+    set strobe_budget  376
+    set crossing_bound 941
+}
+set adc_period 2034.505
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
@@ -67,11 +85,11 @@ set_input_delay {*}$adc_edge -min 0    [get_ports {rx_valid rx_data[*]}]
 
 # The serializer's budgets count from its own clock, which carries its 250 ps
 # latency, so 612 ps against ser_vclk is 362 ps (out) and 862 ps (in) at the
-# core_clk pin
-set_output_delay -clock ser_vclk -max 612 [get_ports {cw_valid cw_data[*]}]
+# core_clk pin at 1.0625 GHz, and 529 ps is 279 and 779 ps at 1.2288 GHz
+set_output_delay -clock ser_vclk -max $east_budget [get_ports {cw_valid cw_data[*]}]
 set_output_delay -clock ser_vclk -min 0   [get_ports {cw_valid cw_data[*]}]
 
-set_input_delay  -clock ser_vclk -max 612 [get_ports {ser_status[*]}]
+set_input_delay  -clock ser_vclk -max $east_budget [get_ports {ser_status[*]}]
 set_input_delay  -clock ser_vclk -min 0   [get_ports {ser_status[*]}]
 
 # ------------------------------------------------------------------------------
@@ -79,14 +97,14 @@ set_input_delay  -clock ser_vclk -min 0   [get_ports {ser_status[*]}]
 # ------------------------------------------------------------------------------
 
 set core_edge [at_mean_arrival core_clk]
-set_output_delay {*}$core_edge -max 423 [get_ports {layer_valid layer_index layer_first layer_i[*] layer_q[*]}]
+set_output_delay {*}$core_edge -max $south_budget [get_ports {layer_valid layer_index layer_first layer_i[*] layer_q[*]}]
 set_output_delay {*}$core_edge -min 0   [get_ports {layer_valid layer_index layer_first layer_i[*] layer_q[*]}]
 
 # ------------------------------------------------------------------------------
 # North: symbol strobe (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay {*}$core_edge -max 376 [get_ports sym_strobe]
+set_input_delay {*}$core_edge -max $strobe_budget [get_ports sym_strobe]
 set_input_delay {*}$core_edge -min 0   [get_ports sym_strobe]
 
 # ------------------------------------------------------------------------------
@@ -98,16 +116,14 @@ set axi_inputs  [get_ports {s_axi_awvalid s_axi_wvalid s_axi_bready s_axi_arvali
                             s_axi_awaddr[*] s_axi_araddr[*] s_axi_wdata[*] s_axi_wstrb[*]}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid
                             s_axi_bresp[*] s_axi_rresp[*] s_axi_rdata[*]}]
-set_input_delay  {*}$cfg_edge -max 850 $axi_inputs
+set_input_delay  {*}$cfg_edge -max $north_budget $axi_inputs
 set_input_delay  {*}$cfg_edge -min 0   $axi_inputs
-set_output_delay {*}$cfg_edge -max 850 $axi_outputs
+set_output_delay {*}$cfg_edge -max $north_budget $axi_outputs
 set_output_delay {*}$cfg_edge -min 0   $axi_outputs
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs and crossings
 # ------------------------------------------------------------------------------
-
-set crossing_bound 941
 
 # Resets are asserted without a clock and synchronized inside. Each is launched
 # on its own domain's clock, its wire to the synchronizer is bounded to one core

@@ -28,15 +28,18 @@ layout names the sign-off run that gave it, and the run records are in
    Top module          bcc
    Die                 147.96 x 272.16 um (40,268.8 um2)
    Core                145.80 x 270.00 um, inside a margin of 1.08 um
-   Release             2.0, ID 0x0BCC0004 (section 1.1)
+   Release             2.0, ID 0x0BCC0004, the 1.0625 GHz grade, and 3.0, ID 0x0BCC0005,
+                       the 1.2288 GHz grade (section 1.1)
    Signal pins         835 (west 135, east 529, south 35, north 136)
    Metal layers        Signals up to M7, supply straps on M8 and M9
    SRAM macros         13, ASAP7 fakeram
-   Core clock          1.0625 GHz
+   Core clock          1.0625 GHz (release 2.0) or 1.2288 GHz (release 3.0)
    Timing corners      SS (0.63 V, 100 C) with 5% OCV, hold also at FF
-   Worst slack         +8.7 ps setup at SS, +3.1 ps hold at FF (sign-off run 9)
+   Worst slack         +8.7 ps setup at SS, +3.1 ps hold at FF (release 2.0, sign-off
+                       run 9), release 3.0 in run record r18
    Power               50.5 mW, typical corner, sustained workload, SRAMs
-                       included (sign-off run 9)
+                       included (release 2.0, sign-off run 9), release 3.0 in run
+                       record r18, budget 55.0 mW in both grades
    ==================  ============================================================
 
 1.1 Releases
@@ -54,6 +57,25 @@ function is release 1.2's but for the ID, and it draws about 38 mW less in
 the sustained workload, because each SRAM is clocked only in cycles that
 access it.
 
+Release 3.0 is the 1.2288 GHz grade of release 2.0 (section 2.1). Its
+function is release 2.0's but for the ID, and it plugs into release 2.0's
+socket, with the same outline, pins, pin order and abstract pins and the 13
+macros at full size, so a chip floorplan made for release 2.0 takes it as it
+is. It is a new base layout from its own synthesis at 813.8 ps, with release
+2.0's macro places and spare cells placed as in release 2.0. Its clock gates,
+tree buffers and branch delay stages are SLVT, so that the east outputs meet
+both their setup and their hold bound at the shorter period (Design Plan,
+section 15).
+
+Radio units whose PLL runs at 1.0625 GHz take release 2.0, and those whose
+PLL runs at 1.2288 GHz take release 3.0. Both plug into the same socket, and
+software tells them apart by the ID register (Interface Specification,
+section 7.2). Release 2.0 is signed off with the configuration bcc_lp
+(``signoff/bcc_lp.toml``) and release 3.0 with bcc_hs
+(``signoff/bcc_hs.toml``, with its limits in ``signoff/bcc_hs.limits.toml``).
+``make signoff`` builds and signs off release 3.0, and ``make signoff-2.0``
+release 2.0.
+
 .. table:: Releases
 
    =======  ==========  =================================================================
@@ -66,6 +88,8 @@ access it.
                         Specification, section 7.5), made in metal with 27 spare cells
    2.0      0x0BCC0004  New base layout: a clock gate for each SRAM, multipliers of three
                         products, 50 new clusters of 18 spare cells
+   3.0      0x0BCC0005  The 1.2288 GHz grade of release 2.0. New base layout at 813.8 ps
+                        with SLVT clock cells, 50 clusters of spare cells as in release 2.0
    =======  ==========  =================================================================
 
 1.2 Spare cells
@@ -83,7 +107,8 @@ fix of sixteen bits needed eight clusters (Design Plan, section 14.5).
 ``make spare-list`` lists each spare cell with its place and whether it is
 used, and ``runs/spare_cells.txt`` gives the list of release 2.0, with all
 of them free. The spare flip-flops are not in the scan chains, and the block
-has no spare clock gate.
+has no spare clock gate. Release 3.0 carries the same spare cells as release
+2.0, in 50 clusters of its own layout.
 
 .. table:: Spare cells of release 2.0
 
@@ -110,27 +135,30 @@ Releases 1.1 and 1.2 carry release 1.1's 700 spare cells, of which release
 2.1 Clocks
 ----------
 
-Each instance needs the clocks listed below, on its west edge. The core_clk
-pin is at the middle of the edge, with cfg_clk and adc_clk just below it.
+Each instance needs the clocks listed below, on its west edge, at the
+frequencies of its grade. Release 2.0 is the 1.0625 GHz grade and release
+3.0 the 1.2288 GHz grade, which is 2.5 times the 491.52 Msps sample rate
+(1.0625 GHz is about 2.16 times). The core_clk pin is at the middle of the
+edge, with cfg_clk and adc_clk just below it.
 
 .. table:: Clock inputs
 
-   ========  ==========  ===========  ===================================  ============================
-   Clock     Frequency   Period (ps)  Source                               Relation
-   ========  ==========  ===========  ===================================  ============================
-   core_clk  1062.5 MHz  941.176      Radio PLL                            Main clock
-   cfg_clk   531.25 MHz  1,882.353    Radio PLL divided by 2               Synchronous to core_clk,
-                                                                           rising edges aligned
-   adc_clk   491.52 MHz  2,034.505    Digital front end                    Asynchronous to both
-   scan_clk  100 MHz     10,000       Tester, on all three clock pins      Scan shift only
-   ========  ==========  ===========  ===================================  ============================
+   ========  ========================  ========================  ===============================  ========================
+   Clock     1.0625 GHz grade          1.2288 GHz grade          Source                           Relation
+   ========  ========================  ========================  ===============================  ========================
+   core_clk  1062.5 MHz, 941.176 ps    1228.8 MHz, 813.802 ps    Radio PLL                        Main clock
+   cfg_clk   531.25 MHz, 1,882.353 ps  614.4 MHz, 1,627.604 ps   Radio PLL divided by 2           Synchronous to core_clk,
+                                                                                                  rising edges aligned
+   adc_clk   491.52 MHz, 2,034.505 ps  491.52 MHz, 2,034.505 ps  Digital front end                Asynchronous to both
+   scan_clk  100 MHz, 10,000 ps        100 MHz, 10,000 ps        Tester, on all three clock pins  Scan shift only
+   ========  ========================  ========================  ===============================  ========================
 
 Paths between core_clk and cfg_clk are timed as synchronous in both
 directions, with the two pins taken as edge-aligned. Any skew between the two
 edges at the pins must therefore be budgeted by the chip against those paths.
 adc_clk may come in any phase, because it is crossed only inside the block,
-in the sample FIFO. The block was closed with 28 ps of setup and 8 ps of hold
-uncertainty on every clock.
+in the sample FIFO. Both grades are timed with 28 ps of setup and 8 ps of
+hold uncertainty on every clock, and release 2.0 was closed with them.
 
 2.2 Serializer clock
 --------------------
@@ -138,9 +166,10 @@ uncertainty on every clock.
 The serializer that takes cw_data and drives ser_status is outside the block,
 placed by the RFIC pads, and the cw and ser_status pins are on the block's
 east edge. Its clock is modeled in the block's constraints as ser_vclk, a
-virtual clock at 1062.5 MHz with a source latency of 250 ps. The east budgets
-of section 3.2 hold only if the serializer's clock edge comes 250 ps after the
-core_clk edge at the block's pin.
+virtual clock at the core_clk frequency of the grade (1062.5 MHz, 941.176 ps,
+or 1228.8 MHz, 813.802 ps) with a source latency of 250 ps in both grades.
+The east budgets of section 3.2 hold only if the serializer's clock edge
+comes 250 ps after the core_clk edge at the block's pin.
 
 2.3 Clock tree
 --------------
@@ -150,7 +179,9 @@ The block's clock trees were measured on the layout of sign-off run 9
 include them. Each SRAM is clocked through a gate of its own beside its clock
 pin, and the SRAM branch is balanced at the macro pins, so the macros are
 clocked with the registers. The multipliers' register stages sit behind five
-gates below the comb region's gate, whose trees are built first.
+gates below the comb region's gate, whose trees are built first. Release
+3.0's tree is held to the same limits, with SLVT clock gates, tree buffers
+and branch delay stages, and its figures are in run record r18.
 
 .. table:: Clock tree
 
@@ -178,17 +209,18 @@ asserted and released at any time, and the pins may be released in any order.
 
 .. table:: Reset pins
 
-   ==========  ========  ==========================
-   Pin         Clock     Minimum low time
-   ==========  ========  ==========================
-   rst_core_n  core_clk  4 cycles (3.76 ns)
-   rst_cfg_n   cfg_clk   4 cycles (7.53 ns)
-   rst_adc_n   adc_clk   4 cycles (8.14 ns)
-   ==========  ========  ==========================
+   ==========  ========  ================  =============  =============
+   Pin         Clock     Minimum low time  At 1.0625 GHz  At 1.2288 GHz
+   ==========  ========  ================  =============  =============
+   rst_core_n  core_clk  4 cycles          3.76 ns        3.26 ns
+   rst_cfg_n   cfg_clk   4 cycles          7.53 ns        6.51 ns
+   rst_adc_n   adc_clk   4 cycles          8.14 ns        8.14 ns
+   ==========  ========  ================  =============  =============
 
 The reset pins are asynchronous inputs. Inside the block their wires to the
-synchronizers are bounded to one core period (941 ps) and have no hold check,
-so the chip needs no timing on them. The SRAM contents are never reset.
+synchronizers are bounded to one core period (941 ps at 1.0625 GHz, 813.8 ps
+at 1.2288 GHz) and have no hold check, so the chip needs no timing on them.
+The SRAM contents are never reset.
 
 2.5 Reset of one domain
 -----------------------
@@ -227,7 +259,9 @@ is out of reset.
 ===============
 
 The budgets of the specification are given for each edge below, as the delay
-outside the block in ps and as a share of the clock period. They count from
+outside the block in ps and as a share of the clock period. Each budget keeps
+its share of the period in both grades, so the tables give the budget of the
+1.0625 GHz grade and of the 1.2288 GHz grade side by side. They count from
 the mean arrival of the clock at the block's registers, except on the east
 edge, where they count from ser_vclk. The minimum input delay is 0 for every
 input, so the block meets hold with an input that changes at its reference
@@ -242,13 +276,14 @@ The west edge has 135 pins, listed below.
 
 .. table:: West edge budgets
 
-   ================================  ====  ===  =======  ========  =====  ========  ==========================
-   Ports                             Pins  Dir  Clock    Max (ps)  Share  Min (ps)  Reference
-   ================================  ====  ===  =======  ========  =====  ========  ==========================
-   core_clk, cfg_clk, adc_clk        3     in                                       Clock pins (section 2.1)
-   rst_core_n, rst_cfg_n, rst_adc_n  3     in   none                                Asynchronous (section 2.4)
-   rx_valid, rx_data[127:0]          129   in   adc_clk  1,017     50%    0         Mean adc_clk arrival
-   ================================  ====  ===  =======  ========  =====  ========  ==========================
+   ================================  ====  ===  =======  =====  ==========  ==========  ========  ==========================
+   Ports                             Pins  Dir  Clock    Share  Max (ps),   Max (ps),   Min (ps)  Reference
+                                                                1.0625 GHz  1.2288 GHz
+   ================================  ====  ===  =======  =====  ==========  ==========  ========  ==========================
+   core_clk, cfg_clk, adc_clk        3     in                                                     Clock pins (section 2.1)
+   rst_core_n, rst_cfg_n, rst_adc_n  3     in   none                                              Asynchronous (section 2.4)
+   rx_valid, rx_data[127:0]          129   in   adc_clk  50%    1,017       1,017       0         Mean adc_clk arrival
+   ================================  ====  ===  =======  =====  ==========  ==========  ========  ==========================
 
 rx_valid marks each sample vector, at most one for each adc_clk cycle.
 
@@ -259,23 +294,29 @@ The east edge has 529 pins, timed against ser_vclk as listed below. Because
 ser_vclk comes 250 ps after the core_clk edge at the pin, an output delay of
 612 ps against ser_vclk is 362 ps against the pin edge, and an input that
 comes up to 612 ps after a ser_vclk edge comes up to 862 ps after the pin
-edge.
+edge. In the 1.2288 GHz grade the budget is 529 ps against ser_vclk, which is
+279 ps at the pin for the outputs and 779 ps for the inputs. The outputs'
+minimum is -250 ps at the pin in both grades.
 
 .. table:: East edge budgets
 
-   ========================  ====  ===  ========  ========  =====  ========  =====================
-   Ports                     Pins  Dir  Clock     Max (ps)  Share  Min (ps)  At the core_clk pin
-   ========================  ====  ===  ========  ========  =====  ========  =====================
-   cw_valid, cw_data[511:0]  513   out  ser_vclk  612       65%    0         Output delay 362 ps,
-                                                                             minimum -250 ps
-   ser_status[15:0]          16    in   ser_vclk  612       65%    0         Arrives 250 to 862 ps
-                                                                             after the edge
-   ========================  ====  ===  ========  ========  =====  ========  =====================
+   ========================  ====  ===  ========  =====  ==========  ==========  ========  =====================
+   Ports                     Pins  Dir  Clock     Share  Max (ps),   Max (ps),   Min (ps)  At the core_clk pin
+                                                         1.0625 GHz  1.2288 GHz
+   ========================  ====  ===  ========  =====  ==========  ==========  ========  =====================
+   cw_valid, cw_data[511:0]  513   out  ser_vclk  65%    612         529         0         Output delay 362 ps
+                                                                                           or 279 ps, minimum
+                                                                                           -250 ps
+   ser_status[15:0]          16    in   ser_vclk  65%    612         529         0         Arrives 250 to 862 ps
+                                                                                           or 250 to 779 ps
+                                                                                           after the edge
+   ========================  ====  ===  ========  =====  ==========  ==========  ========  =====================
 
 With the uncertainties of section 2.1, the cw outputs change no earlier than
-258 ps and settle no later than 551 ps after the core_clk edge at the pin. The
-612 ps of each east path must hold the chip's wire from the east edge to the
-serializer as well as the serializer's own setup or clock-to-output.
+258 ps after the core_clk edge at the pin in both grades, and settle no later
+than 551 ps after it at 1.0625 GHz and 506.8 ps at 1.2288 GHz. The 612 ps
+(529 ps) of each east path must hold the chip's wire from the east edge to
+the serializer as well as the serializer's own setup or clock-to-output.
 
 3.3 South edge
 --------------
@@ -284,12 +325,13 @@ The south edge has 35 pins, at the middle of the edge, listed below.
 
 .. table:: South edge budgets
 
-   =====================================  ====  ===  ========  ========  =====  ========  =====================
-   Ports                                  Pins  Dir  Clock     Max (ps)  Share  Min (ps)  Reference
-   =====================================  ====  ===  ========  ========  =====  ========  =====================
-   layer_valid, layer_index, layer_first  3     out  core_clk  423       45%    0         Mean core_clk arrival
-   layer_i[15:0], layer_q[15:0]           32    out  core_clk  423       45%    0         Mean core_clk arrival
-   =====================================  ====  ===  ========  ========  =====  ========  =====================
+   =====================================  ====  ===  ========  =====  ==========  ==========  ========  =====================
+   Ports                                  Pins  Dir  Clock     Share  Max (ps),   Max (ps),   Min (ps)  Reference
+                                                                      1.0625 GHz  1.2288 GHz
+   =====================================  ====  ===  ========  =====  ==========  ==========  ========  =====================
+   layer_valid, layer_index, layer_first  3     out  core_clk  45%    423         367         0         Mean core_clk arrival
+   layer_i[15:0], layer_q[15:0]           32    out  core_clk  45%    423         367         0         Mean core_clk arrival
+   =====================================  ====  ===  ========  =====  ==========  ==========  ========  =====================
 
 3.4 North edge
 --------------
@@ -299,14 +341,15 @@ scan shift only and carry no data in functional use.
 
 .. table:: North edge budgets
 
-   ====================================  ====  =======  ========  ========  =====  ========  ======================
-   Ports                                 Pins  Dir      Clock     Max (ps)  Share  Min (ps)  Reference
-   ====================================  ====  =======  ========  ========  =====  ========  ======================
-   s_axi_*, 16-bit address, 32-bit data  114   in, out  cfg_clk   850       45%    0         Mean cfg_clk arrival
-   sym_strobe                            1     in       core_clk  376       40%    0         Mean core_clk arrival
-   scan_en, scan_in[9:0], scan_out[9:0]  21    in, out  scan_clk  5,000     50%    0         Mean scan_clk arrival,
-                                                                                             shift only
-   ====================================  ====  =======  ========  ========  =====  ========  ======================
+   ====================================  ====  =======  ========  =====  ==========  ==========  ========  ======================
+   Ports                                 Pins  Dir      Clock     Share  Max (ps),   Max (ps),   Min (ps)  Reference
+                                                                         1.0625 GHz  1.2288 GHz
+   ====================================  ====  =======  ========  =====  ==========  ==========  ========  ======================
+   s_axi_*, 16-bit address, 32-bit data  114   in, out  cfg_clk   45%    850         733         0         Mean cfg_clk arrival
+   sym_strobe                            1     in       core_clk  40%    376         326         0         Mean core_clk arrival
+   scan_en, scan_in[9:0], scan_out[9:0]  21    in, out  scan_clk  50%    5,000       5,000       0         Mean scan_clk arrival,
+                                                                                                           shift only
+   ====================================  ====  =======  ========  =====  ==========  ==========  ========  ======================
 
 sym_strobe is high for one core_clk cycle for each symbol. Strobes less than
 six cycles apart are ignored and counted.
@@ -376,6 +419,9 @@ to the block's straps is listed below.
    VSS   3% (21.0 mV)     0.89% (6.2 mV)           2.11% (14.8 mV)
    ====  ===============  =======================  =======================
 
+These are release 2.0's figures. Release 3.0 is held to the same limit with
+the same feed and SRAM power, and its figures are in run record r18.
+
 4.4 Power
 ---------
 
@@ -383,11 +429,15 @@ Release 2.0 draws 50.5 mW at the typical corner in the sustained workload,
 with each SRAM taken as 3 mW (sign-off run 9), against 88.7 mW for releases
 1.0 to 1.2. Of it, 39.0 mW is the 3 mW per SRAM, 1.7 mW the SRAMs' Liberty
 power (almost all leakage, since each SRAM is clocked only when accessed)
-and 9.7 mW the standard cells. A radio unit with two blocks draws about
-101 mW. In a downlink slot the uplink regions are gated, and the
+and 9.7 mW the standard cells. A radio unit with two blocks of release 2.0
+draws about 101 mW. In a downlink slot the uplink regions are gated, and the
 standard-cell power is 15.6% of that at full uplink load (2.093 mW against
 13.406 mW, trunk report of sign-off run 9). ``runs/power_breakdown.txt``
 gives the parts of both releases.
+
+The budget of the sustained workload is 55.0 mW for a block in both grades,
+and the standard-cell power of a downlink slot may be at most 18% of that at
+full uplink load. Release 3.0's figures are in run record r18.
 
 5. Scan
 =======
@@ -435,7 +485,8 @@ The block has two modes, each with its own constraints, as listed below.
    =====  ========  ==========================================  ============================================
    func   0         core_clk, cfg_clk, adc_clk, ser_vclk        Budgets of section 3. Crossings between
                                                                 adc_clk and core_clk and the reset pins are
-                                                                bounded to 941 ps with no hold check
+                                                                bounded to one core period (941 ps or
+                                                                813.8 ps) with no hold check
    shift  1         scan_clk on core_clk, cfg_clk and adc_clk   Every port 5,000 ps in and out. Every
                                                                 regional gate open, SRAM chip enables low
    =====  ========  ==========================================  ============================================
@@ -452,10 +503,15 @@ carries its reason in the constraints.
 The views of release 1.2 are built from its routed database by ``make views
 FLOW_VARIANT=metal`` into ``build/views/metal/``, those of release 1.1 with
 ``FLOW_VARIANT=eco`` and those of release 1.0 by ``make views`` into
-``build/views/base/``. The abstracts of releases 1.1 and 1.2 have release
-1.0's pins exactly, which ``make lef-pins`` checks. The target fails if a
-file is missing or empty, or if the check of the files finds a fault in one
-of them. The files are listed below.
+``build/views/base/``. The views of release 2.0 are built with
+``FLOW_VARIANT=lp`` into ``build/views/lp/``, and those of release 3.0 with
+``FLOW_VARIANT=hs`` into ``build/views/hs/``, by the same targets and under
+the same file names, with a timing model for each mode and corner. Release
+3.0's constraints and models are those of the 1.2288 GHz grade. The
+abstracts of releases 1.1 and 1.2 have release 1.0's pins exactly, which
+``make lef-pins`` checks. The target fails if a file is missing or empty, or
+if the check of the files finds a fault in one of them. The files are listed
+below.
 
 .. table:: Hand-off views
 
@@ -620,11 +676,18 @@ Let D be the number of core cycles from the edge that samples a strobe to the
 arrival of that symbol's first vector at the FIFO output, through the RF path,
 the front end and the crossing. The delayed strobe comes SAMPLE_DELAY + 4
 cycles after the strobe, and it must come no more than four vectors (about
-8.6 cycles) before the first vector and no more than 8 cycles after it.
-SAMPLE_DELAY = D - 4 puts it on the first vector, with about 8 cycles to
-spare on either side. SAMPLE_DELAY reaches 4,095, which covers a front-end
-delay of up to about 4,099 cycles (3.86 us). A BOUNDARY_ERRORS count that
-grows shows that SAMPLE_DELAY or the symbol lengths are wrong.
+8.6 cycles at 1.0625 GHz, 10 cycles at 1.2288 GHz) before the first vector
+and no more than 8 cycles after it. SAMPLE_DELAY = D - 4 puts it on the first
+vector, with at least 8 cycles to spare on either side. SAMPLE_DELAY reaches
+4,095 cycles, 3.85 us at 1.0625 GHz and 3.33 us at 1.2288 GHz, which covers
+a front-end delay of up to about 4,099 cycles (3.86 us and 3.34 us). A
+BOUNDARY_ERRORS count that grows shows that SAMPLE_DELAY or the symbol
+lengths are wrong.
+
+D and SAMPLE_DELAY count core cycles of the block's own grade, which
+software can tell from the ID register (section 1.1). A value found for one
+grade does not suit the other, because a delay that is fixed in time takes
+about 1.16 times as many cycles at 1.2288 GHz as at 1.0625 GHz.
 
 8.3 Beam search
 ---------------
@@ -638,11 +701,14 @@ the next strobe. A request during a running search is ignored and counted in
 SEARCH_IGNORED.
 
 The winner is ready within 9,480 cycles of the start strobe for any
-SAMPLE_DELAY, and SEARCH_STATUS shows it with the beams a and b, or shows that
-no pair was found. It is installed at the first strobe after it is ready. Its
-beams go into that strobe's codeword and its weights apply from that symbol's
-opening. A BEAMS write waiting at the same strobe wins for the beams, and a
-WEIGHT_COMMIT after the install replaces the winner's weights.
+SAMPLE_DELAY, in both grades. The bound counts core cycles, so it is a
+shorter time at 1.2288 GHz, where a symbol is about 10,960 core cycles
+against about 9,480 at 1.0625 GHz. SEARCH_STATUS shows the winner with the
+beams a and b, or shows that no pair was found. It is installed at the first
+strobe after it is ready. Its beams go into that strobe's codeword and its
+weights apply from that symbol's opening. A BEAMS write waiting at the same
+strobe wins for the beams, and a WEIGHT_COMMIT after the install replaces the
+winner's weights.
 
 8.4 Counters
 ------------

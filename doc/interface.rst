@@ -20,8 +20,9 @@ clock and every output is driven from a register.
    ====================  =====  =====  ==========  ==================================================
    Port                  Dir    Width  Clock       Function
    ====================  =====  =====  ==========  ==================================================
-   core_clk              in     1                  Core clock, 1062.5 MHz
-   cfg_clk               in     1                  Register clock, 531.25 MHz, core_clk divided by 2
+   core_clk              in     1                  Core clock, 1062.5 or 1228.8 MHz (section 2.1)
+   cfg_clk               in     1                  Register clock, 531.25 or 614.4 MHz, core_clk
+                                                   divided by 2
    adc_clk               in     1                  Sample clock, 491.52 MHz, asynchronous
    rst_core_n            in     1      async       core_clk domain reset, active low
    rst_cfg_n             in     1      async       cfg_clk domain reset, active low
@@ -56,6 +57,28 @@ to 32c+16, both two's complement.
 
 2.1 Clocks
 ----------
+
+The block is made in two speed grades. Releases 1.0 to 2.0 are the
+1.0625 GHz grade. Release 3.0 is the 1.2288 GHz grade of release 2.0, with
+the same function, ports and registers but for the ID (section 10). The
+clocks of the two grades are listed below.
+
+.. table:: Clocks of the two speed grades
+
+   ========  ========================  ========================  ===================================
+   Clock     1.0625 GHz grade          1.2288 GHz grade          Relation
+   ========  ========================  ========================  ===================================
+   core_clk  1062.5 MHz, 941.176 ps    1228.8 MHz, 813.802 ps    Core clock
+   cfg_clk   531.25 MHz, 1,882.353 ps  614.4 MHz, 1,627.604 ps   core_clk divided by 2
+   adc_clk   491.52 MHz, 2,034.505 ps  491.52 MHz, 2,034.505 ps  Asynchronous, the sample rate
+   scan_clk  100 MHz                   100 MHz                   Scan shift, on all three clock pins
+   ========  ========================  ========================  ===================================
+
+The core clock is about 2.16 times the sample rate in the 1.0625 GHz grade
+and 2.5 times in the 1.2288 GHz grade. Every cycle count of this
+specification is the same in both grades. A count of core_clk cycles, such
+as the strobe latency, SEARCH_CYCLES or SAMPLE_DELAY, is therefore shorter
+in time at 1.2288 GHz.
 
 core_clk and cfg_clk come from the same PLL with rising edges aligned, so
 paths between them are synchronous. A signal that crosses from cfg_clk to
@@ -427,8 +450,9 @@ does not advance the symbol counter.
 
 For a strobe accepted at edge n, cw_valid is 1 for exactly the one cycle
 after edge n + 5, with the new codeword on cw_data. This strobe-to-codeword
-latency of 5 cycles is the same for every strobe. cw_data holds its value
-until the next codeword.
+latency of 5 cycles is the same for every strobe, and is 4.71 ns at
+1.0625 GHz and 4.07 ns at 1.2288 GHz. cw_data holds its value until the next
+codeword.
 
 6.2 Symbol counter
 ------------------
@@ -498,7 +522,8 @@ The address map is listed below.
    ===============  ==================  ======  =============================================
    Address          Name                Access  Content
    ===============  ==================  ======  =============================================
-   0x0000           ID                  RO      0x0BCC0004 (section 10 for earlier releases)
+   0x0000           ID                  RO      0x0BCC0004 in release 2.0, 0x0BCC0005 in
+                                                release 3.0 (section 10 for earlier releases)
    0x0004           SCHED_LEN           RW      8:0, symbols in the schedule cycle, reset 256
    0x0008           SAMPLE_DELAY        RW      11:0, delayed strobe offset, reset 0
    0x000C           LEAK_WEIGHT         RW      7:0, leakage weight in Q4.4, reset 16
@@ -744,4 +769,7 @@ listed below.
    2.0      0x0BCC0004  The ID alone. Release 2.0 is a new layout that clocks each
                         SRAM only in cycles that access it, with no change at the
                         ports or registers
+   3.0      0x0BCC0005  The ID alone. Release 3.0 is the 1.2288 GHz grade of release
+                        2.0 (section 2.1), with release 2.0's function and no change
+                        at the ports or registers
    =======  ==========  ============================================================

@@ -1192,3 +1192,156 @@ The leakage of the standard cells is 0.15 mW at the typical corner, so no
 threshold swap was made. Release 2.0 has no spare clock gate, so a later
 gate is a base-layer change.
 
+
+15. Release 3.0
+===============
+
+15.1 Grade
+----------
+
+Release 3.0 is the 1.2288 GHz grade of release 2.0, for radio units whose
+PLL runs at 2.5 times the 491.52 Msps sample rate. Its function is release
+2.0's, and only ID changes, to 0x0BCC0005 (Interface Specification, section
+10). It plugs into release 2.0's socket: the same outline, pins, pin order
+and macro places. Release 2.0 stays the 1.0625 GHz grade. The patch to
+release 2.0's RTL and reference model is eco/release_3_0.patch, applied by
+make to a copy under build/hs/source, and the testbench is unchanged.
+
+The clocks of the two grades are listed below. Every port budget keeps its
+share of the period, and every other target of the specification holds at
+both.
+
+.. table:: Clocks of the two grades
+
+   ==========  ================  ================  ==========================
+   Clock       1.0625 GHz grade  1.2288 GHz grade  Relation
+   ==========  ================  ================  ==========================
+   core_clk    941.176 ps        813.802 ps        Radio PLL
+   cfg_clk     1,882.353 ps      1,627.604 ps      core_clk divided by 2
+   adc_clk     2,034.505 ps      2,034.505 ps      Asynchronous
+   ser_vclk    941.176 ps        813.802 ps        250 ps source latency
+   ==========  ================  ================  ==========================
+
+The constraints hold both grades. SPEED_GRADE set to hs selects the 1.2288
+GHz periods and budgets in the functional SDC, and the shift SDC is the same
+for both. The layout of release 3.0 is the flow variant hs.
+
+15.2 Where the time goes
+------------------------
+
+Release 2.0's routed database, rebuilt from its sources, was timed at 813.8
+ps in both modes (make path-classes, setup at SS and hold at FF, each mode
+and corner in a session of its own). Its failing endpoints are listed below
+by class. Every class not listed passes, the closest being sym_strobe at
++4.4 ps, scan_out at +28.2 ps and the regional gates' enables at +53.9 ps.
+Hold passes in both modes, at +5.1 ps on the cw outputs (func) and +7.2 ps
+on ser_status (shift).
+
+.. table:: Release 2.0's layout at 813.8 ps, failing setup endpoints (func, SS)
+
+   ====================================  ========  =========  ==========
+   Class                                 Failing   Endpoints  Worst (ps)
+   ====================================  ========  =========  ==========
+   Register to register, combiner        367       3,168      -104.1
+   Register to register, measurement     461       2,739      -95.2
+   Register to register, search          1,105     9,803      -86.2
+   Register to register, sample path     2         176        -49.3
+   Output cw (east)                      513       513        -40.0
+   cfg_clk to core_clk                   10        1,069      -18.6
+   Input ser_status (east)               7         16         -16.1
+   Register to register, symbol control  2         208        -4.9
+   ====================================  ========  =========  ==========
+
+The register classes are the multipliers' product registers, the
+accumulators' sums and the search's nibble products, all on logic that
+release 2.0's synthesis sized for 941 ps. Synthesis of the same RTL at
+813.8 ps meets the period by its own estimate of the layout, with the
+latest path in the search's ranking, so no register stage is added and
+every latency of the Interface Specification stays as it is. The cfg_clk
+paths end in the table access's read data, and the sample path's in a
+16-bit drop counter.
+
+15.3 East interface
+-------------------
+
+A cw output must not change before 258 ps after the core_clk pin edge at
+FF (the serializer's 250 ps latency, its -250 ps hold bound at the pin and
+8 ps of uncertainty) and must settle by 813.8 - 279 - 28 = 506.8 ps at SS.
+At 941.2 ps the upper bound was 551.2 ps. The path is the clock insertion
+to the port register, clock to output, and the output stage, as listed
+below for the worst setup and the worst hold output of release 2.0's
+layout.
+
+.. table:: East output paths of release 2.0's layout at 813.8 ps
+
+   ====================================  ===============  ===============
+   Part of the path                      cw_data[340] SS  cw_data[166] FF
+   ====================================  ===============  ===============
+   Pin, root buffer                      33.0             15.4
+   Two delay stages ahead of seq gate    58.5             25.6
+   seq gate (ICGx4, RVT)                 34.0             14.1
+   Tree, four levels                     167.5            93.6
+   Insertion at the register             293.0            148.7
+   Clock to output, inverter             95.6             33.9
+   Hold stages and output buffer         158.2            80.5
+   Arrival at the pin                    546.8            263.1
+   Bound                                 506.8 (max)      258.0 (min)
+   ====================================  ===============  ===============
+
+Every part of the path grows by about 2.1 times from FF to SS, so the
+whole does too. The window between the bounds allows 506.8 / 258.0 = 1.96
+times at zero margin. A shorter insertion alone cannot meet it: 35 ps less
+insertion at SS is about 17 ps less at FF, and the hold stages that make it
+up at FF cost 35 ps at SS again. The path must instead grow less from FF to
+SS. SLVT cells and large cells driving real loads grow least (about 1.5 to
+1.7 times in the kit's tables, against 1.8 to 2.3 for lightly loaded RVT
+buffers and gates), so the clock path of the port registers is built from
+them. With a clock path that grows 1.74 times, a 335 ps insertion at SS
+gives 192 ps at FF, and the output stage closes the rest of the window.
+
+15.4 Timing plan
+----------------
+
+Each fix, its expected gain, its cost and its measure are listed below.
+The gains of the clock fixes come from swapping the cells of release 2.0's
+routed database in a timing session at 813.8 ps (worst cw setup and hold
+slack, each swap on top of the one before). Together they move the sum of
+the worst setup and hold slack from -34.9 to +16.4 ps, which the east hold
+stages then share out. Register flops in SLVT x4 were tried the same way
+and lost 1.4 ps of setup and 9.7 ps of hold, so the port registers stay as
+repair sizes them.
+
+.. table:: Timing fixes of release 3.0
+
+   ==============================  =====================  =============================  ============================
+   Fix                             Expected gain          Cost                           Measured by
+   ==============================  =====================  =============================  ============================
+   Synthesis and repair at 813.8   Register classes met   More and larger cells, more    make path-classes at each
+   ps, no added register stage     (worst -104.1 ps)      SLVT                           layout; sign-off slack
+   Clock gates in SLVT             cw setup +13.1 ps,     24 gates in SLVT               sign-off slack, trunk report
+                                   hold -3.2 ps
+   Clock tree buffers in SLVT      cw setup +28.8 ps,     About 620 buffers in SLVT,     trunk report, SLVT share
+                                   hold -7.5 ps           their leakage
+   Branch delay stages as          cw setup +25.8 ps,     Larger delay cells, about      trunk report
+   BUFx12f in SLVT                 hold -5.7 ps           15 ps each at SS
+   Hold repair in shift mode by    Shift hold met where   Hold buffers on shift paths,   sign-off slack in shift at FF
+   the flow                        it stood on hand-      setup of their functional
+                                   placed stages          paths
+   East hold stages (unchanged)    Window split between   Stages on the cw outputs       sign-off slack
+                                   setup and hold
+   ==============================  =====================  =============================  ============================
+
+Release 2.0's ser_status inputs got a hand-placed delay stage for their
+hold in shift mode, because the flow repaired hold against the functional
+constraints alone. Release 3.0 instead repairs hold against the shift
+constraints too, in a session of its own after the clock tree, and the
+hand-placed stage is left out. The stages ahead of the reset synchronizers
+and the FIFO's synchronizers stay as in release 2.0. Setup in the
+functional mode is repaired again at global routing.
+
+The regional gates' enables kept +53.9 ps and the SRAM gates' +95.4 ps on
+release 2.0's layout at 813.8 ps, so their placement beside the gates is
+unchanged. Insertion stays under the 350 ps limit only with the large delay
+stages, because the branch balance aims at the latest branch. The trunk
+report gives insertion, skew and enable slack per region and per SRAM gate
+at 813.8 ps.
