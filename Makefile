@@ -70,10 +70,12 @@ REPORTS      = $(LAYOUT_HOME)/reports/asap7/bcc/$(FLOW_VARIANT)
 # The platform sets its own list, so this one goes on the command line
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 
-# Release 2.0 runs the whole flow again from its own netlist
+# Releases 2.0 and 3.0 run the whole flow again, each from its own netlist
 LP_DIR       = build/lp
 LP_SYNTH     = $(LP_DIR)/synth/bcc_synth.v
-FLOW_NETLIST = $(if $(filter lp,$(FLOW_VARIANT)),$(LP_SYNTH),$(SYNTH_NETLIST))
+HS_DIR       = build/hs
+HS_SYNTH     = $(HS_DIR)/synth/bcc_synth.v
+FLOW_NETLIST = $(if $(filter lp,$(FLOW_VARIANT)),$(LP_SYNTH),$(if $(filter hs,$(FLOW_VARIANT)),$(HS_SYNTH),$(SYNTH_NETLIST)))
 
 LAYOUT = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) \
@@ -86,9 +88,9 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-# The flow's own rules exist only for releases 1.0 and 2.0, so that a check
-# run on an ECO variant can never start the flow there
-ifneq ($(filter base lp,$(FLOW_VARIANT)),)
+# The flow's own rules exist only for releases 1.0, 2.0 and 3.0, so that a
+# check run on an ECO variant can never start the flow there
+ifneq ($(filter base lp hs,$(FLOW_VARIANT)),)
 
 $(RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(RESULTS)
@@ -142,8 +144,11 @@ cts:   $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC_FUNC) flow/config.mk
+# Release 3.0 also repairs hold in shift mode,
+# against the shift constraints, in a session of its own
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC_FUNC) flow/config.mk flow/shift_hold.tcl
 	$(LAYOUT) do-4_1_cts do-4_cts
+	$(if $(filter hs,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold)
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	$(LAYOUT) do-5_1_grt
@@ -383,6 +388,32 @@ model-slack: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	cat $(MODEL_SLACK)
 
 # ------------------------------------------------------------------------------
+# Failing paths by class
+# ------------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, each mode and corner in
+# a session of its own, on any stage of the flow (extracted wires once routed)
+CLASS_ODB    ?= 6_final.odb
+CLASS_SPEF   ?= $(if $(filter 6_final.odb,$(CLASS_ODB)),$(RESULTS)/6_final.spef)
+CLASS_DIR    ?= $(BUILD_DIR)/path_classes/$(FLOW_VARIANT)
+CLASS_RUNS    = func:slow:setup shift:slow:setup func:fast:hold shift:fast:hold
+
+path_class = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/path_classes.tcl) LOG_DIR=$(abspath $(CLASS_DIR)) \
+    RUN_LOG_NAME_STEM=$(1)_$(2)_$(3) CORNERS=$(2) CLASS_MODE=$(1) CLASS_CHECK=$(3) CLASS_ODB=$(CLASS_ODB) \
+    CLASS_SDC=$(abspath constraints/bcc_$(1).sdc) CLASS_SPEF=$(CLASS_SPEF) \
+    CLASS_REPORT=$(abspath $(CLASS_DIR))/$(1)_$(2)_$(3).rpt > /dev/null
+
+.PHONY: path-classes
+path-classes: $(RESULTS)/$(CLASS_ODB)
+	rm -rf $(CLASS_DIR) && mkdir -p $(CLASS_DIR)
+	for run in $(CLASS_RUNS); do set -- $$(echo $$run | tr : ' '); \
+	    ( $(call path_class,$$1,$$2,$$3) || echo "$$run FAILED" > $(CLASS_DIR)/$$1_$$2_$$3.failed ) & \
+	done; wait
+	@! ls $(CLASS_DIR)/*.failed 2> /dev/null
+	@for run in $(CLASS_RUNS); do set -- $$(echo $$run | tr : ' '); \
+	    sed -n '/^# worst paths/q;p' $(CLASS_DIR)/$$1_$$2_$$3.rpt; echo; done
+
+# ------------------------------------------------------------------------------
 # Flow gate after global placement
 # ------------------------------------------------------------------------------
 
@@ -439,7 +470,7 @@ check_floorplan = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) R
                   CHECK_STAGE=$(1) CHECK_DEF=$(abspath $(2)) CHECK_ASPECT="$(OUTLINE_ASPECT)" \
                   CHECK_UTIL="$(if $(filter floorplan,$(1)),$(START_UTIL),$(PLACED_UTIL))"
 
-ifneq ($(filter base lp,$(FLOW_VARIANT)),)
+ifneq ($(filter base lp hs,$(FLOW_VARIANT)),)
 $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb flow/floorplan_def.tcl
 	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/floorplan_def.tcl) RUN_LOG_NAME_STEM=2_floorplan_def
 
@@ -484,7 +515,7 @@ floorplan-check-util-bad: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 # ------------------------------------------------------------------------------
 
 EARLY_DIR    = $(BUILD_DIR)/early
-EARLY_CONFIG = $(if $(filter lp,$(FLOW_VARIANT)),signoff/bcc_lp.toml,signoff/bcc.toml)
+EARLY_CONFIG = $(if $(filter lp,$(FLOW_VARIANT)),signoff/bcc_lp.toml,$(if $(filter hs,$(FLOW_VARIANT)),signoff/bcc_hs.toml,signoff/bcc.toml))
 
 .PHONY: ci-flow ci-equivalence ci-early ci-floorplan-check
 ci-flow: flow-check
@@ -501,19 +532,29 @@ ci-floorplan-check: floorplan-check floorplan-check-bad floorplan-check-util-bad
 # Testbench and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: bench bench-1.2 bench-1.1 bench-1.0 signoff signoff-1.2 signoff-1.1 signoff-1.0
+.PHONY: bench bench-3.0-1g0625 bench-2.0 bench-1.2 bench-1.1 bench-1.0
+.PHONY: signoff signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
 
 # The testbench on the RTL, with its coverage and mutants, as the sign-off
 # command runs it. Coverage is part of CI from RTL freeze on. The release
-# is 2.0, whose sources the three patches make; bench-1.2, bench-1.1 and
-# bench-1.0 run the earlier releases'.
-RELEASE_CONFIG = signoff/bcc_lp.toml
+# is 3.0, whose sources the four patches make, at 813.802 ps;
+# bench-3.0-1g0625 runs its RTL at the 1.0625 GHz grade's 941.176 ps, and
+# bench-2.0 to bench-1.0 run the earlier releases'.
+RELEASE_CONFIG = signoff/bcc_hs.toml
 BENCH_OUT    ?= build/signoff/bench
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench: lp-source
+bench: hs-source
 	rm -rf $(BENCH_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --only $(BENCH_CHECKS) --out $(BENCH_OUT) -j $(THREADS)
+
+bench-3.0-1g0625: hs-source
+	rm -rf $(BENCH_OUT)-3.0-1g0625
+	$(PINNED) signoff run signoff/grade/bcc_lp.toml --only $(BENCH_CHECKS) --out $(BENCH_OUT)-3.0-1g0625 -j $(THREADS)
+
+bench-2.0: lp-source
+	rm -rf $(BENCH_OUT)-2.0
+	$(PINNED) signoff run signoff/bcc_lp.toml --only $(BENCH_CHECKS) --out $(BENCH_OUT)-2.0 -j $(THREADS)
 
 bench-1.2: metal-source
 	rm -rf $(BENCH_OUT)-1.2
@@ -553,12 +594,24 @@ LP_CHECKS = lef-pins lef-pins-bad spare-list trunk-report-sram-bad sram-clock sr
             sram-clock-mutant \
             sram-read sram-read-bad comb-stage comb-stage-bad unit-bench unit-bench-bad
 
-# The whole sign-off of release 2.0 and then every project check on its
+# Release 3.0 keeps the checks of release 2.0, on its own layout and
+# sources
+HS_CHECKS = $(LP_CHECKS)
+
+# The whole sign-off of release 3.0 and then every project check on its
 # layout; a failing one does not stop the rest. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/.
-signoff: lp metal
+signoff: hs lp
 	rm -rf $(SIGNOFF_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(PROJECT_CHECKS) $(HS_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(HS_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
+	done; exit $${status:-0}
+
+# Release 2.0 as it was signed off
+signoff-2.0: lp metal
+	rm -rf $(SIGNOFF_OUT)-2.0
+	$(PINNED) signoff run signoff/bcc_lp.toml --out $(SIGNOFF_OUT)-2.0 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS) $(LP_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(LP_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
 	done; exit $${status:-0}
@@ -589,7 +642,7 @@ signoff-1.0: $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.gds $(BASE_RESU
 
 # Timing, electrical and clock checks alone, between layouts
 .PHONY: signoff-timing
-signoff-timing: lp
+signoff-timing: hs
 	rm -rf build/signoff/timing
 	$(PINNED) signoff run $(RELEASE_CONFIG) --only slack,electrical,clocks --out build/signoff/timing -j $(SIGNOFF_JOBS)
 
@@ -951,18 +1004,18 @@ stage-%:
 
 # ------------------------------------------------------------------------------
 # Continuous integration: testbench, flow through global placement,
-# equivalence, early sign-off and the floorplan check, all on release 2.0
+# equivalence, early sign-off and the floorplan check, all on release 3.0
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory unit-bench UNIT_RTL=$(LP_SOURCE)/rtl
-	$(MAKE) --no-print-directory unit-bench-bad UNIT_RTL=$(LP_SOURCE)/rtl
-	$(MAKE) --no-print-directory ci-flow $(LP_CHECK_VARS)
-	$(MAKE) --no-print-directory ci-equivalence $(LP_CHECK_VARS)
-	$(MAKE) --no-print-directory ci-early $(LP_CHECK_VARS)
-	$(MAKE) --no-print-directory ci-floorplan-check $(LP_CHECK_VARS)
+	$(MAKE) --no-print-directory unit-bench UNIT_RTL=$(HS_SOURCE)/rtl
+	$(MAKE) --no-print-directory unit-bench-bad UNIT_RTL=$(HS_SOURCE)/rtl
+	$(MAKE) --no-print-directory ci-flow $(HS_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-equivalence $(HS_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-early $(HS_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-floorplan-check $(HS_CHECK_VARS)
 	@echo "CI PASS"
 
 # ==============================================================================
@@ -1163,9 +1216,12 @@ LP_SOURCE     = $(LP_DIR)/source
 LP_STAMP      = $(LP_SOURCE)/applied
 LP_RESULTS    = $(LAYOUT_HOME)/results/asap7/bcc/lp
 
-# The checks of release 2.0 run in a make of their own on the lp variant
+# The checks of release 2.0 run in a make of their own on the lp variant.
+# The checks that simulate release 2.0's sources take them from CHECK_SOURCE.
 LP_CHECK_VARS = FLOW_VARIANT=lp RTL_DIR=$(LP_SOURCE)/rtl BENCH_ROOT=$(LP_SOURCE) EQ_STAGES=$(LP_DIR)/synth/stages \
                 UNIT_RTL=$(LP_SOURCE)/rtl
+CHECK_SOURCE ?= $(LP_SOURCE)
+CHECK_STAMP  ?= $(LP_STAMP)
 
 .PHONY: lp-source lp-synth lp
 lp-source: $(LP_STAMP)
@@ -1193,6 +1249,42 @@ $(LP_SYNTH): $(LP_STAMP) $(SDC_FUNC) tools/synth.tcl
 	$(call synthesize,$(LP_DIR)/synth,$(patsubst rtl/%,$(LP_SOURCE)/rtl/%,$(wildcard rtl/*.sv)))
 
 # ==============================================================================
+# Release 3.0: the 1.2288 GHz grade of release 2.0
+# ==============================================================================
+
+# Release 3.0 is release 2.0's sources with a fourth patch applied in a copy,
+# which changes the ID; the testbench stays as it is. It is synthesized by
+# the same script against the constraints of the faster grade and laid out
+# by the whole flow on release 2.0's outline, pins and macro places.
+HS_PATCH_FILE = eco/release_3_0.patch
+HS_SOURCE     = $(HS_DIR)/source
+HS_STAMP      = $(HS_SOURCE)/applied
+HS_RESULTS    = $(LAYOUT_HOME)/results/asap7/bcc/hs
+
+# The checks of release 3.0 run in a make of their own on the hs variant
+HS_CHECK_VARS = FLOW_VARIANT=hs SPEED_GRADE=hs RTL_DIR=$(HS_SOURCE)/rtl BENCH_ROOT=$(HS_SOURCE) \
+                EQ_STAGES=$(HS_DIR)/synth/stages UNIT_RTL=$(HS_SOURCE)/rtl CHECK_SOURCE=$(HS_SOURCE) \
+                CHECK_STAMP=$(HS_STAMP) SRAM_CLOCK_NETLIST=$(HS_RESULTS)/6_final.v
+
+.PHONY: hs-source hs-synth hs
+hs-source: $(HS_STAMP)
+hs-synth:  $(HS_SYNTH)
+
+hs: $(HS_SYNTH)
+	$(MAKE) --no-print-directory FLOW_VARIANT=hs $(HS_RESULTS)/6_final.def $(HS_RESULTS)/6_final.gds
+
+$(HS_STAMP): $(LP_STAMP) $(HS_PATCH_FILE)
+	rm -rf $(HS_SOURCE) && mkdir -p $(HS_SOURCE)
+	cp -r $(LP_SOURCE)/rtl $(LP_SOURCE)/model $(LP_SOURCE)/tb $(HS_SOURCE)/
+	patch -s -p1 -d $(HS_SOURCE) < $(HS_PATCH_FILE)
+	touch $@
+
+# Synthesized against the constraints of the 1.2288 GHz grade
+$(HS_SYNTH): export SPEED_GRADE = hs
+$(HS_SYNTH): $(HS_STAMP) $(SDC_FUNC) tools/synth.tcl
+	$(call synthesize,$(HS_DIR)/synth,$(patsubst rtl/%,$(HS_SOURCE)/rtl/%,$(wildcard rtl/*.sv)))
+
+# ==============================================================================
 # SRAM clocks
 # ==============================================================================
 
@@ -1201,7 +1293,7 @@ $(LP_SYNTH): $(LP_STAMP) $(SDC_FUNC) tools/synth.tcl
 # Every edge must fall in a cycle whose chip enable is high, and every such
 # cycle must have its edge.
 SRAM_CLOCK_DIR      = $(CHECK_DIR)/sram_clock
-SRAM_CLOCK_SOURCE   = $(or $(LP_SOURCE),build/lp/source)
+SRAM_CLOCK_SOURCE   = $(CHECK_SOURCE)
 SRAM_CLOCK_NETLIST ?= $(BUILD_DIR)/layout/results/asap7/bcc/lp/6_final.v
 SRAM_CLOCK_COUNT    = tests/sram_clock/bcc_sram_clock_pkg.sv tests/sram_clock/bcc_sram_clock_count.sv
 SRAM_CLOCK_BENCH    = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(SRAM_CLOCK_SOURCE)/$(dir)/*.sv)))
@@ -1381,7 +1473,9 @@ $(STAGE_RESULTS)/%.odb:
 # Release 2.0's netlist runs its own bench, and its windows come from its
 # own RTL
 stage_sources = if [ $(FLOW_VARIANT) = lp ] && [ "$(RTL_DIR) $(BENCH_ROOT)" != "$(LP_SOURCE)/rtl $(LP_SOURCE)" ]; then \
-    echo "STAGE POWER FAIL the lp variant needs $(LP_CHECK_VARS)"; exit 1; fi
+    echo "STAGE POWER FAIL the lp variant needs $(LP_CHECK_VARS)"; exit 1; fi; \
+    if [ $(FLOW_VARIANT) = hs ] && [ "$(RTL_DIR) $(BENCH_ROOT)" != "$(HS_SOURCE)/rtl $(HS_SOURCE)" ]; then \
+    echo "STAGE POWER FAIL the hs variant needs $(HS_CHECK_VARS)"; exit 1; fi
 
 $(STAGE_RTL_LOG): $(RTL_FILES) $(BENCH_FILES)
 	@$(stage_sources)
@@ -1473,8 +1567,8 @@ stage-power: $(STAGE_WORK)/workload.part $(STAGE_WORK)/load.part $(STAGE_WORK)/i
 # with it, because a gate held open changes no register value.
 COMB_STAGE_DIR    = $(CHECK_DIR)/comb_stage
 COMB_STAGE_CHECK  = tests/comb_gate/bcc_comb_stage_check.sv
-COMB_STAGE_RTL    = $(wildcard $(LP_SOURCE)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(LP_SOURCE)/rtl/*.sv))
-COMB_STAGE_BENCH  = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(LP_SOURCE)/$(dir)/*.sv)))
+COMB_STAGE_RTL    = $(wildcard $(CHECK_SOURCE)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(CHECK_SOURCE)/rtl/*.sv))
+COMB_STAGE_BENCH  = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(CHECK_SOURCE)/$(dir)/*.sv)))
 COMB_STAGE_DUTY   = workload
 COMB_STAGE_WALL  ?= 120
 
@@ -1494,7 +1588,7 @@ comb_stage = mkdir -p $(COMB_STAGE_DIR); \
 
 # Every test must pass the testbench and the check, and the simulator must
 # exit cleanly
-comb-stage: $(LP_STAMP) $(COMB_STAGE_CHECK)
+comb-stage: $(CHECK_STAMP) $(COMB_STAGE_CHECK)
 	@status=0; tests=0; passed=0; \
 	for plusarg in $(COMB_STAGE_TESTS); do \
 	    run=$${plusarg#+test=}; tests=$$((tests + 1)); \
@@ -1518,8 +1612,8 @@ COMB_STAGE_BAD_CASE = tests/cases/comb_gate_open
 COMB_STAGE_BAD_RTL  = $(COMB_STAGE_DIR)/cases/rtl_gate_open
 COMB_STAGE_BAD_TEST = +test=workload
 
-comb-stage-bad: $(LP_STAMP) $(COMB_STAGE_CHECK) $(COMB_STAGE_BAD_CASE)/generate.py
-	@python3 $(COMB_STAGE_BAD_CASE)/generate.py $(LP_SOURCE)/rtl $(COMB_STAGE_BAD_RTL)
+comb-stage-bad: $(CHECK_STAMP) $(COMB_STAGE_CHECK) $(COMB_STAGE_BAD_CASE)/generate.py
+	@python3 $(COMB_STAGE_BAD_CASE)/generate.py $(CHECK_SOURCE)/rtl $(COMB_STAGE_BAD_RTL)
 	@$(call comb_stage,$(COMB_STAGE_BAD_RTL)/*.sv,comb_stage_bad,$(COMB_STAGE_BAD_TEST)); \
 	grep -E "^BENCH (PASS|FAIL)" $(COMB_STAGE_DIR)/comb_stage_bad.log; \
 	grep -o "CHECK comb-stage .*" $(COMB_STAGE_DIR)/comb_stage_bad.log \

@@ -34,7 +34,8 @@ proc entry_pins {branch} {
     }
 }
 
-set delay_cell  BUFx2_ASAP7_75t_R
+# A layout may give the delay stages a cell of its own (CLOCK_DELAY_CELL)
+set delay_cell  [expr {[info exists ::env(CLOCK_DELAY_CELL)] ? $::env(CLOCK_DELAY_CELL) : "BUFx2_ASAP7_75t_R"}]
 set tolerance   8.0
 set most_stages 12
 

@@ -6,8 +6,9 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 set regions      {comb meas search seq table}
-set root_master  BUFx16f_ASAP7_75t_L
-set free_master  BUFx12f_ASAP7_75t_L
+set clock_vt     [expr {[info exists ::env(CLOCK_VT)] ? $::env(CLOCK_VT) : "L"}]
+set root_master  BUFx16f_ASAP7_75t_$clock_vt
+set free_master  BUFx12f_ASAP7_75t_$clock_vt
 
 # Distance of the root buffer from the core_clk pin, and of the gates from
 # the root, in microns
@@ -37,8 +38,24 @@ proc driver_of {net} {
 # Gates and their enable flops
 # ------------------------------------------------------------------------------
 
-# The enable flop is found from the gate's ENA, back through the inverter or
-# buffers that synthesis left between them
+# The enable flop is found from the gate's ENA, back through the gates that
+# synthesis left between them: the OR with the core reset, and buffers or
+# inverters. Every input is followed, since synthesis orders them freely.
+proc enable_chain {net region depth} {
+    set cell [driver_of $net]
+    if {$cell eq "" || $depth > 4} { return {} }
+    if {[[$cell getMaster] isSequential]} {
+        if {[string match "*enabled_$region*" [$cell getName]]} { return [list $cell] }
+        return {}
+    }
+    foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set rest [enable_chain [$iterm getNet] $region [expr {$depth + 1}]]
+        if {$rest ne ""} { return [concat [list $cell] $rest] }
+    }
+    return {}
+}
+
 set gates        [dict create]
 set enable_cells [dict create]
 foreach region $regions {
@@ -48,18 +65,8 @@ foreach region $regions {
     }
     dict set gates $region $gate
 
-    set chain {}
-    set net [[$gate findITerm ENA] getNet]
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set cell [driver_of $net]
-        if {$cell eq ""} break
-        lappend chain $cell
-        if {[[$cell getMaster] isSequential]} break
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet]; break }
-        }
-    }
-    if {$chain eq "" || ![[[lindex $chain end] getMaster] isSequential]} {
+    set chain [enable_chain [[$gate findITerm ENA] getNet] $region 0]
+    if {$chain eq ""} {
         utl::error FLW 931 "no enable flop found behind [$gate getName]/ENA"
     }
     dict set enable_cells $region $chain
@@ -258,6 +265,20 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     $net setSigType CLOCK
     lappend group_nets [$net getName]
+}
+
+# A layout may name a threshold voltage for every clock gate. The RTL's
+# gates are RVT, whose delay grows from the fast corner to the slow one by a
+# larger factor than that of an SLVT gate of the same footprint.
+if {[info exists ::env(CLOCK_GATE_VT)]} {
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match ICG*_ASAP7_75t_R $name]} continue
+        $inst swapMaster [$db findMaster [regsub {_R$} $name _$::env(CLOCK_GATE_VT)]]
+        incr swapped
+    }
+    utl::info FLW 938 "$swapped clock gates swapped to threshold $::env(CLOCK_GATE_VT)"
 }
 
 detailed_placement

@@ -64,9 +64,17 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 
 export TNS_END_PERCENT = 100
 
-# Release 2.0's base layout carries its own spare cells
-ifeq ($(FLOW_VARIANT),lp)
+# Releases 2.0 and 3.0 are base layouts with their own spare cells
+ifneq ($(filter lp hs,$(FLOW_VARIANT)),)
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_spares.tcl
+endif
+
+# Release 3.0 is the 1.2288 GHz grade, with the constraints of its own
+# period, and its hold is repaired in shift mode too (Makefile, after the
+# clock tree)
+ifeq ($(FLOW_VARIANT),hs)
+export SPEED_GRADE = hs
+export SHIFT_SDC   = $(TOP_DIR)/constraints/bcc_shift.sdc
 endif
 
 # ------------------------------------------------------------------------------
@@ -80,11 +88,24 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 # gated FIFO storage). The trunks themselves are left as placed.
 CLOCK_LEAF_NETS = core_clk_free core_clk_sram core_clk_comb core_clk_meas \
                   core_clk_search core_clk_seq core_clk_table cfg_clk adc_clk_free adc_clk_storage
-CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
-                  BUFx24_ASAP7_75t_L
+CLOCK_VT        = L
+CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_$(CLOCK_VT) BUFx8_ASAP7_75t_$(CLOCK_VT) BUFx12f_ASAP7_75t_$(CLOCK_VT) \
+                  BUFx16f_ASAP7_75t_$(CLOCK_VT) BUFx24_ASAP7_75t_$(CLOCK_VT)
 
 export CTS_ARGS = -clk_nets {$(CLOCK_LEAF_NETS)} -buf_list {$(CLOCK_BUFFERS)} \
-                  -root_buf BUFx24_ASAP7_75t_L -max_skew 25
+                  -root_buf BUFx24_ASAP7_75t_$(CLOCK_VT) -max_skew 25
+
+# Release 3.0's east outputs must settle by 506.8 ps after the core_clk pin
+# edge at the slow corner and hold until 258 ps at the fast one, so the
+# whole output path, clock tree included, may grow by no more than about
+# 1.9 times from the fast corner to the slow one (Design Plan, section 15).
+# Its clock cells are SLVT, whose factor is the lowest, and its branch delay
+# stages are large SLVT buffers.
+ifeq ($(FLOW_VARIANT),hs)
+export CLOCK_VT         = SL
+export CLOCK_GATE_VT    = SL
+export CLOCK_DELAY_CELL = BUFx12f_ASAP7_75t_SL
+endif
 
 # Timing is repaired in the hook, after the SRAM clock pins are back and the
 # branches are balanced, with the port budgets read against the built tree

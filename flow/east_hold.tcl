@@ -20,7 +20,7 @@
 set hold_target $::env(EAST_HOLD_TARGET)
 set setup_floor $::env(EAST_SETUP_FLOOR)
 set cost_ratio  2.1
-set delay_cell  BUFx2_ASAP7_75t_SL
+set delay_cell  [expr {[info exists ::env(EAST_HOLD_CELL)] ? $::env(EAST_HOLD_CELL) : "BUFx2_ASAP7_75t_SL"}]
 set scan_cell   BUFx2_ASAP7_75t_R
 
 set block [ord::get_db_block]
