@@ -44,6 +44,13 @@ switches between the two issues of a vector and core resets in mid-vector,
 and built the combiner's clock tree with the flow's settings. No port value
 differed.
 
+Rows 38 and 39 come from a review of release 3.0, the 1.2288 GHz grade, at
+its clock ratio of 2.5 core periods per adc period. The review worked the
+sample FIFO, the cycle counts that stand for time, the cfg_clk and core_clk
+handover and the clock gates through the RTL, ran the sign-off bench at
+0.813802 ns and 0.941176 ns, and ran a directed simulation of the FIFO and
+the symbol control at both periods.
+
 The results are listed below. A cover names a testbench run (+test=NAME), a
 sign-off check or a project script. Covers marked planned do not exist yet.
 
@@ -417,4 +424,39 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        sign-off's slack check times every gate's enable, and the trunk
        report lists the SRAM gates'.
      - Sign-off slack, trunk-report
-
+   * - 38
+     - The bench run +test=boundaries fails at 0.813802 ns with "sweep
+       symbol 30 does not wait, or is closed 2 cycles after it". The test
+       places the next delayed strobe at the first core edge after the adc
+       edge that follows the data symbol's last vector, and expects it one
+       edge after that vector's pop, which is one edge after the first core
+       edge after the vector's own adc edge. The two agree only when those
+       two adc edges are two core edges apart. At 2.16 core periods per adc period this holds for 84% of adc
+       edges and for seed 1 (adc phase 0.750 ns). At exactly 2.5 the count
+       alternates between 2 and 3, and symbol 30's last vector falls on an
+       edge followed by three. The bench's own plan check stops the run
+       before any port value of that symbol is compared, so the block is
+       not at fault.
+     - Medium
+     - None possible in a locked testbench. The run stays a listed miss of
+       release 3.0.
+     - Sign-off bench at 0.813802 ns (fails) and at 0.941176 ns (passes)
+   * - 39
+     - Section 3.3 of the Interface Specification lets a delayed strobe
+       come up to 8 cycles after its symbol's first vector, but the read
+       side waits 8 cycles from the pop of the previous symbol's last
+       vector, about one adc period earlier. Counted from the first core
+       edge after the first vector is written, a delayed strobe 7 or 8
+       cycles late times out, counts one BOUNDARY_ERRORS and discards 1 to
+       3 vectors, and one 6 cycles late does the same where the adc period
+       spans three core edges. That is half of the vectors at 1.2288 GHz
+       against 16% at 1.0625 GHz. Every later boundary of the burst moves
+       with it. In the directed simulation 20 of 72 trials up to 8 cycles
+       late lost vectors at 0.813802 ns and 17 of 72 at 0.941176 ns, and
+       none up to 5 cycles late at either period.
+     - Medium
+     - Section 3.3 now allows at most 5 cycles after the first vector, which
+       is 8 cycles after the pop of the previous symbol's last vector in
+       steady flow, for every release. The logic is unchanged, and the
+       bench's offsets of 0 to 5 already keep inside it.
+     - late-strobe, late-strobe-bad

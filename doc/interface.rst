@@ -227,7 +227,10 @@ A symbol's delayed strobe therefore only aligns the first symbol of a burst
 of samples. Later boundaries fall exactly where the vector count puts them,
 and a strobe that disagrees by more than four vectors is counted. Software
 sets SAMPLE_DELAY so that each delayed strobe comes up to four vectors before
-its symbol's first vector, or at most 8 cycles after it.
+its symbol's first vector, or at most 5 cycles after it. The read side's 8
+cycles of waiting count from the pop of the open symbol's last vector, which
+comes about one adc period before the first vector of the next, so a
+delayed strobe 6 to 8 cycles after that vector can find the wait over.
 
 The vectors of an open symbol go to one consumer, chosen by its type. Data
 symbols go to the combiner, sweep symbols to the measurement, and downlink and
@@ -771,5 +774,7 @@ listed below.
                         ports or registers
    3.0      0x0BCC0005  The ID alone. Release 3.0 is the 1.2288 GHz grade of release
                         2.0 (section 2.1), with release 2.0's function and no change
-                        at the ports or registers
+                        at the ports or registers. Section 3.3 now bounds a late
+                        delayed strobe to 5 cycles after its symbol's first vector,
+                        as every release behaves (it said 8)
    =======  ==========  ============================================================
