@@ -595,8 +595,8 @@ LP_CHECKS = lef-pins lef-pins-bad spare-list trunk-report-sram-bad sram-clock sr
             sram-read sram-read-bad comb-stage comb-stage-bad unit-bench unit-bench-bad
 
 # Release 3.0 keeps the checks of release 2.0, on its own layout and
-# sources
-HS_CHECKS = $(LP_CHECKS)
+# sources, and adds the late delayed strobe at both grades' periods
+HS_CHECKS = $(LP_CHECKS) late-strobe late-strobe-bad
 
 # The whole sign-off of release 3.0 and then every project check on its
 # layout; a failing one does not stop the rest. SIGNOFF_FLAGS=--record
@@ -1129,6 +1129,11 @@ CELL_MAP       = $(POWER_DIR)/cell_map.v
 BENCH_FILES    = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(BENCH_ROOT)/$(dir)/*.sv)))
 POWER_SIM_WALL ?= 900
 
+# The workload runs at the grade's core period, the testbench's own unless
+# POWER_PERIOD_NS is given, so that the clocks of the activity are those
+# of the constraints
+POWER_PERIOD   = $(if $(POWER_PERIOD_NS),+period_ns=$(POWER_PERIOD_NS))
+
 .PHONY: idle-power idle-power-bad
 
 # ------------------------------------------------------------------------------
@@ -1138,7 +1143,7 @@ POWER_SIM_WALL ?= 900
 $(POWER_DIR)/rtl_workload.log: $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(POWER_DIR)
 	@printf '%s\n' $(RTL_FILES) tests/reset_xcheck/icg_model.sv $(BENCH_FILES) > $(POWER_DIR)/rtl_workload.f
-	@$(call bench_sim,$(POWER_DIR)/rtl_workload.f,bcc_tb,+test=workload) > $@.run 2>&1; \
+	@$(call bench_sim,$(POWER_DIR)/rtl_workload.f,bcc_tb,+test=workload $(POWER_PERIOD)) > $@.run 2>&1; \
 	grep -q "^BENCH PASS" $@.run || { tail -5 $@.run; echo "CHECK idle-power FAIL workload fails on the RTL"; exit 1; }
 	@mv $@.run $@
 
@@ -1162,7 +1167,7 @@ $(POWER_DIR)/windows.txt: $(POWER_DIR)/rtl_workload.log $(POWER_NETLIST) $(CELL_
 	printf '%s\n' $(CELL_MODELS) $(CELL_MAP) $(POWER_NETLIST) $(BENCH_FILES) $(POWER_WINDOW) \
 	    > $(POWER_DIR)/netlist_workload.f; \
 	timeout $(POWER_SIM_WALL) $(call bench_netlist_sim,$(POWER_DIR)/netlist_workload.f,bcc_tb bcc_power_window,\
-	    +test=workload +power_vcd=$(POWER_DIR)/dump.vcd $$windows) > $(POWER_DIR)/netlist_workload.log 2>&1; \
+	    +test=workload $(POWER_PERIOD) +power_vcd=$(POWER_DIR)/dump.vcd $$windows) > $(POWER_DIR)/netlist_workload.log 2>&1; \
 	grep -q "^BENCH PASS" $(POWER_DIR)/netlist_workload.log \
 	    || { tail -5 $(POWER_DIR)/netlist_workload.log; echo "CHECK idle-power FAIL workload fails on the netlist"; exit 1; }
 	@grep -E "^FIGURE (idle|load)_" $< > $(POWER_DIR)/rtl_windows.txt
@@ -1264,7 +1269,7 @@ HS_RESULTS    = $(LAYOUT_HOME)/results/asap7/bcc/hs
 # The checks of release 3.0 run in a make of their own on the hs variant
 HS_CHECK_VARS = FLOW_VARIANT=hs SPEED_GRADE=hs RTL_DIR=$(HS_SOURCE)/rtl BENCH_ROOT=$(HS_SOURCE) \
                 EQ_STAGES=$(HS_DIR)/synth/stages UNIT_RTL=$(HS_SOURCE)/rtl CHECK_SOURCE=$(HS_SOURCE) \
-                CHECK_STAMP=$(HS_STAMP) SRAM_CLOCK_NETLIST=$(HS_RESULTS)/6_final.v
+                CHECK_STAMP=$(HS_STAMP) SRAM_CLOCK_NETLIST=$(HS_RESULTS)/6_final.v POWER_PERIOD_NS=0.813802
 
 .PHONY: hs-source hs-synth hs
 hs-source: $(HS_STAMP)
@@ -1272,6 +1277,15 @@ hs-synth:  $(HS_SYNTH)
 
 hs: $(HS_SYNTH)
 	$(MAKE) --no-print-directory FLOW_VARIANT=hs $(HS_RESULTS)/6_final.def $(HS_RESULTS)/6_final.gds
+
+# The core_clk path from the west root to the east port registers, over the
+# routed layout of release 3.0
+TRUNK_IMAGE ?= $(abspath $(BUILD_DIR))/trunk_hs.png
+
+.PHONY: trunk-image
+trunk-image: $(HS_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory FLOW_VARIANT=hs routed-image ROUTED_IMAGE=$(abspath $(BUILD_DIR))/routed_hs.png \
+	    ROUTED_IMAGE_ENV="TRUNK_IMAGE=$(TRUNK_IMAGE)"
 
 $(HS_STAMP): $(LP_STAMP) $(HS_PATCH_FILE)
 	rm -rf $(HS_SOURCE) && mkdir -p $(HS_SOURCE)
@@ -1283,6 +1297,34 @@ $(HS_STAMP): $(LP_STAMP) $(HS_PATCH_FILE)
 $(HS_SYNTH): export SPEED_GRADE = hs
 $(HS_SYNTH): $(HS_STAMP) $(SDC_FUNC) tools/synth.tcl
 	$(call synthesize,$(HS_DIR)/synth,$(patsubst rtl/%,$(HS_SOURCE)/rtl/%,$(wildcard rtl/*.sv)))
+
+# ------------------------------------------------------------------------------
+# Late delayed strobe against the read side's wait
+# ------------------------------------------------------------------------------
+
+# The sample FIFO and the symbol control alone, with a delayed strobe 0 to 5
+# cycles after its symbol's first vector (Interface Specification, section
+# 3.3) at both grades' core periods: no vector may be lost or discarded. The
+# bad case lets the strobe come 8 cycles late, which the wait does not cover.
+LATE_FILES = $(RTL_DIR)/bcc_sync.sv $(RTL_DIR)/bcc_clock_gate.sv $(RTL_DIR)/bcc_sample_fifo.sv \
+             $(RTL_DIR)/bcc_symbol_ctrl.sv tests/reset_xcheck/icg_model.sv tests/sample_window/bcc_late_strobe.sv
+LATE_BAD_CASE = tests/cases/late_strobe_eight
+
+# $(1) plusargs, $(2) run name
+late_strobe = mkdir -p $(CHECK_DIR); printf '%s\n' $(LATE_FILES) > $(CHECK_DIR)/$(2).f; \
+    $(call four_state_sim,$(CHECK_DIR)/$(2).f,bcc_late_strobe) $(1) > $(CHECK_DIR)/$(2).log 2>&1; \
+    grep -o "CHECK late-strobe .*" $(CHECK_DIR)/$(2).log || echo "CHECK late-strobe FAIL no result in $(CHECK_DIR)/$(2).log"
+
+.PHONY: late-strobe late-strobe-bad
+late-strobe: $(LATE_FILES)
+	@$(call late_strobe,+late=5 +core=0.813802,late_strobe_hs)
+	@grep -q "CHECK late-strobe PASS" $(CHECK_DIR)/late_strobe_hs.log
+	@$(call late_strobe,+late=5 +core=0.941176,late_strobe_lp)
+	@grep -q "CHECK late-strobe PASS" $(CHECK_DIR)/late_strobe_lp.log
+
+late-strobe-bad: $(LATE_FILES) $(LATE_BAD_CASE)/expected.txt
+	@$(call late_strobe,+late=8 +core=0.813802,late_strobe_bad)
+	@grep -q -F "$$(cat $(LATE_BAD_CASE)/expected.txt)" $(CHECK_DIR)/late_strobe_bad.log
 
 # ==============================================================================
 # SRAM clocks

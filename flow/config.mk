@@ -88,23 +88,29 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 # gated FIFO storage). The trunks themselves are left as placed.
 CLOCK_LEAF_NETS = core_clk_free core_clk_sram core_clk_comb core_clk_meas \
                   core_clk_search core_clk_seq core_clk_table cfg_clk adc_clk_free adc_clk_storage
-CLOCK_VT        = L
-CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_$(CLOCK_VT) BUFx8_ASAP7_75t_$(CLOCK_VT) BUFx12f_ASAP7_75t_$(CLOCK_VT) \
-                  BUFx16f_ASAP7_75t_$(CLOCK_VT) BUFx24_ASAP7_75t_$(CLOCK_VT)
+CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+                  BUFx24_ASAP7_75t_L
 
 export CTS_ARGS = -clk_nets {$(CLOCK_LEAF_NETS)} -buf_list {$(CLOCK_BUFFERS)} \
-                  -root_buf BUFx24_ASAP7_75t_$(CLOCK_VT) -max_skew 25
+                  -root_buf BUFx24_ASAP7_75t_L -max_skew 25 $(CLOCK_TREE_ARGS)
 
 # Release 3.0's east outputs must settle by 506.8 ps after the core_clk pin
 # edge at the slow corner and hold until 258 ps at the fast one, so the
 # whole output path, clock tree included, may grow by no more than about
 # 1.9 times from the fast corner to the slow one (Design Plan, section 15).
-# Its clock cells are SLVT, whose factor is the lowest, and its branch delay
-# stages are large SLVT buffers.
+# The seq branch, which clocks the east port registers, has its gate, tree
+# and delay stages in SLVT, whose factor is the lowest, with large buffers as
+# the delay stages. The other branches keep the tree's LVT buffers and the
+# RTL's gates, whose power is lower. The gated branches take their delay
+# stages below their gates, where they switch only while the region works.
+# No tree is built to end later for hold: the branch delay stages do the
+# waiting, so the ungated branch keeps fewer buffers (run record r18).
 ifeq ($(FLOW_VARIANT),hs)
-export CLOCK_VT         = SL
-export CLOCK_GATE_VT    = SL
-export CLOCK_DELAY_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_SLVT_BRANCHES     = seq
+export CLOCK_DELAY_CELL        = BUFx12f_ASAP7_75t_SL
+export CLOCK_DELAY_BRANCHES    = seq
+export CLOCK_DELAY_BELOW_GATES = 1
+CLOCK_TREE_ARGS = -no_tree_balance
 endif
 
 # Timing is repaired in the hook, after the SRAM clock pins are back and the

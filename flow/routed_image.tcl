@@ -99,3 +99,22 @@ if {[info exists ::env(METAL_IMAGE)]} {
         save_image -area $zoom -width 1000 [file rootname $::env(METAL_IMAGE)]_zoom.png
     }
 }
+
+# With TRUNK_IMAGE set, the core_clk path from the west pin to the east port
+# registers: root, seq gate with its delay stages and the seq branch's tree
+# in the first highlight colour, the cw and ser_status registers in the
+# second, over the rows
+if {[info exists ::env(TRUNK_IMAGE)]} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    foreach net {core_clk core_clk_trunk core_clk_seq clock_delay_seq* clknet_*core_clk_seq*} {
+        select -type Net -name $net -highlight 0
+    }
+    foreach inst {core_clk_root u_clock_ctrl/u_gate_seq/* clkbuf_*core_clk_seq*} {
+        select -type Inst -name $inst -highlight 0
+    }
+    select -type Inst -name "u_sequencer/cw_*" -highlight 1
+    select -type Inst -name "u_sequencer/ser_status_sample*" -highlight 1
+    gui::clear_selections
+    save_image -area $area -width 1000 $::env(TRUNK_IMAGE)
+}
