@@ -98,6 +98,38 @@ foreach sync {u_sync_to_read u_sync_drops} {
 set_dont_touch $crossing_delays
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Placement's repair can take an input's buffer out where the port budget is
+# tight (sym_strobe at 1.2288 GHz), and sign-off wants a buffer at every port
+# that switches. With KEEP_PORT_BUFFERS set, each data input whose net
+# reaches logic directly gets a buffer back, kept from repair.
+if {[info exists ::env(KEEP_PORT_BUFFERS)]} {
+    set port_buffers {}
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {$name in {core_clk cfg_clk adc_clk scan_en}} continue
+        set net [[$block findBTerm $name] getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        set direct 0
+        foreach iterm [$net getITerms] {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+        }
+        if {!$direct} continue
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set safe [regsub -all {[][]} $name _]
+        lappend port_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $loads] \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name ${safe}_port -net_name ${safe}_port]
+        utl::info FLW 946 "input $name: buffer put back ahead of [llength $loads] loads"
+    }
+    if {[llength $port_buffers] > 0} { set_dont_touch $port_buffers }
+}
+
+# ------------------------------------------------------------------------------
 # Setup and hold repair
 # ------------------------------------------------------------------------------
 

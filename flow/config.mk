@@ -111,6 +111,7 @@ export CLOCK_DELAY_CELL        = BUFx12f_ASAP7_75t_SL
 export CLOCK_DELAY_BRANCHES    = seq
 export CLOCK_DELAY_BELOW_GATES = 1
 CLOCK_TREE_ARGS = -no_tree_balance
+export KEEP_PORT_BUFFERS       = 1
 endif
 
 # Timing is repaired in the hook, after the SRAM clock pins are back and the
