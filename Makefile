@@ -595,8 +595,9 @@ LP_CHECKS = lef-pins lef-pins-bad spare-list trunk-report-sram-bad sram-clock sr
             sram-read sram-read-bad comb-stage comb-stage-bad unit-bench unit-bench-bad
 
 # Release 3.0 keeps the checks of release 2.0, on its own layout and
-# sources, and adds the late delayed strobe at both grades' periods
-HS_CHECKS = $(LP_CHECKS) late-strobe late-strobe-bad
+# sources, and adds the late delayed strobe at both grades' periods and the
+# SRAM chip enables in scan shift
+HS_CHECKS = $(LP_CHECKS) late-strobe late-strobe-bad sram-shift sram-shift-bad
 
 # The whole sign-off of release 3.0 and then every project check on its
 # layout; a failing one does not stop the rest. SIGNOFF_FLAGS=--record
@@ -1325,6 +1326,36 @@ late-strobe: $(LATE_FILES)
 late-strobe-bad: $(LATE_FILES) $(LATE_BAD_CASE)/expected.txt
 	@$(call late_strobe,+late=8 +core=0.813802,late_strobe_bad)
 	@grep -q -F "$$(cat $(LATE_BAD_CASE)/expected.txt)" $(CHECK_DIR)/late_strobe_bad.log
+
+# ------------------------------------------------------------------------------
+# SRAM chip enables in scan shift
+# ------------------------------------------------------------------------------
+
+# Each kind of SRAM wrapper with its own macro model: with scan_en high every
+# chip enable stays low and a stored word survives 64 cycles of accesses.
+# The bad case ties the bank wrapper's chip enable high.
+SHIFT_SRAM_FILES = $(RTL_DIR)/bcc_clock_gate.sv tests/reset_xcheck/icg_model.sv \
+                   $(wildcard $(BENCH_ROOT)/tb/macros/*.sv) tests/sram_shift/bcc_sram_shift.sv
+SHIFT_SRAM_WRAPPERS = bcc_sram_256x32.sv bcc_sram_256x64.sv bcc_sram_256x128.sv
+SHIFT_SRAM_BAD_CASE = tests/cases/sram_shift_enable
+
+# $(1) wrapper folder, $(2) run name
+sram_shift = mkdir -p $(CHECK_DIR); \
+    printf '%s\n' $(addprefix $(1)/,$(SHIFT_SRAM_WRAPPERS)) $(SHIFT_SRAM_FILES) > $(CHECK_DIR)/$(2).f; \
+    $(call four_state_sim,$(CHECK_DIR)/$(2).f,bcc_sram_shift) > $(CHECK_DIR)/$(2).log 2>&1; \
+    grep -o "CHECK sram-shift .*" $(CHECK_DIR)/$(2).log || echo "CHECK sram-shift FAIL no result in $(CHECK_DIR)/$(2).log"
+
+.PHONY: sram-shift sram-shift-bad
+sram-shift: $(SHIFT_SRAM_FILES)
+	@$(call sram_shift,$(RTL_DIR),sram_shift)
+	@grep -q "CHECK sram-shift PASS" $(CHECK_DIR)/sram_shift.log
+
+sram-shift-bad: $(SHIFT_SRAM_FILES) $(SHIFT_SRAM_BAD_CASE)/generate.py
+	@rm -rf $(CHECK_DIR)/cases/sram_shift && mkdir -p $(CHECK_DIR)/cases/sram_shift
+	@cp $(addprefix $(RTL_DIR)/,$(SHIFT_SRAM_WRAPPERS)) $(CHECK_DIR)/cases/sram_shift/
+	@python3 $(SHIFT_SRAM_BAD_CASE)/generate.py $(RTL_DIR) $(CHECK_DIR)/cases/sram_shift
+	@$(call sram_shift,$(CHECK_DIR)/cases/sram_shift,sram_shift_bad)
+	@grep -q -F "$$(cat $(SHIFT_SRAM_BAD_CASE)/expected.txt)" $(CHECK_DIR)/sram_shift_bad.log
 
 # ==============================================================================
 # SRAM clocks

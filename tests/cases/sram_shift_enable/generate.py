@@ -1,0 +1,23 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# generate.py            Bank wrapper with its chip enable stuck at 1
+# ==============================================================================
+
+"""Usage: generate.py RTL_DIR OUT_DIR
+
+Copies the bank wrapper with the chip enable tied high, as mutant 16 of the
+testbench run of release 3.0's RTL at 941.176 ps did. The macro then works
+in scan shift.
+"""
+
+import sys
+from pathlib import Path
+
+source = Path(sys.argv[1]) / "bcc_sram_256x64.sv"
+target = Path(sys.argv[2])
+target.mkdir(parents=True, exist_ok=True)
+text = source.read_text()
+line = "assign chip_enable = enable & ~scan_en;"
+if line not in text:
+    sys.exit(f"generate.py: no '{line}' in {source}")
+(target / source.name).write_text(text.replace(line, "assign chip_enable = 1'b1;"))
