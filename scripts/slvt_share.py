@@ -27,6 +27,7 @@ def main(path):
 
     inside = False
     counted = slvt = physical = macros = 0
+    flavours = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
     for line in lines:
         if line.startswith("COMPONENTS"):
             inside = True
@@ -46,6 +47,10 @@ def main(path):
         else:
             counted += 1
             slvt += master.endswith("_SL")
+            flavour = master.rsplit("_", 1)[-1]
+            if flavour not in flavours:
+                fail("-", f"cell {master} has no known threshold flavour")
+            flavours[flavour] += 1
 
     if not inside or counted == 0:
         fail("-", f"no standard cells in the COMPONENTS of {path}")
@@ -53,6 +58,8 @@ def main(path):
     share = slvt / counted
     figure = f"{100 * share:.2f}%"
     print(f"cells {counted}, SLVT {slvt}, fill/decap/tap left out {physical}, macros left out {macros}")
+    print("threshold mix " + ", ".join(f"{name} {count} ({100 * count / counted:.2f}%)"
+                                      for name, count in flavours.items()))
     if share > LIMIT:
         fail(figure, f"SLVT share over {100 * LIMIT:.0f}%")
     print(f"CHECK slvt-share PASS {figure}")
