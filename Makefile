@@ -600,9 +600,11 @@ LP_CHECKS = lef-pins lef-pins-bad spare-list trunk-report-sram-bad sram-clock sr
 HS_CHECKS = $(LP_CHECKS) late-strobe late-strobe-bad sram-shift sram-shift-bad
 
 # The whole sign-off of release 3.0 and then every project check on its
-# layout; a failing one does not stop the rest. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/.
-signoff: hs lp
+# layout; a failing one does not stop the rest. Release 1.0's layout is
+# built too, since the pins are checked against its abstract, and release
+# 2.0's, which [frozen] starts from. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/.
+signoff: hs lp $(BASE_RESULTS)/6_final.def
 	rm -rf $(SIGNOFF_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS) $(HS_CHECKS); do \
