@@ -36,10 +36,11 @@ layout names the sign-off run that gave it, and the run records are in
    Core clock          1.0625 GHz (release 2.0) or 1.2288 GHz (release 3.0)
    Timing corners      SS (0.63 V, 100 C) with 5% OCV, hold also at FF
    Worst slack         +8.7 ps setup at SS, +3.1 ps hold at FF (release 2.0, sign-off
-                       run 9), release 3.0 in run record r18
-   Power               50.5 mW, typical corner, sustained workload, SRAMs
-                       included (release 2.0, sign-off run 9), release 3.0 in run
-                       record r18, budget 55.0 mW in both grades
+                       run 9); +8.1 ps and +6.1 ps at 813.8 ps (release 3.0,
+                       sign-off run 10)
+   Power               50.5 mW (release 2.0) and 51.6 mW (release 3.0), typical
+                       corner, sustained workload, SRAMs included, budget 55.0 mW
+                       in both grades
    ==================  ============================================================
 
 1.1 Releases
@@ -180,8 +181,9 @@ include them. Each SRAM is clocked through a gate of its own beside its clock
 pin, and the SRAM branch is balanced at the macro pins, so the macros are
 clocked with the registers. The multipliers' register stages sit behind five
 gates below the comb region's gate, whose trees are built first. Release
-3.0's tree is held to the same limits, with SLVT clock gates, tree buffers
-and branch delay stages, and its figures are in run record r18.
+3.0's tree is held to the same limits, with the seq branch's gate, tree and
+delay stages in SLVT: insertion at most 323.6 ps at SS and skew at most 44.6
+ps (``runs/trunk_report_3_0.txt``).
 
 .. table:: Clock tree
 
@@ -419,8 +421,8 @@ to the block's straps is listed below.
    VSS   3% (21.0 mV)     0.89% (6.2 mV)           2.11% (14.8 mV)
    ====  ===============  =======================  =======================
 
-These are release 2.0's figures. Release 3.0 is held to the same limit with
-the same feed and SRAM power, and its figures are in run record r18.
+These are release 2.0's figures. Release 3.0, with the same feed and SRAM
+power, reads 1.19% on its worst rail (sign-off run 10).
 
 4.4 Power
 ---------
@@ -437,7 +439,10 @@ gives the parts of both releases.
 
 The budget of the sustained workload is 55.0 mW for a block in both grades,
 and the standard-cell power of a downlink slot may be at most 18% of that at
-full uplink load. Release 3.0's figures are in run record r18.
+full uplink load. Release 3.0 draws 51.6 mW (sign-off run 10), and its
+downlink slot 17.9% of full load (2.559 mW against 14.300 mW at 1.2288 GHz),
+close to the limit (run record r18). ``runs/power_breakdown_3_0.txt`` gives
+the parts of releases 2.0 and 3.0.
 
 5. Scan
 =======

@@ -20,6 +20,27 @@ bcc,strobe_latency_spread_cycles,0
 bcc,synth_cells,60020
 bcc,timed_endpoints,47405
 bcc,wire_length_um,564613
+bcc_hs,bench_idle_end_ns,14488.1
+bcc_hs,bench_idle_start_ns,12302.2
+bcc_hs,bench_layer_msps,491.736
+bcc_hs,bench_load_end_ns,11700
+bcc_hs,bench_load_start_ns,4424.64
+bcc_hs,bench_search_cycles,1333
+bcc_hs,bench_strobe_latency_cycles,5
+bcc_hs,cell_area_um2,10249.2
+bcc_hs,core_area_um2,39366
+bcc_hs,die_area_um2,40268.8
+bcc_hs,excepted_endpoints,838
+bcc_hs,exceptions,8
+bcc_hs,hold_slack_ns,0.00613
+bcc_hs,max_delays_ns,0.813
+bcc_hs,period_ns,0.813802
+bcc_hs,power_mw,51.5791
+bcc_hs,setup_slack_ns,0.00814
+bcc_hs,strobe_latency_spread_cycles,0
+bcc_hs,synth_cells,58889
+bcc_hs,timed_endpoints,47281
+bcc_hs,wire_length_um,538829
 bcc_lp,bench_idle_end_ns,15183.1
 bcc_lp,bench_idle_start_ns,12655.1
 bcc_lp,bench_layer_msps,491.743
