@@ -1341,7 +1341,30 @@ functional mode is repaired again at global routing.
 
 The regional gates' enables kept +53.9 ps and the SRAM gates' +95.4 ps on
 release 2.0's layout at 813.8 ps, so their placement beside the gates is
-unchanged. Insertion stays under the 350 ps limit only with the large delay
-stages, because the branch balance aims at the latest branch. The trunk
-report gives insertion, skew and enable slack per region and per SRAM gate
-at 813.8 ps.
+unchanged. The trunk report gives insertion, skew and enable slack per
+region and per SRAM gate at 813.8 ps.
+
+15.5 Layout
+-----------
+
+Only the seq branch needs the low factor, since only the port registers of
+the east edge see both bounds. The first layout with every clock cell in
+SLVT met the window but took 23.1% of full-load cell power in the idle slot,
+because the ungated branches' trees and every delay stage ahead of a gate
+switch in every cycle. The layout of release 3.0 (run record r18)
+therefore has:
+
+- the seq gate, the seq branch's tree and its nine delay stages (BUFx12f)
+  in SLVT, every other gate in RVT and every other tree in LVT, with BUFx2
+  delay stages;
+- the delay stages of each gated branch below its gate, where they switch
+  only while the region works;
+- no tree built to end later for hold, so that the branch delay stages do
+  all the waiting and the ungated branch keeps fewer buffers;
+- hold repaired in shift mode after the tree, and a buffer put back at each
+  data input whose buffer repair took out.
+
+The seq branch's clock path grows 1.65 times from FF to SS (1.97 in
+release 2.0), with 329.6 ps of insertion at the worst cw register at SS.
+The east outputs keep +8.0 ps of setup and +6.7 ps of hold in the flow's
+timing, and the idle slot takes 17.9% of full-load cell power.
