@@ -979,9 +979,11 @@ UNIT_BAD_CASE  = tests/cases/counter_clear_broken
 
 # $(1) RTL folder, $(2) run name
 unit_bench = mkdir -p $(UNIT_DIR); \
-    UNIT_RTL=$(1) timeout $(UNIT_WALL) $(call bench_sim,$(UNIT_LIST),bcc_counter_tb,) \
+    UNIT_RTL=$(1) timeout $(UNIT_WALL) $(call bench_sim,$(UNIT_LIST),bcc_counter_tb,$(BENCH_PERIOD)) \
         > $(UNIT_DIR)/$(2).log 2>&1; status=$$?; \
     grep -q "^UNIT BENCH PASS" $(UNIT_DIR)/$(2).log || status=1; \
+    $(if $(BENCH_PERIOD_NS),grep -q "for $(BENCH_PERIOD_NS) ns" $(UNIT_DIR)/$(2).log \
+        || { echo "UNIT BENCH FAIL $(UNIT_DIR)/$(2).log was not run at a core period of $(BENCH_PERIOD_NS) ns"; exit 1; };) \
     grep -o "UNIT BENCH .*" $(UNIT_DIR)/$(2).log \
         || echo "UNIT BENCH FAIL no result in $(UNIT_DIR)/$(2).log"; \
     exit $$status
@@ -1367,6 +1369,14 @@ sram-shift-bad: $(SHIFT_SRAM_FILES) $(SHIFT_SRAM_BAD_CASE)/generate.py
 # workload runs with a counter on each macro's clock and chip enable pins.
 # Every edge must fall in a cycle whose chip enable is high, and every such
 # cycle must have its edge.
+# The testbench runs of the simulated checks take the testbench's own core
+# period of 941.176 ps, or BENCH_PERIOD_NS, which each run must then report
+BENCH_PERIOD = $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS))
+
+# $(1) log, $(2) check name
+period_check = $(if $(BENCH_PERIOD_NS),grep -q "core period $(BENCH_PERIOD_NS) ns" $(1) \
+    || { echo "$(2) FAIL $(1) was not run at a core period of $(BENCH_PERIOD_NS) ns"; exit 1; };)
+
 SRAM_CLOCK_DIR      = $(CHECK_DIR)/sram_clock
 SRAM_CLOCK_SOURCE   = $(CHECK_SOURCE)
 SRAM_CLOCK_NETLIST ?= $(BUILD_DIR)/layout/results/asap7/bcc/lp/6_final.v
@@ -1382,10 +1392,11 @@ sram_clock_rtl = $(wildcard $(1)/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(1)
 # $(1) design files, $(2) check top, $(3) run name, $(4) simulation macro
 sram_clock = mkdir -p $(SRAM_CLOCK_DIR); \
     printf '%s\n' $(1) $(SRAM_CLOCK_BENCH) $(SRAM_CLOCK_COUNT) > $(SRAM_CLOCK_DIR)/$(3).f; \
-    timeout $(SRAM_CLOCK_WALL) $(call $(4),$(SRAM_CLOCK_DIR)/$(3).f,bcc_tb $(2),+test=workload) \
+    timeout $(SRAM_CLOCK_WALL) $(call $(4),$(SRAM_CLOCK_DIR)/$(3).f,bcc_tb $(2),+test=workload $(BENCH_PERIOD)) \
         > $(SRAM_CLOCK_DIR)/$(3).log 2>&1; status=$$?; \
     if ! grep -q "^BENCH PASS" $(SRAM_CLOCK_DIR)/$(3).log; then \
         tail -5 $(SRAM_CLOCK_DIR)/$(3).log; echo "CHECK sram-clock FAIL the workload fails, see $(SRAM_CLOCK_DIR)/$(3).log"; exit 1; fi; \
+    $(call period_check,$(SRAM_CLOCK_DIR)/$(3).log,CHECK sram-clock) \
     grep "^SRAM CLOCK" $(SRAM_CLOCK_DIR)/$(3).log; \
     grep -q "^CHECK sram-clock PASS" $(SRAM_CLOCK_DIR)/$(3).log || status=1; \
     grep -o "CHECK sram-clock .*" $(SRAM_CLOCK_DIR)/$(3).log \
@@ -1463,7 +1474,7 @@ SRAM_READ_WALL    ?= 120
 sram_read = mkdir -p $(SRAM_READ_DIR); \
     printf '%s\n' $(1) tests/reset_xcheck/icg_model.sv $(SRAM_CLOCK_BENCH) $(SRAM_READ_CHECK) \
         > $(SRAM_READ_DIR)/$(2).f; \
-    timeout $(SRAM_READ_WALL) $(call bench_sim,$(SRAM_READ_DIR)/$(2).f,bcc_tb bcc_sram_read_check,$(3)) \
+    timeout $(SRAM_READ_WALL) $(call bench_sim,$(SRAM_READ_DIR)/$(2).f,bcc_tb bcc_sram_read_check,$(3) $(BENCH_PERIOD)) \
         > $(SRAM_READ_DIR)/$(2).log 2>&1
 
 # Every test must pass the testbench and the check, and the simulator must
@@ -1474,6 +1485,7 @@ sram-read: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_READ_CHECK) $(SRAM_READ_DESIGN)
 	for plusarg in $(SRAM_READ_TESTS); do \
 	    run=$${plusarg#+test=}; tests=$$((tests + 1)); \
 	    $(call sram_read,$(SRAM_READ_RTL),$$run,$$plusarg); exit_code=$$?; \
+	    $(call period_check,$(SRAM_READ_DIR)/$$run.log,CHECK sram-read) \
 	    bench=$$(grep -o -m 1 "^BENCH [A-Z]*" $(SRAM_READ_DIR)/$$run.log || echo "BENCH none"); \
 	    verdict=$$(grep -o -m 1 "CHECK sram-read .*" $(SRAM_READ_DIR)/$$run.log \
 	        || echo "CHECK sram-read FAIL no result in $(SRAM_READ_DIR)/$$run.log"); \
@@ -1658,7 +1670,7 @@ COMB_STAGE_TESTS  = $(addprefix +test=,workload tables reset_core reset_cfg rese
 comb_stage = mkdir -p $(COMB_STAGE_DIR); \
     printf '%s\n' $(1) tests/reset_xcheck/icg_model.sv $(COMB_STAGE_BENCH) $(COMB_STAGE_CHECK) \
         > $(COMB_STAGE_DIR)/$(2).f; \
-    timeout $(COMB_STAGE_WALL) $(call bench_sim,$(COMB_STAGE_DIR)/$(2).f,bcc_tb bcc_comb_stage_check,$(3)) \
+    timeout $(COMB_STAGE_WALL) $(call bench_sim,$(COMB_STAGE_DIR)/$(2).f,bcc_tb bcc_comb_stage_check,$(3) $(BENCH_PERIOD)) \
         > $(COMB_STAGE_DIR)/$(2).log 2>&1
 
 # Every test must pass the testbench and the check, and the simulator must
@@ -1668,6 +1680,7 @@ comb-stage: $(CHECK_STAMP) $(COMB_STAGE_CHECK)
 	for plusarg in $(COMB_STAGE_TESTS); do \
 	    run=$${plusarg#+test=}; tests=$$((tests + 1)); \
 	    $(call comb_stage,$(COMB_STAGE_RTL),$$run,$$plusarg); exit_code=$$?; \
+	    $(call period_check,$(COMB_STAGE_DIR)/$$run.log,CHECK comb-stage) \
 	    bench=$$(grep -o -m 1 "^BENCH [A-Z]*" $(COMB_STAGE_DIR)/$$run.log || echo "BENCH none"); \
 	    verdict=$$(grep -o -m 1 "CHECK comb-stage .*" $(COMB_STAGE_DIR)/$$run.log \
 	        || echo "CHECK comb-stage FAIL no result in $(COMB_STAGE_DIR)/$$run.log"); \
