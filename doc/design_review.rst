@@ -51,6 +51,23 @@ handover and the clock gates through the RTL, ran the sign-off bench at
 0.813802 ns and 0.941176 ns, and ran a directed simulation of the FIFO and
 the symbol control at both periods.
 
+Rows 40 to 44 come from a review of the testbench's plan, made after row
+38 was found. The reviewer read every plan function of the testbench package
+and every plan call and plan check of its tests, as release 3.0 runs them
+(the locked testbench with the test changes of releases 1.1 and 1.2), for a
+count of core edges taken from one adc edge and compared with one taken from
+another, an adc period counted as a fixed number of core edges, or a fixed
+cycle count that holds only at one clock ratio. Each use was worked over
+every adc phase from 0 to 2 ns in 1 ps steps at 0.813802 and 0.941176 ns and
+over core periods from 0.8 to 1.0 ns, and each failing use was shown in
+simulation with a seed whose adc phase makes it fail. About 5,000 testbench
+runs were made for it. The sample FIFO's fill, the delayed strobe's window of
+section 3.3 and the sweep waits hold at both ratios: the largest fill seen was
+6 of 8 words, every in-burst strobe opened within the read side's wait, and
+the counts of the boundaries run were met in every run. The proposed fix of
+rows 38, 40 and 41 is a patch on the locked testbench,
+``eco/testbench_3_0.patch``, which changes its planning only (record r21).
+
 The results are listed below. A cover names a testbench run (+test=NAME), a
 sign-off check or a project script. Covers marked planned do not exist yet.
 
@@ -437,10 +454,20 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        edge followed by three. The bench's own plan check stops the run
        before any port value of that symbol is compared, so the block is
        not at fault.
-     - Medium
-     - None possible in a locked testbench. The run stays a listed miss of
-       release 3.0.
-     - Sign-off bench at 0.813802 ns (fails) and at 0.941176 ns (passes)
+     - High
+     - The plan review found that at 0.813802 ns the run fails at every
+       adc phase, because one of its two sweeps always falls on an adc edge
+       followed by three core edges, and at 0.941176 ns at 298 of 2,001
+       phases. The proposed testbench patch places the sweep five edges
+       ahead of the pop of the data symbol's last vector, as the waiting
+       run already places its sweep, and keeps its successor 6 + n edges
+       later, so the successor opens 1 + n edges after that pop at any
+       period and phase. The plan check, the entries, the registers and
+       every count are unchanged. The locked testbench stays as it is until
+       the patch is taken into it, so the run stays a listed miss of release
+       3.0.
+     - Sign-off bench at 0.813802 ns (fails); make testbench-patch and
+       testbench-patch-bad; scratch sign-off with the patch (r21)
    * - 39
      - Section 3.3 of the Interface Specification lets a delayed strobe
        come up to 8 cycles after its symbol's first vector, but the read
@@ -460,3 +487,73 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        steady flow, for every release. The logic is unchanged, and the
        bench's offsets of 0 to 5 already keep inside it.
      - late-strobe, late-strobe-bad
+   * - 40
+     - The testbench finds the first core edge after an adc edge from exact
+       times, but the simulator places every edge on a 1 ps grid, and a core
+       edge in the same step as an adc edge does not see it. Where an adc
+       edge lies less than 1 ps ahead of a core edge, the block pops the
+       vector one edge later than the plan says, at 0.025% of adc edges at
+       0.813802 ns and 0.053% at 0.941176 ns. Seed 538 at 0.813802 ns (adc
+       phase 1.627 ns) gives 19 errors, among them "AXI read of 001c: data
+       00000008 expected 00070604". The plan check of row 38 hides it today,
+       and with row 38 fixed alone seeds 538, 1185 and 2042 fail on port
+       values.
+     - High
+     - The proposed testbench patch finds that edge on the simulator's
+       1 ps grid. No comparison changes.
+     - All 12 runs at the 9 seeds whose adc edges fall in a core edge's
+       1 ps step, at 0.813802 ns (r21)
+   * - 41
+     - The reset_adc run marks the samples lost around an adc reset as
+       loose only after its fork ends, and from release 1.1 on the fork
+       also waits for a COUNTER_CLEAR write and a STROBES_IGN read. The
+       first layer sample after the lost vectors can reach the comparison
+       before those accesses end. Seed 638 at 0.941176 ns (adc phase 0.300
+       ns) fails with "symbol 0 vector 63: layers expected ... (vector 11
+       from the one expected)", as do 4 of 72 phases at 0.941176 ns, 1 of 51
+       at 0.9 ns and 3 of 51 at 1.0 ns, and none at 0.813802 ns.
+     - High
+     - The proposed testbench patch marks the same window of samples as
+       loose when rst_adc_n rises, as release 1.0 did. The window and every
+       comparison stay as they are.
+     - +test=reset_adc over 200 seeds at three periods (r21)
+   * - 42
+     - The reset_adc run writes its first clear 6 core cycles after the fall
+       of rst_adc_n and means it to be accepted while the pin is low, which
+       holds only while 6 core cycles and the write's acceptance fit in the
+       5 adc periods of the pulse. The write was accepted after the rise in
+       2 of 51 runs at 0.941176 ns and 22 of 51 at 1.0 ns, and in none at
+       0.813802 ns. The read side was still held by the FIFO reset
+       handshake each time, so the clear during the hold is still tested,
+       but the case that the comment names is not.
+     - Low
+     - None in the proposed patch. The wait is in the test change of
+       release 1.1, which applies on top of the locked testbench, so it can
+       only be changed there.
+     - None
+   * - 43
+     - The plan counts a boundary error for a late strobe only when it is
+       more than 12 cycles late. The read side times out for every strobe
+       5 or more cycles late, and for one 4 cycles late where the adc
+       period spans three core edges. The only late strobe in the testbench
+       is 40 cycles late, which times out at every phase and period.
+     - Low
+     - None. No run plans a strobe 4 to 12 cycles late.
+     - None
+   * - 44
+     - The reset_core run fails an access accepted before the fall of the
+       core reset and answered OKAY more than 10 edges after the fall. A
+       write accepted one edge before the fall is performed and its BVALID
+       rises before the reset acts, and the testbench's own random BREADY
+       delay then holds the response past that bound. Seed 668 at 0.813802
+       ns (adc phase 1.900 ns) and seed 2384 at 0.941176 ns (0.950 ns) fail
+       with "access to 1320 open across the core reset answered OKAY", with
+       the locked testbench and with the proposed patch. In seed 2384 the
+       write was accepted at edge 12891, the reset pin fell at 12892,
+       BVALID rose with OKAY at 12895 and the handshake came at 12903.
+     - High
+     - None in the proposed patch. The bound is the check's own and counts
+       from the handshake, not from BVALID, so the fix is a change to the
+       check, which is left to the keeper of the testbench. The runs of
+       the sign-off (seed 1) pass.
+     - Listed miss of make testbench-patch (seed 2384 at 0.941176 ns)
