@@ -63,10 +63,12 @@ register check, plan check, run, seed and time-out is unchanged.
   pop of the data symbol's last vector, the edge that its check counts
   from, and keeps its successor 6 + n edges after it, so the successor opens
   1 + n edges after that pop at any period and phase.
-- Hunk 5 lets the unit-level bench take its core period from +period_ns,
-  as the odd number of picoseconds nearest to half of it, so that no core
-  edge meets an adc edge. Without the plusarg it runs at 0.942 ns as before.
-  At 0.813802 ns it runs at 0.814 ns.
+- Hunks 5 and 6 let the unit-level bench take its core period from
+  +period_ns, with a half period of the odd number of picoseconds nearest
+  to half of it, so that no core edge meets an adc edge, and print the
+  period in its result line. Without the plusarg it runs at 0.942 ns as
+  before. At 0.813802 ns it runs at 0.814 ns. Its four unit benches were
+  read for counts that hold at one clock ratio and need no change.
 
 Runs of the patched testbench
 =============================
@@ -154,6 +156,20 @@ a6ebbde3, equal to sign-off runs 10 and 9). The whole sign-off of release
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       23 of 23 items passed, 0 s
    figures: power_mw=51.579 setup_slack_ns=0.00814 hold_slack_ns=0.00613 synth_cells=58889
+   SIGNOFF PASS bcc_hs: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run on the same scratch copy and layout (``signoff run
+signoff/bcc_hs.toml --release``, 45 minutes with -j 4), which does not take
+the pending list, also passed every check. Its lines for the groups that the
+locked testbench stops, its record check and its verdict are below.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 869 s
+   PASS  coverage     3 of 3 items passed, 1260 s
+   PASS  gatesim      24 of 24 items passed, 2267 s
+   PASS  mutants      2 of 2 items passed, 2695 s
+   PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS bcc_hs: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The testbench, coverage, mutant and gate-level groups of releases 2.0
