@@ -52,8 +52,8 @@ handover and the clock gates through the RTL, ran the sign-off bench at
 the symbol control at both periods.
 
 Rows 40 to 44 come from a review of the testbench's plan, made after row
-38 was found. The reviewer read every plan function of the testbench package
-and every plan call and plan check of its tests, as release 3.0 runs them
+38 was found. Every plan function of the testbench package and every plan
+call and plan check of its tests were read, as release 3.0 runs them
 (the locked testbench with the test changes of releases 1.1 and 1.2), for a
 count of core edges taken from one adc edge and compared with one taken from
 another, an adc period counted as a fixed number of core edges, or a fixed
@@ -61,8 +61,9 @@ cycle count that holds only at one clock ratio. Each use was worked over
 every adc phase from 0 to 2 ns in 1 ps steps at 0.813802 and 0.941176 ns and
 over core periods from 0.8 to 1.0 ns, and each failing use was shown in
 simulation with a seed whose adc phase makes it fail. About 5,000 testbench
-runs were made for it. The sample FIFO's fill, the delayed strobe's window of
-section 3.3 and the sweep waits hold at both ratios: the largest fill seen was
+runs were made for it. The sample FIFO's fill, the delayed strobe's window of the
+Interface Specification, section 3.3, and the sweep waits hold at both
+ratios: the largest fill seen was
 6 of 8 words, every in-burst strobe opened within the read side's wait, and
 the counts of the boundaries run were met in every run. The proposed fix of
 rows 38, 40 and 41 is a patch on the locked testbench,
