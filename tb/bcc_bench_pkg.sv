@@ -264,8 +264,19 @@ package bcc_bench_pkg;
             return adc_phase + real'(clock_edge) * adc_period;
         endfunction
 
+        // Edges are compared on the simulator's 1 ps grid, because an adc edge
+        // less than 1 ps ahead of a core edge can land in the same step, where
+        // the core edge does not see it.
         function longint core_edge_after(real t);
-            return longint'($ceil(t / core_period + 1.0e-6));
+            longint clock_edge;
+            clock_edge = longint'($floor(t / core_period));
+            while (grid_ps(core_time(clock_edge)) <= grid_ps(t))
+                clock_edge++;
+            return clock_edge;
+        endfunction
+
+        function longint grid_ps(real t);
+            return longint'($floor(t * 1000.0 + 0.5));
         endfunction
 
         function longint adc_edge_after(real t);

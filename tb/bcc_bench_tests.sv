@@ -154,9 +154,14 @@ package bcc_bench_tests_pkg;
             cfg_reset_hold = 0;
         endtask
 
+        // The samples of vectors sent near the reset may be lost. They are
+        // marked loose at the release, because the caller may still be busy
+        // with register accesses when the first later sample comes out.
         task pulse_adc_reset(int low_cycles, int phase_ps);
             longint target;
-            target = adc_edge + 1;
+            longint fall_adc;
+            fall_adc = adc_edge;
+            target   = adc_edge + 1;
             wait (adc_edge >= target);
             #(real'(phase_ps) / 1000.0);
             pins.rst_adc_n = 0;
@@ -165,6 +170,16 @@ package bcc_bench_tests_pkg;
             wait (adc_edge >= target);
             #(real'(phase_ps) / 1000.0);
             pins.rst_adc_n = 1;
+
+            // Loose samples
+            foreach (layer_expected[n]) begin
+                longint planned;
+                planned = vector_sent[layer_expected[n].vec];
+                if (planned < 0)
+                    planned = -planned;
+                if (planned >= fall_adc - 12 && planned <= adc_edge + 40)
+                    layer_expected[n].loose = 1;
+            end
         endtask
 
         // =====================================================================
@@ -669,12 +684,19 @@ package bcc_bench_tests_pkg;
             add_word(TYPE_DOWNLINK, 0, 0, 1);
             load_words();
             for (int n = 0; n < 2; n++) begin
-                int data;
-                int sweep;
-                data  = plan_symbol();
-                sweep = plan_symbol(.offset(-6), .gap(6 + n));
+                int     data;
+                int     sweep;
+                longint last_pop;
+                data     = plan_symbol();
+                last_pop = pop_edge(symbols[data].first_vec + symbols[data].vec_count - 1);
+
+                // The sweep opens five edges before the last pop. It is placed
+                // from that pop, because the next adc edge can lie two or three
+                // core edges after the last vector's own.
+                sweep = plan_symbol(.offset(int'(last_pop - 5 - core_edge_after(adc_time(plan_burst_end)))),
+                                    .gap(6 + n));
                 void'(plan_symbol(.gap(400 - 100 * n)));
-                symbols[sweep].waited_until = pop_edge(symbols[data].first_vec + symbols[data].vec_count - 1);
+                symbols[sweep].waited_until = last_pop;
                 if (symbols[sweep].open_edge >= symbols[sweep].waited_until ||
                     symbols[sweep + 1].open_edge != symbols[sweep].waited_until + 1 + n)
                     fail($sformatf("bench: sweep symbol %0d does not wait, or is closed %0d cycles after it",

@@ -16,14 +16,37 @@ module bcc_counter_tb;
     logic reset_core = 1'b1;
     logic reset_adc  = 1'b1;
 
-    // 1062 MHz and 491 MHz. The rising edges are an odd number of
-    // picoseconds apart, so that no adc_clk edge meets a core_clk edge.
-    always #0.471 core_clk = ~core_clk;
+    localparam real CORE_PERIOD_NS = 0.942;
+    localparam real ADC_PERIOD_NS  = 2.036;
+
+    real core_period = CORE_PERIOD_NS;
+
+    // The core half period is the odd number of picoseconds nearest to half
+    // of +period_ns. Every adc_clk edge falls on an even picosecond (0.314 ns
+    // plus multiples of 1.018 ns), so no adc_clk edge meets a core_clk
+    // rising edge.
+    initial begin : core_clock
+        real    period_ns;
+        longint half_ps;
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = CORE_PERIOD_NS;
+        half_ps     = 2 * longint'((period_ns * 500.0 - 1.0) / 2.0) + 1;
+        core_period = real'(2 * half_ps) / 1000.0;
+        $display("NOTE  core period %0.3f ns for %0.6f ns, adc period %0.3f ns", core_period, period_ns,
+                 ADC_PERIOD_NS);
+
+        // The sample FIFO steps its drop count at most once in two core cycles
+        if (half_ps < 1 || 2.0 * core_period > ADC_PERIOD_NS)
+            $fatal(1, "UNIT BENCH FAIL core period %0.3f ns is not within half the adc period", core_period);
+
+        forever
+            #(real'(half_ps) / 1000.0) core_clk = ~core_clk;
+    end
 
     initial begin : adc_clock
         #0.314;
         forever
-            #1.018 adc_clk = ~adc_clk;
+            #(ADC_PERIOD_NS / 2.0) adc_clk = ~adc_clk;
     end
 
     initial begin : resets
@@ -93,7 +116,8 @@ module bcc_counter_tb;
         total = symbol_errors + sequencer_errors + search_errors + fifo_errors;
         if (total != 0)
             $fatal(1, "UNIT BENCH FAIL %0d errors", total);
-        $display("UNIT BENCH PASS 5 counters cleared at 0xFFFF and wrapped, %0.1f us", $realtime / 1000.0);
+        $display("UNIT BENCH PASS 5 counters cleared at 0xFFFF and wrapped, core period %0.3f ns, %0.1f us",
+                 core_period, $realtime / 1000.0);
         $finish;
     end
 
