@@ -1274,7 +1274,8 @@ HS_RESULTS    = $(LAYOUT_HOME)/results/asap7/bcc/hs
 # The checks of release 3.0 run in a make of their own on the hs variant
 HS_CHECK_VARS = FLOW_VARIANT=hs SPEED_GRADE=hs RTL_DIR=$(HS_SOURCE)/rtl BENCH_ROOT=$(HS_SOURCE) \
                 EQ_STAGES=$(HS_DIR)/synth/stages UNIT_RTL=$(HS_SOURCE)/rtl CHECK_SOURCE=$(HS_SOURCE) \
-                CHECK_STAMP=$(HS_STAMP) SRAM_CLOCK_NETLIST=$(HS_RESULTS)/6_final.v POWER_PERIOD_NS=0.813802
+                CHECK_STAMP=$(HS_STAMP) SRAM_CLOCK_NETLIST=$(HS_RESULTS)/6_final.v POWER_PERIOD_NS=0.813802 \
+                BENCH_PERIOD_NS=0.813802
 
 .PHONY: hs-source hs-synth hs
 hs-source: $(HS_STAMP)
@@ -1711,94 +1712,81 @@ comb-stage-bad: $(CHECK_STAMP) $(COMB_STAGE_CHECK) $(COMB_STAGE_BAD_CASE)/genera
 	@grep -q -x -E "$$(cat $(COMB_STAGE_BAD_CASE)/expected.txt)" $(COMB_STAGE_DIR)/comb_stage_bad.log
 
 # ==============================================================================
-# Proposed testbench of release 3.0
+# Regression of the testbench's plan
 # ==============================================================================
 
-# The locked testbench plans some cases from adc edges that hold only at
-# about two core edges to an adc period, so its boundaries run stops on its
-# own plan check at 813.802 ps (Design Review, row 38). The proposed change
-# is a patch on the locked testbench. These targets apply it in a copy,
-# ahead of each release's own testbench changes, and run the copies; tb/
-# itself stays as locked.
-TB_PATCH_FILE   = eco/testbench_3_0.patch
-TB_PATCH_DIR    = build/tb_patch
-TB_PATCH_STAMP  = $(TB_PATCH_DIR)/applied
-TB_PATCH_RELEASES = 1.0 1.1 1.2 2.0 3.0
-TB_PATCH_CHAIN  = $(ECO_PATCH_FILE) $(METAL_PATCH_FILE) $(LP_PATCH_FILE) $(HS_PATCH_FILE)
+# The testbench plans its strobes and vectors from both clocks, so its plan
+# must hold at every ratio of the two (Design Review, rows 38, 40 and 41,
+# corrected by eco/testbench_3_0.patch, which tb/ holds). These targets run
+# the testbench of every release, from each release's own sources, at its
+# core period, and release 3.0's at both grades' periods over 21 adc phases
+# and at other periods over 8.
+TB_PLAN_DIR      = build/tb_plan
+TB_PLAN_RELEASES = 1.0 1.1 1.2 2.0 3.0
+TB_PLAN_STAMPS   = $(ECO_STAMP) $(METAL_STAMP) $(LP_STAMP) $(HS_STAMP)
 
-# Release 1.0 is the root's sources with the proposed patch, and each later
-# release applies its own patch to the one before
-$(TB_PATCH_STAMP): $(TB_PATCH_FILE) $(TB_PATCH_CHAIN) $(BASE_SOURCES)
-	rm -rf $(TB_PATCH_DIR) && mkdir -p $(TB_PATCH_DIR)/1.0
-	cp -r rtl model tb $(TB_PATCH_DIR)/1.0/
-	patch -s -p1 --no-backup-if-mismatch -d $(TB_PATCH_DIR)/1.0 < $(TB_PATCH_FILE)
-	previous=1.0; set -- $(TB_PATCH_CHAIN); \
-	for release in $(filter-out 1.0,$(TB_PATCH_RELEASES)); do \
-	    cp -r $(TB_PATCH_DIR)/$$previous $(TB_PATCH_DIR)/$$release; \
-	    patch -s -p1 --no-backup-if-mismatch -d $(TB_PATCH_DIR)/$$release < $$1 || exit 1; \
-	    shift; previous=$$release; \
-	done
-	touch $@
+# Sets source to the folder that holds release $(1)'s rtl, model and tb
+tb_plan_source = case $(1) in (1.0) source=.;; (1.1) source=$(ECO_SOURCE);; (1.2) source=$(METAL_SOURCE);; \
+    (2.0) source=$(LP_SOURCE);; (3.0) source=$(HS_SOURCE);; (*) source=$(TB_PLAN_DIR)/$(1);; esac
 
-.PHONY: tb-patch-source testbench-patch testbench-patch-bad
-tb-patch-source: $(TB_PATCH_STAMP)
+.PHONY: testbench-plan testbench-plan-bad
 
-# Every run of every release at seed 1 and its own period. Every run plans
-# its strobes and vectors from both clocks, so release 3.0 runs them all at
-# both grades' periods over seeds whose adc phases lie 100 ps apart, and at
-# periods between and beyond the grades over eight of those seeds.
-TB_PATCH_SEEDS      ?= 3338 379 800 1469 2503 1690 572 1 678 1452 2384 634 829 2540 2598 3474 131 417 940 186 1645
-TB_PATCH_PERIODS    ?= 0.85 0.9 1.0
-TB_PATCH_PERIOD_SEEDS ?= 1 3338 800 2503 1452 634 2598 417
-TB_PATCH_TESTS       = $(patsubst +test=%,%,$(shell python3 -c 'import json, sys; \
-                           print(*json.load(open(sys.argv[1]))["bench"]["plusargs"])' eco/design_3_0.json))
-TB_PATCH_WALL       ?= 120
+# Seeds whose adc phases lie 100 ps apart, periods between and beyond the
+# grades, and eight of those seeds at each of them
+TB_PLAN_SEEDS        ?= 3338 379 800 1469 2503 1690 572 1 678 1452 2384 634 829 2540 2598 3474 131 417 940 186 1645
+TB_PLAN_PERIODS      ?= 0.85 0.9 1.0
+TB_PLAN_PERIOD_SEEDS ?= 1 3338 800 2503 1452 634 2598 417
+TB_PLAN_TESTS         = $(patsubst +test=%,%,$(shell python3 -c 'import json, sys; \
+                            print(*json.load(open(sys.argv[1]))["bench"]["plusargs"])' eco/design_3_0.json))
+TB_PLAN_WALL         ?= 120
 
 # $(1) release, $(2) run name, $(3) plusargs
-tb_patch_run = mkdir -p $(TB_PATCH_DIR)/runs; \
-    { ls $(TB_PATCH_DIR)/$(1)/rtl/*.sv; echo tests/reset_xcheck/icg_model.sv; \
-      ls $(TB_PATCH_DIR)/$(1)/model/*.sv $(TB_PATCH_DIR)/$(1)/tb/macros/*.sv $(TB_PATCH_DIR)/$(1)/tb/*.sv; } \
-        > $(TB_PATCH_DIR)/runs/$(2).f; \
-    timeout $(TB_PATCH_WALL) $(call bench_sim,$(TB_PATCH_DIR)/runs/$(2).f,bcc_tb,$(3)) \
-        > $(TB_PATCH_DIR)/runs/$(2).log 2>&1
+tb_plan_run = mkdir -p $(TB_PLAN_DIR)/runs; $(call tb_plan_source,$(1)); \
+    { ls $$source/rtl/*.sv; echo tests/reset_xcheck/icg_model.sv; \
+      ls $$source/model/*.sv $$source/tb/macros/*.sv $$source/tb/*.sv; } \
+        > $(TB_PLAN_DIR)/runs/$(2).f; \
+    timeout $(TB_PLAN_WALL) $(call bench_sim,$(TB_PLAN_DIR)/runs/$(2).f,bcc_tb,$(3)) \
+        > $(TB_PLAN_DIR)/runs/$(2).log 2>&1
 
 # One line a run; a run passes on BENCH PASS as its last line and exit 0
-tb_patch_case = $(call tb_patch_run,$(1),$(2),$(3)); exit_code=$$?; runs=$$((runs + 1)); \
-    last=$$(tail -n 1 $(TB_PATCH_DIR)/runs/$(2).log); \
-    phase=$$(grep -o -m 1 "adc phase [0-9.]*" $(TB_PATCH_DIR)/runs/$(2).log || echo "adc phase none"); \
+tb_plan_case = $(call tb_plan_run,$(1),$(2),$(3)); exit_code=$$?; runs=$$((runs + 1)); \
+    last=$$(tail -n 1 $(TB_PLAN_DIR)/runs/$(2).log); \
+    phase=$$(grep -o -m 1 "adc phase [0-9.]*" $(TB_PLAN_DIR)/runs/$(2).log || echo "adc phase none"); \
     printf '%-4s %-40s %-16s exit %-3s %s\n' "$(1)" "$(2)" "$$phase" "$$exit_code" "$$last"; \
     if [ "$$exit_code $$last" = "0 BENCH PASS" ]; then passed=$$((passed + 1)); else status=1; fi
 
-testbench-patch: $(TB_PATCH_STAMP)
-	@status=0; runs=0; passed=0; \
-	for release in $(TB_PATCH_RELEASES); do \
+testbench-plan: $(TB_PLAN_STAMPS)
+	@rm -rf $(TB_PLAN_DIR)/runs; status=0; runs=0; passed=0; \
+	for release in $(TB_PLAN_RELEASES); do \
 	    period=0.941176; if [ $$release = 3.0 ]; then period=0.813802; fi; \
-	    for test in $(TB_PATCH_TESTS); do \
-	        $(call tb_patch_case,$$release,$$release-$$test-$$period,+test=$$test +period_ns=$$period); \
+	    for test in $(TB_PLAN_TESTS); do \
+	        $(call tb_plan_case,$$release,$$release-$$test-$$period,+test=$$test +period_ns=$$period); \
 	    done; \
 	done; \
 	for period in 0.813802 0.941176; do \
-	    for test in $(TB_PATCH_TESTS); do for seed in $(TB_PATCH_SEEDS); do \
-	        $(call tb_patch_case,3.0,3.0-$$test-$$period-seed$$seed,+test=$$test +seed=$$seed +period_ns=$$period); \
+	    for test in $(TB_PLAN_TESTS); do for seed in $(TB_PLAN_SEEDS); do \
+	        $(call tb_plan_case,3.0,3.0-$$test-$$period-seed$$seed,+test=$$test +seed=$$seed +period_ns=$$period); \
 	    done; done; \
 	done; \
-	for period in $(TB_PATCH_PERIODS); do \
-	    for test in $(TB_PATCH_TESTS); do for seed in $(TB_PATCH_PERIOD_SEEDS); do \
-	        $(call tb_patch_case,3.0,3.0-$$test-$$period-seed$$seed,+test=$$test +seed=$$seed +period_ns=$$period); \
+	for period in $(TB_PLAN_PERIODS); do \
+	    for test in $(TB_PLAN_TESTS); do for seed in $(TB_PLAN_PERIOD_SEEDS); do \
+	        $(call tb_plan_case,3.0,3.0-$$test-$$period-seed$$seed,+test=$$test +seed=$$seed +period_ns=$$period); \
 	    done; done; \
 	done; \
-	echo "TESTBENCH PATCH $$passed of $$runs runs pass"; \
+	echo "TESTBENCH PLAN $$passed of $$runs runs pass"; \
 	exit $$status
 
-# The plan check must stop a run whose sweep strobe is planned one edge late
-TB_PATCH_BAD_CASE = tests/cases/testbench_plan_late
+# The plan check must stop a run whose sweep strobe is planned one edge
+# late, in a copy of release 3.0's sources
+TB_PLAN_BAD_CASE = tests/cases/testbench_plan_late
 
-testbench-patch-bad: $(TB_PATCH_STAMP) $(TB_PATCH_BAD_CASE)/plan_late.patch
-	@rm -rf $(TB_PATCH_DIR)/bad && cp -r $(TB_PATCH_DIR)/3.0 $(TB_PATCH_DIR)/bad
-	@patch -s -p1 -d $(TB_PATCH_DIR)/bad < $(TB_PATCH_BAD_CASE)/plan_late.patch
+testbench-plan-bad: $(HS_STAMP) $(TB_PLAN_BAD_CASE)/plan_late.patch
+	@rm -rf $(TB_PLAN_DIR)/bad && mkdir -p $(TB_PLAN_DIR)/bad
+	@cp -r $(HS_SOURCE)/rtl $(HS_SOURCE)/model $(HS_SOURCE)/tb $(TB_PLAN_DIR)/bad/
+	@patch -s -p1 -d $(TB_PLAN_DIR)/bad < $(TB_PLAN_BAD_CASE)/plan_late.patch
 	@for period in 0.813802 0.941176; do \
-	    $(call tb_patch_run,bad,bad-boundaries-$$period,+test=boundaries +period_ns=$$period); \
-	    grep -m 1 "^ERROR" $(TB_PATCH_DIR)/runs/bad-boundaries-$$period.log; \
-	    grep -q -F "$$(cat $(TB_PATCH_BAD_CASE)/expected.txt)" $(TB_PATCH_DIR)/runs/bad-boundaries-$$period.log \
+	    $(call tb_plan_run,bad,bad-boundaries-$$period,+test=boundaries +period_ns=$$period); \
+	    grep -m 1 "^ERROR" $(TB_PLAN_DIR)/runs/bad-boundaries-$$period.log; \
+	    grep -q -F "$$(cat $(TB_PLAN_BAD_CASE)/expected.txt)" $(TB_PLAN_DIR)/runs/bad-boundaries-$$period.log \
 	        || { echo "the plan check did not stop the boundaries run at $$period ns"; exit 1; }; \
 	done

@@ -1,3 +1,8 @@
+The corrected plan of the testbench (Design Review, rows 38, 40 and 41). It is
+part of tb/ from commit 048d67d on, so make no longer applies it; it stays
+here as the record of that change. Its md5 before this header was
+adee4e440a3ede0b6ceff72c98e7669c.
+
 diff -ruN a/tb/bcc_bench_pkg.sv b/tb/bcc_bench_pkg.sv
 --- a/tb/bcc_bench_pkg.sv
 +++ b/tb/bcc_bench_pkg.sv
