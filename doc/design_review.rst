@@ -65,9 +65,10 @@ runs were made for it. The sample FIFO's fill, the delayed strobe's window of th
 Interface Specification, section 3.3, and the sweep waits hold at both
 ratios: the largest fill seen was
 6 of 8 words, every in-burst strobe opened within the read side's wait, and
-the counts of the boundaries run were met in every run. The proposed fix of
-rows 38, 40 and 41 is a patch on the locked testbench,
-``eco/testbench_3_0.patch``, which changes its planning only (record r21).
+the counts of the boundaries run were met in every run. The fix of rows 38,
+40 and 41, ``eco/testbench_3_0.patch``, changes the testbench's planning only
+(record r21). It is part of the locked testbench and of tb/ from commit
+048d67d on, and rows 42 to 44 stay open.
 
 The results are listed below. A cover names a testbench run (+test=NAME), a
 sign-off check or a project script. Covers marked planned do not exist yet.
@@ -459,16 +460,15 @@ sign-off check or a project script. Covers marked planned do not exist yet.
      - The plan review found that at 0.813802 ns the run fails at every
        adc phase, because one of its two sweeps always falls on an adc edge
        followed by three core edges, and at 0.941176 ns at 298 of 2,001
-       phases. The proposed testbench patch places the sweep five edges
+       phases. The testbench patch places the sweep five edges
        ahead of the pop of the data symbol's last vector, as the waiting
        run already places its sweep, and keeps its successor 6 + n edges
        later, so the successor opens 1 + n edges after that pop at any
        period and phase. The plan check, the entries, the registers and
-       every count are unchanged. The locked testbench stays as it is until
-       the patch is taken into it, so the run stays a listed miss of release
-       3.0.
-     - Sign-off bench at 0.813802 ns (fails); make testbench-patch and
-       testbench-patch-bad; scratch sign-off with the patch (r21)
+       every count are unchanged. Fixed in the testbench from commit
+       048d67d on.
+     - Sign-off bench at 0.813802 ns; make testbench-plan and
+       testbench-plan-bad
    * - 39
      - Section 3.3 of the Interface Specification lets a delayed strobe
        come up to 8 cycles after its symbol's first vector, but the read
@@ -500,8 +500,9 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        and with row 38 fixed alone seeds 538, 1185 and 2042 fail on port
        values.
      - High
-     - The proposed testbench patch finds that edge on the simulator's
-       1 ps grid. No comparison changes.
+     - The testbench patch finds that edge on the simulator's 1 ps grid.
+       No comparison changes. Fixed in the testbench from commit 048d67d
+       on.
      - All 12 runs at the 9 seeds whose adc edges fall in a core edge's
        1 ps step, at 0.813802 ns (r21)
    * - 41
@@ -514,9 +515,9 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        from the one expected)", as do 4 of 72 phases at 0.941176 ns, 1 of 51
        at 0.9 ns and 3 of 51 at 1.0 ns, and none at 0.813802 ns.
      - High
-     - The proposed testbench patch marks the same window of samples as
-       loose when rst_adc_n rises, as release 1.0 did. The window and every
-       comparison stay as they are.
+     - The testbench patch marks the same window of samples as loose when
+       rst_adc_n rises, as release 1.0 did. The window and every comparison
+       stay as they are. Fixed in the testbench from commit 048d67d on.
      - +test=reset_adc over 200 seeds at three periods (r21)
    * - 42
      - The reset_adc run writes its first clear 6 core cycles after the fall
@@ -528,9 +529,9 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        handshake each time, so the clear during the hold is still tested,
        but the case that the comment names is not.
      - Low
-     - None in the proposed patch. The wait is in the test change of
-       release 1.1, which applies on top of the locked testbench, so it can
-       only be changed there.
+     - Open. The testbench patch does not change it: the wait is in the
+       test change of release 1.1, which applies on top of the locked
+       testbench, so it can only be changed there.
      - None
    * - 43
      - The plan counts a boundary error for a late strobe only when it is
@@ -539,7 +540,7 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        period spans three core edges. The only late strobe in the testbench
        is 40 cycles late, which times out at every phase and period.
      - Low
-     - None. No run plans a strobe 4 to 12 cycles late.
+     - Open. No run plans a strobe 4 to 12 cycles late.
      - None
    * - 44
      - The reset_core run fails an access accepted before the fall of the
@@ -549,12 +550,12 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        delay then holds the response past that bound. Seed 668 at 0.813802
        ns (adc phase 1.900 ns) and seed 2384 at 0.941176 ns (0.950 ns) fail
        with "access to 1320 open across the core reset answered OKAY", with
-       the locked testbench and with the proposed patch. In seed 2384 the
+       the testbench before and after the patch. In seed 2384 the
        write was accepted at edge 12891, the reset pin fell at 12892,
        BVALID rose with OKAY at 12895 and the handshake came at 12903.
      - High
-     - None in the proposed patch. The bound is the check's own and counts
-       from the handshake, not from BVALID, so the fix is a change to the
-       check, which is left to the keeper of the testbench. The runs of
-       the sign-off (seed 1) pass.
-     - Listed miss of make testbench-patch (seed 2384 at 0.941176 ns)
+     - Open. The testbench patch does not change it. The bound is the
+       check's own and counts from the handshake, not from BVALID, so the
+       fix is a change to the check, which is left to the keeper of the
+       testbench. The runs of the sign-off (seed 1) pass.
+     - Listed miss of make testbench-plan (seed 2384 at 0.941176 ns)
