@@ -367,6 +367,7 @@ lef-pins-bad: $(VIEWS_DIR)/bcc.lef $(VIEWS_BASE_LEF)
 # ------------------------------------------------------------------------------
 
 MODEL_SLACK = $(VIEWS_WORK)/model_slack.txt
+MODEL_PORTS = $(VIEWS_WORK)/model_ports.txt
 SLACK_PARTS = $(abspath $(VIEWS_WORK))/slack
 SLACK_ROW   = "%-6s %-6s %-11s %9s %9s %7s %9s %9s %7s\n"
 
@@ -381,11 +382,12 @@ model-slack: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	rm -rf $(SLACK_PARTS) && mkdir -p $(SLACK_PARTS) $(VIEWS_LOGS)
 	printf $(SLACK_ROW) mode corner group setup model diff hold model diff > $(MODEL_SLACK)
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
-	    $(call model_slack,$$mode,$$corner,routed); \
-	    $(call model_slack,$$mode,$$corner,model); \
+	    $(call model_slack,$${mode},$${corner},routed); \
+	    $(call model_slack,$${mode},$${corner},model); \
 	    cat $(SLACK_PARTS)/$${mode}_$${corner}.rows >> $(MODEL_SLACK) || exit 1; \
 	done; done
-	cat $(MODEL_SLACK)
+	python3 scripts/model_ports.py $(SLACK_PARTS) "$(VIEWS_MODES)" "$(VIEWS_CORNERS)" > $(MODEL_PORTS)
+	cat $(MODEL_SLACK) $(MODEL_PORTS)
 
 # ------------------------------------------------------------------------------
 # Failing paths by class

@@ -97,6 +97,17 @@ proc worst {ports side} {
     format "%.1f" $worst
 }
 
+proc port_slack {port side} {
+    set slack [get_property $port slack_$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        return "-"
+    }
+    format "%.1f" $slack
+}
+
+# Every port's slack goes to a part of its own, so that the differences can
+# be traced to the ports and their arcs
+set port_part [open [file join $parts ${mode}_${corner}_${view}_ports.txt] w]
 set slacks {}
 foreach {group direction patterns} $groups($mode) {
     set ports [get_ports -quiet -filter "direction == [expr {$direction eq "in" ? "input" : "output"}]" $patterns]
@@ -104,7 +115,11 @@ foreach {group direction patterns} $groups($mode) {
         error "no $direction ports match $patterns"
     }
     dict set slacks $group [list [worst $ports max] [worst $ports min]]
+    foreach port $ports {
+        puts $port_part "$group [get_name $port] [port_slack $port max] [port_slack $port min]"
+    }
 }
+close $port_part
 
 # ------------------------------------------------------------------------------
 # Parts and table rows
