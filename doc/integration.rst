@@ -37,10 +37,10 @@ layout names the sign-off run that gave it, and the run records are in
    Timing corners      SS (0.63 V, 100 C) with 5% OCV, hold also at FF
    Worst slack         +8.7 ps setup at SS, +3.1 ps hold at FF (release 2.0, sign-off
                        run 9); +8.1 ps and +6.1 ps at 813.8 ps (release 3.0,
-                       sign-off run 10)
-   Power               50.5 mW (release 2.0) and 51.6 mW (release 3.0), typical
-                       corner, sustained workload, SRAMs included, budget 55.0 mW
-                       in both grades
+                       sign-off run 11)
+   Power               50.46 mW (release 2.0, sign-off run 9) and 51.58 mW (release
+                       3.0, sign-off run 11), typical corner, sustained workload,
+                       SRAMs included, budget 55.0 mW in both grades
    ==================  ============================================================
 
 1.1 Releases
@@ -63,19 +63,22 @@ function is release 2.0's but for the ID, and it plugs into release 2.0's
 socket, with the same outline, pins, pin order and abstract pins and the 13
 macros at full size, so a chip floorplan made for release 2.0 takes it as it
 is. It is a new base layout from its own synthesis at 813.8 ps, with release
-2.0's macro places and spare cells placed as in release 2.0. Its clock gates,
-tree buffers and branch delay stages are SLVT, so that the east outputs meet
-both their setup and their hold bound at the shorter period (Design Plan,
-section 15).
+2.0's macro places and spare cells placed as in release 2.0. The gate, tree
+buffers and delay stages of its seq clock branch are SLVT, so that the east
+outputs meet both their setup and their hold bound at the shorter period
+(Design Plan, section 15).
 
 Radio units whose PLL runs at 1.0625 GHz take release 2.0, and those whose
 PLL runs at 1.2288 GHz take release 3.0. Both plug into the same socket, and
 software tells them apart by the ID register (Interface Specification,
 section 7.2). Release 2.0 is signed off with the configuration bcc_lp
-(``signoff/bcc_lp.toml``) and release 3.0 with bcc_hs
-(``signoff/bcc_hs.toml``, with its limits in ``signoff/bcc_hs.limits.toml``).
-``make signoff`` builds and signs off release 3.0, and ``make signoff-2.0``
-release 2.0.
+(``signoff/bcc_lp.toml``) by sign-off run 9, and release 3.0 with bcc_hs
+(``signoff/bcc_hs.toml``, with its limits in ``signoff/bcc_hs.limits.toml``)
+by sign-off run 11. ``make signoff`` builds and signs off release 3.0, and
+``make signoff-2.0`` release 2.0. Sign-off run 11 ran ``make signoff`` on a
+clean checkout of commit 74a6162 and ended in SIGNOFF PASS bcc_hs with 29
+checks passed. Its layout is byte for byte that of sign-off run 10 (final
+DEF md5 a413ad61), and its figures equal run 10's.
 
 .. table:: Releases
 
@@ -175,31 +178,116 @@ comes 250 ps after the core_clk edge at the block's pin.
 2.3 Clock tree
 --------------
 
-The block's clock trees were measured on the layout of sign-off run 9
-(release 2.0), with the results listed below. The timing models of section 7
-include them. Each SRAM is clocked through a gate of its own beside its clock
-pin, and the SRAM branch is balanced at the macro pins, so the macros are
-clocked with the registers. The multipliers' register stages sit behind five
-gates below the comb region's gate, whose trees are built first. Release
-3.0's tree is held to the same limits, with the seq branch's gate, tree and
-delay stages in SLVT: insertion at most 323.6 ps at SS and skew at most 44.6
-ps (``runs/trunk_report_3_0.txt``).
+Each SRAM is clocked through a gate of its own beside its clock pin, and the
+SRAM branch is balanced at the macro pins, so the macros are clocked with the
+registers. The multipliers' register stages sit behind five gates below the
+comb region's gate, whose trees are built first. Release 3.0's tree is held
+to the same limits as release 2.0's, with the seq branch's gate, tree and
+delay stages in SLVT. The trees were measured on the layout of sign-off run
+9 for release 2.0 and on that of sign-off run 11 for release 3.0, each in
+the trunk report of its run (``runs/trunk_report.txt`` and
+``runs/trunk_report_3_0.txt``). The timing models of section 7 include
+them. The main figures are listed below.
 
 .. table:: Clock tree
 
-   ===================================  ==============================  ======
-   Figure                               Sign-off run 9                  Limit
-   ===================================  ==============================  ======
-   core_clk insertion delay, SS         267.2 to 295.2 ps               350 ps
-   core_clk insertion delay, FF         153.9 to 174.0 ps               350 ps
-   SRAM clock pins, SS                  271.5 to 279.8 ps               350 ps
-   Largest insertion delay, any clock   295.8 ps (adc_clk, SS)          350 ps
-   core_clk skew                        28.0 ps at SS, 20.1 ps at FF    80 ps
-   adc_clk skew, SS                     16.9 ps                         80 ps
-   scan_clk skew in shift               28.6 ps at SS, 23.2 ps at FF    80 ps
-   Clock gates                          24 (5 regions, FIFO storage,    at least 5
+   ===================================  ============================  ============================  ============
+   Figure                               Release 2.0, sign-off run 9   Release 3.0, sign-off run 11  Limit
+   ===================================  ============================  ============================  ============
+   core_clk insertion delay, SS         267.2 to 295.2 ps             295.3 to 323.6 ps             350 ps
+   core_clk insertion delay, FF         153.9 to 174.0 ps             171.4 to 215.0 ps             350 ps
+   SRAM clock pins, SS                  271.5 to 279.8 ps             301.4 to 310.0 ps             350 ps
+   Largest insertion delay, any clock   295.8 ps (adc_clk, SS)        323.6 ps (core_clk, SS)       350 ps
+   core_clk skew                        28.0 ps at SS, 20.1 ps at FF  28.3 ps at SS, 43.5 ps at FF  80 ps
+   adc_clk skew, SS                     16.9 ps                       17.5 ps                       80 ps
+   scan_clk skew in shift               28.6 ps at SS, 23.2 ps at FF  28.3 ps at SS, 44.6 ps at FF  80 ps
+   Clock gates                          24 (5 regions, FIFO storage,  24, as in release 2.0         at least 5
                                         13 SRAMs, 5 in the combiner)
-   ===================================  ==============================  ======
+   Gated core_clk flops                 9,109 of 9,752 (93.4%)        9,109 of 9,752 (93.4%)        at least 75%
+   ===================================  ============================  ============================  ============
+
+The insertion delay of each branch at SS is listed below in ps, as the
+earliest and the latest arrival at its sinks and the skew between them. The
+branches comb, meas, search, seq and table are the five gated regions of
+core_clk, free holds its ungated registers, sram the 13 SRAM clock pins and
+adc_storage the gated FIFO storage. The scan_clk row is measured in shift
+mode, where every other branch reads as in func mode.
+
+.. table:: Insertion delay and skew of each branch at SS
+
+   ================  ======  ======  ======  ======  ======  ======  ======
+   Branch            Sinks   Min,    Max,    Skew,   Min,    Max,    Skew,
+                             run 9   run 9   run 9   run 11  run 11  run 11
+   ================  ======  ======  ======  ======  ======  ======  ======
+   comb              1,586   268.0   281.7   13.7    295.5   308.1   12.6
+   meas              1,110   271.8   277.2   5.5     295.3   301.4   6.0
+   search            4,888   276.9   286.0   9.1     315.7   323.6   7.8
+   seq               545     267.2   273.2   6.0     306.0   314.7   8.8
+   table             980     270.4   275.1   4.7     308.5   316.0   7.5
+   free              643     291.5   295.2   3.7     314.7   320.6   6.0
+   sram              13      271.5   279.8   8.3     301.4   310.0   8.6
+   core_clk          9,765   267.2   295.2   28.0    295.3   323.6   28.3
+   cfg_clk           87      286.7   291.0   4.3     311.1   321.3   10.3
+   adc_free          57      278.9   280.1   1.1     305.7   306.9   1.2
+   adc_storage       1,024   293.0   295.8   2.8     320.5   323.2   2.7
+   adc_clk           1,081   278.9   295.8   16.9    305.7   323.2   17.5
+   scan_clk, shift   10,933  267.2   295.8   28.6    295.3   323.6   28.3
+   ================  ======  ======  ======  ======  ======  ======  ======
+
+The same figures at FF are listed below. Release 3.0's seq branch, whose
+cells are SLVT, is the latest branch at FF but not at SS, so core_clk's
+skew at FF grows to 43.5 ps in that release.
+
+.. table:: Insertion delay and skew of each branch at FF
+
+   ================  ======  ======  ======  ======  ======  ======  ======
+   Branch            Sinks   Min,    Max,    Skew,   Min,    Max,    Skew,
+                             run 9   run 9   run 9   run 11  run 11  run 11
+   ================  ======  ======  ======  ======  ======  ======  ======
+   comb              1,586   155.4   171.5   16.1    179.2   195.7   16.5
+   meas              1,110   162.7   167.8   5.1     177.7   182.2   4.5
+   search            4,888   160.4   169.8   9.3     181.9   190.4   8.5
+   seq               545     159.5   162.9   3.4     207.2   215.0   7.8
+   table             980     153.9   159.2   5.3     176.0   182.9   6.9
+   free              643     169.3   174.0   4.7     172.6   181.9   9.3
+   sram              13      154.2   163.1   8.9     171.4   180.1   8.7
+   core_clk          9,765   153.9   174.0   20.1    171.4   215.0   43.5
+   cfg_clk           87      160.1   163.5   3.5     174.7   182.2   7.5
+   adc_free          57      150.8   154.7   3.8     170.4   172.2   1.8
+   adc_storage       1,024   156.5   159.5   2.9     171.7   175.2   3.5
+   adc_clk           1,081   150.8   159.5   8.6     170.4   175.2   4.8
+   scan_clk, shift   10,933  150.8   174.0   23.2    170.4   215.0   44.6
+   ================  ======  ======  ======  ======  ======  ======  ======
+
+The setup slack of each regional gate's enable in func mode is listed below
+in ps. In shift mode scan_en holds every gate open, so no enable is timed.
+
+.. table:: Enable slack of the regional gates
+
+   ======  =========  =========  ==========  ==========
+   Region  SS, run 9  FF, run 9  SS, run 11  FF, run 11
+   ======  =========  =========  ==========  ==========
+   comb    210.0      523.2      154.2       440.7
+   meas    223.8      544.5      194.7       464.1
+   search  181.3      511.2      205.4       462.6
+   seq     231.8      537.1      172.9       438.7
+   table   228.3      535.9      203.4       461.6
+   ======  =========  =========  ==========  ==========
+
+The SRAM gates are listed below in ps, as the range over the 13 gates in
+func mode. The offset is the arrival at the SRAM clock pin less the mean
+core_clk arrival, and may be at most 80 ps either way. The tightest enable
+is u_sequencer/u_codebook_1's at SS in both releases.
+
+.. table:: SRAM clock gates, range over the 13 gates
+
+   ===================================  ==============  ==============  ==============  ==============
+   Figure                               SS, run 9       FF, run 9       SS, run 11      FF, run 11
+   ===================================  ==============  ==============  ==============  ==============
+   Arrival at the SRAM clock pin        271.5 to 279.8  154.2 to 163.1  301.4 to 310.0  171.4 to 180.1
+   Offset from the core_clk mean        -7.6 to +0.7    -10.6 to -1.7   -11.4 to -2.7   -14.4 to -5.7
+   Enable slack                         177.5 to 378.9  542.2 to 641.5  78.7 to 190.2   434.1 to 484.1
+   ===================================  ==============  ==============  ==============  ==============
 
 2.4 Resets
 ----------
@@ -422,27 +510,45 @@ to the block's straps is listed below.
    ====  ===============  =======================  =======================
 
 These are release 2.0's figures. Release 3.0, with the same feed and SRAM
-power, reads 1.19% on its worst rail (sign-off run 10).
+power, reads 1.19% (8.3 mV) on its worst rail (sign-off run 11), so at least
+1.81% (12.7 mV) is left for the chip's grid on either rail in both grades.
 
 4.4 Power
 ---------
 
-Release 2.0 draws 50.5 mW at the typical corner in the sustained workload,
-with each SRAM taken as 3 mW (sign-off run 9), against 88.7 mW for releases
-1.0 to 1.2. Of it, 39.0 mW is the 3 mW per SRAM, 1.7 mW the SRAMs' Liberty
-power (almost all leakage, since each SRAM is clocked only when accessed)
-and 9.7 mW the standard cells. A radio unit with two blocks of release 2.0
-draws about 101 mW. In a downlink slot the uplink regions are gated, and the
-standard-cell power is 15.6% of that at full uplink load (2.093 mW against
-13.406 mW, trunk report of sign-off run 9). ``runs/power_breakdown.txt``
-gives the parts of both releases.
+The power of each grade at the typical corner in the sustained workload is
+listed below, with each SRAM taken as 3 mW. The budget is 55.0 mW for a
+block in both grades. In a downlink slot the uplink regions are gated, and
+the standard-cell power may then be at most 18.0% of that at full uplink
+load. Releases 1.0 to 1.2 drew 88.7 mW.
 
-The budget of the sustained workload is 55.0 mW for a block in both grades,
-and the standard-cell power of a downlink slot may be at most 18% of that at
-full uplink load. Release 3.0 draws 51.6 mW (sign-off run 10), and its
-downlink slot 17.9% of full load (2.559 mW against 14.300 mW at 1.2288 GHz),
-close to the limit (run record r18). ``runs/power_breakdown_3_0.txt`` gives
-the parts of releases 2.0 and 3.0.
+.. table:: Power in the sustained workload, typical corner
+
+   ===============================  =====================  =====================  =======
+   Figure                           Release 2.0,           Release 3.0,           Budget
+                                    sign-off run 9         sign-off run 11
+   ===============================  =====================  =====================  =======
+   Block                            50.46 mW               51.58 mW               55.0 mW
+   SRAMs at 3 mW each               39.0 mW                39.0 mW
+   SRAMs, Liberty power             1.7 mW                 1.7 mW
+   Standard cells                   9.7 mW                 10.9 mW
+   Standard cells, downlink slot    2.093 mW, 15.6% of     2.559 mW, 17.9% of     18.0%
+                                    13.406 mW at load      14.300 mW at load
+   Two blocks of a radio unit       about 101 mW           about 103 mW
+   ===============================  =====================  =====================  =======
+
+The SRAMs' Liberty power is almost all leakage, since each SRAM is clocked
+only when accessed. Release 3.0's standard cells draw 1.1 mW more than
+release 2.0's, mostly in the combiner (5.24 mW against 4.86 mW) and in the
+top level's tree and repair cells (3.36 mW against 2.86 mW). Of the clock
+branches, the ungated part of core_clk rises most (1.63 mW against 1.30 mW).
+Release 3.0's downlink slot is 0.1 points below the limit. The downlink
+figures are those of the trunk report of sign-off run 9 and of ``make
+idle-power`` in sign-off run 11, which ran the workload at 813.8 ps.
+``runs/power_breakdown.txt`` gives the parts of releases 1.2 and 2.0, and
+``runs/power_breakdown_3_0.txt`` those of releases 2.0 and 3.0. The latter's
+release 3.0 column comes from the power run of sign-off run 10, on the
+layout that run 11 repeated byte for byte.
 
 5. Scan
 =======
@@ -575,62 +681,113 @@ chip's constraints must put the block's instance path in front of them.
 7.5 Model accuracy
 ------------------
 
-Each timing model of release 1.2 was compared with its routed block (the
-layout of sign-off run 8) by ``make model-slack FLOW_VARIANT=metal``, one mode
-and corner a session. Release 2.0's models were built and read back by
-sign-off run 9's view check, but not compared with its routed block in this
-way, so the figures below are release 1.2's. The routed block was
-read with the SPEF of that corner, and the model as the one cell of a
-wrapper with the block's ports, both with the same mode constraints,
-driving cells and loads. The models have no clock tree on which a reference
-register can be named, so in both views the port budgets count from the
-clock at the port and not from the mean tree arrival. The slacks below are
-therefore lower than sign-off's by about the tree's insertion delay, and
-inputs with a minimum delay of 0 show negative hold. Only the difference
-between the two views is meant.
+Each timing model of release 3.0 was compared with its routed block, on the
+layout and views of sign-off run 11, by ``make model-slack FLOW_VARIANT=hs
+SPEED_GRADE=hs``, one mode and corner a session. The routed block was read
+with the SPEF of that corner, and the model as the one cell of a wrapper
+with the block's ports, both with the same mode constraints, driving cells
+and loads. The models have no clock tree on which a reference register can
+be named, so in both views the port budgets count from the clock at the
+port and not from the mean tree arrival. The slacks below are therefore
+lower than sign-off's by about the tree's insertion delay, and inputs with a
+minimum delay of 0 show negative hold. Only the difference between the two
+views is meant.
+
+Release 2.0's models were built and read back by sign-off run 9's view
+check, but not compared with its routed block in this way. Release 1.2's
+models, compared on the layout of sign-off run 8, agreed within 1 ps on
+every output and within 4.1 ps on every functional input. That comparison
+is superseded by release 3.0's.
 
 The worst slack of each port group is listed below in ps, with the model's
-difference from the routed block. In shift mode the functional port groups
-differ by the same amounts as in func mode.
+slack less the routed block's, so that a positive difference is
+optimistic. In shift mode the port groups that func mode also compares
+differ by the same amounts as in func mode, so only the scan ports are
+listed for it.
 
-.. table:: Port slack of the timing models against the routed block
+.. table:: Port slack of release 3.0's timing models against the routed block
 
    =====  ======  ==========  =======  =======  =====  =======  =======  =====
    Mode   Corner  Group         Setup    Model   Diff     Hold    Model   Diff
    =====  ======  ==========  =======  =======  =====  =======  =======  =====
-   func   SS      rx_data       813.2    813.0   -0.2   -229.7   -229.4   +0.3
-   func   SS      sym_strobe    363.5    362.9   -0.6   -187.7   -187.1   +0.6
-   func   SS      ser_status     36.8     36.9   +0.1     45.4     45.2   -0.2
-   func   SS      s_axi_in      746.4    746.3   -0.1   -246.8   -242.7   +4.1
-   func   SS      s_axi_out     406.6    406.2   -0.4    424.3    424.0   -0.3
-   func   SS      cw_data         3.1      2.8   -0.3    186.5    186.1   -0.4
-   func   SS      layer         -86.1    -86.8   -0.7    406.7    406.6   -0.1
-   func   FF      rx_data       911.2    911.0   -0.2   -136.8   -136.6   +0.2
-   func   FF      sym_strobe    454.9    454.3   -0.6   -126.0   -125.1   +0.9
-   func   FF      ser_status     78.7     78.8   +0.1    108.9    108.8   -0.1
-   func   FF      s_axi_in      891.9    891.9   +0.0   -148.2   -144.6   +3.6
-   func   FF      s_axi_out     691.4    691.2   -0.2    230.1    229.9   -0.2
-   func   FF      cw_data       232.7    232.3   -0.4      3.4      3.3   -0.1
-   func   FF      layer         190.7    190.4   -0.3    212.4    212.4   +0.0
-   func   TT      rx_data       876.3    876.1   -0.2   -170.8   -170.5   +0.3
-   func   TT      sym_strobe    426.2    425.6   -0.6   -148.1   -147.2   +0.9
-   func   TT      ser_status     69.1     69.1   +0.0     86.3     86.2   -0.1
-   func   TT      s_axi_in      838.5    838.5   +0.0   -185.6   -181.8   +3.8
-   func   TT      s_axi_out     587.9    587.7   -0.2    301.5    301.3   -0.2
-   func   TT      cw_data       149.8    149.6   -0.2     69.5     69.6   +0.1
-   func   TT      layer          90.6     90.2   -0.4    282.4    282.5   +0.1
-   shift  SS      scan_in      4969.4   4957.8  -11.6   -243.8   -240.9   +2.9
-   shift  SS      scan_out     4387.1   4386.8   -0.3    416.8    416.7   -0.1
-   shift  FF      scan_in      4981.3   4974.2   -7.1   -143.4   -140.5   +2.9
-   shift  FF      scan_out     4628.0   4627.8   -0.2    219.8    219.8   +0.0
-   shift  TT      scan_in      4976.2   4966.4   -9.8   -178.1   -175.2   +2.9
-   shift  TT      scan_out     4541.1   4540.9   -0.2    291.7    291.6   -0.1
+   func   SS      rx_data       906.1    905.8   -0.3   -264.1   -264.3   -0.2
+   func   SS      sym_strobe    403.9    403.9   +0.0   -219.2   -219.2   +0.0
+   func   SS      ser_status     15.2     15.3   +0.1     36.1     37.1   +1.0
+   func   SS      s_axi_in      720.8    720.9   +0.1   -244.4   -244.2   +0.2
+   func   SS      s_axi_out     205.5    205.0   -0.5    443.0    442.7   -0.3
+   func   SS      cw_data         8.0      7.4   -0.6    145.9    146.0   +0.1
+   func   SS      layer        -117.0   -117.3   -0.3    410.3    410.0   -0.3
+   func   FF      rx_data       942.4    942.1   -0.3   -150.1   -150.2   -0.1
+   func   FF      sym_strobe    422.7    422.6   -0.1   -123.5   -123.6   -0.1
+   func   FF      ser_status     34.3     30.4   -3.9    113.4    114.5   +1.1
+   func   FF      s_axi_in      806.9    806.9   +0.0   -150.5   -150.4   +0.1
+   func   FF      s_axi_out     528.6    528.3   -0.3    232.4    232.4   +0.0
+   func   FF      cw_data       188.6    188.2   -0.4      6.7      6.5   -0.2
+   func   FF      layer         126.7    126.5   -0.2    227.2    227.1   -0.1
+   func   TT      rx_data       931.5    931.2   -0.3   -192.9   -193.0   -0.1
+   func   TT      sym_strobe    417.7    417.7   +0.0   -155.7   -155.8   -0.1
+   func   TT      ser_status     28.4     28.1   -0.3     84.0     85.1   +1.1
+   func   TT      s_axi_in      777.2    777.2   +0.0   -187.1   -186.9   +0.2
+   func   TT      s_axi_out     411.8    411.5   -0.3    310.1    310.0   -0.1
+   func   TT      cw_data       125.5    125.0   -0.5     55.1     55.2   +0.1
+   func   TT      layer          39.3     39.1   -0.2    293.3    293.3   +0.0
+   shift  SS      scan_in      5010.6   5005.5   -5.1   -273.1   -269.4   +3.7
+   shift  SS      scan_out     4230.3   4229.8   -0.5    442.0    441.9   -0.1
+   shift  FF      scan_in      5001.0   4996.5   -4.5   -163.7   -160.3   +3.4
+   shift  FF      scan_out     4595.8   4595.5   -0.3    231.9    231.8   -0.1
+   shift  TT      scan_in      5004.9   4999.5   -5.4   -202.6   -199.1   +3.5
+   shift  TT      scan_out     4464.6   4464.2   -0.4    308.4    308.3   -0.1
    =====  ======  ==========  =======  =======  =====  =======  =======  =====
 
-The models agree with the routed block within 1 ps on every output and
-within 4.1 ps on every functional input. The scan inputs read up to 11.6 ps
-of setup slack less in the model, which errs on the safe side. The models are
-estimates in the following respects:
+Every group agrees within 0.6 ps but ser_status, which reads up to 3.9 ps
+pessimistic for setup and 1.1 ps optimistic for hold, and scan_in, which
+reads up to 5.4 ps pessimistic for setup and 3.7 ps optimistic for hold. A
+group's row compares the worst port of each view and can hide a larger
+difference at a single port, so ``make model-slack`` also compares every
+port. The port at which the model reads most optimistic and most
+pessimistic is listed below for each mode, corner and check, with its
+difference in ps.
+
+.. table:: Largest differences at single ports, release 3.0's models
+
+   =====  ======  =====  ================  =====  ================  =====
+   Mode   Corner  Check  Most optimistic    Diff  Most pessimistic   Diff
+   =====  ======  =====  ================  =====  ================  =====
+   func   SS      Setup  s_axi_rdata[13]    +0.4  s_axi_rready       -5.4
+   func   SS      Hold   ser_status[0]      +5.2  cw_data[432]       -0.6
+   func   FF      Setup  rx_data[9]         +0.1  ser_status[0]      -4.7
+   func   FF      Hold   ser_status[0]      +4.3  cw_data[176]       -0.4
+   func   TT      Setup  s_axi_rdata[29]    +0.2  ser_status[0]      -6.1
+   func   TT      Hold   ser_status[0]      +5.5  s_axi_awready      -0.4
+   shift  SS      Setup  s_axi_rdata[13]    +0.5  scan_in[6]        -10.8
+   shift  SS      Hold   scan_in[6]         +9.5  cw_data[432]       -0.6
+   shift  FF      Setup  scan_in[7]         +0.1  scan_in[6]         -6.8
+   shift  FF      Hold   scan_in[6]         +6.0  cw_data[188]       -0.4
+   shift  TT      Setup  s_axi_rdata[29]    +0.2  scan_in[6]         -8.5
+   shift  TT      Hold   scan_in[6]         +7.7  s_axi_awready      -0.4
+   =====  ======  =====  ================  =====  ================  =====
+
+Two ports stand out, scan_in[6] in shift mode and ser_status[0] in func
+mode, whose hold reads up to 9.5 ps and 5.5 ps optimistic in the model and
+whose setup reads pessimistic by about as much. Every other port reads
+within 4.8 ps optimistic and within 5.4 ps pessimistic (setup on
+s_axi_rready at SS and on scan_in[9] at TT).
+
+Path reports of both views at SS in shift mode trace the two ports to the
+wire inside the block from the port to its first cell. scan_in[6] has
+20.7 fF at the port, on a long wire to a slew buffer, and ser_status[0] has
+15.4 fF, on a long wire to the first of its hold buffers. The model gives
+that wire as lumped pin capacitance, so the driving cell at the port sees
+the whole capacitance without the wire's resistance to shield it, and its
+delay is longer than with the block's RC net (30.8 ps against 19.2 ps on
+scan_in[6], 24.0 ps against 19.1 ps on ser_status[0]). The later arrival
+makes hold read optimistic and setup pessimistic by about that amount, and
+the model's tables cannot give it back because they start at the pin. A
+Liberty pin has a single capacitance, so the models are left as they are.
+The chip must time hold on scan_in[6] and ser_status[0] flat, with bcc.v and
+the block's SPEF, or keep 10 ps of hold margin on these two ports.
+
+Release 3.0's models are estimates in the following respects:
 
 - The SRAM views are typical only. Each fakeram Liberty file has one
   operating condition (0.70 V, 25 C), and the same file serves every corner,
@@ -644,6 +801,9 @@ estimates in the following respects:
   is modelled as a clock of its own with the same edges, so the chip must
   drive the three pins from one clock.
 - The router leaves path exceptions with -through or -to out of the models.
+- The wire from a port to its first cell is given as pin capacitance
+  without its resistance, so hold reads optimistic at a port with a long
+  wire (scan_in[6] and ser_status[0] above).
 
 8. Software notes
 =================
@@ -743,23 +903,35 @@ The items below are not met or not checked in full.
   250 ps source latency of ser_vclk, and so fails two budgets that the whole
   sign-off passes. The whole run's timing checks stand in for them.
 - The DRC deck of the sign-off command ran on a sample of the die's windows,
-  drawn by seed, and did not judge 75,401 markers in rules that stock blocks
-  also break (sign-off run 9).
+  drawn by seed, and did not judge 75,401 markers of release 2.0 (sign-off
+  run 9) and 75,769 of release 3.0 (sign-off run 11), in rules that stock
+  blocks also break.
 - In the sign-off command's RTL check, the next states of 1,120 of the
   10,934 registers, in the complex multipliers, rest on 64 random runs of
-  20,000 cycles (sign-off run 9). The project's equivalence run proves the
-  routed netlist's outputs and SRAM inputs equal to the RTL with the
-  registers left free, which covers the multipliers' function but not their
-  registers one by one.
-- Two of the 30 mutants survive the testbench (the search's settle wait, and
-  the test enable of one SRAM gate held at 1, which only costs power and
-  which the SRAM clock check catches), and two of the 20 in the control set
-  (sign-off run 9). Which mutants survive varies between runs. None changes
-  what the specification fixes at the ports and registers.
-- Hold at FF is +3.1 ps, 0.1 ps below release 1.2's, on the ser_status
-  inputs in shift mode (sign-off run 9).
+  20,000 cycles (sign-off run 9). In release 3.0 the same check leaves 1,125
+  of 34,561 compare points, in the multipliers, to random cycles (sign-off
+  run 11). The project's equivalence run proves the routed netlist's outputs
+  and SRAM inputs equal to the RTL with the registers left free, which
+  covers the multipliers' function but not their registers one by one.
+- Two of the 30 mutants survive the testbench, 4 (the search's settle wait)
+  and 13 (the test enable of one SRAM gate held at 1, which only costs power
+  and which the SRAM clock check catches), and two of the 20 in the control
+  set, 115 and 116. The same mutants survive in release 2.0 (sign-off run 9)
+  and in release 3.0 (sign-off run 11), whose testbench covers 99.78% of
+  lines and 97.73% of branches. In run 11 the sign-off command's rule also
+  set aside mutants 15 and 16, which change idle pins of the SRAMs in scan
+  mode. Which mutants survive varies between runs. None changes what the
+  specification fixes at the ports and registers.
+- Release 2.0's hold at FF is +3.1 ps, 0.1 ps below release 1.2's, on the
+  ser_status inputs in shift mode (sign-off run 9). Release 3.0's worst hold
+  is +6.1 ps (sign-off run 11).
+- Release 3.0's downlink slot draws 17.9% of the standard-cell power at full
+  load, against a limit of 18.0% (sign-off run 11, section 4.4).
 - Release 2.0's timing models were not compared with its routed block
-  (section 7.5).
+  (section 7.5). Release 3.0's were, and read hold up to 9.5 ps optimistic
+  on scan_in[6] and 5.5 ps on ser_status[0]. The chip must time hold on
+  these two ports flat, with the block's SPEF, or keep 10 ps of hold margin
+  on them.
 - A COUNTER_CLEAR with a counter at 0xFFFF and two BOUNDARY_ERRORS events at
   the clear's own edge are tested only in the unit-level bench, which drives
   the clear inputs of the units that hold the counters. The path through AXI
