@@ -167,6 +167,24 @@ of both views at SS. The model's tables start at the pin and cannot give
 it back, so the script is unchanged and the Integration Notes (section 7.5)
 list the two ports.
 
+Early tool rows
+===============
+
+The early run (``make ci-early``, sign-off 1.6d) was made again in the same
+checkout on the placed layouts of releases 3.0, 2.0 and 1.0. Each ended in
+SIGNOFF PARTIAL with the two sdc items of its pending tool rows open, as
+before:
+
+.. code-block:: text
+
+   OPEN  sdc          22 of 24 items passed, 199 s
+         fail input_delay/func: ser_status[0], ... [0, 0.529] ns as written at SS (min at most 0.25, max at least 0.779)
+         fail output_delay/func: cw_data[0], ... [0, 0.529] ns as written at SS (min at most -0.25, max at least 0.279)
+   SIGNOFF PARTIAL bcc_hs (not signed off): 4 passed; open: sdc
+
+Releases 2.0 and 1.0 read 0.612 ns against 0.862 and 0.362 ns in the
+same items.
+
 Not checked
 ===========
 
