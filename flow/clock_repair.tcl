@@ -41,10 +41,13 @@ set_case_analysis 0 [get_ports scan_en]
 # sit up to 40 ps after the mean arrival that the pins' budget counts from.
 # Four delay stages ahead of the synchronizers cover it, far inside the
 # functional bound of one core period. They are kept from repair, whose
-# setup moves would take them out again.
+# setup moves would take them out again. A layout that sets
+# SKIP_HOLD_STAGES leaves these paths, and the crossings below, to the
+# flow's hold repair in shift mode.
 set block  [ord::get_db_block]
+set hand_stages [expr {![info exists ::env(SKIP_HOLD_STAGES)]}]
 set delays {}
-foreach port {rst_core_n rst_cfg_n rst_adc_n} {
+foreach port [expr {$hand_stages ? {rst_core_n rst_cfg_n rst_adc_n} : {}}] {
     for {set stage 0} {$stage < 4} {incr stage} {
         set loads {}
         foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -56,7 +59,7 @@ foreach port {rst_core_n rst_cfg_n rst_adc_n} {
             -buffer_name ${port}_hold -net_name ${port}_hold]
     }
 }
-set_dont_touch $delays
+if {[llength $delays] > 0} { set_dont_touch $delays }
 
 # Ports that a layout names in SHIFT_HOLD_PORTS get one delay stage each in
 # the same way. In release 2.0 the ser_status registers sit on the ungated
@@ -85,7 +88,7 @@ if {[info exists ::env(SHIFT_HOLD_PORTS)]} {
 # input gets one delay stage, far inside the crossing bound of one core
 # period.
 set crossing_delays {}
-foreach sync {u_sync_to_read u_sync_drops} {
+foreach sync [expr {$hand_stages ? {u_sync_to_read u_sync_drops} : {}}] {
     foreach inst [$block getInsts] {
         if {![string match "u_sample_fifo/$sync/stage_1*" [$inst getName]]} continue
         set box [$inst getBBox]
@@ -95,7 +98,7 @@ foreach sync {u_sync_to_read u_sync_drops} {
             -buffer_name ${sync}_hold -net_name ${sync}_hold]
     }
 }
-set_dont_touch $crossing_delays
+if {[llength $crossing_delays] > 0} { set_dont_touch $crossing_delays }
 
 # ------------------------------------------------------------------------------
 # Port buffers

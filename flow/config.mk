@@ -39,9 +39,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core of 145.800 x 270.000 um inside a 1.08 um margin
+# Core of 145.800 x 270.000 um inside a 1.08 um margin. Release 4.0's core
+# is 135.648 x 245.970 um (2,512 sites by 911 rows), so that its die of
+# 137.808 x 248.130 um stays under 85% of the others' (Design Plan, section
+# 16).
+ifeq ($(FLOW_VARIANT),ar)
+export CORE_AREA = 1.080 1.080 136.728 247.050
+export DIE_AREA  = 0 0 137.808 248.130
+else
 export CORE_AREA = 1.080 1.080 146.880 271.080
 export DIE_AREA  = 0 0 147.960 272.160
+endif
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2.16
@@ -64,8 +72,8 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 
 export TNS_END_PERCENT = 100
 
-# Releases 2.0 and 3.0 are base layouts with their own spare cells
-ifneq ($(filter lp hs,$(FLOW_VARIANT)),)
+# Releases 2.0, 3.0 and 4.0 are base layouts with their own spare cells
+ifneq ($(filter lp hs ar,$(FLOW_VARIANT)),)
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_spares.tcl
 endif
 
@@ -112,6 +120,16 @@ export CLOCK_DELAY_BRANCHES    = seq
 export CLOCK_DELAY_BELOW_GATES = 1
 CLOCK_TREE_ARGS = -no_tree_balance
 export KEEP_PORT_BUFFERS       = 1
+endif
+
+# Release 4.0 repairs hold in shift mode with the flow's own repair, in a
+# session after the tree (Makefile), in place of the delay stages that the
+# other layouts place by hand ahead of the reset synchronizers and the FIFO
+# crossings. Each port's buffer sits at its pin (place_repair.tcl).
+ifeq ($(FLOW_VARIANT),ar)
+export SHIFT_SDC            = $(TOP_DIR)/constraints/bcc_shift.sdc
+export SKIP_HOLD_STAGES     = 1
+export PORT_CELLS_AT_PINS   = 1
 endif
 
 # Timing is repaired in the hook, after the SRAM clock pins are back and the

@@ -166,11 +166,24 @@ place_edge {cfg_clk adc_clk}                  west [expr {$middle_y - 3.0}] [exp
 place_edge {rst_core_n rst_cfg_n rst_adc_n}   west [expr {$middle_y + 1.0}] [expr {$middle_y + 4.0}]
 set rx_pins [port_names $block {rx_valid rx_data*}]
 place_edge [lrange $rx_pins 0 64]  west [expr {$middle_y - 55.0}] [expr {$middle_y - 5.0}]
-place_edge [lrange $rx_pins 65 end] west [expr {$middle_y + 6.0}] [expr {$middle_y + 55.0}]
+
+# Release 4.0 keeps every input pin clear of the macros, so that the cell
+# each one drives sits at the pin: the upper sample pins end below the banks
+# and the serializer status lies between the codebooks and the schedule
+# table.
+set rx_top       [expr {$middle_y + 55.0}]
+set cw_top       [expr {$die_y1 - 40.0}]
+set status_range [list [expr {$die_y1 - 38.0}] [expr {$die_y1 - 20.0}]]
+if {[info exists ::env(PORT_CELLS_AT_PINS)]} {
+    set rx_top       [expr {[lindex $row_y 1] - $::env(MACRO_ROWS_HALO_Y)}]
+    set cw_top       [expr {$high_y + $code_h}]
+    set status_range [list [expr {$cw_top + $::env(MACRO_ROWS_HALO_Y)}] [expr {$table_y - $::env(MACRO_ROWS_HALO_Y)}]]
+}
+place_edge [lrange $rx_pins 65 end] west [expr {$middle_y + 6.0}] $rx_top
 
 # East: codeword and serializer status along the codebook channel rows
-place_edge [port_names $block {cw_valid cw_data*}] east 8.0 [expr {$die_y1 - 40.0}]
-place_edge [port_names $block {ser_status*}]       east [expr {$die_y1 - 38.0}] [expr {$die_y1 - 20.0}]
+place_edge [port_names $block {cw_valid cw_data*}] east 8.0 $cw_top
+place_edge [port_names $block {ser_status*}]       east {*}$status_range
 
 # South: layer output at the middle
 place_edge [port_names $block {layer_*}] south [expr {$middle_x - 20.0}] [expr {$middle_x + 20.0}]
