@@ -70,12 +70,16 @@ REPORTS      = $(LAYOUT_HOME)/reports/asap7/bcc/$(FLOW_VARIANT)
 # The platform sets its own list, so this one goes on the command line
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 
-# Releases 2.0 and 3.0 run the whole flow again, each from its own netlist
+# Releases 2.0, 3.0 and 4.0 run the whole flow again, each from its own
+# netlist
 LP_DIR       = build/lp
 LP_SYNTH     = $(LP_DIR)/synth/bcc_synth.v
 HS_DIR       = build/hs
 HS_SYNTH     = $(HS_DIR)/synth/bcc_synth.v
-FLOW_NETLIST = $(if $(filter lp,$(FLOW_VARIANT)),$(LP_SYNTH),$(if $(filter hs,$(FLOW_VARIANT)),$(HS_SYNTH),$(SYNTH_NETLIST)))
+AR_DIR       = build/ar
+AR_SYNTH     = $(AR_DIR)/synth/bcc_synth.v
+FLOW_NETLIST = $(if $(filter lp,$(FLOW_VARIANT)),$(LP_SYNTH),$(if $(filter hs,$(FLOW_VARIANT)),$(HS_SYNTH),\
+               $(if $(filter ar,$(FLOW_VARIANT)),$(AR_SYNTH),$(SYNTH_NETLIST))))
 
 LAYOUT = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) \
@@ -88,9 +92,9 @@ space := $(subst ,, )
 
 include tools/tools.mk
 
-# The flow's own rules exist only for releases 1.0, 2.0 and 3.0, so that a
+# The flow's own rules exist only for releases 1.0, 2.0, 3.0 and 4.0, so that a
 # check run on an ECO variant can never start the flow there
-ifneq ($(filter base lp hs,$(FLOW_VARIANT)),)
+ifneq ($(filter base lp hs ar,$(FLOW_VARIANT)),)
 
 $(RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(RESULTS)
@@ -126,7 +130,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl flow/port_cells.tcl
 	$(LAYOUT) do-3_4_place_resized
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb flow/place_spares.tcl flow/spare_cells.tcl
@@ -144,11 +148,11 @@ cts:   $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
-# Release 3.0 also repairs hold in shift mode,
+# Releases 3.0 and 4.0 also repair hold in shift mode,
 # against the shift constraints, in a session of its own
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC_FUNC) flow/config.mk flow/shift_hold.tcl
 	$(LAYOUT) do-4_1_cts do-4_cts
-	$(if $(filter hs,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold)
+	$(if $(filter hs ar,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold)
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	$(LAYOUT) do-5_1_grt
@@ -460,9 +464,10 @@ place-review: place-timing $(RESULTS)/3_place.def
 # ------------------------------------------------------------------------------
 
 # Utilization of core area by cells, taps and macros, and height over width
-# of core and die
-START_UTIL     ?= 0.520 0.540
-PLACED_UTIL    ?= 0.530 0.560
+# of core and die. Release 4.0's smaller core has its own bands (Design
+# Plan, section 16.2).
+START_UTIL     ?= $(if $(filter ar,$(FLOW_VARIANT)),0.615 0.635,0.520 0.540)
+PLACED_UTIL    ?= $(if $(filter ar,$(FLOW_VARIANT)),0.625 0.655,0.530 0.560)
 OUTLINE_ASPECT ?= 1.80 2.20
 BAD_CASE        = tests/cases/floorplan_macro_mx
 UTIL_BAD_CASE   = tests/cases/floorplan_core_wide
@@ -472,7 +477,7 @@ check_floorplan = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) R
                   CHECK_STAGE=$(1) CHECK_DEF=$(abspath $(2)) CHECK_ASPECT="$(OUTLINE_ASPECT)" \
                   CHECK_UTIL="$(if $(filter floorplan,$(1)),$(START_UTIL),$(PLACED_UTIL))"
 
-ifneq ($(filter base lp hs,$(FLOW_VARIANT)),)
+ifneq ($(filter base lp hs ar,$(FLOW_VARIANT)),)
 $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb flow/floorplan_def.tcl
 	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/floorplan_def.tcl) RUN_LOG_NAME_STEM=2_floorplan_def
 
@@ -517,7 +522,8 @@ floorplan-check-util-bad: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 # ------------------------------------------------------------------------------
 
 EARLY_DIR    = $(BUILD_DIR)/early
-EARLY_CONFIG = $(if $(filter lp,$(FLOW_VARIANT)),signoff/bcc_lp.toml,$(if $(filter hs,$(FLOW_VARIANT)),signoff/bcc_hs.toml,signoff/bcc.toml))
+EARLY_CONFIG = $(if $(filter lp,$(FLOW_VARIANT)),signoff/bcc_lp.toml,$(if $(filter hs,$(FLOW_VARIANT)),signoff/bcc_hs.toml,\
+               $(if $(filter ar,$(FLOW_VARIANT)),signoff/bcc_ar.toml,signoff/bcc.toml)))
 
 .PHONY: ci-flow ci-equivalence ci-early ci-floorplan-check
 ci-flow: flow-check
@@ -534,21 +540,25 @@ ci-floorplan-check: floorplan-check floorplan-check-bad floorplan-check-util-bad
 # Testbench and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: bench bench-3.0-1g0625 bench-2.0 bench-1.2 bench-1.1 bench-1.0
-.PHONY: signoff signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
+.PHONY: bench bench-3.0 bench-3.0-1g0625 bench-2.0 bench-1.2 bench-1.1 bench-1.0
+.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
 
 # The testbench on the RTL, with its coverage and mutants, as the sign-off
 # command runs it. Coverage is part of CI from RTL freeze on. The release
-# is 3.0, whose sources the four patches make, at 813.802 ps;
-# bench-3.0-1g0625 runs its RTL at the 1.0625 GHz grade's 941.176 ps, and
-# bench-2.0 to bench-1.0 run the earlier releases'.
-RELEASE_CONFIG = signoff/bcc_hs.toml
+# is 4.0, whose sources the five patches make, at 941.176 ps; bench-3.0 runs
+# release 3.0's at 813.802 ps, bench-3.0-1g0625 its RTL at the 1.0625 GHz
+# grade's 941.176 ps, and bench-2.0 to bench-1.0 the earlier releases'.
+RELEASE_CONFIG = signoff/bcc_ar.toml
 BENCH_OUT    ?= build/signoff/bench
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench: hs-source
+bench: ar-source
 	rm -rf $(BENCH_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --only $(BENCH_CHECKS) --out $(BENCH_OUT) -j $(THREADS)
+
+bench-3.0: hs-source
+	rm -rf $(BENCH_OUT)-3.0
+	$(PINNED) signoff run signoff/bcc_hs.toml --only $(BENCH_CHECKS) --out $(BENCH_OUT)-3.0 -j $(THREADS)
 
 bench-3.0-1g0625: hs-source
 	rm -rf $(BENCH_OUT)-3.0-1g0625
@@ -601,14 +611,29 @@ LP_CHECKS = lef-pins lef-pins-bad spare-list trunk-report-sram-bad sram-clock sr
 # SRAM chip enables in scan shift
 HS_CHECKS = $(LP_CHECKS) late-strobe late-strobe-bad sram-shift sram-shift-bad
 
-# The whole sign-off of release 3.0 and then every project check on its
-# layout; a failing one does not stop the rest. Release 1.0's layout is
-# built too, since the pins are checked against its abstract, and release
-# 2.0's, which [frozen] starts from. SIGNOFF_FLAGS=--record writes the run's
-# figures to runs/.
-signoff: hs lp $(BASE_RESULTS)/6_final.def
+# Release 4.0 keeps release 3.0's checks but the pins against release 1.0's
+# abstract, since its pins move with the outline ([frozen] keeps the ports
+# and their order along each edge), and adds the floorplan check of its own
+# outline and utilization band
+AR_CHECKS = $(filter-out lef-pins lef-pins-bad,$(HS_CHECKS)) floorplan-check floorplan-check-bad \
+            floorplan-check-util-bad
+
+# The whole sign-off of release 4.0 and then every project check on its
+# layout; a failing one does not stop the rest. Release 2.0's layout is
+# built too, since [frozen] starts from it. SIGNOFF_FLAGS=--record writes
+# the run's figures to runs/.
+signoff: ar lp
 	rm -rf $(SIGNOFF_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(PROJECT_CHECKS) $(AR_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(AR_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
+	done; exit $${status:-0}
+
+# Release 3.0 as it was signed off. Release 1.0's layout is built too,
+# since the pins are checked against its abstract.
+signoff-3.0: hs lp $(BASE_RESULTS)/6_final.def
+	rm -rf $(SIGNOFF_OUT)-3.0
+	$(PINNED) signoff run signoff/bcc_hs.toml --out $(SIGNOFF_OUT)-3.0 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS) $(HS_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(HS_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
 	done; exit $${status:-0}
@@ -647,7 +672,7 @@ signoff-1.0: $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.gds $(BASE_RESU
 
 # Timing, electrical and clock checks alone, between layouts
 .PHONY: signoff-timing
-signoff-timing: hs
+signoff-timing: ar
 	rm -rf build/signoff/timing
 	$(PINNED) signoff run $(RELEASE_CONFIG) --only slack,electrical,clocks --out build/signoff/timing -j $(SIGNOFF_JOBS)
 
@@ -1011,18 +1036,18 @@ stage-%:
 
 # ------------------------------------------------------------------------------
 # Continuous integration: testbench, flow through global placement,
-# equivalence, early sign-off and the floorplan check, all on release 3.0
+# equivalence, early sign-off and the floorplan check, all on release 4.0
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory unit-bench UNIT_RTL=$(HS_SOURCE)/rtl
-	$(MAKE) --no-print-directory unit-bench-bad UNIT_RTL=$(HS_SOURCE)/rtl
-	$(MAKE) --no-print-directory ci-flow $(HS_CHECK_VARS)
-	$(MAKE) --no-print-directory ci-equivalence $(HS_CHECK_VARS)
-	$(MAKE) --no-print-directory ci-early $(HS_CHECK_VARS)
-	$(MAKE) --no-print-directory ci-floorplan-check $(HS_CHECK_VARS)
+	$(MAKE) --no-print-directory unit-bench UNIT_RTL=$(AR_SOURCE)/rtl
+	$(MAKE) --no-print-directory unit-bench-bad UNIT_RTL=$(AR_SOURCE)/rtl
+	$(MAKE) --no-print-directory ci-flow $(AR_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-equivalence $(AR_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-early $(AR_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-floorplan-check $(AR_CHECK_VARS)
 	@echo "CI PASS"
 
 # ==============================================================================
@@ -1306,6 +1331,49 @@ $(HS_SYNTH): export SPEED_GRADE = hs
 $(HS_SYNTH): $(HS_STAMP) $(SDC_FUNC) tools/synth.tcl
 	$(call synthesize,$(HS_DIR)/synth,$(patsubst rtl/%,$(HS_SOURCE)/rtl/%,$(wildcard rtl/*.sv)))
 
+# ==============================================================================
+# Release 4.0: release 2.0 in an outline 15% smaller
+# ==============================================================================
+
+# Release 4.0 is release 2.0's sources with a fifth patch applied in a copy,
+# which changes the ID; the testbench stays as it is. It is synthesized by
+# the same script against release 2.0's constraints and laid out by the
+# whole flow in its own outline, with release 2.0's ports in their order
+# along the same edges (Design Plan, section 16).
+AR_PATCH_FILE = eco/release_4_0.patch
+AR_SOURCE     = $(AR_DIR)/source
+AR_STAMP      = $(AR_SOURCE)/applied
+AR_RESULTS    = $(LAYOUT_HOME)/results/asap7/bcc/ar
+
+# The checks of release 4.0 run in a make of their own on the ar variant
+AR_CHECK_VARS = FLOW_VARIANT=ar RTL_DIR=$(AR_SOURCE)/rtl BENCH_ROOT=$(AR_SOURCE) \
+                EQ_STAGES=$(AR_DIR)/synth/stages UNIT_RTL=$(AR_SOURCE)/rtl CHECK_SOURCE=$(AR_SOURCE) \
+                CHECK_STAMP=$(AR_STAMP) SRAM_CLOCK_NETLIST=$(AR_RESULTS)/6_final.v
+
+.PHONY: ar-source ar-synth ar
+ar-source: $(AR_STAMP)
+ar-synth:  $(AR_SYNTH)
+
+ar: $(AR_SYNTH)
+	$(MAKE) --no-print-directory FLOW_VARIANT=ar $(AR_RESULTS)/6_final.def $(AR_RESULTS)/6_final.gds
+
+$(AR_STAMP): $(LP_STAMP) $(AR_PATCH_FILE)
+	rm -rf $(AR_SOURCE) && mkdir -p $(AR_SOURCE)
+	cp -r $(LP_SOURCE)/rtl $(LP_SOURCE)/model $(LP_SOURCE)/tb $(AR_SOURCE)/
+	patch -s -p1 -d $(AR_SOURCE) < $(AR_PATCH_FILE)
+	touch $@
+
+$(AR_SYNTH): $(AR_STAMP) $(SDC_FUNC) tools/synth.tcl
+	$(call synthesize,$(AR_DIR)/synth,$(patsubst rtl/%,$(AR_SOURCE)/rtl/%,$(wildcard rtl/*.sv)))
+
+# Outline and pin places by edge, from the routed layout, for the
+# Integration Notes
+SOCKET_PINS ?= runs/socket_4_0.txt
+
+.PHONY: socket-pins
+socket-pins: $(AR_RESULTS)/6_final.def scripts/socket_pins.py
+	python3 scripts/socket_pins.py $< $(SOCKET_PINS) "Socket of release 4.0 (configuration bcc_ar)"
+
 # ------------------------------------------------------------------------------
 # Late delayed strobe against the read side's wait
 # ------------------------------------------------------------------------------
@@ -1565,7 +1633,9 @@ $(STAGE_RESULTS)/%.odb:
 stage_sources = if [ $(FLOW_VARIANT) = lp ] && [ "$(RTL_DIR) $(BENCH_ROOT)" != "$(LP_SOURCE)/rtl $(LP_SOURCE)" ]; then \
     echo "STAGE POWER FAIL the lp variant needs $(LP_CHECK_VARS)"; exit 1; fi; \
     if [ $(FLOW_VARIANT) = hs ] && [ "$(RTL_DIR) $(BENCH_ROOT)" != "$(HS_SOURCE)/rtl $(HS_SOURCE)" ]; then \
-    echo "STAGE POWER FAIL the hs variant needs $(HS_CHECK_VARS)"; exit 1; fi
+    echo "STAGE POWER FAIL the hs variant needs $(HS_CHECK_VARS)"; exit 1; fi; \
+    if [ $(FLOW_VARIANT) = ar ] && [ "$(RTL_DIR) $(BENCH_ROOT)" != "$(AR_SOURCE)/rtl $(AR_SOURCE)" ]; then \
+    echo "STAGE POWER FAIL the ar variant needs $(AR_CHECK_VARS)"; exit 1; fi
 
 $(STAGE_RTL_LOG): $(RTL_FILES) $(BENCH_FILES)
 	@$(stage_sources)
@@ -1724,12 +1794,12 @@ comb-stage-bad: $(CHECK_STAMP) $(COMB_STAGE_CHECK) $(COMB_STAGE_BAD_CASE)/genera
 # core period, and release 3.0's at both grades' periods over 21 adc phases
 # and at other periods over 8.
 TB_PLAN_DIR      = build/tb_plan
-TB_PLAN_RELEASES = 1.0 1.1 1.2 2.0 3.0
-TB_PLAN_STAMPS   = $(ECO_STAMP) $(METAL_STAMP) $(LP_STAMP) $(HS_STAMP)
+TB_PLAN_RELEASES = 1.0 1.1 1.2 2.0 3.0 4.0
+TB_PLAN_STAMPS   = $(ECO_STAMP) $(METAL_STAMP) $(LP_STAMP) $(HS_STAMP) $(AR_STAMP)
 
 # Sets source to the folder that holds release $(1)'s rtl, model and tb
 tb_plan_source = case $(1) in (1.0) source=.;; (1.1) source=$(ECO_SOURCE);; (1.2) source=$(METAL_SOURCE);; \
-    (2.0) source=$(LP_SOURCE);; (3.0) source=$(HS_SOURCE);; (*) source=$(TB_PLAN_DIR)/$(1);; esac
+    (2.0) source=$(LP_SOURCE);; (3.0) source=$(HS_SOURCE);; (4.0) source=$(AR_SOURCE);; (*) source=$(TB_PLAN_DIR)/$(1);; esac
 
 .PHONY: testbench-plan testbench-plan-bad
 
