@@ -181,6 +181,18 @@ routed-image: $(RESULTS)/6_final.def
 	for image in $(basename $(ROUTED_IMAGE)) $(basename $(ROUTED_IMAGE))_clock; do \
 	    convert $$image.png -resize 272x $${image}_small.png || exit 1; done
 
+# Global-route congestion of the tree stage, drawn by the viewer from a DEF
+CONGESTION_IMAGE ?= $(abspath $(BUILD_DIR))/congestion_$(FLOW_VARIANT).png
+
+.PHONY: congestion-image
+congestion-image: $(RESULTS)/4_cts.odb flow/cts_def.tcl flow/congestion_image.tcl
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/cts_def.tcl) RUN_LOG_NAME_STEM=4_cts_def
+	$(LAYOUT) run OPENROAD_EXE=$$(command -v $(VIEWER_EXE)) OPENROAD_ARGS="-no_init -gui -threads 2" \
+	    QT_QPA_PLATFORM=offscreen RUN_SCRIPT=$(abspath flow/congestion_image.tcl) RUN_LOG_NAME_STEM=4_congestion_image \
+	    CONGESTION_DEF=$(RESULTS)/4_cts.def CONGESTION_IMAGE=$(CONGESTION_IMAGE) \
+	    CONGESTION_REPORT=$(basename $(CONGESTION_IMAGE)).rpt
+	sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/4_congestion_image.log
+
 # ------------------------------------------------------------------------------
 # Clock trunk report
 # ------------------------------------------------------------------------------
