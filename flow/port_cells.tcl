@@ -109,7 +109,7 @@ foreach bterm [$block getBTerms] {
 
     # The east outputs' drivers are taken to SLVT after routing
     if {![string match cw_* $name]} { lappend kept_cells [$cell getName] }
-    lappend kept_nets $name
+    lappend kept_nets [$net getName]
 }
 
 if {[llength $kept_cells] > 0} { set_dont_touch [get_cells $kept_cells] }
