@@ -157,8 +157,12 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC_FUNC) flow/con
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	$(LAYOUT) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Release 4.0 moves the port cells that placement left away from their pins
+# on the routed database, ahead of the fill cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/port_eco.tcl
+	$(LAYOUT) do-5_2_route
+	$(if $(filter ar,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/port_eco.tcl) RUN_LOG_NAME_STEM=5_2_port_eco)
+	$(LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_setup.tcl
 	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
