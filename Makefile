@@ -630,9 +630,9 @@ HS_CHECKS = $(LP_CHECKS) late-strobe late-strobe-bad sram-shift sram-shift-bad
 # Release 4.0 keeps release 3.0's checks but the pins against release 1.0's
 # abstract, since its pins move with the outline ([frozen] keeps the ports
 # and their order along each edge), and adds the floorplan check of its own
-# outline and utilization band
+# outline and utilization band and the check of the cells at its ports
 AR_CHECKS = $(filter-out lef-pins lef-pins-bad,$(HS_CHECKS)) floorplan-check floorplan-check-bad \
-            floorplan-check-util-bad
+            floorplan-check-util-bad port-cells port-cells-bad
 
 # The whole sign-off of release 4.0 and then every project check on its
 # layout; a failing one does not stop the rest. Release 2.0's layout is
@@ -1381,6 +1381,34 @@ $(AR_STAMP): $(LP_STAMP) $(AR_PATCH_FILE)
 
 $(AR_SYNTH): $(AR_STAMP) $(SDC_FUNC) tools/synth.tcl
 	$(call synthesize,$(AR_DIR)/synth,$(patsubst rtl/%,$(AR_SOURCE)/rtl/%,$(wildcard rtl/*.sv)))
+
+# ------------------------------------------------------------------------------
+# Port cells at their pins
+# ------------------------------------------------------------------------------
+
+# Each port of release 4.0 drives, or is driven by, one cell at its pin: at
+# most 5 um beyond the nearest free site, which lies behind the macros and
+# their halos where they stand at the edge, and behind the root inset for a
+# clock. adc_clk alone drives a cell for each of its two branches.
+PORT_CELLS       = $(BUILD_DIR)/port_cells.txt
+PORT_CELL_LEFS   = $(SC_LEF) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+PORT_CELL_ARGS   = --lef $(PORT_CELL_LEFS) --clocks core_clk cfg_clk adc_clk \
+                   --allow "adc_clk=each of its two branches is balanced with delay stages of its own"
+PORT_CELL_CASE   = tests/cases/port_cell_moved
+
+.PHONY: port-cells port-cells-bad
+port-cells: $(RESULTS)/6_final.def scripts/port_cells.py
+	@python3 scripts/port_cells.py $< $(PORT_CELLS) $(PORT_CELL_ARGS)
+
+# The check must reject a layout with rx_valid's cell 20 um inside the edge
+port-cells-bad: $(RESULTS)/6_final.def scripts/port_cells.py $(PORT_CELL_CASE)/generate.py
+	@mkdir -p $(BUILD_DIR)/cases
+	@python3 $(PORT_CELL_CASE)/generate.py $< $(BUILD_DIR)/cases/port_cell_moved.def
+	@if python3 scripts/port_cells.py $(BUILD_DIR)/cases/port_cell_moved.def $(BUILD_DIR)/cases/port_cells_bad.txt \
+	        $(PORT_CELL_ARGS) > $(BUILD_DIR)/cases/port_cells_bad.log; then \
+	    cat $(BUILD_DIR)/cases/port_cells_bad.log; echo "port cell check passed a cell moved from its pin"; exit 1; fi
+	@cat $(BUILD_DIR)/cases/port_cells_bad.log
+	@grep -q -F "$$(cat $(PORT_CELL_CASE)/expected.txt)" $(BUILD_DIR)/cases/port_cells_bad.log
 
 # Outline and pin places by edge, from the routed layout, for the
 # Integration Notes
