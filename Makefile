@@ -681,7 +681,7 @@ signoff-1.1: eco
 # Release 1.0 as it was signed off
 signoff-1.0: $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.gds $(BASE_RESULTS)/6_final.v
 	rm -rf $(SIGNOFF_OUT)-1.0
-	$(PINNED) signoff run signoff/bcc.toml --out $(SIGNOFF_OUT)-1.0 -j $(SIGNOFF_JOBS) || status=1; \
+	$(PINNED) signoff run signoff/bcc.toml --out $(SIGNOFF_OUT)-1.0 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check FLOW_VARIANT=base || { echo "$$check FAILED"; status=1; }; \
 	done; exit $${status:-0}

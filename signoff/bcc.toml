@@ -2,8 +2,11 @@
 # bcc.toml               Sign-off configuration of the bcc block
 # ==============================================================================
 
-include = "signoff/bcc.limits.toml"
-design  = "design.json"
+# Releases 1.1 and 1.2 keep the name bcc, whose record rows hold release
+# 1.2's figures, so release 1.0 is recorded under a name of its own
+include  = "signoff/bcc.limits.toml"
+name     = "bcc_1_0"
+design   = "design.json"
 patience = 3
 
 [files]
