@@ -20,6 +20,27 @@ bcc,strobe_latency_spread_cycles,0
 bcc,synth_cells,60020
 bcc,timed_endpoints,47405
 bcc,wire_length_um,564613
+bcc_1_0,bench_idle_end_ns,15183.1
+bcc_1_0,bench_idle_start_ns,12655.1
+bcc_1_0,bench_layer_msps,491.743
+bcc_1_0,bench_load_end_ns,12040.5
+bcc_1_0,bench_load_start_ns,4767.06
+bcc_1_0,bench_search_cycles,1333
+bcc_1_0,bench_strobe_latency_cycles,5
+bcc_1_0,cell_area_um2,10466.6
+bcc_1_0,core_area_um2,39366
+bcc_1_0,die_area_um2,40268.8
+bcc_1_0,excepted_endpoints,702
+bcc_1_0,exceptions,8
+bcc_1_0,hold_slack_ns,0.003909
+bcc_1_0,max_delays_ns,0.941
+bcc_1_0,period_ns,0.941176
+bcc_1_0,power_mw,88.6665
+bcc_1_0,setup_slack_ns,0.003646
+bcc_1_0,strobe_latency_spread_cycles,0
+bcc_1_0,synth_cells,59601
+bcc_1_0,timed_endpoints,47317
+bcc_1_0,wire_length_um,547644
 bcc_hs,bench_idle_end_ns,14488.1
 bcc_hs,bench_idle_start_ns,12302.2
 bcc_hs,bench_layer_msps,491.736
