@@ -673,7 +673,7 @@ signoff-1.2: metal
 # Release 1.1 as it was signed off
 signoff-1.1: eco
 	rm -rf $(SIGNOFF_OUT)-1.1
-	$(PINNED) signoff run signoff/eco/bcc.toml --out $(SIGNOFF_OUT)-1.1 -j $(SIGNOFF_JOBS) || status=1; \
+	$(PINNED) signoff run signoff/eco/bcc.toml --out $(SIGNOFF_OUT)-1.1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS) $(ECO_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
 	done; exit $${status:-0}
@@ -1167,8 +1167,10 @@ scan-check-bad: $(FINAL_NETLIST) $(SCAN_TOP) $(VT_MODELS)
 # Idle power
 # ==============================================================================
 
-POWER_DIR      = $(CHECK_DIR)/idle_power
-POWER_RESULT   = $(CHECK_DIR)/idle_power.txt
+# A folder for each layout, so that one layout's windows and activity are
+# never taken for another's
+POWER_DIR      = $(CHECK_DIR)/idle_power/$(FLOW_VARIANT)
+POWER_RESULT   = $(CHECK_DIR)/idle_power_$(FLOW_VARIANT).txt
 POWER_NETLIST  = $(RESULTS)/6_final.v
 POWER_WINDOW   = tests/idle_power/bcc_power_window.sv
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
