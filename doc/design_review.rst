@@ -70,6 +70,15 @@ the counts of the boundaries run were met in every run. The fix of rows 38,
 (record r21). It is part of the locked testbench and of tb/ from commit
 048d67d on, and rows 42 to 44 stay open.
 
+Rows 45 to 52 come from a review of release 4.0's plan (Design Plan,
+section 16) and its layout scripts against the first routed layout of
+release 4.0, before its sign-off run. Every figure of the plan was computed
+again from that layout's DEF, logs and reports, the pins of every edge were
+compared with release 2.0's, the distance from each of the 835 pins to the
+cell on its net was measured, and the shift-mode hold of the paths that
+lost their hand-placed delay stages was read. Rows 53 and 54 are what the
+layout runs of release 4.0 found (records r26 and r27).
+
 The results are listed below. A cover names a testbench run (+test=NAME), a
 sign-off check or a project script. Covers marked planned do not exist yet.
 
@@ -559,3 +568,104 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        fix is a change to the check, which is left to the keeper of the
        testbench. The runs of the sign-off (seed 1) pass.
      - Listed miss of make testbench-plan (seed 2384 at 0.941176 ns)
+   * - 45
+     - Two input ports of release 4.0 drive a cell far from their pin:
+       rx_valid's buffer lies 18.9 um and ser_status[15]'s 11.7 um inside
+       the edge. Both pins lie just below a macro's row halo (the banks at
+       y = 145.92 um, the schedule table at 192.24 um), and placement's port
+       step moved every blocked cell inward past the macro instead of along
+       the edge.
+     - High
+     - A scripted ECO stage on the routed database (flow/port_eco.tcl,
+       commit a8d6298) moves every port cell that lies more than 5 um
+       farther from its pin than the nearest free site, along the edge past
+       a halo. It moved these two cells to 1.2 and 1.4 um, and seven cw
+       drivers below the codebooks to their pins.
+     - Port distances of sign-off run 12 (r27), make model-slack
+   * - 46
+     - The placement step keeps each port's net from repair by the port's
+       name, but the ten scan_out nets are named scan_out_N_net, so the
+       step's dont_touch missed them (ten STA-0361 warnings in the resize
+       log). Their cells still ended at their pins.
+     - Low
+     - The step takes the net's own name (commit 39b8e11). The layout came
+       out byte for byte the same (38d98966), and the warnings are gone.
+     - Resize log of run 12
+   * - 47
+     - The plan said that the clock pins drive the trunks' roots 6 um
+       inside the edge. That holds for core_clk only: cfg_clk's first cell,
+       a delay stage that the branch balance put ahead of the tree's root,
+       stood 20.2 um inside (6.3 um in release 2.0), and adc_clk drives two
+       cells.
+     - Low
+     - The port ECO moves cfg_clk's first stage to 7.7 um from the pin.
+       adc_clk keeps the first delay stage of each of its two branches,
+       both about 5 um inside, since the branches are balanced apart (Design
+       Plan, section 16.4).
+     - Port distances of run 12
+   * - 48
+     - The plan put the cw outputs' drivers about 17 um from their pins.
+       They lie 20.3 to 24.9 um away (median 20.9 um), since the east
+       codebook column and its halo alone take 20.3 um.
+     - Low
+     - Corrected in the Design Plan, section 16.4, with run 12's figures.
+     - None
+   * - 49
+     - The IR estimate took release 2.0 as fed by 18 VDD bumps, where it
+       has 17, so the current per bump rises by 13%, not 17%, and the
+       estimate is 1.35%, not 1.39%. It also gave the 3% limit as 18.9 mV,
+       3% of 0.63 V, where sign-off reads the drop at 0.70 V (21.0 mV).
+     - Low
+     - Corrected in the Design Plan, section 16.5.
+     - ir check of run 12
+   * - 50
+     - The plan's channel table gave each bank channel 128 facing outputs,
+       where the four banks have 256, and the channel widths of the sizing
+       rule (10.80 and 12.96 um), where the macro grid makes them 10.496,
+       10.928 and 13.088 um.
+     - Low
+     - Corrected in the Design Plan, section 16.3, with the track counts of
+       the real widths.
+     - None
+   * - 51
+     - The floorplan check's logs of the first layout were written with
+       the first utilization bands (60% to 64%, 61% to 66%), before the
+       bands were set to 61.5% to 63.5% and 62.5% to 65.5%, and the two bad
+       cases had not been run for release 4.0.
+     - Low
+     - make floorplan-check, floorplan-check-bad and
+       floorplan-check-util-bad run with the committed bands in make signoff
+       for release 4.0.
+     - Project checks of run 12
+   * - 52
+     - The plan cited records and files that did not exist yet (r26, r27,
+       runs/socket_4_0.txt), presented a sign-off run of only the timing,
+       layout and logic checks as the sign-off, and gave the spare cells as
+       1.24% of a logic count that its own table does not hold.
+     - Low
+     - The records and the socket file are committed, the plan's figures
+       name the whole sign-off run 12, and the spare share names the spare
+       step's own count (64,082 logic cells).
+     - None
+   * - 53
+     - The first run of release 4.0's flow stopped in placement's repair
+       with "can't read ::env(MACRO_ROWS_HALO_X)": the port step read the
+       floorplan's halo setting, which the resize stage no longer holds.
+     - Low
+     - The port step takes the halo as a number, with a comment that names
+       the setting.
+     - make ar
+   * - 54
+     - Placing the port cells along the edge already in placement (the fix
+       of row 45 moved into the placement step) changed the clock tree: the
+       seq branch took a fourth delay stage (336.6 ps at SS against 315.5
+       ps), and global route's hold repair put four more buffers on each
+       ser_status input, so that the flow's final setup was -0.8 ps on two
+       of them (313 ps of path at SS against a window of 312 ps). The tree
+       balance picks each branch's stage count by rounding, so a small
+       change of placement can move a branch by a whole stage.
+     - High
+     - Not taken: the placement and tree of the first layout stay, and the
+       port cells are moved after routing (row 45). The balance's rounding
+       is listed as a weakness of the flow for any later layout.
+     - Flow logs of the trial (r26)

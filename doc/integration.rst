@@ -26,21 +26,26 @@ layout names the sign-off run that gave it, and the run records are in
    Item                Value
    ==================  ============================================================
    Top module          bcc
-   Die                 147.96 x 272.16 um (40,268.8 um2)
-   Core                145.80 x 270.00 um, inside a margin of 1.08 um
-   Release             2.0, ID 0x0BCC0004, the 1.0625 GHz grade, and 3.0, ID 0x0BCC0005,
-                       the 1.2288 GHz grade (section 1.1)
+   Die                 147.96 x 272.16 um (40,268.8 um2); release 4.0 137.808 x
+                       248.130 um (34,194.3 um2, section 1.3)
+   Core                145.80 x 270.00 um, inside a margin of 1.08 um; release 4.0
+                       135.648 x 245.970 um
+   Release             2.0, ID 0x0BCC0004, the 1.0625 GHz grade, 3.0, ID 0x0BCC0005,
+                       the 1.2288 GHz grade, and 4.0, ID 0x0BCC0006, release 2.0
+                       in a smaller outline (section 1.1)
    Signal pins         835 (west 135, east 529, south 35, north 136)
    Metal layers        Signals up to M7, supply straps on M8 and M9
    SRAM macros         13, ASAP7 fakeram
-   Core clock          1.0625 GHz (release 2.0) or 1.2288 GHz (release 3.0)
+   Core clock          1.0625 GHz (releases 2.0 and 4.0) or 1.2288 GHz (release 3.0)
    Timing corners      SS (0.63 V, 100 C) with 5% OCV, hold also at FF
    Worst slack         +8.7 ps setup at SS, +3.1 ps hold at FF (release 2.0, sign-off
                        run 9); +8.1 ps and +6.1 ps at 813.8 ps (release 3.0,
-                       sign-off run 11)
-   Power               50.46 mW (release 2.0, sign-off run 9) and 51.58 mW (release
-                       3.0, sign-off run 11), typical corner, sustained workload,
-                       SRAMs included, budget 55.0 mW in both grades
+                       sign-off run 11); +5.2 ps and +2.1 ps (release 4.0,
+                       sign-off run 12)
+   Power               50.46 mW (release 2.0, sign-off run 9), 51.58 mW (release
+                       3.0, sign-off run 11) and 50.63 mW (release 4.0, sign-off
+                       run 12), typical corner, sustained workload, SRAMs
+                       included, budget 55.0 mW in both grades
    ==================  ============================================================
 
 1.1 Releases
@@ -68,17 +73,32 @@ buffers and delay stages of its seq clock branch are SLVT, so that the east
 outputs meet both their setup and their hold bound at the shorter period
 (Design Plan, section 15).
 
-Radio units whose PLL runs at 1.0625 GHz take release 2.0, and those whose
-PLL runs at 1.2288 GHz take release 3.0. Both plug into the same socket, and
-software tells them apart by the ID register (Interface Specification,
-section 7.2). Release 2.0 is signed off with the configuration bcc_lp
+Release 4.0 is release 2.0 in an outline 15% smaller, for radio units at
+1.0625 GHz whose chip floorplan is laid out anew: its die is 137.808 x
+248.130 um (34,194.3 um2, 84.9% of release 2.0's), and it keeps release
+2.0's function but for the ID, every limit and target of release 2.0, the
+13 macros at full size, and each port on release 2.0's edge in release
+2.0's order along it. Its pin places, abstract and supply straps are new
+(section 1.3), so it does not plug into release 2.0's socket. It is a new
+base layout from its own synthesis, with release 2.0's macro arrangement
+drawn closer together (Design Plan, section 16).
+
+Radio units whose PLL runs at 1.0625 GHz take release 2.0, or release 4.0
+where the chip is floorplanned for its smaller socket, and those whose PLL
+runs at 1.2288 GHz take release 3.0. Releases 2.0 and 3.0 plug into the
+same socket, and software tells the releases apart by the ID register
+(Interface Specification, section 7.2). Release 2.0 is signed off with the configuration bcc_lp
 (``signoff/bcc_lp.toml``) by sign-off run 9, and release 3.0 with bcc_hs
 (``signoff/bcc_hs.toml``, with its limits in ``signoff/bcc_hs.limits.toml``)
-by sign-off run 11. ``make signoff`` builds and signs off release 3.0, and
-``make signoff-2.0`` release 2.0. Sign-off run 11 ran ``make signoff`` on a
-clean checkout of commit 74a6162 and ended in SIGNOFF PASS bcc_hs with 29
-checks passed. Its layout is byte for byte that of sign-off run 10 (final
-DEF md5 a413ad61), and its figures equal run 10's.
+by sign-off run 11, and release 4.0 with bcc_ar (``signoff/bcc_ar.toml``,
+with its limits in ``signoff/bcc_ar.limits.toml``) by sign-off run 12.
+``make signoff`` builds and signs off release 4.0, ``make signoff-3.0``
+release 3.0 and ``make signoff-2.0`` release 2.0. Sign-off run 11 ran ``make
+signoff`` on a clean checkout of commit 74a6162 and ended in SIGNOFF PASS
+bcc_hs with 29 checks passed. Its layout is byte for byte that of sign-off
+run 10 (final DEF md5 a413ad61), and its figures equal run 10's. Sign-off
+run 12 ran ``make signoff`` on a clean checkout of commit a8d6298 (final
+DEF md5 20c00ed5) and ended in SIGNOFF PASS bcc_ar with 29 checks passed.
 
 .. table:: Releases
 
@@ -94,6 +114,8 @@ DEF md5 a413ad61), and its figures equal run 10's.
                         products, 50 new clusters of 18 spare cells
    3.0      0x0BCC0005  The 1.2288 GHz grade of release 2.0. New base layout at 813.8 ps
                         with SLVT clock cells, 50 clusters of spare cells as in release 2.0
+   4.0      0x0BCC0006  Release 2.0 in a die 15% smaller, with new pin places. New base
+                        layout, a cell at each port's pin, 44 clusters of spare cells
    =======  ==========  =================================================================
 
 1.2 Spare cells
@@ -131,7 +153,48 @@ has no spare clock gate. Release 3.0 carries the same spare cells as release
    ======================  =====
 
 Releases 1.1 and 1.2 carry release 1.1's 700 spare cells, of which release
-1.2 uses 27.
+1.2 uses 27. Release 4.0 carries 792 spare cells of release 2.0's mix in 44
+clusters, each with its tie cell, since six of release 2.0's grid points
+fall on macros in the smaller core.
+
+1.3 Socket of release 4.0
+-------------------------
+
+Release 4.0's die is 137.808 x 248.130 um, with a core of 135.648 x
+245.970 um inside the same 1.08 um margin. Every port lies on release 2.0's
+edge and in release 2.0's order along it, with the pins on the same layers
+(M4 west and east, M5 north and south). The pin places by edge are listed
+below. ``runs/socket_4_0.txt`` (``make socket-pins``) gives the outline and
+every pin's layer and coordinates, edge by edge, from the final layout of
+sign-off run 12, and the LEF of ``make views FLOW_VARIANT=ar`` the pin
+shapes.
+
+.. table:: Pins of release 4.0 by edge
+
+   ======  ====  =====  =========================  ===========  ================================
+   Edge    Pins  Layer  Span along the edge (um)   Mean pitch   Groups, in order along the edge
+   ======  ====  =====  =========================  ===========  ================================
+   West    135   M4     69.47 to 145.79 (y)        0.570 um     rx (lower part), cfg_clk,
+                                                                adc_clk, core_clk at y = 124.09,
+                                                                resets, rx (upper part)
+   East    529   M4     8.17 to 192.01 (y)         0.348 um     cw_valid and cw_data, then
+                                                                ser_status
+   South   35    M5     49.50 to 88.33 (x)         1.142 um     Layer outputs
+   North   136   M5     4.48 to 133.36 (x)         0.955 um     AXI, sym_strobe and scan_en,
+                                                                scan ports
+   ======  ====  =====  =========================  ===========  ================================
+
+Every input drives a single buffer at its pin, and every output is driven
+by a single buffer at its pin, so that the timing models match the block at
+each port (section 7.5). ``make port-cells`` measures it on the final
+layout: every data port's cell lies within 3.2 um of its pin, but the
+drivers of the cw outputs whose pins lie behind the east codebook column,
+which stand in the codebook channel at their pins' height, 20.6 to 25.2 um
+inside (the column and its halo take 20.3 um). core_clk and cfg_clk drive
+one cell each, 6.7 and 7.7 um inside, and adc_clk the first delay stage of
+each of its two branches, about 5 um inside. The port budgets of section 3,
+in the 1.0625 GHz column, hold for release 4.0 unchanged, with the same
+driver and load.
 
 2. Clocks and resets
 ====================
@@ -288,6 +351,80 @@ is u_sequencer/u_codebook_1's at SS in both releases.
    Offset from the core_clk mean        -7.6 to +0.7    -10.6 to -1.7   -11.4 to -2.7   -14.4 to -5.7
    Enable slack                         177.5 to 378.9  542.2 to 641.5  78.7 to 190.2   434.1 to 484.1
    ===================================  ==============  ==============  ==============  ==============
+
+Release 4.0's tree is held to the same limits, with release 2.0's trunk,
+gates and branch settings in the smaller core. It was measured on the
+layout of sign-off run 12 by its trunk report (``runs/trunk_report_4_0.txt``).
+Its branches are listed below at SS and FF beside release 2.0's. Each
+branch ends 1 to 31 ps later than in release 2.0 at SS, the latest being
+cfg_clk at 321.9 ps against the limit of 350 ps, whose first delay stage
+the port ECO moved to its pin (Design Plan, section 16.4), and core_clk's
+skew is 24.6 ps at SS against 28.0 ps. In shift mode, where scan_clk
+drives all three trees, the skew is 42.4 ps at SS, since cfg_clk's branch
+ends 16 ps after core_clk's latest.
+
+.. table:: Insertion delay and skew of each branch, releases 2.0 and 4.0 at SS
+
+   ================  ======  ======  ======  ======  ======  ======  ======
+   Branch            Sinks   Min,    Max,    Skew,   Min,    Max,    Skew,
+                             run 9   run 9   run 9   run 12  run 12  run 12
+   ================  ======  ======  ======  ======  ======  ======  ======
+   comb              1,586   268.0   281.7   13.7    287.5   300.2   12.7
+   meas              1,110   271.8   277.2   5.5     283.0   292.5   9.5
+   search            4,888   276.9   286.0   9.1     280.9   288.2   7.3
+   seq               545     267.2   273.2   6.0     290.4   297.8   7.3
+   table             980     270.4   275.1   4.7     292.5   297.8   5.3
+   free              643     291.5   295.2   3.7     297.8   305.6   7.7
+   sram              13      271.5   279.8   8.3     299.2   305.1   5.8
+   core_clk          9,765   267.2   295.2   28.0    280.9   305.6   24.6
+   cfg_clk           87      286.7   291.0   4.3     314.5   321.9   7.4
+   adc_free          57      278.9   280.1   1.1     279.4   281.7   2.2
+   adc_storage       1,024   293.0   295.8   2.8     293.1   296.6   3.5
+   adc_clk           1,081   278.9   295.8   16.9    279.4   296.6   17.2
+   scan_clk, shift   10,933  267.2   295.8   28.6    279.4   321.9   42.4
+   ================  ======  ======  ======  ======  ======  ======  ======
+
+The same figures at FF are listed below.
+
+.. table:: Insertion delay and skew of each branch, releases 2.0 and 4.0 at FF
+
+   ================  ======  ======  ======  ======  ======  ======  ======
+   Branch            Sinks   Min,    Max,    Skew,   Min,    Max,    Skew,
+                             run 9   run 9   run 9   run 12  run 12  run 12
+   ================  ======  ======  ======  ======  ======  ======  ======
+   comb              1,586   155.4   171.5   16.1    163.9   181.2   17.4
+   meas              1,110   162.7   167.8   5.1     164.4   173.9   9.5
+   search            4,888   160.4   169.8   9.3     166.5   174.3   7.7
+   seq               545     159.5   162.9   3.4     169.2   175.3   6.1
+   table             980     153.9   159.2   5.3     161.7   167.5   5.8
+   free              643     169.3   174.0   4.7     169.6   180.1   10.5
+   sram              13      154.2   163.1   8.9     168.9   174.3   5.3
+   core_clk          9,765   153.9   174.0   20.1    161.7   181.2   19.5
+   cfg_clk           87      160.1   163.5   3.5     171.9   179.2   7.3
+   adc_free          57      150.8   154.7   3.8     156.3   160.3   4.0
+   adc_storage       1,024   156.5   159.5   2.9     155.9   159.1   3.2
+   adc_clk           1,081   150.8   159.5   8.6     155.9   160.3   4.4
+   scan_clk, shift   10,933  150.8   174.0   23.2    155.9   181.2   25.3
+   ================  ======  ======  ======  ======  ======  ======  ======
+
+The enable slack of the regional gates and the SRAM gates of release 4.0
+are listed below in ps beside release 2.0's. 9,109 of the 9,752 core_clk
+flops (93.4%) are behind the regional gates, as in release 2.0, and the
+tightest SRAM gate enable is again u_sequencer/u_codebook_1's at SS.
+
+.. table:: Enable slack of the gates, releases 2.0 and 4.0
+
+   ==========================  ==============  ==============  ==============  ==============
+   Gate                        SS, run 9       FF, run 9       SS, run 12      FF, run 12
+   ==========================  ==============  ==============  ==============  ==============
+   comb                        210.0           523.2           324.0           592.9
+   meas                        223.8           544.5           229.6           538.0
+   search                      181.3           511.2           255.0           538.9
+   seq                         231.8           537.1           332.4           579.4
+   table                       228.3           535.9           352.0           589.5
+   13 SRAM gates, range        177.5 to 378.9  542.2 to 641.5  148.3 to 319.8  530.9 to 607.8
+   SRAM clock pin, range       271.5 to 279.8  154.2 to 163.1  299.2 to 305.1  168.9 to 174.3
+   ==========================  ==============  ==============  ==============  ==============
 
 2.4 Resets
 ----------
@@ -465,7 +602,10 @@ listed below, with the offset of the first strap from the core edge.
 
 The pitch holds for each net, and each VSS strap has a VDD strap beside it
 across the 1.0 um spacing. The M9 straps run across the whole core, seven for
-each net, and the LEF gives their exact rectangles.
+each net, and the LEF gives their exact rectangles. Release 4.0's grid has
+the same layers, widths, pitches and offset, and its narrower core holds six
+VDD and seven VSS straps on M9, from x = 4.88 um (VSS) and 7.88 um (VDD) to
+134.48 um (VSS) and 115.88 um (VDD), at centers.
 
 4.2 Connection from the chip
 ----------------------------
@@ -487,7 +627,9 @@ coordinates.
    =====================  ===============================  ===============================
 
 This gives 17 bumps on VDD and 18 on VSS. The figures of section 4.3 hold
-for this feed.
+for this feed. Release 4.0 was analysed with the same array, less the four
+VDD bumps on the strap at x = 137.28 um, which lies outside its die, so 15
+bumps feed VDD and 18 feed VSS.
 
 4.3 Static IR drop
 ------------------
@@ -512,6 +654,9 @@ to the block's straps is listed below.
 These are release 2.0's figures. Release 3.0, with the same feed and SRAM
 power, reads 1.19% (8.3 mV) on its worst rail (sign-off run 11), so at least
 1.81% (12.7 mV) is left for the chip's grid on either rail in both grades.
+Release 4.0 reads 1.23% (8.6 mV, at the schedule table) on VDD and 0.96%
+(6.7 mV) on VSS (sign-off run 12), so 1.77% (12.4 mV) and 2.04% (14.3 mV)
+are left for the chip's grid.
 
 4.4 Power
 ---------
@@ -524,18 +669,18 @@ load. Releases 1.0 to 1.2 drew 88.7 mW.
 
 .. table:: Power in the sustained workload, typical corner
 
-   ===============================  =====================  =====================  =======
-   Figure                           Release 2.0,           Release 3.0,           Budget
-                                    sign-off run 9         sign-off run 11
-   ===============================  =====================  =====================  =======
-   Block                            50.46 mW               51.58 mW               55.0 mW
-   SRAMs at 3 mW each               39.0 mW                39.0 mW
-   SRAMs, Liberty power             1.7 mW                 1.7 mW
-   Standard cells                   9.7 mW                 10.9 mW
-   Standard cells, downlink slot    2.093 mW, 15.6% of     2.559 mW, 17.9% of     18.0%
-                                    13.406 mW at load      14.300 mW at load
-   Two blocks of a radio unit       about 101 mW           about 103 mW
-   ===============================  =====================  =====================  =======
+   ===============================  =====================  =====================  =====================  =======
+   Figure                           Release 2.0,           Release 3.0,           Release 4.0,           Budget
+                                    sign-off run 9         sign-off run 11        sign-off run 12
+   ===============================  =====================  =====================  =====================  =======
+   Block                            50.46 mW               51.58 mW               50.63 mW               55.0 mW
+   SRAMs at 3 mW each               39.0 mW                39.0 mW                39.0 mW
+   SRAMs, Liberty power             1.7 mW                 1.7 mW                 1.7 mW
+   Standard cells                   9.7 mW                 10.9 mW                9.9 mW
+   Standard cells, downlink slot    2.093 mW, 15.6% of     2.559 mW, 17.9% of     2.180 mW, 16.0% of     18.0%
+                                    13.406 mW at load      14.300 mW at load      13.618 mW at load
+   Two blocks of a radio unit       about 101 mW           about 103 mW           about 101 mW
+   ===============================  =====================  =====================  =====================  =======
 
 The SRAMs' Liberty power is almost all leakage, since each SRAM is clocked
 only when accessed. Release 3.0's standard cells draw 1.1 mW more than
@@ -548,7 +693,10 @@ idle-power`` in sign-off run 11, which ran the workload at 813.8 ps.
 ``runs/power_breakdown.txt`` gives the parts of releases 1.2 and 2.0, and
 ``runs/power_breakdown_3_0.txt`` those of releases 2.0 and 3.0. The latter's
 release 3.0 column comes from the power run of sign-off run 10, on the
-layout that run 11 repeated byte for byte.
+layout that run 11 repeated byte for byte. Release 4.0's standard cells
+draw 0.2 mW more than release 2.0's with about the same cell area. Its
+power was not broken down by unit. Its downlink figures come from the
+trunk report of sign-off run 12.
 
 5. Scan
 =======
@@ -616,9 +764,11 @@ FLOW_VARIANT=metal`` into ``build/views/metal/``, those of release 1.1 with
 ``FLOW_VARIANT=eco`` and those of release 1.0 by ``make views`` into
 ``build/views/base/``. The views of release 2.0 are built with
 ``FLOW_VARIANT=lp`` into ``build/views/lp/``, and those of release 3.0 with
-``FLOW_VARIANT=hs`` into ``build/views/hs/``, by the same targets and under
+``FLOW_VARIANT=hs`` into ``build/views/hs/``, and those of release 4.0 with
+``FLOW_VARIANT=ar`` into ``build/views/ar/``, by the same targets and under
 the same file names, with a timing model for each mode and corner. Release
-3.0's constraints and models are those of the 1.2288 GHz grade. The
+3.0's constraints and models are those of the 1.2288 GHz grade. Release
+4.0's abstract has its own outline and pin places (section 1.3). The
 abstracts of releases 1.1 and 1.2 have release 1.0's pins exactly, which
 ``make lef-pins`` checks. The target fails if a file is missing or empty, or
 if the check of the files finds a fault in one of them. The files are listed
@@ -787,6 +937,38 @@ Liberty pin has a single capacitance, so the models are left as they are.
 The chip must time hold on scan_in[6] and ser_status[0] flat, with bcc.v and
 the block's SPEF, or keep 10 ps of hold margin on these two ports.
 
+Release 4.0's models were compared with its routed block in the same way,
+on the layout of sign-off run 12 (``make model-slack FLOW_VARIANT=ar``,
+``runs/model_slack_4_0.txt``). Each of its ports drives or is driven by a
+single cell at its pin (section 1.3), so no port has a long wire to lump.
+Every port group agrees within 0.7 ps in every mode and corner, and the
+largest differences at single ports are listed below.
+
+.. table:: Largest differences at single ports, release 4.0's models
+
+   =====  ======  =====  ================  =====  ================  =====
+   Mode   Corner  Check  Most optimistic    Diff  Most pessimistic   Diff
+   =====  ======  =====  ================  =====  ================  =====
+   func   SS      Setup  s_axi_wvalid       +0.2  cw_data[260]       -0.7
+   func   SS      Hold   s_axi_rvalid       +0.1  cw_data[48]        -0.6
+   func   FF      Setup  rx_data[7]         +0.2  cw_data[101]       -0.5
+   func   FF      Hold   s_axi_rresp[1]     +0.0  cw_data[101]       -0.3
+   func   TT      Setup  sym_strobe         +0.2  cw_data[265]       -0.6
+   func   TT      Hold   layer_q[9]         +0.2  ser_status[15]     -0.3
+   shift  SS      Setup  scan_in[9]         +0.2  cw_data[263]       -0.7
+   shift  SS      Hold   s_axi_rvalid       +0.1  cw_data[154]       -0.6
+   shift  FF      Setup  scan_in[7]         +0.2  cw_data[105]       -0.5
+   shift  FF      Hold   s_axi_rresp[1]     +0.0  cw_data[102]       -0.3
+   shift  TT      Setup  rx_data[5]         +0.2  cw_valid           -0.6
+   shift  TT      Hold   scan_out[5]        +0.2  cw_data[113]       -0.2
+   =====  ======  =====  ================  =====  ================  =====
+
+Every port of release 4.0 reads within 0.2 ps optimistic and 0.7 ps
+pessimistic, scan_in[6] and ser_status[0] included, so the 10 ps hold
+margin that release 3.0's two ports need does not apply to release 4.0.
+Its models are estimates in the other respects listed below for release
+3.0.
+
 Release 3.0's models are estimates in the following respects:
 
 - The SRAM views are typical only. Each fakeram Liberty file has one
@@ -931,7 +1113,7 @@ The items below are not met or not checked in full.
   (section 7.5). Release 3.0's were, and read hold up to 9.5 ps optimistic
   on scan_in[6] and 5.5 ps on ser_status[0]. The chip must time hold on
   these two ports flat, with the block's SPEF, or keep 10 ps of hold margin
-  on them.
+  on them. Release 4.0's agree within 0.7 ps at every port.
 - A COUNTER_CLEAR with a counter at 0xFFFF and two BOUNDARY_ERRORS events at
   the clear's own edge are tested only in the unit-level bench, which drives
   the clear inputs of the units that hold the counters. The path through AXI
@@ -944,3 +1126,16 @@ The items below are not met or not checked in full.
 - The power figures come from simulations without cell delays, so glitch
   power is not counted, and the SRAMs' power is what their Liberty states
   plus the specification's 3 mW each.
+- Release 4.0 (sign-off run 12) holds the cw outputs at +2.1 ps of hold at
+  FF, its thinnest margin, and +3.4 ps of hold in shift mode on
+  s_axi_wdata[0]. Its early sign-off fails the same two ser_vclk budgets as
+  the other configurations. The DRC deck ran on 70 of the die's 350
+  windows and did not judge 64,925 markers in 15 rules that stock blocks
+  also break. The rtl check leaves 1,121 of 34,564 compare points, in the
+  multipliers, to random cycles. Mutants 4 and 13 of the 30 and 115 and 116
+  of the control set survive, as in releases 2.0 and 3.0, and mutants 15,
+  16 and 91 were set aside by the command's rule.
+- adc_clk of release 4.0 drives two cells, the first delay stage of each of
+  its two branches, about 5 um inside its pin, where every other port
+  drives or is driven by one cell (section 1.3). Its ports' models agree
+  with the block within 0.7 ps.

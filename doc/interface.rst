@@ -58,7 +58,7 @@ to 32c+16, both two's complement.
 2.1 Clocks
 ----------
 
-The block is made in two speed grades. Releases 1.0 to 2.0 are the
+The block is made in two speed grades. Releases 1.0 to 2.0 and 4.0 are the
 1.0625 GHz grade. Release 3.0 is the 1.2288 GHz grade of release 2.0, with
 the same function, ports and registers but for the ID (section 10). The
 clocks of the two grades are listed below.
@@ -526,7 +526,8 @@ The address map is listed below.
    Address          Name                Access  Content
    ===============  ==================  ======  =============================================
    0x0000           ID                  RO      0x0BCC0004 in release 2.0, 0x0BCC0005 in
-                                                release 3.0 (section 10 for earlier releases)
+                                                release 3.0, 0x0BCC0006 in release 4.0
+                                                (section 10 for earlier releases)
    0x0004           SCHED_LEN           RW      8:0, symbols in the schedule cycle, reset 256
    0x0008           SAMPLE_DELAY        RW      11:0, delayed strobe offset, reset 0
    0x000C           LEAK_WEIGHT         RW      7:0, leakage weight in Q4.4, reset 16
@@ -777,4 +778,7 @@ listed below.
                         at the ports or registers. Section 3.3 now bounds a late
                         delayed strobe to 5 cycles after its symbol's first vector,
                         as every release behaves (it said 8)
+   4.0      0x0BCC0006  The ID alone. Release 4.0 is release 2.0 in a smaller
+                        outline, with release 2.0's function, clocks and no change
+                        at the ports or registers
    =======  ==========  ============================================================

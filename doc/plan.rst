@@ -1368,3 +1368,289 @@ The seq branch's clock path grows 1.65 times from FF to SS (1.97 in
 release 2.0), with 329.6 ps of insertion at the worst cw register at SS.
 The east outputs keep +8.0 ps of setup and +6.7 ps of hold in the flow's
 timing, and the idle slot takes 17.9% of full-load cell power.
+
+16. Release 4.0
+===============
+
+16.1 Change
+-----------
+
+Each radio unit carries two blocks, so release 4.0 makes the block smaller
+at its own clocks. It is release 2.0's function at the 1.0625 GHz grade,
+with ID 0x0BCC0006 (Interface Specification, section 10), all 13 SRAM
+macros at full size and every limit and target of release 2.0, in a die of
+at most 34,228 um2 (85% of the 40,268.8 um2 of releases 1.0 to 3.0). Only
+the outline and the pin places change. Each port stays on its edge in
+release 2.0's order along it. The patch to release 2.0's RTL and reference
+model is eco/release_4_0.patch, applied by make to a copy under
+build/ar/source, and the testbench is unchanged. The layout is the flow
+variant ar, placed and routed anew from its own synthesis.
+
+16.2 Area budget and outline
+----------------------------
+
+The budget is taken from release 2.0's routed layout (run 9, rebuilt byte
+for byte in run 11), whose standard cells are listed below by kind with the
+same count for release 4.0's layout (run 12, record r27). Port buffers are
+the buffers at the ports, hold buffers those that hold repair added, most of
+them at the macro inputs.
+
+.. table:: Cell area by kind, routed layouts
+
+   ==================================  ======  ==========  ======  ==========
+   Kind                                2.0     Area (um2)  4.0     Area (um2)
+   ==================================  ======  ==========  ======  ==========
+   Logic of synthesis and its repair   51,097  5,358.3     52,033  5,439.2
+   Flops, scan flops included          10,920  3,988.8     10,920  3,989.9
+   Hold buffers                        6,660   526.0       6,220   488.4
+   Taps                                5,916   172.5       5,213   152.0
+   Clock tree buffers and gates        599     146.5       634     151.8
+   Setup repair buffers                2,126   135.6       1,870   121.6
+   Spare cells and ties                950     102.8       836     90.5
+   Port buffers                        802     60.1        805     59.3
+   Standard cells                      79,070  10,490.5    78,531  10,492.8
+   13 SRAM macros                      13      11,587.0    13      11,587.0
+   Total                                       22,077.5            22,079.8
+   ==================================  ======  ==========  ======  ==========
+
+Release 2.0 ended at 56.1% of its core. At 66% the same cells need a core
+of 22,077.5 / 0.66 = 33,451 um2. The macros fix the width (section 16.3),
+so the core is as wide as they need and as short as the area allows: 2,512
+sites of 0.054 um by 911 rows of 0.270 um, 135.648 x 245.970 um (33,365.3
+um2), inside the same 1.08 um margin. The die is 137.808 x 248.130 um,
+34,194.3 um2, which is 84.9% of release 2.0's and 33.7 um2 under the goal.
+Height over width is 1.813 for the core and 1.801 for the die, inside 1.80
+to 2.20. One row more would put the die at 34,231.5 um2, over the goal, so
+the outline has no row to spare.
+
+The outline limits of the floorplan check for release 4.0 are listed below
+with the figures of run 12. The starting utilization is held to one point
+either side of its figure, as in section 8.1, and the band after placement
+is the starting band raised by 1.0 to 2.0 points (placement added 1.55
+points).
+
+.. table:: Outline limits of release 4.0
+
+   ===========================  ========  ==============  ===========================
+   Figure                       Measured  Limit           Checked on
+   ===========================  ========  ==============  ===========================
+   Starting utilization         62.35%    61.5% to 63.5%  Floorplan
+   Utilization after placement  63.90%    62.5% to 65.5%  Placed design
+   Core height / width          1.813     1.80 to 2.20    Floorplan and placed design
+   Die height / width           1.801     1.80 to 2.20    Floorplan and placed design
+   ===========================  ========  ==============  ===========================
+
+The spare plan of release 2.0 (clusters of 18 cells and a tie on a 6 x 11
+grid, plus four by the blocks where logic changes are likeliest) gives 44
+clusters on this outline, since six more grid points fall on macros: 792
+spare cells and 44 ties, 1.24% of the 64,082 logic cells that the spare
+step counts (1.41% in release 2.0).
+
+16.3 Macros and channels
+------------------------
+
+The macros keep release 2.0's arrangement, which follows the data flow:
+the eight measurement banks at the north-west, in two column pairs whose
+pins face a common channel, beside the measurement and search logic below
+them, and under a 12.96 um strip for the register block at the north edge;
+the four codebooks as a 2 x 2 block flush with the east edge, whose columns
+face a channel that holds the read registers and the east port registers
+between the sequencer and the east pins; and the schedule table above the
+codebooks, flush east. The sample FIFO, symbol control and the trunk root
+stay at the middle of the west edge, the combiner in the south half, and
+the layer pins at the middle of the south edge.
+
+Each channel is sized from the pins of the macros that face it, with room
+for about five hold buffers (0.09 um2) at each input and a register (0.36
+um2) at each output, at half density, plus 4 um for the pins' escape and
+the row halo on both sides. The rule gives 10.8 um for the bank channels and
+12.96 um for the codebook channel; snapped to the 0.432 um grid of the macro
+origins they come out as listed below. The macro pins enter the channel on
+M4, and the signals leave it along the channel on M3, M5 and M7.
+
+.. table:: Channels of release 4.0
+
+   ===============  ======  ======  ================  =================  ==================
+   Channel          Width   Height  Macro pins        Cells (um2)        Tracks along it
+                    (um)    (um)    facing it         planned            (M3, M5, M7)
+   ===============  ======  ======  ================  =================  ==================
+   Banks 0 to 3     10.496  86.16   4 x 141 = 564     4 x (33.3 + 23.0)  291, 218, 164
+                                                      = 225              = 673
+   Banks 4 to 7     10.928  86.16   4 x 141 = 564     as above           303, 227, 170
+                                                                         = 700
+   Codebooks        13.088  170.16  4 x 269 = 1,076   4 x (62.1 + 46.1)  363, 272, 204
+                                    and 513 port                         = 839
+                                    registers         + 513 x 0.36
+                                                      = 617
+   ===============  ======  ======  ================  =================  ==================
+
+Each bank faces its channel with 74 inputs and 64 outputs (256 outputs for
+the four banks of a channel), and each codebook with 138 inputs and 128
+outputs. The straps of the power grid take about a fifth of M7 and a
+twentieth of M5 along each channel, so each channel keeps more tracks along
+it than there are macro pins facing it. The codebook outputs and the 513
+east port registers' outputs cross the east codebook column on M4 and M6,
+whose tracks over a 42 um macro row number 875 and 656.
+
+The core is 10.152 um narrower than release 2.0's. The bank block (4 x
+16.72 + 2 x 10.80 = 88.48 um) and the codebook block (2 x 16.72 + 12.96 =
+46.40 um) overlap in height from y = 148.08 to 183.12 um, where the banks'
+lower row meets the codebooks' upper row, and together need 134.88 of the
+135.648 um. What moved from release 2.0 is therefore:
+
+- the codebook block and the schedule table, 10.368 um closer to the banks:
+  the west codebook column's back abuts the east bank column's back (0.128
+  um apart), where release 2.0 had a 10.5 um strip of logic between them.
+  Both backs carry no pins, so no channel is lost. Below y = 148 um the
+  strip is still there, as the logic area west of the codebooks;
+- the banks 24 um lower and the codebooks as in release 2.0, each at its
+  own edge: the banks under the north strip and the codebooks 12.96 um
+  above the south edge;
+- the pins of section 16.4.
+
+A taller and narrower outline would have to stack the two blocks, which
+takes 86.2 + 12.96 + 10.8 + 170.2 = 280 um of height, more than the 246 um
+that the area allows at any width that holds them side by side.
+
+16.4 Pins and port cells
+------------------------
+
+The pins keep their edges and their order along each edge. West and east
+pins are on M4 and north and south pins on M5, as in release 2.0. On the
+shorter edges the pitches are listed below, from runs/socket_4_0.txt (make
+socket-pins) beside release 2.0's.
+
+.. table:: Pins by edge, releases 2.0 and 4.0
+
+   ======  ====  =====  ================  ==========  ================  ==========
+   Edge    Pins  Layer  Span, 2.0 (um)    Pitch, 2.0  Span, 4.0 (um)    Pitch, 4.0
+   ======  ====  =====  ================  ==========  ================  ==========
+   West    135   M4     81.47 to 190.72   0.815       69.47 to 145.79   0.570
+   East    529   M4     8.22 to 251.63    0.461       8.17 to 192.01    0.348
+   South   35    M5     54.54 to 93.42    1.144       49.50 to 88.33    1.142
+   North   136   M5     4.52 to 143.53    1.030       4.48 to 133.36    0.955
+   ======  ====  =====  ================  ==========  ================  ==========
+
+Release 3.0's timing models read hold up to 9.5 ps optimistic on
+scan_in[6] and 5.5 ps on ser_status[0], because each drove a long wire
+that a model lumps into pin capacitance (Integration Notes, section 7.5).
+In release 4.0 every input drives one buffer and every output is driven by
+one, placed at the free site nearest its pin right after placement's
+repair, and kept from later repair together with the net between pin and
+cell. Release 2.0 ran the upper sample pins beside the banks and the
+serializer status behind the schedule table, where no cell can sit at the
+pin, so in release 4.0 the upper sample pins end 2.16 um below the banks
+and the serializer status lies between the codebooks' top and the schedule
+table.
+
+Placement steps a cell inward past any macro or halo in its way. For the
+two pins that lie beside a halo but not beside its macro (rx_valid below
+the banks, ser_status[15] below the schedule table) that left the cell 19.2
+and 12.2 um inside. A scripted stage on the routed database (port_eco.tcl,
+before the fill cells) therefore moves every port's cell that lies more
+than 5 um farther from its pin than the nearest free site at it, legalizes
+it with every other cell locked and routes its nets again. In run 12 it
+moved those two cells, the drivers of cw_data[7] to cw_data[13], whose pins
+lie below the codebooks, and cfg_clk's first delay stage, which the tree
+step had put 21.6 um inside (release 2.0: 6.3 um), to 7.7 um.
+
+``make port-cells`` measures the distance from each pin to its cell on the
+final layout and fails a cell more than 5 um beyond the nearest free site
+(behind the macros where they stand at the edge, behind the root inset for
+a clock). On the final layout of run 12 every data port's cell lies within
+3.2 um of its pin but those of the cw outputs behind the east codebook
+column. Their
+drivers, the east port registers' output buffers, stand in the codebook
+channel at the height of their pins, 20.6 to 25.2 um from them (median
+21.3 um, release 2.0 20.9 um), since the column and its halo take 20.3 um;
+the 14 cw pins below the codebooks have theirs within 4.1 um. The two
+constant outputs (s_axi_bresp[0] and s_axi_rresp[0]) are driven by tie
+cells 1.0 um from their pins, and the four unread address inputs drive
+nothing. core_clk drives the trunk's root 6.7 um inside its pin. adc_clk
+drives the first delay stage of each of its two branches, the ungated flops
+and the FIFO storage, both about 5 um inside, since the branches are
+balanced apart. The models of run 12 match the routed block within 0.7 ps
+at every port (Integration Notes, section 7.5).
+
+16.5 Power grid
+---------------
+
+The grid keeps release 2.0's layers, widths and pitches: rails on M1 and
+M2, straps on M5, M6 and M7 at 5.4 um, and 2.0 um straps on M8 and M9 at
+21.6 um, with M5 straps over each macro's M4 rails. The narrower die holds
+six VDD and seven VSS straps on M9 (seven of each in release 2.0). The
+chip's bump array is release 2.0's. Its VDD bumps on the strap at x =
+137.28 um lie outside the smaller die, which leaves 15 VDD and 18 VSS bumps
+over the block.
+
+The block draws the same current as release 2.0 (50.6 mW, 39 mW of it in
+the SRAMs at 3 mW each, about 72 mA at the typical 0.70 V) from 15% less
+area. The static drop is set by the current that each bump carries and by
+the strap length from bump to cell, which the bump pitch fixes, so it
+follows the current per bump. VDD carries 13% more per bump (17 bumps to
+15) and VSS as much as before. From release 2.0's 1.19% (VDD) and 0.89%
+(VSS) in run 9, the estimate is 1.35% and 0.89%, against 3% for each rail
+(21.0 mV at 0.70 V, the corner at which sign-off reads the drop). Run 12
+measured 1.23% and 0.96%, the worst VDD point at the schedule table, beside
+the missing bumps, and the worst VSS point at the bank clock buffers.
+
+16.6 Clock trunk
+----------------
+
+The trunk and the branches are release 2.0's: the root 6 um inside the
+core_clk pin at the middle of the west edge, the five regional gates and
+the SRAM gates in the wrappers, trees built per branch with LVT buffers and
+the SRAM clock pins hung on their gates after the tree. The east port
+registers lie about 107 um east of the root, 10 um closer than in release
+2.0. The targets and release 4.0's figures (trunk report of run 12, slow
+corner, functional mode) are listed below.
+
+.. table:: Clock targets of release 4.0
+
+   ======================================  =============  ==================
+   Target                                  Limit          Run 12
+   ======================================  =============  ==================
+   Insertion delay, every flop and SRAM    350 ps at SS   321.9 ps (cfg_clk),
+                                                          305.6 ps (core_clk)
+   Skew, core_clk with gated branches      80 ps          24.6 ps
+   Skew, adc_clk and cfg_clk               80 ps          17.2 and 7.4 ps
+   Skew, scan_clk in shift                 80 ps          42.4 ps
+   core_clk flops behind regional gates    75%            93.4%
+   Enable slack, regional gates            positive       229.6 ps (meas)
+   Enable slack, SRAM gates                positive       148.3 ps
+   ======================================  =============  ==================
+
+The east port registers launch the cw outputs, which must settle by 551.2
+ps after the core_clk pin edge at SS (the block's 35% of the period, from
+ser_vclk, less uncertainty; Integration Notes, section 3.2) and change no
+earlier than 258 ps at FF. The seq branch, which clocks them, ends at 293.4
+ps on average at SS and 172.3 ps at FF, 23.1 and 11.2 ps later than in
+release 2.0 (270.3 and 161.1 ps, runs/trunk_report.txt), and grows 1.70
+times from FF to SS (1.68 in release 2.0). The flow's post-route step
+sizes the output stages to the window that is left: sign-off run 12 gives
+the cw outputs +8.0 ps of setup at SS and +2.1 ps of hold at FF (release
+2.0: +8.7 and +3.4 ps in run 9).
+
+16.7 Layout
+-----------
+
+Release 4.0 has one outline and one placement (run record r26). The
+layout was judged at placement (no overflow in the placer's route
+estimate, 25.3% of the M2 to M7 resources used, setup met at ideal
+clocks) and at global route (no overflow, setup +10.0 ps at SS), then
+routed with no violation. A review of this section and of the layout
+scripts against the first routed result found the three port cells far
+from their pins and the ten scan_out nets not kept from repair (Design
+Review, rows 45 to 52). The port ECO of section 16.4 moved the cells on
+the routed database, so that the placement and tree stayed as they were.
+Sign-off run 12 (record r27) gives +5.2 ps of setup, on ser_status[15]
+(whose buffer the port ECO moved to its pin), +8.0 ps on the cw outputs,
+and +2.1 ps of hold, on cw_data[193].
+
+Hold is repaired by the flow in both modes: after the tree against the
+functional constraints, and in a session of its own against the shift
+constraints, which took the reset and FIFO crossing paths from -15.1 ps to
++15.0 ps with 51 buffers. The delay stages that the other layouts place by
+hand ahead of the reset synchronizers and the FIFO crossings are left out
+(SKIP_HOLD_STAGES). The east outputs' delay stages are still placed by the
+flow's post-route step, which sizes them from the extracted slack.

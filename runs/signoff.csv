@@ -41,6 +41,27 @@ bcc_1_0,strobe_latency_spread_cycles,0
 bcc_1_0,synth_cells,59601
 bcc_1_0,timed_endpoints,47317
 bcc_1_0,wire_length_um,547644
+bcc_ar,bench_idle_end_ns,15183.1
+bcc_ar,bench_idle_start_ns,12655.1
+bcc_ar,bench_layer_msps,491.743
+bcc_ar,bench_load_end_ns,12040.5
+bcc_ar,bench_load_start_ns,4767.06
+bcc_ar,bench_search_cycles,1333
+bcc_ar,bench_strobe_latency_cycles,5
+bcc_ar,cell_area_um2,10340.8
+bcc_ar,core_area_um2,33365.3
+bcc_ar,die_area_um2,34194.3
+bcc_ar,excepted_endpoints,838
+bcc_ar,exceptions,8
+bcc_ar,hold_slack_ns,0.002069
+bcc_ar,max_delays_ns,0.941
+bcc_ar,period_ns,0.941176
+bcc_ar,power_mw,50.6283
+bcc_ar,setup_slack_ns,0.005187
+bcc_ar,strobe_latency_spread_cycles,0
+bcc_ar,synth_cells,58525
+bcc_ar,timed_endpoints,47281
+bcc_ar,wire_length_um,554413
 bcc_hs,bench_idle_end_ns,14488.1
 bcc_hs,bench_idle_start_ns,12302.2
 bcc_hs,bench_layer_msps,491.736
