@@ -1480,7 +1480,7 @@ M4, and the signals leave it along the channel on M3, M5 and M7.
                                                                          = 700
    Codebooks        13.088  170.16  4 x 269 = 1,076   4 x (62.1 + 46.1)  363, 272, 204
                                     and 513 port                         = 839
-                                    registers         + 513 x 0.36
+                                    registers         plus 513 x 0.36
                                                       = 617
    ===============  ======  ======  ================  =================  ==================
 
