@@ -50,8 +50,8 @@ export EXTRACT_ARGS = -allow_connection_faults
 
 # The checker refuses paths through links and inputs in its working folder
 EQ_DIR  ?= $(realpath $(BUILD_DIR))/eqcheck
-EQ_LIBS  = $(filter-out %fakeram_256x64.lib %fakeram7_256x32.lib %fakeram_256x128.lib,$(SLOW_LIB_FILES))
-EQ_BOXES = $(filter %fakeram_256x64.lib %fakeram7_256x32.lib %fakeram_256x128.lib,$(SLOW_LIB_FILES))
+EQ_LIBS  = $(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(SLOW_LIB_FILES))
+EQ_BOXES = $(filter $(foreach macro,$(MACROS),%/$(macro).lib),$(SLOW_LIB_FILES))
 EQ_WALL ?= 900
 EQ_ODB  ?= 3_3_place_gp.odb
 EQ_STAGES ?= $(SYNTH_DIR)/stages
