@@ -39,7 +39,10 @@ SDC_SHIFT    = constraints/bcc_shift.sdc
 # ------------------------------------------------------------------------------
 
 VT_TAGS      = R L SL
-MACROS       = fakeram_256x64 fakeram7_256x32 fakeram_256x128
+# Release 5.0 holds the measurement store in two 256x256 macros in place of
+# the eight 256x64 banks of releases 1.0 to 4.0
+WM_MACROS    = fakeram7_256x256 fakeram7_256x32 fakeram_256x128
+MACROS       = $(if $(filter wm,$(FLOW_VARIANT)),$(WM_MACROS),fakeram_256x64 fakeram7_256x32 fakeram_256x128)
 
 TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF       = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -70,31 +73,36 @@ REPORTS      = $(LAYOUT_HOME)/reports/asap7/bcc/$(FLOW_VARIANT)
 # The platform sets its own list, so this one goes on the command line
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 
-# Releases 2.0, 3.0 and 4.0 run the whole flow again, each from its own
-# netlist
+# Releases 2.0 to 5.0 run the whole flow again, each from its own netlist
 LP_DIR       = build/lp
 LP_SYNTH     = $(LP_DIR)/synth/bcc_synth.v
 HS_DIR       = build/hs
 HS_SYNTH     = $(HS_DIR)/synth/bcc_synth.v
 AR_DIR       = build/ar
 AR_SYNTH     = $(AR_DIR)/synth/bcc_synth.v
+WM_DIR       = build/wm
+WM_SYNTH     = $(WM_DIR)/synth/bcc_synth.v
 FLOW_NETLIST = $(if $(filter lp,$(FLOW_VARIANT)),$(LP_SYNTH),$(if $(filter hs,$(FLOW_VARIANT)),$(HS_SYNTH),\
-               $(if $(filter ar,$(FLOW_VARIANT)),$(AR_SYNTH),$(SYNTH_NETLIST))))
+               $(if $(filter ar,$(FLOW_VARIANT)),$(AR_SYNTH),$(if $(filter wm,$(FLOW_VARIANT)),$(WM_SYNTH),\
+               $(SYNTH_NETLIST)))))
+
+# Release 5.0 places its pins where release 4.0's routed layout has them
+SOCKET_DEF = $(LAYOUT_HOME)/results/asap7/bcc/ar/6_final.def
 
 LAYOUT = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) \
          FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) \
          SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
-         DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+         DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(if $(filter wm,$(FLOW_VARIANT)),SOCKET_DEF=$(SOCKET_DEF))
 
 comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
 
-# The flow's own rules exist only for releases 1.0, 2.0, 3.0 and 4.0, so that a
+# The flow's own rules exist only for releases 1.0 and 2.0 to 5.0, so that a
 # check run on an ECO variant can never start the flow there
-ifneq ($(filter base lp hs ar,$(FLOW_VARIANT)),)
+ifneq ($(filter base lp hs ar wm,$(FLOW_VARIANT)),)
 
 $(RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(RESULTS)
@@ -118,7 +126,8 @@ $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/pre_flo
                               flow/tree_latency.tcl flow/scan_replace.tcl
 	$(LAYOUT) do-2_1_floorplan
 
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/floorplan.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/floorplan.tcl \
+                                    $(if $(filter wm,$(FLOW_VARIANT)),$(SOCKET_DEF))
 	$(LAYOUT) do-2_2_floorplan_macro
 
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
@@ -148,20 +157,20 @@ cts:   $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
-# Releases 3.0 and 4.0 also repair hold in shift mode,
+# Releases 3.0 to 5.0 also repair hold in shift mode,
 # against the shift constraints, in a session of its own
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC_FUNC) flow/config.mk flow/shift_hold.tcl
 	$(LAYOUT) do-4_1_cts do-4_cts
-	$(if $(filter hs ar,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold)
+	$(if $(filter hs ar wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold)
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	$(LAYOUT) do-5_1_grt
 
-# Release 4.0 moves the port cells that placement left away from their pins
-# on the routed database, ahead of the fill cells
+# Releases 4.0 and 5.0 move the port cells that placement left away from
+# their pins on the routed database, ahead of the fill cells
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/port_eco.tcl
 	$(LAYOUT) do-5_2_route
-	$(if $(filter ar,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/port_eco.tcl) RUN_LOG_NAME_STEM=5_2_port_eco)
+	$(if $(filter ar wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/port_eco.tcl) RUN_LOG_NAME_STEM=5_2_port_eco)
 	$(LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_setup.tcl
@@ -493,7 +502,7 @@ check_floorplan = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) R
                   CHECK_STAGE=$(1) CHECK_DEF=$(abspath $(2)) CHECK_ASPECT="$(OUTLINE_ASPECT)" \
                   CHECK_UTIL="$(if $(filter floorplan,$(1)),$(START_UTIL),$(PLACED_UTIL))"
 
-ifneq ($(filter base lp hs ar,$(FLOW_VARIANT)),)
+ifneq ($(filter base lp hs ar wm,$(FLOW_VARIANT)),)
 $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb flow/floorplan_def.tcl
 	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/floorplan_def.tcl) RUN_LOG_NAME_STEM=2_floorplan_def
 
@@ -539,7 +548,8 @@ floorplan-check-util-bad: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 
 EARLY_DIR    = $(BUILD_DIR)/early
 EARLY_CONFIG = $(if $(filter lp,$(FLOW_VARIANT)),signoff/bcc_lp.toml,$(if $(filter hs,$(FLOW_VARIANT)),signoff/bcc_hs.toml,\
-               $(if $(filter ar,$(FLOW_VARIANT)),signoff/bcc_ar.toml,signoff/bcc.toml)))
+               $(if $(filter ar,$(FLOW_VARIANT)),signoff/bcc_ar.toml,$(if $(filter wm,$(FLOW_VARIANT)),signoff/bcc_wm.toml,\
+               signoff/bcc.toml))))
 
 .PHONY: ci-flow ci-equivalence ci-early ci-floorplan-check
 ci-flow: flow-check
@@ -1383,6 +1393,45 @@ $(AR_STAMP): $(LP_STAMP) $(AR_PATCH_FILE)
 
 $(AR_SYNTH): $(AR_STAMP) $(SDC_FUNC) tools/synth.tcl
 	$(call synthesize,$(AR_DIR)/synth,$(patsubst rtl/%,$(AR_SOURCE)/rtl/%,$(wildcard rtl/*.sv)))
+
+# ==============================================================================
+# Release 5.0: release 4.0 with the measurement store in two 256x256 macros
+# ==============================================================================
+
+# Release 5.0 is release 4.0's sources with a sixth patch applied in a copy,
+# which puts each beam's entry in two 256x256 macros and changes the ID; the
+# testbench stays as it is. It is synthesized by the same script and laid
+# out by the whole flow in release 4.0's outline, with every pin where
+# release 4.0's routed layout has it (Design Plan, section 17).
+WM_PATCH_FILE = eco/release_5_0.patch
+WM_SOURCE     = $(WM_DIR)/source
+WM_STAMP      = $(WM_SOURCE)/applied
+WM_RESULTS    = $(LAYOUT_HOME)/results/asap7/bcc/wm
+WM_RTL        = $(filter-out %/bcc_sram_256x64.sv,$(patsubst rtl/%,$(WM_SOURCE)/rtl/%,$(wildcard rtl/*.sv))) \
+                $(WM_SOURCE)/rtl/bcc_sram_256x256.sv
+
+# The checks of release 5.0 run in a make of their own on the wm variant
+WM_CHECK_VARS = FLOW_VARIANT=wm RTL_DIR=$(WM_SOURCE)/rtl BENCH_ROOT=$(WM_SOURCE) \
+                EQ_STAGES=$(WM_DIR)/synth/stages UNIT_RTL=$(WM_SOURCE)/rtl CHECK_SOURCE=$(WM_SOURCE) \
+                CHECK_STAMP=$(WM_STAMP) SRAM_CLOCK_NETLIST=$(WM_RESULTS)/6_final.v
+
+.PHONY: wm-source wm-synth wm
+wm-source: $(WM_STAMP)
+wm-synth:  $(WM_SYNTH)
+
+# Release 4.0's routed layout gives the pins
+wm: $(WM_SYNTH) ar
+	$(MAKE) --no-print-directory FLOW_VARIANT=wm $(WM_RESULTS)/6_final.def $(WM_RESULTS)/6_final.gds
+
+$(WM_STAMP): $(AR_STAMP) $(WM_PATCH_FILE)
+	rm -rf $(WM_SOURCE) && mkdir -p $(WM_SOURCE)
+	cp -r $(AR_SOURCE)/rtl $(AR_SOURCE)/model $(AR_SOURCE)/tb $(WM_SOURCE)/
+	patch -s -E -p1 -d $(WM_SOURCE) < $(WM_PATCH_FILE)
+	touch $@
+
+$(WM_SYNTH): MACROS = $(WM_MACROS)
+$(WM_SYNTH): $(WM_STAMP) $(SDC_FUNC) tools/synth.tcl
+	$(call synthesize,$(WM_DIR)/synth,$(WM_RTL))
 
 # ------------------------------------------------------------------------------
 # Port cells at their pins

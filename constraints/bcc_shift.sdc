@@ -22,9 +22,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM views are typical only
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram_256x128}]
-set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram_256x128}]
+# The SRAM views are typical only. Every SRAM of the kit is a fakeram, and
+# each release loads the views of its own macros alone.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
 
 # ------------------------------------------------------------------------------
 # Mode

@@ -24,7 +24,12 @@ export SDC_FILE             = $(TOP_DIR)/constraints/bcc_func.sdc
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
 
+# Release 5.0 holds the measurement store in two 256x256 macros
+ifeq ($(FLOW_VARIANT),wm)
+MACRO_NAMES = fakeram7_256x256 fakeram7_256x32 fakeram_256x128
+else
 MACRO_NAMES = fakeram_256x64 fakeram7_256x32 fakeram_256x128
+endif
 MACRO_LEFS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
@@ -42,8 +47,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # Core of 145.800 x 270.000 um inside a 1.08 um margin. Release 4.0's core
 # is 135.648 x 245.970 um (2,512 sites by 911 rows), so that its die of
 # 137.808 x 248.130 um stays under 85% of the others' (Design Plan, section
-# 16).
-ifeq ($(FLOW_VARIANT),ar)
+# 16). Release 5.0 keeps release 4.0's outline.
+ifneq ($(filter ar wm,$(FLOW_VARIANT)),)
 export CORE_AREA = 1.080 1.080 136.728 247.050
 export DIE_AREA  = 0 0 137.808 248.130
 else
@@ -72,8 +77,8 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 
 export TNS_END_PERCENT = 100
 
-# Releases 2.0, 3.0 and 4.0 are base layouts with their own spare cells
-ifneq ($(filter lp hs ar,$(FLOW_VARIANT)),)
+# Releases 2.0 to 5.0 are base layouts with their own spare cells
+ifneq ($(filter lp hs ar wm,$(FLOW_VARIANT)),)
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_spares.tcl
 endif
 
@@ -125,8 +130,9 @@ endif
 # Release 4.0 repairs hold in shift mode with the flow's own repair, in a
 # session after the tree (Makefile), in place of the delay stages that the
 # other layouts place by hand ahead of the reset synchronizers and the FIFO
-# crossings. Each port's buffer sits at its pin (place_repair.tcl).
-ifeq ($(FLOW_VARIANT),ar)
+# crossings. Each port's buffer sits at its pin (place_repair.tcl). Release
+# 5.0 does the same.
+ifneq ($(filter ar wm,$(FLOW_VARIANT)),)
 export SHIFT_SDC            = $(TOP_DIR)/constraints/bcc_shift.sdc
 export SKIP_HOLD_STAGES     = 1
 export PORT_CELLS_AT_PINS   = 1

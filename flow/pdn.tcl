@@ -47,8 +47,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The SRAM rails are M4 bars across the whole macro; M5 straps drop onto them.
 # The halo is half the row cut, so that the rails beside a macro still meet
 # the core straps.
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { lappend sram_masters [$master getName] }
+}
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} \
-    -cells {fakeram_256x64 fakeram7_256x32 fakeram_256x128} -halo {1.08 1.08 1.08 1.08}
+    -cells [lsort -unique $sram_masters] -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe  -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
