@@ -489,10 +489,10 @@ place-review: place-timing $(RESULTS)/3_place.def
 # ------------------------------------------------------------------------------
 
 # Utilization of core area by cells, taps and macros, and height over width
-# of core and die. Release 4.0's smaller core has its own bands (Design
-# Plan, section 16.2).
-START_UTIL     ?= $(if $(filter ar,$(FLOW_VARIANT)),0.615 0.635,0.520 0.540)
-PLACED_UTIL    ?= $(if $(filter ar,$(FLOW_VARIANT)),0.625 0.655,0.530 0.560)
+# of core and die. Releases 4.0 and 5.0 have bands of their own (Design
+# Plan, sections 16.2 and 17.2).
+START_UTIL     ?= $(if $(filter ar,$(FLOW_VARIANT)),0.615 0.635,$(if $(filter wm,$(FLOW_VARIANT)),0.610 0.630,0.520 0.540))
+PLACED_UTIL    ?= $(if $(filter ar,$(FLOW_VARIANT)),0.625 0.655,$(if $(filter wm,$(FLOW_VARIANT)),0.620 0.650,0.530 0.560))
 OUTLINE_ASPECT ?= 1.80 2.20
 BAD_CASE        = tests/cases/floorplan_macro_mx
 UTIL_BAD_CASE   = tests/cases/floorplan_core_wide
@@ -566,21 +566,26 @@ ci-floorplan-check: floorplan-check floorplan-check-bad floorplan-check-util-bad
 # Testbench and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: bench bench-3.0 bench-3.0-1g0625 bench-2.0 bench-1.2 bench-1.1 bench-1.0
-.PHONY: signoff signoff-3.0 signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
+.PHONY: bench bench-4.0 bench-3.0 bench-3.0-1g0625 bench-2.0 bench-1.2 bench-1.1 bench-1.0
+.PHONY: signoff signoff-4.0 signoff-3.0 signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
 
 # The testbench on the RTL, with its coverage and mutants, as the sign-off
 # command runs it. Coverage is part of CI from RTL freeze on. The release
-# is 4.0, whose sources the five patches make, at 941.176 ps; bench-3.0 runs
-# release 3.0's at 813.802 ps, bench-3.0-1g0625 its RTL at the 1.0625 GHz
-# grade's 941.176 ps, and bench-2.0 to bench-1.0 the earlier releases'.
-RELEASE_CONFIG = signoff/bcc_ar.toml
+# is 5.0, whose sources the six patches make, at 941.176 ps; bench-4.0 runs
+# release 4.0's, bench-3.0 release 3.0's at 813.802 ps, bench-3.0-1g0625 its
+# RTL at the 1.0625 GHz grade's 941.176 ps, and bench-2.0 to bench-1.0 the
+# earlier releases'.
+RELEASE_CONFIG = signoff/bcc_wm.toml
 BENCH_OUT    ?= build/signoff/bench
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench: ar-source
+bench: wm-source
 	rm -rf $(BENCH_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --only $(BENCH_CHECKS) --out $(BENCH_OUT) -j $(THREADS)
+
+bench-4.0: ar-source
+	rm -rf $(BENCH_OUT)-4.0
+	$(PINNED) signoff run signoff/bcc_ar.toml --only $(BENCH_CHECKS) --out $(BENCH_OUT)-4.0 -j $(THREADS)
 
 bench-3.0: hs-source
 	rm -rf $(BENCH_OUT)-3.0
@@ -644,13 +649,22 @@ HS_CHECKS = $(LP_CHECKS) late-strobe late-strobe-bad sram-shift sram-shift-bad
 AR_CHECKS = $(filter-out lef-pins lef-pins-bad,$(HS_CHECKS)) floorplan-check floorplan-check-bad \
             floorplan-check-util-bad port-cells port-cells-bad
 
-# The whole sign-off of release 4.0 and then every project check on its
-# layout; a failing one does not stop the rest. Release 2.0's layout is
-# built too, since [frozen] starts from it. SIGNOFF_FLAGS=--record writes
-# the run's figures to runs/.
-signoff: ar lp
+# The whole sign-off of release 5.0 and then every project check on its
+# layout; a failing one does not stop the rest. Release 4.0's layout is
+# built too, since the pins and [frozen] start from it. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/.
+signoff: wm
 	rm -rf $(SIGNOFF_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(PROJECT_CHECKS) $(WM_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(WM_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
+	done; exit $${status:-0}
+
+# Release 4.0 as it was signed off. Release 2.0's layout is built too,
+# since [frozen] starts from it.
+signoff-4.0: ar lp
+	rm -rf $(SIGNOFF_OUT)-4.0
+	$(PINNED) signoff run signoff/bcc_ar.toml --out $(SIGNOFF_OUT)-4.0 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS) $(AR_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(AR_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
 	done; exit $${status:-0}
@@ -698,7 +712,7 @@ signoff-1.0: $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.gds $(BASE_RESU
 
 # Timing, electrical and clock checks alone, between layouts
 .PHONY: signoff-timing
-signoff-timing: ar
+signoff-timing: wm
 	rm -rf build/signoff/timing
 	$(PINNED) signoff run $(RELEASE_CONFIG) --only slack,electrical,clocks --out build/signoff/timing -j $(SIGNOFF_JOBS)
 
@@ -1062,18 +1076,18 @@ stage-%:
 
 # ------------------------------------------------------------------------------
 # Continuous integration: testbench, flow through global placement,
-# equivalence, early sign-off and the floorplan check, all on release 4.0
+# equivalence, early sign-off and the floorplan check, all on release 5.0
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory unit-bench UNIT_RTL=$(AR_SOURCE)/rtl
-	$(MAKE) --no-print-directory unit-bench-bad UNIT_RTL=$(AR_SOURCE)/rtl
-	$(MAKE) --no-print-directory ci-flow $(AR_CHECK_VARS)
-	$(MAKE) --no-print-directory ci-equivalence $(AR_CHECK_VARS)
-	$(MAKE) --no-print-directory ci-early $(AR_CHECK_VARS)
-	$(MAKE) --no-print-directory ci-floorplan-check $(AR_CHECK_VARS)
+	$(MAKE) --no-print-directory unit-bench UNIT_RTL=$(WM_SOURCE)/rtl
+	$(MAKE) --no-print-directory unit-bench-bad UNIT_RTL=$(WM_SOURCE)/rtl
+	$(MAKE) --no-print-directory ci-flow $(WM_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-equivalence $(WM_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-early $(WM_CHECK_VARS)
+	$(MAKE) --no-print-directory ci-floorplan-check $(WM_CHECK_VARS)
 	@echo "CI PASS"
 
 # ==============================================================================
@@ -1468,6 +1482,33 @@ SOCKET_PINS ?= runs/socket_4_0.txt
 .PHONY: socket-pins
 socket-pins: $(AR_RESULTS)/6_final.def scripts/socket_pins.py
 	python3 scripts/socket_pins.py $< $(SOCKET_PINS) "Socket of release 4.0 (configuration bcc_ar)"
+
+# Release 5.0 keeps release 4.0's socket: the outline and every pin as
+# runs/socket_4_0.txt gives them, below its two title lines
+SOCKET_REFERENCE = runs/socket_4_0.txt
+SOCKET_CASE      = tests/cases/socket_pin_moved
+
+# $(1) DEF, $(2) name of the written socket
+socket_check = mkdir -p $(BUILD_DIR)/cases; \
+    python3 scripts/socket_pins.py $(1) $(BUILD_DIR)/$(2).txt "Socket of the $(FLOW_VARIANT) layout" || exit 1; \
+    tail -n +3 $(SOCKET_REFERENCE) > $(BUILD_DIR)/cases/socket_reference.txt; \
+    tail -n +3 $(BUILD_DIR)/$(2).txt > $(BUILD_DIR)/cases/$(2)_body.txt; \
+    if diff $(BUILD_DIR)/cases/socket_reference.txt $(BUILD_DIR)/cases/$(2)_body.txt > $(BUILD_DIR)/$(2).diff; then \
+        echo "SOCKET CHECK PASS: outline and pins equal to $(SOCKET_REFERENCE)"; \
+    else head -8 $(BUILD_DIR)/$(2).diff; echo "SOCKET CHECK FAILED: the pins differ from $(SOCKET_REFERENCE)"; exit 1; fi
+
+.PHONY: socket-check socket-check-bad
+socket-check: $(RESULTS)/6_final.def scripts/socket_pins.py $(SOCKET_REFERENCE)
+	@$(call socket_check,$<,socket_$(FLOW_VARIANT))
+
+# The check must reject a layout with cw_data[0] one track along the edge
+socket-check-bad: $(RESULTS)/6_final.def scripts/socket_pins.py $(SOCKET_CASE)/generate.py
+	@mkdir -p $(BUILD_DIR)/cases
+	@python3 $(SOCKET_CASE)/generate.py $< $(BUILD_DIR)/cases/socket_pin_moved.def
+	@if ($(call socket_check,$(BUILD_DIR)/cases/socket_pin_moved.def,socket_bad)) > $(BUILD_DIR)/cases/socket_bad.log; then \
+	    cat $(BUILD_DIR)/cases/socket_bad.log; echo "socket check passed a layout with a pin moved"; exit 1; fi
+	@cat $(BUILD_DIR)/cases/socket_bad.log
+	@grep -q -F "$$(cat $(SOCKET_CASE)/expected.txt)" $(BUILD_DIR)/cases/socket_bad.log
 
 # ------------------------------------------------------------------------------
 # Late delayed strobe against the read side's wait
