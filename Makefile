@@ -197,13 +197,16 @@ routed-image: $(RESULTS)/6_final.def
 # Global-route congestion of the tree stage, drawn by the viewer from a DEF
 CONGESTION_IMAGE ?= $(abspath $(BUILD_DIR))/congestion_$(FLOW_VARIANT).png
 
+# Release 5.0's wide-bank channel with both macros' pin edges, in um
+CONGESTION_ZOOM  = $(if $(filter wm,$(FLOW_VARIANT)),CONGESTION_ZOOM="28.0 144.0 63.0 236.0")
+
 .PHONY: congestion-image
 congestion-image: $(RESULTS)/4_cts.odb flow/cts_def.tcl flow/congestion_image.tcl
 	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/cts_def.tcl) RUN_LOG_NAME_STEM=4_cts_def
 	$(LAYOUT) run OPENROAD_EXE=$$(command -v $(VIEWER_EXE)) OPENROAD_ARGS="-no_init -gui -threads 2" \
 	    QT_QPA_PLATFORM=offscreen RUN_SCRIPT=$(abspath flow/congestion_image.tcl) RUN_LOG_NAME_STEM=4_congestion_image \
 	    CONGESTION_DEF=$(RESULTS)/4_cts.def CONGESTION_IMAGE=$(CONGESTION_IMAGE) \
-	    CONGESTION_REPORT=$(basename $(CONGESTION_IMAGE)).rpt
+	    CONGESTION_REPORT=$(basename $(CONGESTION_IMAGE)).rpt $(CONGESTION_ZOOM)
 	sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/4_congestion_image.log
 
 # ------------------------------------------------------------------------------

@@ -25,3 +25,9 @@ gui::dump_heatmap Routing $::env(CONGESTION_REPORT)
 set die  [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 save_image -area $area -width 1000 $::env(CONGESTION_IMAGE)
+
+# Release 5.0 adds a close view of the wide banks' channel, where both
+# macros' pins face each other on the same M4 tracks
+if {[info exists ::env(CONGESTION_ZOOM)]} {
+    save_image -area $::env(CONGESTION_ZOOM) -width 1000 [file rootname $::env(CONGESTION_IMAGE)]_channel.png
+}
