@@ -406,10 +406,20 @@ model_slack = timeout $(VIEWS_TIMEOUT) $(LAYOUT) run RUN_SCRIPT=$(abspath flow/m
     SLACK_SDC=$(abspath constraints/bcc_$(1).sdc) SLACK_VIEWS=$(abspath $(VIEWS_DIR)) SLACK_PARTS=$(SLACK_PARTS) \
     > /dev/null || { tail -20 $(VIEWS_LOGS)/views_slack_$(1)_$(2)_$(3).log; exit 1; }
 
+# The header names the layout and says where the slack counts from: both
+# views take each port's budget from the clock at the port, not from the mean
+# clock arrival at the registers as sign-off does, so a slack here is not
+# sign-off's and only the difference between the views is a finding
 .PHONY: model-slack
-model-slack: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+model-slack: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(ROUTED)/6_final.def
 	rm -rf $(SLACK_PARTS) && mkdir -p $(SLACK_PARTS) $(VIEWS_LOGS)
-	printf $(SLACK_ROW) mode corner group setup model diff hold model diff > $(MODEL_SLACK)
+	{ echo "# Timing models against the routed block, by make model-slack FLOW_VARIANT=$(FLOW_VARIANT)$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))"; \
+	  echo "# at commit $$(git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown), final DEF md5 $$(md5sum < $(ROUTED)/6_final.def | cut -c1-8)"; \
+	  echo "# Slack in ps, counted in both views from the clock at the port, since the model has no clock"; \
+	  echo "# tree, and not from the mean clock arrival at the port registers that sign-off uses. The"; \
+	  echo "# slacks are therefore not sign-off's, and only diff (the model's less the routed block's) is"; \
+	  echo "# meaningful."; \
+	  printf $(SLACK_ROW) mode corner group setup model diff hold model diff; } > $(MODEL_SLACK)
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	    $(call model_slack,$${mode},$${corner},routed); \
 	    $(call model_slack,$${mode},$${corner},model); \

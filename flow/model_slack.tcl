@@ -72,9 +72,12 @@ if {$view eq "routed"} {
 }
 
 # Port budgets count from the clock at the port in both views, because the
-# model has no clock tree to name a reference pin on. The derates of the SDC
-# fall on the model's delay arcs as on any cell, since the model is written
-# without them; its setup and hold arcs carry the block's own.
+# model has no clock tree to name a reference pin on. Sign-off counts them
+# from the mean clock arrival at the port registers, so these slacks are not
+# sign-off's and only their difference compares the model with the block.
+# The derates of the SDC fall on the model's delay arcs as on any cell, since
+# the model is written without them; its setup and hold arcs carry the
+# block's own.
 read_sdc $::env(SLACK_SDC)
 set_propagated_clock [all_clocks]
 
