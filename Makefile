@@ -395,10 +395,11 @@ lef-pins-bad: $(VIEWS_DIR)/bcc.lef $(VIEWS_BASE_LEF)
 # Slack of the timing models against the routed block
 # ------------------------------------------------------------------------------
 
-MODEL_SLACK = $(VIEWS_WORK)/model_slack.txt
-MODEL_PORTS = $(VIEWS_WORK)/model_ports.txt
-SLACK_PARTS = $(abspath $(VIEWS_WORK))/slack
-SLACK_ROW   = "%-6s %-6s %-11s %9s %9s %7s %9s %9s %7s\n"
+MODEL_SLACK  = $(VIEWS_WORK)/model_slack.txt
+MODEL_PORTS  = $(VIEWS_WORK)/model_ports.txt
+MODEL_REPORT = $(VIEWS_WORK)/model_report.txt
+SLACK_PARTS  = $(abspath $(VIEWS_WORK))/slack
+SLACK_ROW    = "%-6s %-6s %-11s %9s %9s %7s %9s %9s %7s\n"
 
 # $(1) mode, $(2) corner, $(3) routed or model
 model_slack = timeout $(VIEWS_TIMEOUT) $(LAYOUT) run RUN_SCRIPT=$(abspath flow/model_slack.tcl) LOG_DIR=$(VIEWS_LOGS) \
@@ -426,7 +427,8 @@ model-slack: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(ROUTED)/6_final.def
 	    cat $(SLACK_PARTS)/$${mode}_$${corner}.rows >> $(MODEL_SLACK) || exit 1; \
 	done; done
 	python3 scripts/model_ports.py $(SLACK_PARTS) "$(VIEWS_MODES)" "$(VIEWS_CORNERS)" > $(MODEL_PORTS)
-	cat $(MODEL_SLACK) $(MODEL_PORTS)
+	{ cat $(MODEL_SLACK); echo; cat $(MODEL_PORTS); } > $(MODEL_REPORT)
+	cat $(MODEL_REPORT)
 
 # ------------------------------------------------------------------------------
 # Failing paths by class
