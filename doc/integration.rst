@@ -627,9 +627,10 @@ coordinates.
    =====================  ===============================  ===============================
 
 This gives 17 bumps on VDD and 18 on VSS. The figures of section 4.3 hold
-for this feed. Release 4.0 was analysed with the same array, less the four
-VDD bumps on the strap at x = 137.28 um, which lies outside its die, so 15
-bumps feed VDD and 18 feed VSS.
+for this feed. Release 4.0 was analysed with the same array, less the two
+VDD bumps on the strap at x = 137.28 um. That place is inside release 4.0's
+die (137.808 um wide) but beyond its core, which ends at x = 136.728 um, and
+the grid ends with the core, so 15 bumps feed VDD and 18 feed VSS.
 
 4.3 Static IR drop
 ------------------

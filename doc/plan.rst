@@ -1579,9 +1579,10 @@ The grid keeps release 2.0's layers, widths and pitches: rails on M1 and
 M2, straps on M5, M6 and M7 at 5.4 um, and 2.0 um straps on M8 and M9 at
 21.6 um, with M5 straps over each macro's M4 rails. The narrower die holds
 six VDD and seven VSS straps on M9 (seven of each in release 2.0). The
-chip's bump array is release 2.0's. Its VDD bumps on the strap at x =
-137.28 um lie outside the smaller die, which leaves 15 VDD and 18 VSS bumps
-over the block.
+chip's bump array is release 2.0's. Its two VDD bumps on the strap at x =
+137.28 um lie inside the 137.808 um die but beyond the core, which ends at
+x = 136.728 um, and the grid ends with the core, so no strap lies under
+them. That leaves 15 VDD and 18 VSS bumps on the block's straps.
 
 The block draws the same current as release 2.0 (50.6 mW, 39 mW of it in
 the SRAMs at 3 mW each, about 72 mA at the typical 0.70 V) from 15% less

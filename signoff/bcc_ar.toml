@@ -105,7 +105,7 @@ reason = "FIFO words are read only at entries that the synchronized Gray write p
 # about 50 um apart in a staggered array (rows 50 um apart, bumps on every
 # second strap of the rail). Each bump is three points along its strap under
 # a 16 um pad. The array is release 2.0's, less the VDD bumps at x = 137.28,
-# which lie outside the smaller die.
+# which lie in the smaller die but beyond its core, where the grid ends.
 sources.VDD = [
     ["M9", 29.28, 30.0], ["M9", 29.28, 36.0], ["M9", 29.28, 42.0],
     ["M9", 72.48, 30.0], ["M9", 72.48, 36.0], ["M9", 72.48, 42.0],
