@@ -83,8 +83,8 @@ set cells  {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
 }
-if {[llength $macros] != 13} {
-    fail "[llength $macros] macros, 13 expected"
+if {[llength $macros] != $::env(CHECK_MACROS)} {
+    fail "[llength $macros] macros, $::env(CHECK_MACROS) expected"
 }
 
 foreach macro $macros {
