@@ -1476,12 +1476,38 @@ port-cells-bad: $(RESULTS)/6_final.def scripts/port_cells.py $(PORT_CELL_CASE)/g
 	@grep -q -F "$$(cat $(PORT_CELL_CASE)/expected.txt)" $(BUILD_DIR)/cases/port_cells_bad.log
 
 # Outline and pin places by edge, from the routed layout, for the
-# Integration Notes
+# Integration Notes. Release 5.0 sits in release 4.0's socket, so its table
+# must equal release 4.0's line for line, the title lines apart.
 SOCKET_PINS ?= runs/socket_4_0.txt
+SOCKET_DIR   = $(BUILD_DIR)/socket
+SOCKET_CASE  = tests/cases/socket_pin_moved
 
-.PHONY: socket-pins
+# $(1) socket table held against release 4.0's
+socket_compare = grep -v '^\#' $(SOCKET_PINS) > $(1).reference && grep -v '^\#' $(1) > $(1).body && \
+    if diff $(1).reference $(1).body > $(1).diff; then echo "SOCKET PINS PASSED: $(1) equals $(SOCKET_PINS)"; \
+    else head -20 $(1).diff; echo "SOCKET PINS FAILED: $(1) differs from $(SOCKET_PINS)"; exit 1; fi
+
+.PHONY: socket-pins socket-pins-bad
+ifeq ($(FLOW_VARIANT),wm)
+socket-pins: $(WM_RESULTS)/6_final.def scripts/socket_pins.py
+	mkdir -p $(SOCKET_DIR)
+	python3 scripts/socket_pins.py $< $(SOCKET_DIR)/socket_5_0.txt "Socket of release 5.0 (configuration bcc_wm)"
+	@$(call socket_compare,$(SOCKET_DIR)/socket_5_0.txt)
+else
 socket-pins: $(AR_RESULTS)/6_final.def scripts/socket_pins.py
 	python3 scripts/socket_pins.py $< $(SOCKET_PINS) "Socket of release 4.0 (configuration bcc_ar)"
+endif
+
+# The comparison must reject release 4.0's layout with rx_valid's pin moved
+# by 0.384 um along the west edge
+socket-pins-bad: $(AR_RESULTS)/6_final.def scripts/socket_pins.py $(SOCKET_CASE)/generate.py
+	mkdir -p $(SOCKET_DIR)
+	python3 $(SOCKET_CASE)/generate.py $< $(SOCKET_DIR)/pin_moved.def
+	python3 scripts/socket_pins.py $(SOCKET_DIR)/pin_moved.def $(SOCKET_DIR)/pin_moved.txt "Socket with a pin moved"
+	if ($(call socket_compare,$(SOCKET_DIR)/pin_moved.txt)) > $(SOCKET_DIR)/pin_moved.log; then \
+	    cat $(SOCKET_DIR)/pin_moved.log; echo "socket comparison passed a moved pin"; exit 1; fi
+	cat $(SOCKET_DIR)/pin_moved.log
+	grep -q -F "$$(cat $(SOCKET_CASE)/expected.txt)" $(SOCKET_DIR)/pin_moved.log
 
 # ------------------------------------------------------------------------------
 # Late delayed strobe against the read side's wait
