@@ -1655,3 +1655,368 @@ constraints, which took the reset and FIFO crossing paths from -15.1 ps to
 hand ahead of the reset synchronizers and the FIFO crossings are left out
 (SKIP_HOLD_STAGES). The east outputs' delay stages are still placed by the
 flow's post-route step, which sizes them from the extracted slack.
+
+
+17. Release 5.0
+===============
+
+17.1 Change
+-----------
+
+Release 5.0 holds each beam's 512-bit measurement entry in two 256x256
+macros in place of the eight 256x64 banks of releases 1.0 to 4.0. Its
+function, register map, AXI4-Lite behavior and results at the ports are
+release 4.0's, and only the ID changes, to 0x0BCC0007 (Interface
+Specification, sections 5.2 and 10). It plugs into release 4.0's socket:
+the die of 137.808 x 248.130 um, the core from 1.080 to 136.728 um by 1.080
+to 247.050 um, every pin where release 4.0's routed layout has it, and the
+same clocks. Every limit and target of the block holds, with the macro area
+and power bounds of the configuration bcc_wm (at least 11,555 um2 of macros,
+at most 34.0 mW).
+
+The RTL change is confined to the measurement unit and its SRAM wrapper.
+Bank 0 holds words 0 to 7 of an entry and bank 1 words 8 to 15, each word
+of 32 bits at bits 32w + 31 to 32w of its bank's 256-bit word, at the beam's
+address. The entry write at the close of a sweep symbol writes both banks,
+each with a whole 256-bit word from the 16 sum registers, so the macro
+needs no write mask. The search reads both banks in one cycle, 512 bits as
+before. A table read over AXI enables only the bank that holds the word
+(table_word[3]) and takes the word table_word[2:0] from that bank's 256-bit
+read data in the cycle after the read. Each wrapper (bcc_sram_256x256) has
+its chip enable low in scan shift and one SRAM clock gate, so the block has
+7 SRAM gates (two banks, four codebooks, one schedule table) where release
+4.0 has 13.
+
+The sources of release 5.0 are release 4.0's with the patch
+eco/release_5_0.patch applied by make to a copy under build/wm/source (make
+wm-source). The patch changes the RTL and the reference model, adds the
+256x256 wrapper and the macro's simulation model, and removes the 256x64
+wrapper. The locked testbench runs unchanged. The layout is the flow
+variant wm, placed and routed anew from its own synthesis. In the Interface
+Specification only the description of the measurement store and the ID
+change.
+
+17.2 Area and utilization
+-------------------------
+
+The macros of the two releases are listed below. Release 5.0 has 6 macros
+fewer and 31.92 um2 less macro area.
+
+.. table:: Macros of releases 4.0 and 5.0
+
+   ==================  ===============  ===========  ===========  ==========
+   Macro               Size (um)        Release 4.0  Release 5.0  Area (um2)
+   ==================  ===============  ===========  ===========  ==========
+   fakeram_256x64      16.72 x 42.00    8            0            702.24
+   fakeram7_256x256    33.25 x 84.00    0            2            2,793.00
+   fakeram_256x128     16.72 x 84.00    4            4            1,404.48
+   fakeram7_256x32     8.36 x 42.00     1            1            351.12
+   Total area (um2)                     11,586.96    11,555.04
+   ==================  ===============  ===========  ===========  ==========
+
+The standard cells are planned as release 4.0's (section 16.2, run 12),
+10,492.8 um2 after routing, since only the measurement store changes. The
+patch removes six SRAM gates (0.31 um2 each) and their chip-enable gates,
+and the table read's word select stays a 16 to 1 choice of 32-bit words.
+With the macros, release 5.0 is planned at 22,047.8 um2 (66.1% of the core)
+against release 4.0's 22,079.8 um2.
+
+The rows are cut 2.16 um around each macro (MACRO_ROWS_HALO_X and Y).
+Cutting release 4.0's 911 rows as the flow does, at every row that the
+macro and its halo reach, gives exactly release 4.0's 2,083 row segments
+and 1,297,668 sites, 18,920.0 um2 of rows. The same cut around the two wide
+banks gives 1,739 segments and 1,339,050 sites, 19,523.4 um2 of rows. The
+cut area beyond the banks themselves is listed below.
+
+.. table:: Row cut around the measurement store (estimate)
+
+   ===========================  ==========  =========  ===============  ==========
+   Store                        Macro area  Rows lost  Cut beyond the   Row
+                                (um2)       (um2)      macros (um2)     segments
+   ===========================  ==========  =========  ===============  ==========
+   Eight 256x64, release 4.0    5,617.92    6,916.6    1,298.7          2,083
+   Two 256x256, release 5.0     5,586.00    6,313.3    727.3            1,739
+   ===========================  ==========  =========  ===============  ==========
+
+The floorplan check measures the utilization as the area of every cell and
+macro, taps included, over the whole core (33,365.3 um2), so the row cut
+enters its figure only through the row-end cells. Every row segment has a
+tap cell (0.029 um2) at each end, and release 4.0's 5,213 taps are 4,166
+row ends and 1,047 taps inside the rows. 344 segments fewer take 688 row
+ends (20.1 um2) away, while the taps inside the rows stay at about 1,047.
+From release 4.0's 62.35% at the floorplan (20,803.3 um2), the macros take
+31.9 um2 and the row ends 20.1 um2 off, so the estimate for release 5.0 is
+62.2% at the floorplan. Placement added 1.55 points in release 4.0, so the
+estimate after placement is 63.7%. The placer sees more room than the
+check's figure shows: the logic's share of the rows falls from 48.7% to
+47.1%, because the rows gain 603.4 um2.
+
+The outline limits of the floorplan check for release 5.0 are listed below.
+The starting utilization is held to one point either side of its estimate,
+and the band after placement is the starting band raised by 1.0 to 2.0
+points, as in section 16.2.
+
+.. table:: Outline limits of release 5.0
+
+   ===========================  ========  ==============  ===========================
+   Figure                       Estimate  Limit           Checked on
+   ===========================  ========  ==============  ===========================
+   Starting utilization         62.2%     61.2% to 63.2%  Floorplan
+   Utilization after placement  63.7%     62.2% to 65.2%  Placed design
+   Core height / width          1.813     1.80 to 2.20    Floorplan and placed design
+   Die height / width           1.801     1.80 to 2.20    Floorplan and placed design
+   Macros                       7         7               Placed design
+   ===========================  ========  ==============  ===========================
+
+The spare plan of section 16.2 should give about 48 clusters on this
+floorplan, four more than release 4.0, since four more points of its 6 x 11
+grid lie clear of the macros: 864 spare cells and 48 ties, about 8 um2
+more.
+
+17.3 Macros and channels
+------------------------
+
+The entry is written from the 16 sum registers of the measurement unit and
+read by the search, both in the logic below the measurement store, so the
+store keeps the north-west corner and its pins face one channel that opens
+to that logic. Bank 0 stands at the west edge (x = 1.296 um) turned by MY,
+so that its pins face east at x = 34.546 um. Bank 1 stands at x = 56.592
+um in R0, its pins at its west edge facing the same channel, and its back
+0.014 um from the codebook block, which starts at x = 89.856 um. Both stand
+at y = 148.08 um, the lower row of release 4.0's banks, and reach 232.08 um,
+which leaves a strip of 14.97 um at the north edge for the register block
+(12.81 um in release 4.0). The channel between them is 22.046 um wide and
+84.0 um high, and both sets of pins sit on the same M4 tracks.
+
+The kit's 256x256 carries its 523 signal pins on its west edge on M4,
+0.144 um apart (every third M4 track), from the bottom up: the read outputs
+from 0.05 to 36.8 um, the write inputs from 39.7 to 76.5 um, the address
+from 79.4 to 80.5 um, and we_in, ce_in and clk from 83.4 to 83.7 um. Its
+obstruction covers M1 to M4 over the whole macro, so the pins can only be
+reached from the channel, and M5 to M7 above the macro stay free but for
+the straps of section 17.5.
+
+Release 4.0's rule (section 16.3) gives each input about five hold buffers
+(0.09 um2) and each output a register (0.36 um2), at half density, plus 4
+um for the pins' escape and the row halo on both sides. A 256x256 faces its
+channel with 266 inputs and 256 outputs, and the rule gives the widths
+below.
+
+- A channel for each wide bank, faced by one macro, needs (266 x 0.45 +
+  256 x 0.36) / 0.5 / 84.0 + 4 + 2 x 2.16 = 13.4 um. Two macros and two
+  such channels take 2 x 33.25 + 2 x 13.4 = 93.2 um, where 88.8 um lie
+  between the west core edge and the codebook block. Two channels do not
+  fit.
+- One channel faced by both needs 18.4 um by the same rule over the whole
+  84 um edge. The pins are not spread over the edge, however: the 512
+  write inputs of both macros lie in the 36.8 um between 39.7 and 76.5 um,
+  and their hold buffers must stand beside them. 512 x 5 x 0.09 / 0.5 /
+  36.8 + 4 + 2 x 2.16 = 20.84 um is the width at the write inputs, and the
+  floorplan script stops when the channel is narrower.
+- The 512 read outputs, in the 36.75 um below the write inputs, need 18.4
+  um by the same count.
+
+The channel of release 5.0 is listed below in the form of section 16.3.
+
+.. table:: Channel of release 5.0
+
+   ===============  ======  ======  ================  =================  ==================
+   Channel          Width   Height  Macro pins        Cells (um2)        Tracks along it
+                    (um)    (um)    facing it         planned            (M3, M5, M7)
+   ===============  ======  ======  ================  =================  ==================
+   Banks 0 and 1    22.046  84.0    2 x 523 = 1,046   2 x (119.7 +       612, 459, 344
+                                                      92.2) = 423.7      = 1,415
+   ===============  ======  ======  ================  =================  ==================
+
+The channel has 17.73 um of rows between the halos. Beside the write inputs
+the hold buffers take 230.4 um2 of the 652.3 um2 of rows there (35%). Most
+of the 1,046 signals leave the channel through its south end, toward the
+measurement and search logic, so the tracks along the channel are its
+budget. The power grid has about four pairs of straps on each of M5 and M7
+in the channel (22.046 / 5.4 um). Each 0.544 um M7 strap takes about 10 M7
+tracks and each 0.12 um M5 strap about 4 M5 tracks, so about 612 + 427 +
+264 = 1,303 tracks are left along the channel for 1,046 signals, 80% of
+them.
+
+The M4 tracks of the two pin edges are the same tracks, because both
+macros stand at y = 148.08 um and MY keeps each pin's height. A pin's M4
+stub therefore cannot cross the channel to the other macro's pin on its
+track, and each pin must leave M4 for M3 or M5 within the 11.02 um half of
+the channel on its own side. Each half holds 306 M3 and 229 M5 tracks along
+it for the 523 pins of its side, and the two M4 tracks between neighbouring
+pins stay free across the channel.
+
+What moved from release 4.0 is the measurement store alone: the eight
+256x64 banks in two column pairs, with channels of 10.496 and 10.928 um
+and rows at 148.08 and 192.24 um, are replaced by the two wide macros and
+their one channel. The codebooks keep their 2 x 2 block flush with the east
+edge and their channel with the read registers and the east port registers,
+and the schedule table keeps its place above them (section 17.4). The
+codebook channel is unchanged (section 16.3).
+
+17.4 Pins and the schedule table
+--------------------------------
+
+Every pin of release 5.0 is placed where release 4.0's routed layout has it,
+on the same layer, read from that layout's DEF by the floorplan script.
+``make socket-pins FLOW_VARIANT=wm`` tables release 5.0's routed pins by
+edge and holds them line for line against runs/socket_4_0.txt, and the
+sign-off configuration keeps the ports, pin shapes, pin order and outline of
+release 4.0's routed layout ([frozen]).
+
+The schedule table also takes its place from that DEF, x = 128.304 um and y
+= 194.4 um. Release 4.0's floorplan sets the table one bank channel above
+the codebooks' top (183.12 um), snapped to 2.16 um, and puts the serializer
+status pins between the codebooks and the table. The same rule with the
+wide banks' channel would move the table to 203.0 um (20.84 um needed) or
+205.2 um (22.046 um built), and the 16 ser_status pins with it, out of
+release 4.0's socket.
+
+The wide banks' bottom edge is the bottom of release 4.0's lower bank row
+(148.08 um), so their halo starts at 145.92 um and the upper sample pins,
+which end at 145.79 um, stay clear of it. The cell that each of those pins
+drives can still stand at its pin. No west pin lies beside the banks, and
+the north pins lie above the 14.97 um strip. Each port's buffer is placed at
+the free site nearest its pin after placement's repair and kept there, and
+the port ECO stage of section 16.4 runs on the routed database, as in
+release 4.0.
+
+17.5 Power grid and static IR drop
+----------------------------------
+
+The grid is release 4.0's (section 16.5). Sign-off takes each SRAM as 3 mW,
+so the block is planned at 7 x 3 = 21.0 mW of SRAMs and release 4.0's other
+11.63 mW, 32.63 mW in all. The estimates of the current per bump are listed
+below, at the typical 0.70 V at which sign-off reads the drop, with 15 VDD
+and 18 VSS bumps as in release 4.0.
+
+.. table:: Current per bump (estimate)
+
+   ==============  ============  ==============  ==============
+   Release         Block (mA)    Per VDD bump    Per VSS bump
+                                 (mA)            (mA)
+   ==============  ============  ==============  ==============
+   4.0, 50.63 mW   72.3          4.82            4.02
+   5.0, 32.63 mW   46.6          3.11            2.59
+   ==============  ============  ==============  ==============
+
+The drop follows the current per bump (section 16.5), which falls to 0.645
+of release 4.0's on both rails. From run 12's 1.23% on VDD and 0.96% on
+VSS, the estimate is 0.79% (5.5 mV) on VDD and 0.62% (4.3 mV) on VSS,
+against 3% (21.0 mV) on each rail. Release 4.0's worst VDD point lay at the
+schedule table, whose 3 mW and place stay, so the drop there falls by less
+if little of it came from the banks. Even with none of the removed current
+in it, it would stay at release 4.0's 1.23%.
+
+The M5 straps of the SRAM grid keep their 2.7 um pitch from 1.0 um inside
+each macro, so 12 VDD and 12 VSS straps cross each 33.25 um macro, where 6
+of each crossed a 16.72 um bank. Each macro still draws 3 mW, so each of
+its straps carries half the current of a bank's. The 2.0 um straps above
+are listed below, the M8 straps by their height and the M9 straps by their
+place across the core.
+
+.. table:: M8 and M9 straps over the measurement store
+
+   =====  ===========  ===============================  ===============================
+   Layer  Over         VSS straps at (um)               VDD straps at (um)
+   =====  ===========  ===============================  ===============================
+   M8     Both banks   y = 156.08, 177.68, 199.28,      y = 159.08, 180.68, 202.28,
+                       220.88                           223.88
+   M9     Bank 0       x = 4.88, 26.48                  x = 7.88, 29.48
+   M9     Channel      x = 48.08                        x = 51.08
+   M9     Bank 1       x = 69.68                        x = 72.68
+   =====  ===========  ===============================  ===============================
+
+The bump row at y = 186 um has VDD bumps over bank 0 (x = 7.68 um) and the
+channel (50.88 um), and VSS bumps over both banks (26.68 and 69.88 um).
+
+17.6 Clock trunk
+----------------
+
+The trunk and branches are release 4.0's, with the SRAM branch driving 7
+SRAM gates where it drove 13. Both bank clock pins lie at the top of the
+channel, 83.7 um up the pin edge (about 231.8 um), where release 4.0's
+upper bank row had them at about 233.9 um, so the branch reaches as far.
+The targets, with release 4.0's figures (trunk report of run 12, slow
+corner, functional mode) as the reference for the estimates, are listed
+below.
+
+.. table:: Clock targets of release 5.0
+
+   ======================================  =============  ==================  ====================
+   Target                                  Limit          Release 4.0,        Release 5.0,
+                                                          run 12              estimate
+   ======================================  =============  ==================  ====================
+   Insertion delay, every flop and SRAM    350 ps at SS   321.9 ps (cfg_clk)  as release 4.0
+   Skew, core_clk with gated branches      80 ps          24.6 ps             as release 4.0
+   Regional gates                          at least 5     5                   5
+   core_clk flops behind regional gates    75%            93.4%               93.4%, the same
+                                                                              flops
+   SRAM gates                              one a macro    13                  7
+   Enable slack, SRAM gates                positive       148.3 ps            positive
+   ======================================  =============  ==================  ====================
+
+The east port registers launch the cw outputs, which must settle by 551.2
+ps after the core_clk pin edge at SS (the block's 35% of the period, from
+ser_vclk, less uncertainty) and change no earlier than 258 ps at FF. The
+registers, the codebooks and the seq branch keep release 4.0's places and
+settings, so the branch should end as in run 12, at 293.4 ps at SS and
+172.3 ps at FF. That leaves the output path 551.2 - 293.4 = 257.8 ps at SS
+and asks at least 258 - 172.3 = 85.7 ps of it at FF. The tree step picks
+each branch's count of delay stages by rounding (Design Review, row 54),
+and a fourth stage on the seq branch (three in release 4.0) came to 21.1 ps
+at SS in release 4.0's trial. That would leave about 237 ps at SS and ask
+about 73 ps at FF. The flow's post-route step sizes the output stages to
+whatever window is left, so the stage counts are read at the tree step
+(section 17.9).
+
+17.7 Ports and models
+---------------------
+
+The ports, pins and port cells are release 4.0's (section 16.4). The macros
+behind the east pins are release 4.0's, so the cw drivers behind the east
+codebook column and the 5 um rule of ``make port-cells`` stay as they are.
+The timing models are written by ``make views`` and compared with the
+routed block by ``make model-slack FLOW_VARIANT=wm``. Every port group and
+every port must agree within 5 ps, as release 4.0's do within 0.7 ps (run
+12). Both views count a port's slack from the clock at the port, not from
+the mean clock arrival at the registers that sign-off uses, so only the
+difference between model and block is compared.
+
+17.8 Power
+----------
+
+The sustained workload is estimated at 32.63 mW against the bound of 34.0
+mW: 21.0 mW for the 7 SRAMs at 3 mW each and release 4.0's other 11.63 mW
+(1.7 mW of the macros' Liberty power and 9.9 mW of standard cells). The
+macros' Liberty power is mostly leakage, about 0.13 mW a macro, so six
+macros fewer may take about 0.8 mW more off. That is left in the estimate
+as margin. In the downlink slot the standard cells are estimated at 16.0%
+of their full-load power, as in release 4.0, against 18%, since the regions,
+gates and flops are release 4.0's but for six SRAM gates that are closed in
+that slot.
+
+Power and IR drop take each SRAM as 3 mW whatever its size, as the
+specification does, and the kit's Liberty views give every size the same
+power. Release 5.0's lower power therefore comes from the count of macros
+under that rule, not from anything measured of a 256x256. The figures
+remain estimates until the chip's own memory views are used.
+
+17.9 Layout
+-----------
+
+The layout is judged at placement and at global route, before detailed
+routing, and goes on to routing only if it passes the gate below.
+
+- The placer's route estimate and the global route show no overflow, above
+  all at the 256x256 pin edges, which the congestion map must show
+  legibly (make congestion-image).
+- Setup is at least +10 ps at SS after global route.
+- Hold is positive at FF on the cw outputs and on ser_status.
+- The tree step's count of delay stages for each branch is read against
+  release 4.0's (three on the seq branch), and the insertion of each
+  branch against release 4.0's trunk report (runs/trunk_report_4_0.txt).
+
+The layout is built with THREADS=8, as every committed layout is. The
+figures of each attempt at placement and global route are kept in its
+layout record beside the sign-off figures of the routed layout.
