@@ -1474,11 +1474,11 @@ M4, and the signals leave it along the channel on M3, M5 and M7.
    Channel          Width   Height  Macro pins        Cells (um2)        Tracks along it
                     (um)    (um)    facing it         planned            (M3, M5, M7)
    ===============  ======  ======  ================  =================  ==================
-   Banks 0 to 3     10.496  86.16   4 x 141 = 564     4 x (33.3 + 23.0)  291, 218, 164
+   Banks 0 to 3     10.496  86.16   4 x 139 = 556     4 x (33.3 + 23.0)  291, 218, 164
                                                       = 225              = 673
-   Banks 4 to 7     10.928  86.16   4 x 141 = 564     as above           303, 227, 170
+   Banks 4 to 7     10.928  86.16   4 x 139 = 556     as above           303, 227, 170
                                                                          = 700
-   Codebooks        13.088  170.16  4 x 269 = 1,076   4 x (62.1 + 46.1)  363, 272, 204
+   Codebooks        13.088  170.16  4 x 267 = 1,068   4 x (62.1 + 46.1)  363, 272, 204
                                     and 513 port                         = 839
                                     registers         plus 513 x 0.36
                                                       = 617
