@@ -58,8 +58,8 @@ to 32c+16, both two's complement.
 2.1 Clocks
 ----------
 
-The block is made in two speed grades. Releases 1.0 to 2.0 and 4.0 are the
-1.0625 GHz grade. Release 3.0 is the 1.2288 GHz grade of release 2.0, with
+The block is made in two speed grades. Releases 1.0 to 2.0, 4.0 and 5.0 are
+the 1.0625 GHz grade. Release 3.0 is the 1.2288 GHz grade of release 2.0, with
 the same function, ports and registers but for the ID (section 10). The
 clocks of the two grades are listed below.
 
@@ -319,8 +319,12 @@ its entry when it closes, as above, with sums of 0 if it received no vector.
 5.2 Beam entry
 --------------
 
-An entry is 16 words of 32 bits at one address of all eight banks. Word w is
-in bank w/2, in bits 31 to 0 for even w and 63 to 32 for odd w.
+An entry is 16 words of 32 bits, all at the beam's address. In releases 1.0
+to 4.0 it spans eight banks of 64 bits: word w is in bank w/2, in bits 31 to
+0 for even w and 63 to 32 for odd w. In release 5.0 it spans two banks of
+256 bits: word w is in bank w/8, in bits 32(w mod 8) + 31 to 32(w mod 8).
+The words, their contents and their ENTRY addresses (section 7.2) are the
+same in every release.
 
 .. table:: Beam entry words
 
@@ -526,8 +530,9 @@ The address map is listed below.
    Address          Name                Access  Content
    ===============  ==================  ======  =============================================
    0x0000           ID                  RO      0x0BCC0004 in release 2.0, 0x0BCC0005 in
-                                                release 3.0, 0x0BCC0006 in release 4.0
-                                                (section 10 for earlier releases)
+                                                release 3.0, 0x0BCC0006 in release 4.0,
+                                                0x0BCC0007 in release 5.0 (section 10 for
+                                                earlier releases)
    0x0004           SCHED_LEN           RW      8:0, symbols in the schedule cycle, reset 256
    0x0008           SAMPLE_DELAY        RW      11:0, delayed strobe offset, reset 0
    0x000C           LEAK_WEIGHT         RW      7:0, leakage weight in Q4.4, reset 16
@@ -781,4 +786,8 @@ listed below.
    4.0      0x0BCC0006  The ID alone. Release 4.0 is release 2.0 in a smaller
                         outline, with release 2.0's function, clocks and no change
                         at the ports or registers
+   5.0      0x0BCC0007  The ID alone. Release 5.0 is release 4.0 with each entry in
+                        two 256-bit banks in place of eight 64-bit banks (section
+                        5.2), with release 4.0's function, clocks, outline and no
+                        other change at the ports or registers
    =======  ==========  ============================================================
