@@ -79,6 +79,14 @@ cell on its net was measured, and the shift-mode hold of the paths that
 lost their hand-placed delay stages was read. Rows 53 and 54 are what the
 layout runs of release 4.0 found (records r26 and r27).
 
+Rows 55 to 59 come from a review of release 5.0's plan (Design Plan,
+section 17) and of the scripts that carry it out (the patch, the floorplan,
+the power grid, the constraints and the make settings), before release
+5.0's sign-off run. Rows 60 to 64 come from recomputing that plan's budgets
+of channel, tracks, area, IR drop and pins from the kit's macro views,
+release 4.0's floorplan and routed layout, and the scripts. Their covers
+that name sign-off run 13 or a release 5.0 target are planned.
+
 The results are listed below. A cover names a testbench run (+test=NAME), a
 sign-off check or a project script. Covers marked planned do not exist yet.
 
@@ -669,3 +677,127 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        port cells are moved after routing (row 45). The balance's rounding
        is listed as a weakness of the flow for any later layout.
      - Flow logs of the trial (r26)
+   * - 55
+     - The 256x256 has its 523 signal pins on one edge, the 256 write inputs
+       packed in 36.8 um of it. Two wide banks, each facing a channel of
+       its own as release 4.0's banks did, need 2 x 33.25 + 2 x 13.4 = 93.2
+       um by release 4.0's channel rule, where 88.8 um lie between the west
+       core edge and the codebook block. One channel sized by that rule over
+       the whole 84 um edge (18.4 um) leaves too little room beside the 512
+       write inputs of both macros, whose hold buffers need 20.84 um there.
+       Both macros' pins also sit on the same M4 tracks, so no pin can run
+       across the channel on M4.
+     - High
+     - One channel of 22.046 um faced by both banks, bank 1's back 0.014 um
+       from the codebooks. The floorplan script stops when the channel is
+       under 20.84 um. The Design Plan, section 17.3, gives the channel's
+       cells, tracks and the pin escape within each half of the channel.
+     - Channel table of the Design Plan, section 17.3; congestion map at
+       global route with the pin edges readable (planned)
+   * - 56
+     - The SDC derated the typical-only SRAM views by macro name and the
+       SRAM grid took the same three names. A 256x256 added as the names
+       stood would get the core derate (0.95 and 1.05) instead of the
+       SRAMs' (0.90 and 1.10) and no M5 straps on its M4 rails, and a name
+       kept for a macro that release 5.0 no longer has matches nothing and
+       fails the sdc check.
+     - High
+     - The derate takes every fakeram cell and the grid takes its cells
+       from the design's block masters, so one SDC and one grid serve every
+       release. Each release has its own macro list in the make settings
+       (MACRO_NAMES, MACROS).
+     - sdc, grid and ir checks of sign-off run 13; releases 1.0 to 4.0
+       rebuilt byte for byte; make signoff-4.0 passing after the change
+       (planned)
+   * - 57
+     - The floorplan places the pins and the schedule table from the macro
+       places. With the wide banks' channel in release 4.0's rule the table
+       moves from y = 194.4 um to 203.0 or 205.2 um, and the 16 ser_status
+       pins placed below it move with it, out of release 4.0's socket.
+     - High
+     - Release 5.0 takes every pin and the schedule table's place from
+       release 4.0's routed DEF (Design Plan, section 17.4), and its sign-off
+       configuration keeps the ports, pins, pin order and outline of that
+       layout ([frozen]).
+     - Frozen pins at 0 changes in sign-off run 13; make socket-pins for
+       release 5.0 equal to release 4.0's socket table (planned)
+   * - 58
+     - The release run holds its figures against the rows that a recorded
+       sign-off run wrote for its configuration. A sign-off run of release
+       5.0 without --record leaves no bcc_wm rows, so the release run's
+       record check has nothing to hold release 5.0's figures against.
+     - Medium
+     - Sign-off run 13 runs with --record and its bcc_wm rows are committed
+       before the release run.
+     - Sign-off run 13 with --record, its rows committed, and the release
+       run's record check (planned)
+   * - 59
+     - A small change of placement can move a branch by a whole delay stage
+       (row 54). Release 4.0's trial gave the seq branch a fourth stage
+       (336.6 against 315.5 ps at SS) and ended at -0.8 ps of setup on two
+       ser_status inputs after routing. A gate of overflow and setup at
+       global route alone, as release 4.0's (Design Plan, section 16.7),
+       does not read the stage counts, and figures that are not kept for
+       each attempt cannot be set beside the sign-off figures later.
+     - Medium
+     - The layout gate of the Design Plan, section 17.9: no overflow, setup
+       of at least +10 ps at SS after global route, hold positive at FF on
+       cw and ser_status, and the stage count and insertion of each branch
+       against release 4.0's, before detailed routing.
+     - Global-route figures of each attempt in release 5.0's layout record,
+       beside the sign-off figures (planned)
+   * - 60
+     - The floorplan check took release 1.0's bands for every variant but
+       ar and 13 macros for every release. Release 5.0's floorplan,
+       estimated at 62.2%, fails 52.0% to 54.0%, and its placed design
+       fails with "7 macros, 13 expected". The same failure shows on
+       release 4.0's placed design checked against 7 macros ("FLOORPLAN
+       CHECK FAILED: 13 macros, 7 expected").
+     - Medium
+     - The wm variant has its own bands (61.2% to 63.2% and 62.2% to 65.2%)
+       and 7 macros (commit c1569ed). Release 4.0 still passes with 62.35%,
+       63.90% and 13 macros.
+     - make floorplan-check FLOW_VARIANT=wm (planned); make floorplan-check
+       for release 4.0
+   * - 61
+     - make socket-pins read release 4.0's routed DEF whatever the variant
+       and rewrote release 4.0's socket table, so it could not compare
+       release 5.0's pins with that table. A pin of release 5.0 moved along
+       its edge would not have been seen by it.
+     - Medium
+     - For the wm variant the target tables release 5.0's own routed pins
+       and holds them line for line against release 4.0's table (commit
+       9d2af4e). make socket-pins-bad moves rx_valid's pin by 0.384 um on
+       release 4.0's layout and fails with "SOCKET PINS FAILED".
+     - make socket-pins FLOW_VARIANT=wm (planned), make socket-pins-bad
+   * - 62
+     - The check's utilization counts every cell and macro against the
+       whole core, so the row cut enters it only through the taps at the
+       row ends (688 fewer, 20.1 um2, 0.06 points). A starting figure that
+       took the 571 um2 of rows freed by the smaller cut off as well would
+       stand at about 60.5%, and a floorplan at 62.2% would fail the band of
+       one point either side of it.
+     - Medium
+     - The Design Plan, section 17.2, takes only the macro area and the
+       row-end taps off release 4.0's 62.35% and gives the logic's share of
+       the rows (48.7% to 47.1%) apart from the check's figure.
+     - make floorplan-check FLOW_VARIANT=wm (planned)
+   * - 63
+     - Scaling release 4.0's drop by the block's current (0.645) is not a
+       bound at release 4.0's worst VDD point, the schedule table, whose 3
+       mW and place stay. If that drop came from the table, the codebooks
+       and the cells around them, it would stay at 1.23% where the scaled
+       estimate reads 0.79%.
+     - Low
+     - The Design Plan, section 17.5, gives 1.23% as the bound beside the
+       estimate. Both lie under 3%.
+     - ir check of sign-off run 13 (planned)
+   * - 64
+     - The channel table of release 4.0 (Design Plan, section 16.3) counted
+       the two supply pins of each macro among the pins facing a channel
+       (141 for a 256x64 and 269 for a 256x128, where the kit's views have
+       139 and 267 signal pins).
+     - Low
+     - Corrected in section 16.3. Section 17.3 counts the 523 signal pins of
+       each 256x256.
+     - None
