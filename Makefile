@@ -398,10 +398,11 @@ lef-pins-bad: $(VIEWS_DIR)/bcc.lef $(VIEWS_BASE_LEF)
 # Slack of the timing models against the routed block
 # ------------------------------------------------------------------------------
 
-MODEL_SLACK = $(VIEWS_WORK)/model_slack.txt
-MODEL_PORTS = $(VIEWS_WORK)/model_ports.txt
-SLACK_PARTS = $(abspath $(VIEWS_WORK))/slack
-SLACK_ROW   = "%-6s %-6s %-11s %9s %9s %7s %9s %9s %7s\n"
+MODEL_SLACK  = $(VIEWS_WORK)/model_slack.txt
+MODEL_PORTS  = $(VIEWS_WORK)/model_ports.txt
+MODEL_REPORT = $(VIEWS_WORK)/model_report.txt
+SLACK_PARTS  = $(abspath $(VIEWS_WORK))/slack
+SLACK_ROW    = "%-6s %-6s %-11s %9s %9s %7s %9s %9s %7s\n"
 
 # $(1) mode, $(2) corner, $(3) routed or model
 model_slack = timeout $(VIEWS_TIMEOUT) $(LAYOUT) run RUN_SCRIPT=$(abspath flow/model_slack.tcl) LOG_DIR=$(VIEWS_LOGS) \
@@ -409,17 +410,28 @@ model_slack = timeout $(VIEWS_TIMEOUT) $(LAYOUT) run RUN_SCRIPT=$(abspath flow/m
     SLACK_SDC=$(abspath constraints/bcc_$(1).sdc) SLACK_VIEWS=$(abspath $(VIEWS_DIR)) SLACK_PARTS=$(SLACK_PARTS) \
     > /dev/null || { tail -20 $(VIEWS_LOGS)/views_slack_$(1)_$(2)_$(3).log; exit 1; }
 
+# The header names the layout and says where the slack counts from: both
+# views take each port's budget from the clock at the port, not from the mean
+# clock arrival at the registers as sign-off does, so a slack here is not
+# sign-off's and only the difference between the views is a finding
 .PHONY: model-slack
-model-slack: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+model-slack: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(ROUTED)/6_final.def
 	rm -rf $(SLACK_PARTS) && mkdir -p $(SLACK_PARTS) $(VIEWS_LOGS)
-	printf $(SLACK_ROW) mode corner group setup model diff hold model diff > $(MODEL_SLACK)
+	{ echo "# Timing models against the routed block, by make model-slack FLOW_VARIANT=$(FLOW_VARIANT)$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))"; \
+	  echo "# at commit $$(git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown), final DEF md5 $$(md5sum < $(ROUTED)/6_final.def | cut -c1-8)"; \
+	  echo "# Slack in ps, counted in both views from the clock at the port, since the model has no clock"; \
+	  echo "# tree, and not from the mean clock arrival at the port registers that sign-off uses. The"; \
+	  echo "# slacks are therefore not sign-off's, and only diff (the model's less the routed block's) is"; \
+	  echo "# meaningful."; \
+	  printf $(SLACK_ROW) mode corner group setup model diff hold model diff; } > $(MODEL_SLACK)
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	    $(call model_slack,$${mode},$${corner},routed); \
 	    $(call model_slack,$${mode},$${corner},model); \
 	    cat $(SLACK_PARTS)/$${mode}_$${corner}.rows >> $(MODEL_SLACK) || exit 1; \
 	done; done
 	python3 scripts/model_ports.py $(SLACK_PARTS) "$(VIEWS_MODES)" "$(VIEWS_CORNERS)" > $(MODEL_PORTS)
-	cat $(MODEL_SLACK) $(MODEL_PORTS)
+	{ cat $(MODEL_SLACK); echo; cat $(MODEL_PORTS); } > $(MODEL_REPORT)
+	cat $(MODEL_REPORT)
 
 # ------------------------------------------------------------------------------
 # Failing paths by class
@@ -492,18 +504,20 @@ place-review: place-timing $(RESULTS)/3_place.def
 # ------------------------------------------------------------------------------
 
 # Utilization of core area by cells, taps and macros, and height over width
-# of core and die. Releases 4.0 and 5.0 have bands of their own (Design
-# Plan, sections 16.2 and 17.2).
-START_UTIL     ?= $(if $(filter ar,$(FLOW_VARIANT)),0.615 0.635,$(if $(filter wm,$(FLOW_VARIANT)),0.610 0.630,0.520 0.540))
-PLACED_UTIL    ?= $(if $(filter ar,$(FLOW_VARIANT)),0.625 0.655,$(if $(filter wm,$(FLOW_VARIANT)),0.620 0.650,0.530 0.560))
+# of core and die. Releases 4.0 and 5.0 in the smaller core have bands of
+# their own (Design Plan, sections 16.2 and 17.2), and release 5.0 has 7
+# macros where the others have 13.
+START_UTIL     ?= $(if $(filter ar,$(FLOW_VARIANT)),0.615 0.635,$(if $(filter wm,$(FLOW_VARIANT)),0.612 0.632,0.520 0.540))
+PLACED_UTIL    ?= $(if $(filter ar,$(FLOW_VARIANT)),0.625 0.655,$(if $(filter wm,$(FLOW_VARIANT)),0.622 0.652,0.530 0.560))
 OUTLINE_ASPECT ?= 1.80 2.20
+OUTLINE_MACROS ?= $(if $(filter wm,$(FLOW_VARIANT)),7,13)
 BAD_CASE        = tests/cases/floorplan_macro_mx
 UTIL_BAD_CASE   = tests/cases/floorplan_core_wide
 
 # $(1) stage (floorplan or placed), $(2) DEF, $(3) log name
 check_floorplan = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=$(3) \
                   CHECK_STAGE=$(1) CHECK_DEF=$(abspath $(2)) CHECK_ASPECT="$(OUTLINE_ASPECT)" \
-                  CHECK_UTIL="$(if $(filter floorplan,$(1)),$(START_UTIL),$(PLACED_UTIL))"
+                  CHECK_UTIL="$(if $(filter floorplan,$(1)),$(START_UTIL),$(PLACED_UTIL))" CHECK_MACROS=$(OUTLINE_MACROS)
 
 ifneq ($(filter base lp hs ar wm,$(FLOW_VARIANT)),)
 $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb flow/floorplan_def.tcl
@@ -1479,39 +1493,38 @@ port-cells-bad: $(RESULTS)/6_final.def scripts/port_cells.py $(PORT_CELL_CASE)/g
 	@grep -q -F "$$(cat $(PORT_CELL_CASE)/expected.txt)" $(BUILD_DIR)/cases/port_cells_bad.log
 
 # Outline and pin places by edge, from the routed layout, for the
-# Integration Notes
+# Integration Notes. Release 5.0 sits in release 4.0's socket, so its table
+# must equal release 4.0's line for line, the title lines apart.
 SOCKET_PINS ?= runs/socket_4_0.txt
+SOCKET_DIR   = $(BUILD_DIR)/socket
+SOCKET_CASE  = tests/cases/socket_pin_moved
 
-.PHONY: socket-pins
+# $(1) socket table held against release 4.0's
+socket_compare = grep -v '^\#' $(SOCKET_PINS) > $(1).reference && grep -v '^\#' $(1) > $(1).body && \
+    if diff $(1).reference $(1).body > $(1).diff; then echo "SOCKET PINS PASSED: $(1) equals $(SOCKET_PINS)"; \
+    else head -20 $(1).diff; echo "SOCKET PINS FAILED: $(1) differs from $(SOCKET_PINS)"; exit 1; fi
+
+.PHONY: socket-pins socket-pins-bad
+ifeq ($(FLOW_VARIANT),wm)
+socket-pins: $(WM_RESULTS)/6_final.def scripts/socket_pins.py
+	mkdir -p $(SOCKET_DIR)
+	python3 scripts/socket_pins.py $< $(SOCKET_DIR)/socket_5_0.txt "Socket of release 5.0 (configuration bcc_wm)"
+	@$(call socket_compare,$(SOCKET_DIR)/socket_5_0.txt)
+else
 socket-pins: $(AR_RESULTS)/6_final.def scripts/socket_pins.py
 	python3 scripts/socket_pins.py $< $(SOCKET_PINS) "Socket of release 4.0 (configuration bcc_ar)"
+endif
 
-# Release 5.0 keeps release 4.0's socket: the outline and every pin as
-# runs/socket_4_0.txt gives them, below its two title lines
-SOCKET_REFERENCE = runs/socket_4_0.txt
-SOCKET_CASE      = tests/cases/socket_pin_moved
-
-# $(1) DEF, $(2) name of the written socket
-socket_check = mkdir -p $(BUILD_DIR)/cases; \
-    python3 scripts/socket_pins.py $(1) $(BUILD_DIR)/$(2).txt "Socket of the $(FLOW_VARIANT) layout" || exit 1; \
-    tail -n +3 $(SOCKET_REFERENCE) > $(BUILD_DIR)/cases/socket_reference.txt; \
-    tail -n +3 $(BUILD_DIR)/$(2).txt > $(BUILD_DIR)/cases/$(2)_body.txt; \
-    if diff $(BUILD_DIR)/cases/socket_reference.txt $(BUILD_DIR)/cases/$(2)_body.txt > $(BUILD_DIR)/$(2).diff; then \
-        echo "SOCKET CHECK PASS: outline and pins equal to $(SOCKET_REFERENCE)"; \
-    else head -8 $(BUILD_DIR)/$(2).diff; echo "SOCKET CHECK FAILED: the pins differ from $(SOCKET_REFERENCE)"; exit 1; fi
-
-.PHONY: socket-check socket-check-bad
-socket-check: $(RESULTS)/6_final.def scripts/socket_pins.py $(SOCKET_REFERENCE)
-	@$(call socket_check,$<,socket_$(FLOW_VARIANT))
-
-# The check must reject a layout with cw_data[0] one track along the edge
-socket-check-bad: $(RESULTS)/6_final.def scripts/socket_pins.py $(SOCKET_CASE)/generate.py
-	@mkdir -p $(BUILD_DIR)/cases
-	@python3 $(SOCKET_CASE)/generate.py $< $(BUILD_DIR)/cases/socket_pin_moved.def
-	@if ($(call socket_check,$(BUILD_DIR)/cases/socket_pin_moved.def,socket_bad)) > $(BUILD_DIR)/cases/socket_bad.log; then \
-	    cat $(BUILD_DIR)/cases/socket_bad.log; echo "socket check passed a layout with a pin moved"; exit 1; fi
-	@cat $(BUILD_DIR)/cases/socket_bad.log
-	@grep -q -F "$$(cat $(SOCKET_CASE)/expected.txt)" $(BUILD_DIR)/cases/socket_bad.log
+# The comparison must reject release 4.0's layout with rx_valid's pin moved
+# by 0.384 um along the west edge
+socket-pins-bad: $(AR_RESULTS)/6_final.def scripts/socket_pins.py $(SOCKET_CASE)/generate.py
+	mkdir -p $(SOCKET_DIR)
+	python3 $(SOCKET_CASE)/generate.py $< $(SOCKET_DIR)/pin_moved.def
+	python3 scripts/socket_pins.py $(SOCKET_DIR)/pin_moved.def $(SOCKET_DIR)/pin_moved.txt "Socket with a pin moved"
+	if ($(call socket_compare,$(SOCKET_DIR)/pin_moved.txt)) > $(SOCKET_DIR)/pin_moved.log; then \
+	    cat $(SOCKET_DIR)/pin_moved.log; echo "socket comparison passed a moved pin"; exit 1; fi
+	cat $(SOCKET_DIR)/pin_moved.log
+	grep -q -F "$$(cat $(SOCKET_CASE)/expected.txt)" $(SOCKET_DIR)/pin_moved.log
 
 # ------------------------------------------------------------------------------
 # Late delayed strobe against the read side's wait

@@ -1,19 +1,19 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# generate.py            DEF copy with one pin a track along its edge
+# generate.py            DEF copy with one pin moved along its edge
 # ==============================================================================
 
 import re
 import sys
 
-PIN = "cw_data[0]"
-STEP = 48
+PIN = "rx_valid"
+SHIFT = -384
 
 
 def main(source, target):
     text = open(source).read()
-    pattern = rf"(\n    - {re.escape(PIN)} \+ NET .*?\+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)( \))"
-    moved, count = re.subn(pattern, lambda place: f"{place.group(1)}{int(place.group(2)) + STEP}{place.group(3)}",
+    moved, count = re.subn(rf"(\n    - {re.escape(PIN)} \+ NET .*?\+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)( \))",
+                           lambda place: f"{place.group(1)}{int(place.group(2)) + SHIFT}{place.group(3)}",
                            text, count=1, flags=re.S)
     if count != 1:
         sys.exit(f"no placed pin {PIN} in {source}")
