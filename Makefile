@@ -1082,6 +1082,10 @@ ci:
 
 CHECK_DIR   ?= build/checks
 FINAL_DEF    = $(RESULTS)/6_final.def
+
+# The locked testbench's macro models, and those that a release adds beside
+# its sources (release 5.0's 256x256 bank)
+MACRO_MODELS = $(wildcard tb/macros/*.sv) $(wildcard $(BENCH_ROOT)/macros/*.sv)
 RESET_TOP    = tests/reset_xcheck/icg_model.sv tests/reset_xcheck/bcc_reset_top.sv
 
 .PHONY: reset-xcheck reset-xcheck-bad slvt-share slvt-share-bad scan-check scan-check-bad
@@ -1092,7 +1096,7 @@ RESET_TOP    = tests/reset_xcheck/icg_model.sv tests/reset_xcheck/bcc_reset_top.
 
 # $(1) RTL files, $(2) run name
 reset_xcheck = mkdir -p $(CHECK_DIR); \
-    printf '%s\n' $(1) $(wildcard tb/macros/*.sv) $(RESET_TOP) > $(CHECK_DIR)/$(2).f; \
+    printf '%s\n' $(1) $(MACRO_MODELS) $(RESET_TOP) > $(CHECK_DIR)/$(2).f; \
     $(call four_state_sim,$(CHECK_DIR)/$(2).f,bcc_reset_top) > $(CHECK_DIR)/$(2).log 2>&1; status=$$?; \
     grep -q "CHECK reset-xcheck PASS" $(CHECK_DIR)/$(2).log || status=1; \
     grep -o "CHECK reset-xcheck .*" $(CHECK_DIR)/$(2).log \
@@ -1151,7 +1155,7 @@ $(VT_MODELS): tests/scan_shift/vt_cells.py $(KIT_MODELS)
 
 # $(1) netlist, $(2) run name
 scan_shift = mkdir -p $(CHECK_DIR); \
-    printf '%s\n' $(KIT_MODELS) $(VT_MODELS) $(wildcard tb/macros/*.sv) $(1) $(SCAN_TOP) > $(CHECK_DIR)/$(2).f; \
+    printf '%s\n' $(KIT_MODELS) $(VT_MODELS) $(MACRO_MODELS) $(1) $(SCAN_TOP) > $(CHECK_DIR)/$(2).f; \
     flops=$$(grep -c -E '^ *SDFHx[0-9]+_ASAP7_75t_' $(1)); \
     timeout $(SCAN_WALL) $(call four_state_netlist_sim,$(CHECK_DIR)/$(2).f,bcc_scan_top,$(SCAN_LIMITS) +scan_flops=$$flops) \
         > $(CHECK_DIR)/$(2).log 2>&1; status=$$?; \
@@ -1186,7 +1190,7 @@ POWER_WINDOW   = tests/idle_power/bcc_power_window.sv
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS    = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 CELL_MAP       = $(POWER_DIR)/cell_map.v
-BENCH_FILES    = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(BENCH_ROOT)/$(dir)/*.sv)))
+BENCH_FILES    = $(foreach dir,model macros tb/macros tb,$(sort $(wildcard $(BENCH_ROOT)/$(dir)/*.sv)))
 POWER_SIM_WALL ?= 900
 
 # The workload runs at the grade's core period, the testbench's own unless
@@ -1823,7 +1827,7 @@ stage-power: $(STAGE_WORK)/workload.part $(STAGE_WORK)/load.part $(STAGE_WORK)/i
 COMB_STAGE_DIR    = $(CHECK_DIR)/comb_stage
 COMB_STAGE_CHECK  = tests/comb_gate/bcc_comb_stage_check.sv
 COMB_STAGE_RTL    = $(wildcard $(CHECK_SOURCE)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(CHECK_SOURCE)/rtl/*.sv))
-COMB_STAGE_BENCH  = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(CHECK_SOURCE)/$(dir)/*.sv)))
+COMB_STAGE_BENCH  = $(foreach dir,model macros tb/macros tb,$(sort $(wildcard $(CHECK_SOURCE)/$(dir)/*.sv)))
 COMB_STAGE_DUTY   = workload
 COMB_STAGE_WALL  ?= 120
 
