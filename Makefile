@@ -1551,8 +1551,11 @@ SRAM_CLOCK_DIR      = $(CHECK_DIR)/sram_clock
 SRAM_CLOCK_SOURCE   = $(CHECK_SOURCE)
 SRAM_CLOCK_NETLIST ?= $(BUILD_DIR)/layout/results/asap7/bcc/lp/6_final.v
 SRAM_CLOCK_COUNT    = tests/sram_clock/bcc_sram_clock_pkg.sv tests/sram_clock/bcc_sram_clock_count.sv
-SRAM_CLOCK_BENCH    = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(SRAM_CLOCK_SOURCE)/$(dir)/*.sv)))
+SRAM_CLOCK_BENCH    = $(foreach dir,model macros tb/macros tb,$(sort $(wildcard $(SRAM_CLOCK_SOURCE)/$(dir)/*.sv)))
 SRAM_CLOCK_WALL    ?= 900
+
+# Release 5.0's seven macros have their own list of counters
+SRAM_CLOCK_TOP      = $(if $(filter wm,$(FLOW_VARIANT)),bcc_sram_clock_wide,bcc_sram_clock)
 
 .PHONY: sram-clock sram-clock-netlist sram-clock-bad
 
@@ -1577,19 +1580,19 @@ sram_clock = mkdir -p $(SRAM_CLOCK_DIR); \
 # RTL and netlist
 # ------------------------------------------------------------------------------
 
-sram-clock: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/bcc_sram_clock.sv
+sram-clock: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/$(SRAM_CLOCK_TOP).sv
 	@$(call sram_clock,$(call sram_clock_rtl,$(SRAM_CLOCK_SOURCE)/rtl) tests/reset_xcheck/icg_model.sv \
-	    tests/sram_clock/bcc_sram_clock.sv,bcc_sram_clock,sram_clock_rtl,bench_sim)
+	    tests/sram_clock/$(SRAM_CLOCK_TOP).sv,$(SRAM_CLOCK_TOP),sram_clock_rtl,bench_sim)
 
 # The routed netlist is flat, with the macros under escaped names, and the
 # synthesized one keeps the RTL hierarchy. The netlist is looked for, never
 # built, so that the check does not start the flow.
 sram-clock-netlist: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) $(CELL_MAP) \
-                    tests/sram_clock/bcc_sram_clock.sv tests/sram_clock/bcc_sram_clock_flat.sv
+                    tests/sram_clock/$(SRAM_CLOCK_TOP).sv tests/sram_clock/$(SRAM_CLOCK_TOP)_flat.sv
 	@test -s $(SRAM_CLOCK_NETLIST) || { echo "CHECK sram-clock FAIL $(SRAM_CLOCK_NETLIST) is missing"; exit 1; }
 	@echo "netlist $(SRAM_CLOCK_NETLIST)"
-	@top=bcc_sram_clock; \
-	if grep -q -F '\u_measure/u_bank_0/u_ram ' $(SRAM_CLOCK_NETLIST); then top=bcc_sram_clock_flat; fi; \
+	@top=$(SRAM_CLOCK_TOP); \
+	if grep -q -F '\u_measure/u_bank_0/u_ram ' $(SRAM_CLOCK_NETLIST); then top=$(SRAM_CLOCK_TOP)_flat; fi; \
 	$(call sram_clock,$(CELL_MODELS) $(CELL_MAP) $(SRAM_CLOCK_NETLIST) \
 	    tests/sram_clock/$$top.sv,$$top,sram_clock_netlist,bench_netlist_sim)
 
@@ -1598,17 +1601,19 @@ sram-clock-netlist: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) $(CELL_MAP)
 # ------------------------------------------------------------------------------
 
 # The check must reject RTL in which the gate of one bank is held open while
-# its chip enable is unchanged
+# its chip enable is unchanged. Release 5.0 has banks 0 and 1 alone, and a
+# table read enables one of them.
 SRAM_GATE_BAD_CASE = tests/cases/sram_gate_open
-SRAM_GATE_OPEN     = u_measure/u_bank_5
+SRAM_GATE_OPEN     = $(if $(filter wm,$(FLOW_VARIANT)),u_measure/u_bank_1,u_measure/u_bank_5)
+SRAM_GATE_EXPECTED = $(SRAM_GATE_BAD_CASE)/expected$(if $(filter wm,$(FLOW_VARIANT)),_wide).txt
 SRAM_GATE_BAD_RTL  = $(SRAM_CLOCK_DIR)/cases/rtl_gate_open
 
-sram-clock-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/bcc_sram_clock.sv
+sram-clock-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/$(SRAM_CLOCK_TOP).sv
 	@python3 $(SRAM_GATE_BAD_CASE)/generate.py $(SRAM_CLOCK_SOURCE)/rtl $(SRAM_GATE_BAD_RTL) $(SRAM_GATE_OPEN)
 	@if ($(call sram_clock,$(SRAM_GATE_BAD_RTL)/*.sv tests/reset_xcheck/icg_model.sv \
-	        tests/sram_clock/bcc_sram_clock.sv,bcc_sram_clock,sram_clock_bad,bench_sim)); then \
+	        tests/sram_clock/$(SRAM_CLOCK_TOP).sv,$(SRAM_CLOCK_TOP),sram_clock_bad,bench_sim)); then \
 	    echo "SRAM clock check passed RTL with the gate of $(SRAM_GATE_OPEN) held open"; exit 1; fi
-	@grep -q -x -E "$$(cat $(SRAM_GATE_BAD_CASE)/expected.txt)" $(SRAM_CLOCK_DIR)/sram_clock_bad.log
+	@grep -q -x -E "$$(cat $(SRAM_GATE_EXPECTED))" $(SRAM_CLOCK_DIR)/sram_clock_bad.log
 
 # The check must also reject RTL whose codebook 2 gate has its test enable
 # stuck at 1, a mutant that the testbench lets through, since the gate only
@@ -1616,10 +1621,10 @@ sram-clock-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_cloc
 SRAM_MUTANT_CASE = tests/cases/sram_gate_test_enable
 
 .PHONY: sram-clock-mutant
-sram-clock-mutant: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/bcc_sram_clock.sv
+sram-clock-mutant: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/$(SRAM_CLOCK_TOP).sv
 	@if ($(call sram_clock,$(call sram_clock_rtl,$(SRAM_CLOCK_SOURCE)/rtl) tests/reset_xcheck/icg_model.sv \
-	        tests/sram_clock/bcc_sram_clock.sv $(SRAM_MUTANT_CASE)/bcc_gate_test_enable.sv,\
-	        bcc_sram_clock bcc_gate_test_enable,sram_clock_mutant,bench_sim)); then \
+	        tests/sram_clock/$(SRAM_CLOCK_TOP).sv $(SRAM_MUTANT_CASE)/bcc_gate_test_enable.sv,\
+	        $(SRAM_CLOCK_TOP) bcc_gate_test_enable,sram_clock_mutant,bench_sim)); then \
 	    echo "SRAM clock check passed RTL with a gate's test enable stuck at 1"; exit 1; fi
 	@grep -q -x -E "$$(cat $(SRAM_MUTANT_CASE)/expected.txt)" $(SRAM_CLOCK_DIR)/sram_clock_mutant.log
 
@@ -1631,7 +1636,8 @@ sram-clock-mutant: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_c
 # stopped, so every reader must take it in the cycle after a read. Each bench
 # test runs with the read check beside the testbench.
 SRAM_READ_DIR      = $(CHECK_DIR)/sram_read
-SRAM_READ_CHECK    = tests/sram_gate/bcc_sram_read_check.sv
+SRAM_READ_TOP      = $(if $(filter wm,$(FLOW_VARIANT)),bcc_sram_read_check_wide,bcc_sram_read_check)
+SRAM_READ_CHECK    = tests/sram_gate/$(SRAM_READ_TOP).sv
 SRAM_READ_RTL      = $(call sram_clock_rtl,$(SRAM_CLOCK_SOURCE)/rtl)
 SRAM_READ_DESIGN   = eco/design_1_2.json
 SRAM_READ_TESTS    = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"])' \
@@ -1644,7 +1650,7 @@ SRAM_READ_WALL    ?= 120
 sram_read = mkdir -p $(SRAM_READ_DIR); \
     printf '%s\n' $(1) tests/reset_xcheck/icg_model.sv $(SRAM_CLOCK_BENCH) $(SRAM_READ_CHECK) \
         > $(SRAM_READ_DIR)/$(2).f; \
-    timeout $(SRAM_READ_WALL) $(call bench_sim,$(SRAM_READ_DIR)/$(2).f,bcc_tb bcc_sram_read_check,$(3) $(BENCH_PERIOD)) \
+    timeout $(SRAM_READ_WALL) $(call bench_sim,$(SRAM_READ_DIR)/$(2).f,bcc_tb $(SRAM_READ_TOP),$(3) $(BENCH_PERIOD)) \
         > $(SRAM_READ_DIR)/$(2).log 2>&1
 
 # Every test must pass the testbench and the check, and the simulator must
