@@ -1507,16 +1507,20 @@ late-strobe-bad: $(LATE_FILES) $(LATE_BAD_CASE)/expected.txt
 
 # Each kind of SRAM wrapper with its own macro model: with scan_en high every
 # chip enable stays low and a stored word survives 64 cycles of accesses.
-# The bad case ties the bank wrapper's chip enable high.
-SHIFT_SRAM_FILES = $(RTL_DIR)/bcc_clock_gate.sv tests/reset_xcheck/icg_model.sv \
-                   $(wildcard $(BENCH_ROOT)/tb/macros/*.sv) tests/sram_shift/bcc_sram_shift.sv
-SHIFT_SRAM_WRAPPERS = bcc_sram_256x32.sv bcc_sram_256x64.sv bcc_sram_256x128.sv
+# The bad case ties the bank wrapper's chip enable high. Release 5.0's bank
+# wrapper is the 256x256 one, with a test top of its own.
+SHIFT_SRAM_BANK     = $(if $(filter wm,$(FLOW_VARIANT)),bcc_sram_256x256,bcc_sram_256x64)
+SHIFT_SRAM_TOP      = $(if $(filter wm,$(FLOW_VARIANT)),bcc_sram_shift_wide,bcc_sram_shift)
+SHIFT_SRAM_FILES    = $(RTL_DIR)/bcc_clock_gate.sv tests/reset_xcheck/icg_model.sv \
+                      $(wildcard $(BENCH_ROOT)/tb/macros/*.sv) $(wildcard $(BENCH_ROOT)/macros/*.sv) \
+                      tests/sram_shift/$(SHIFT_SRAM_TOP).sv
+SHIFT_SRAM_WRAPPERS = bcc_sram_256x32.sv $(SHIFT_SRAM_BANK).sv bcc_sram_256x128.sv
 SHIFT_SRAM_BAD_CASE = tests/cases/sram_shift_enable
 
 # $(1) wrapper folder, $(2) run name
 sram_shift = mkdir -p $(CHECK_DIR); \
     printf '%s\n' $(addprefix $(1)/,$(SHIFT_SRAM_WRAPPERS)) $(SHIFT_SRAM_FILES) > $(CHECK_DIR)/$(2).f; \
-    $(call four_state_sim,$(CHECK_DIR)/$(2).f,bcc_sram_shift) > $(CHECK_DIR)/$(2).log 2>&1; \
+    $(call four_state_sim,$(CHECK_DIR)/$(2).f,$(SHIFT_SRAM_TOP)) > $(CHECK_DIR)/$(2).log 2>&1; \
     grep -o "CHECK sram-shift .*" $(CHECK_DIR)/$(2).log || echo "CHECK sram-shift FAIL no result in $(CHECK_DIR)/$(2).log"
 
 .PHONY: sram-shift sram-shift-bad
@@ -1527,7 +1531,7 @@ sram-shift: $(SHIFT_SRAM_FILES)
 sram-shift-bad: $(SHIFT_SRAM_FILES) $(SHIFT_SRAM_BAD_CASE)/generate.py
 	@rm -rf $(CHECK_DIR)/cases/sram_shift && mkdir -p $(CHECK_DIR)/cases/sram_shift
 	@cp $(addprefix $(RTL_DIR)/,$(SHIFT_SRAM_WRAPPERS)) $(CHECK_DIR)/cases/sram_shift/
-	@python3 $(SHIFT_SRAM_BAD_CASE)/generate.py $(RTL_DIR) $(CHECK_DIR)/cases/sram_shift
+	@python3 $(SHIFT_SRAM_BAD_CASE)/generate.py $(RTL_DIR) $(CHECK_DIR)/cases/sram_shift $(SHIFT_SRAM_BANK).sv
 	@$(call sram_shift,$(CHECK_DIR)/cases/sram_shift,sram_shift_bad)
 	@grep -q -F "$$(cat $(SHIFT_SRAM_BAD_CASE)/expected.txt)" $(CHECK_DIR)/sram_shift_bad.log
 

@@ -3,17 +3,18 @@
 # generate.py            Bank wrapper with its chip enable stuck at 1
 # ==============================================================================
 
-"""Usage: generate.py RTL_DIR OUT_DIR
+"""Usage: generate.py RTL_DIR OUT_DIR [WRAPPER]
 
-Copies the bank wrapper with the chip enable tied high, as mutant 16 of the
-testbench run of release 3.0's RTL at 941.176 ps did. The macro then works
-in scan shift.
+Copies the bank wrapper (bcc_sram_256x64.sv unless WRAPPER names another)
+with the chip enable tied high, as mutant 16 of the testbench run of release
+3.0's RTL at 941.176 ps did. The macro then works in scan shift.
 """
 
 import sys
 from pathlib import Path
 
-source = Path(sys.argv[1]) / "bcc_sram_256x64.sv"
+wrapper = sys.argv[3] if len(sys.argv) > 3 else "bcc_sram_256x64.sv"
+source = Path(sys.argv[1]) / wrapper
 target = Path(sys.argv[2])
 target.mkdir(parents=True, exist_ok=True)
 text = source.read_text()
