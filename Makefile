@@ -490,17 +490,19 @@ place-review: place-timing $(RESULTS)/3_place.def
 
 # Utilization of core area by cells, taps and macros, and height over width
 # of core and die. Release 4.0's smaller core has its own bands (Design
-# Plan, section 16.2).
-START_UTIL     ?= $(if $(filter ar,$(FLOW_VARIANT)),0.615 0.635,0.520 0.540)
-PLACED_UTIL    ?= $(if $(filter ar,$(FLOW_VARIANT)),0.625 0.655,0.530 0.560)
+# Plan, section 16.2). Release 5.0's bands are not set yet, so its check
+# fails on utilization until they are.
+START_UTIL     ?= $(if $(filter wm,$(FLOW_VARIANT)),,$(if $(filter ar,$(FLOW_VARIANT)),0.615 0.635,0.520 0.540))
+PLACED_UTIL    ?= $(if $(filter wm,$(FLOW_VARIANT)),,$(if $(filter ar,$(FLOW_VARIANT)),0.625 0.655,0.530 0.560))
 OUTLINE_ASPECT ?= 1.80 2.20
+FLOORPLAN_MACROS = $(if $(filter wm,$(FLOW_VARIANT)),7,13)
 BAD_CASE        = tests/cases/floorplan_macro_mx
 UTIL_BAD_CASE   = tests/cases/floorplan_core_wide
 
 # $(1) stage (floorplan or placed), $(2) DEF, $(3) log name
 check_floorplan = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=$(3) \
                   CHECK_STAGE=$(1) CHECK_DEF=$(abspath $(2)) CHECK_ASPECT="$(OUTLINE_ASPECT)" \
-                  CHECK_UTIL="$(if $(filter floorplan,$(1)),$(START_UTIL),$(PLACED_UTIL))"
+                  CHECK_UTIL="$(if $(filter floorplan,$(1)),$(START_UTIL),$(PLACED_UTIL))" CHECK_MACROS=$(FLOORPLAN_MACROS)
 
 ifneq ($(filter base lp hs ar wm,$(FLOW_VARIANT)),)
 $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb flow/floorplan_def.tcl

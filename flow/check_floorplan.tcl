@@ -39,8 +39,12 @@ proc verdict {summary} {
 # The floorplan DEF is checked for these two alone, since its cells are not
 # placed yet and its chains are not stitched
 set stage [dict get {floorplan "at the floorplan" placed "after placement"} $::env(CHECK_STAGE)]
-lassign $::env(CHECK_UTIL) util_min util_max
 lassign $::env(CHECK_ASPECT) aspect_min aspect_max
+
+# A release whose band is not set yet fails here and is checked for the rest
+set band [expr {[info exists ::env(CHECK_UTIL)] ? $::env(CHECK_UTIL) : ""}]
+lassign $band util_min util_max
+set banded [expr {[llength $band] == 2 && [string is double -strict $util_min] && [string is double -strict $util_max]}]
 
 set core      [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -51,11 +55,16 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
-puts [format "utilization %.2f%% of %.0f um2 %s, %.1f%% to %.1f%% allowed" \
-          [expr {100 * $utilization}] $core_area $stage [expr {100 * $util_min}] [expr {100 * $util_max}]]
-if {$utilization < $util_min || $utilization > $util_max} {
-    fail [format "utilization %s is %.2f%%, outside %.1f%% to %.1f%%" \
-              $stage [expr {100 * $utilization}] [expr {100 * $util_min}] [expr {100 * $util_max}]]
+if {!$banded} {
+    puts [format "utilization %.2f%% of %.0f um2 %s, no band given" [expr {100 * $utilization}] $core_area $stage]
+    fail "no utilization band $stage (CHECK_UTIL is '$band')"
+} else {
+    puts [format "utilization %.2f%% of %.0f um2 %s, %.1f%% to %.1f%% allowed" \
+              [expr {100 * $utilization}] $core_area $stage [expr {100 * $util_min}] [expr {100 * $util_max}]]
+    if {$utilization < $util_min || $utilization > $util_max} {
+        fail [format "utilization %s is %.2f%%, outside %.1f%% to %.1f%%" \
+                  $stage [expr {100 * $utilization}] [expr {100 * $util_min}] [expr {100 * $util_max}]]
+    }
 }
 
 foreach {name box} [list core $core die [$block getDieArea]] {
@@ -83,8 +92,8 @@ set cells  {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
 }
-if {[llength $macros] != 13} {
-    fail "[llength $macros] macros, 13 expected"
+if {[llength $macros] != $::env(CHECK_MACROS)} {
+    fail "[llength $macros] macros, $::env(CHECK_MACROS) expected"
 }
 
 foreach macro $macros {
