@@ -1696,6 +1696,24 @@ sram-read-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_READ_CHECK) $(SRAM_READ_BAD_C
 	    echo "SRAM read check passed RTL whose schedule read is one cycle late"; exit 1; fi
 	@grep -q -x -E "$$(cat $(SRAM_READ_BAD_CASE)/expected.txt)" $(SRAM_READ_DIR)/sram_read_bad.log
 
+# Release 5.0's check also requires a table read to enable the one bank that
+# holds its word, and must reject RTL whose table read enables both banks,
+# which the testbench lets through
+SRAM_BANK_BAD_CASE = tests/cases/sram_read_both_banks
+SRAM_BANK_BAD_RTL  = $(SRAM_READ_DIR)/cases/rtl_both_banks
+SRAM_BANK_BAD_TEST = +test=tables
+
+.PHONY: sram-read-bank-bad
+sram-read-bank-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_READ_CHECK) $(SRAM_BANK_BAD_CASE)/generate.py
+	@python3 $(SRAM_BANK_BAD_CASE)/generate.py $(SRAM_CLOCK_SOURCE)/rtl $(SRAM_BANK_BAD_RTL)
+	@$(call sram_read,$(SRAM_BANK_BAD_RTL)/*.sv,sram_read_bank_bad,$(SRAM_BANK_BAD_TEST)); \
+	grep -E "^BENCH (PASS|FAIL)" $(SRAM_READ_DIR)/sram_read_bank_bad.log; \
+	grep -o "CHECK sram-read .*" $(SRAM_READ_DIR)/sram_read_bank_bad.log \
+	    || { echo "CHECK sram-read FAIL no result in $(SRAM_READ_DIR)/sram_read_bank_bad.log"; exit 1; }
+	@if grep -q "CHECK sram-read PASS" $(SRAM_READ_DIR)/sram_read_bank_bad.log; then \
+	    echo "SRAM read check passed RTL whose table read enables both banks"; exit 1; fi
+	@grep -q -x -E "$$(cat $(SRAM_BANK_BAD_CASE)/expected.txt)" $(SRAM_READ_DIR)/sram_read_bank_bad.log
+
 # ==============================================================================
 # Power at placement
 # ==============================================================================

@@ -161,6 +161,13 @@ module bcc_sram_read_check_wide;
             fail(reader, {"captured without a read of ", unread(needed & ~read_last), " at the edge before"});
     endtask
 
+    // A table read is granted only with no entry write or search, and must
+    // enable the one bank that holds its word
+    task automatic bank_alone(logic [MACROS-1:0] needed);
+        if ((read_last & ALL_BANKS & ~needed) != '0)
+            fail("entry read data", {"with ", unread(read_last & ALL_BANKS & ~needed), " read too at the edge before"});
+    endtask
+
     function automatic logic outside_reset();
         return armed && bcc_tb.dut.reset_core === 1'b0 && bcc_tb.dut.scan_en === 1'b0;
     endfunction
@@ -209,8 +216,10 @@ module bcc_sram_read_check_wide;
                 entry_reads++;
                 if ($isunknown(entry_word))
                     fail("entry read data", "with the bank word unknown");
-                else
+                else begin
                     capture("entry read data", MACROS'(1) << entry_word[3]);
+                    bank_alone(MACROS'(1) << entry_word[3]);
+                end
             end else if (bcc_tb.dut.u_table_access.entry_hit === 1'b0) begin
                 table_reads++;
                 if ($isunknown(table_macro))
