@@ -1714,6 +1714,40 @@ sram-read-bank-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_READ_CHECK) $(SRAM_BANK_
 	    echo "SRAM read check passed RTL whose table read enables both banks"; exit 1; fi
 	@grep -q -x -E "$$(cat $(SRAM_BANK_BAD_CASE)/expected.txt)" $(SRAM_READ_DIR)/sram_read_bank_bad.log
 
+# ------------------------------------------------------------------------------
+# Reads of release 5.0's wide banks
+# ------------------------------------------------------------------------------
+
+# The measurement unit alone, its banks loaded with a distinct word in every
+# place: every table read, with a word other than the last read's, enables
+# only the bank that holds its word and returns that word, and a search read
+# enables both and returns the whole entry
+BANK_READ_FILES    = $(RTL_DIR)/bcc_clock_gate.sv $(RTL_DIR)/bcc_sram_256x256.sv tests/reset_xcheck/icg_model.sv \
+                     $(wildcard $(BENCH_ROOT)/macros/*.sv) tests/bank_read/bcc_bank_read.sv
+BANK_READ_BAD_CASE = tests/cases/bank_word_late
+BANK_READ_BAD_RTL  = $(CHECK_DIR)/cases/rtl_bank_word_late
+
+# $(1) measurement unit, $(2) run name
+bank_read = mkdir -p $(CHECK_DIR); printf '%s\n' $(1) $(BANK_READ_FILES) > $(CHECK_DIR)/$(2).f; \
+    $(call four_state_sim,$(CHECK_DIR)/$(2).f,bcc_bank_read) > $(CHECK_DIR)/$(2).log 2>&1; \
+    grep "^BANK READ" $(CHECK_DIR)/$(2).log; \
+    grep -o "CHECK bank-read .*" $(CHECK_DIR)/$(2).log || echo "CHECK bank-read FAIL no result in $(CHECK_DIR)/$(2).log"
+
+.PHONY: bank-read bank-read-bad
+bank-read: $(RTL_DIR)/bcc_measure.sv $(BANK_READ_FILES)
+	@$(call bank_read,$(RTL_DIR)/bcc_measure.sv,bank_read)
+	@grep -q "CHECK bank-read PASS" $(CHECK_DIR)/bank_read.log
+
+# The check must reject RTL whose word select loads in every cycle but the
+# grant, mutant 115 of release 5.0's testbench run, which the testbench lets
+# through because the table access holds its word for the whole access
+bank-read-bad: $(RTL_DIR)/bcc_measure.sv $(BANK_READ_FILES) $(BANK_READ_BAD_CASE)/generate.py
+	@python3 $(BANK_READ_BAD_CASE)/generate.py $(RTL_DIR) $(BANK_READ_BAD_RTL)
+	@$(call bank_read,$(BANK_READ_BAD_RTL)/bcc_measure.sv,bank_read_bad)
+	@if grep -q "CHECK bank-read PASS" $(CHECK_DIR)/bank_read_bad.log; then \
+	    echo "bank read check passed RTL whose word select loads off the grant"; exit 1; fi
+	@grep -q -x -E "$$(cat $(BANK_READ_BAD_CASE)/expected.txt)" $(CHECK_DIR)/bank_read_bad.log
+
 # ==============================================================================
 # Power at placement
 # ==============================================================================
