@@ -363,12 +363,15 @@ views-bad: views
 	done < $(VIEWS_BAD_CASE)/expected.txt
 
 # ------------------------------------------------------------------------------
-# Pins of the abstract against release 1.0's
+# Pins of the abstract against an earlier release's
 # ------------------------------------------------------------------------------
 
 # The ECO keeps every pin, so the abstract of release 1.1 must have release
-# 1.0's pins exactly
+# 1.0's pins exactly. Release 5.0 is a drop-in for release 4.0, so its
+# abstract must have release 4.0's outline and pins.
 VIEWS_BASE_LEF = build/views/base/bcc.lef
+VIEWS_AR_LEF   = build/views/ar/bcc.lef
+LEF_REFERENCE  = $(if $(filter wm,$(FLOW_VARIANT)),$(VIEWS_AR_LEF),$(VIEWS_BASE_LEF))
 LEF_BAD_CASE   = tests/cases/lef_pin_moved
 
 ifneq ($(FLOW_VARIANT),base)
@@ -377,15 +380,22 @@ $(VIEWS_BASE_LEF): $(BASE_RESULTS)/6_final.odb flow/write_views.tcl
 	$(call write_views,views_lef_base,VIEWS_LEF=$(abspath $@) FLOW_VARIANT=base)
 endif
 
+# The same abstract as make views FLOW_VARIANT=ar writes
+ifeq ($(FLOW_VARIANT),wm)
+$(VIEWS_AR_LEF): $(LAYOUT_HOME)/results/asap7/bcc/ar/6_final.odb flow/write_views.tcl
+	mkdir -p $(dir $@)
+	$(call write_views,views_lef_ar,VIEWS_LEF=$(abspath $@) FLOW_VARIANT=ar)
+endif
+
 .PHONY: lef-pins lef-pins-bad
-lef-pins: $(VIEWS_DIR)/bcc.lef $(VIEWS_BASE_LEF)
-	@python3 scripts/lef_pins.py $(VIEWS_BASE_LEF) $(VIEWS_DIR)/bcc.lef $(DESIGN_NAME)
+lef-pins: $(VIEWS_DIR)/bcc.lef $(LEF_REFERENCE)
+	@python3 scripts/lef_pins.py $(LEF_REFERENCE) $(VIEWS_DIR)/bcc.lef $(DESIGN_NAME)
 
 # The check must reject an abstract with one pin moved along its edge
-lef-pins-bad: $(VIEWS_DIR)/bcc.lef $(VIEWS_BASE_LEF)
+lef-pins-bad: $(VIEWS_DIR)/bcc.lef $(LEF_REFERENCE)
 	@mkdir -p $(VIEWS_WORK)/cases
 	@python3 $(LEF_BAD_CASE)/generate.py $(VIEWS_DIR)/bcc.lef $(VIEWS_WORK)/cases/bcc_pin_moved.lef
-	@if python3 scripts/lef_pins.py $(VIEWS_BASE_LEF) $(VIEWS_WORK)/cases/bcc_pin_moved.lef $(DESIGN_NAME) \
+	@if python3 scripts/lef_pins.py $(LEF_REFERENCE) $(VIEWS_WORK)/cases/bcc_pin_moved.lef $(DESIGN_NAME) \
 	        > $(VIEWS_WORK)/lef_pins_bad.log; then \
 	    cat $(VIEWS_WORK)/lef_pins_bad.log; echo "pin check passed a moved pin"; exit 1; fi
 	@cat $(VIEWS_WORK)/lef_pins_bad.log
