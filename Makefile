@@ -214,8 +214,11 @@ TRUNK_ODB     ?= 6_final.odb
 TRUNK_REPORT   = $(BUILD_DIR)/trunk_report.txt
 TRUNK_BAD_CASE = tests/cases/trunk_report_missing
 
+# Release 5.0 must show exactly its seven SRAM gates
+TRUNK_SRAM_GATES = $(if $(filter wm,$(FLOW_VARIANT)),7)
+
 trunk_check = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/trunk_report.tcl) RUN_LOG_NAME_STEM=$(2) \
-              TRUNK_CHECK=$(abspath $(1))
+              TRUNK_CHECK=$(abspath $(1)) $(if $(TRUNK_SRAM_GATES),TRUNK_SRAM_GATES=$(TRUNK_SRAM_GATES))
 
 .PHONY: trunk-report trunk-report-bad
 trunk-report: $(RESULTS)/$(TRUNK_ODB)
@@ -248,19 +251,22 @@ trunk-report-bad: $(TRUNK_REPORT)
 	done < $(TRUNK_BAD_CASE)/expected.txt
 
 # The check must reject a report of a layout with SRAM gates whose slow
-# section is missing and whose fast section has lost a gate
+# section is missing and whose fast section has lost a gate. Release 5.0's
+# report also gives release 4.0's 13 SRAM gates in place of its own seven.
 TRUNK_SRAM_BAD_CASE = tests/cases/trunk_report_sram_missing
+TRUNK_SRAM_BAD_ARGS = $(if $(filter wm,$(FLOW_VARIANT)),13)
+TRUNK_SRAM_EXPECTED = $(TRUNK_SRAM_BAD_CASE)/expected$(if $(filter wm,$(FLOW_VARIANT)),_wide).txt
 
 .PHONY: trunk-report-sram-bad
 trunk-report-sram-bad: $(TRUNK_REPORT)
 	mkdir -p $(BUILD_DIR)/cases
-	python3 $(TRUNK_SRAM_BAD_CASE)/generate.py $< $(BUILD_DIR)/cases/trunk_report_sram_bad.txt
+	python3 $(TRUNK_SRAM_BAD_CASE)/generate.py $< $(BUILD_DIR)/cases/trunk_report_sram_bad.txt $(TRUNK_SRAM_BAD_ARGS)
 	if $(call trunk_check,$(BUILD_DIR)/cases/trunk_report_sram_bad.txt,trunk_check_sram_bad) > /dev/null; then \
 	    echo "trunk report check passed a report without its SRAM gates"; exit 1; fi
 	grep "TRUNK REPORT FAILED" $(LOGS)/trunk_check_sram_bad.log
 	while read -r line; do \
 	    grep -q -F "$$line" $(LOGS)/trunk_check_sram_bad.log || { echo "not reported: $$line"; exit 1; }; \
-	done < $(TRUNK_SRAM_BAD_CASE)/expected.txt
+	done < $(TRUNK_SRAM_EXPECTED)
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -271,9 +271,15 @@ proc check_report {file} {
         }
     }
 
-    # SRAM gates, where the layout has them: one row each at both corners
-    if {[dict exists $sections gates sram_gates] && [dict get $sections gates sram_gates] > 0} {
-        set expected [dict get $sections gates sram_gates]
+    # SRAM gates, where the layout has them: one row each at both corners.
+    # A release that gives its count in TRUNK_SRAM_GATES must have exactly
+    # that many, in [gates] and in each section.
+    set wanted [expr {[info exists ::env(TRUNK_SRAM_GATES)] ? $::env(TRUNK_SRAM_GATES) : ""}]
+    if {$wanted ne "" && [dict exists $sections gates sram_gates] && [dict get $sections gates sram_gates] != $wanted} {
+        lappend failures "section \[gates\] gives [dict get $sections gates sram_gates] SRAM gates, $wanted expected"
+    }
+    if {$wanted ne "" || ([dict exists $sections gates sram_gates] && [dict get $sections gates sram_gates] > 0)} {
+        set expected [expr {$wanted ne "" ? $wanted : [dict get $sections gates sram_gates]}]
         foreach corner $::corners {
             set name "sram func $corner"
             if {![dict exists $sections $name]} {

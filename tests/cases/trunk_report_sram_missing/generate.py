@@ -8,7 +8,7 @@ import sys
 DROPPED = "[sram func slow]"
 
 
-def main(source, target):
+def main(source, target, gates=None):
     with open(source) as handle:
         lines = handle.read().splitlines()
     if DROPPED not in lines:
@@ -25,9 +25,16 @@ def main(source, target):
     fast = lines.index("[sram func fast]")
     del lines[fast + 2]
 
+    # Given a count, the [gates] section claims that many SRAM gates
+    if gates is not None:
+        rows = [number for number, line in enumerate(lines) if line.startswith("sram_gates ")]
+        if len(rows) != 1:
+            sys.exit(f"no single sram_gates row in {source}")
+        lines[rows[0]] = f"sram_gates {gates}"
+
     with open(target, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])
