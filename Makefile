@@ -662,6 +662,12 @@ HS_CHECKS = $(LP_CHECKS) late-strobe late-strobe-bad sram-shift sram-shift-bad
 AR_CHECKS = $(filter-out lef-pins lef-pins-bad,$(HS_CHECKS)) floorplan-check floorplan-check-bad \
             floorplan-check-util-bad port-cells port-cells-bad
 
+# Release 5.0 keeps release 4.0's checks, on its seven macros, and adds the
+# table read that enables one bank alone, the reads of the wide banks at the
+# measurement unit, and the pins of its abstract against release 4.0's, whose
+# outline and pins it takes
+WM_CHECKS = $(AR_CHECKS) sram-read-bank-bad bank-read bank-read-bad lef-pins lef-pins-bad
+
 # The whole sign-off of release 4.0 and then every project check on its
 # layout; a failing one does not stop the rest. Release 2.0's layout is
 # built too, since [frozen] starts from it. SIGNOFF_FLAGS=--record writes
