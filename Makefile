@@ -217,8 +217,11 @@ TRUNK_ODB     ?= 6_final.odb
 TRUNK_REPORT   = $(BUILD_DIR)/trunk_report.txt
 TRUNK_BAD_CASE = tests/cases/trunk_report_missing
 
+# Release 5.0 must show exactly its seven SRAM gates
+TRUNK_SRAM_GATES = $(if $(filter wm,$(FLOW_VARIANT)),7)
+
 trunk_check = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/trunk_report.tcl) RUN_LOG_NAME_STEM=$(2) \
-              TRUNK_CHECK=$(abspath $(1))
+              TRUNK_CHECK=$(abspath $(1)) $(if $(TRUNK_SRAM_GATES),TRUNK_SRAM_GATES=$(TRUNK_SRAM_GATES))
 
 .PHONY: trunk-report trunk-report-bad
 trunk-report: $(RESULTS)/$(TRUNK_ODB)
@@ -251,19 +254,22 @@ trunk-report-bad: $(TRUNK_REPORT)
 	done < $(TRUNK_BAD_CASE)/expected.txt
 
 # The check must reject a report of a layout with SRAM gates whose slow
-# section is missing and whose fast section has lost a gate
+# section is missing and whose fast section has lost a gate. Release 5.0's
+# report also gives release 4.0's 13 SRAM gates in place of its own seven.
 TRUNK_SRAM_BAD_CASE = tests/cases/trunk_report_sram_missing
+TRUNK_SRAM_BAD_ARGS = $(if $(filter wm,$(FLOW_VARIANT)),13)
+TRUNK_SRAM_EXPECTED = $(TRUNK_SRAM_BAD_CASE)/expected$(if $(filter wm,$(FLOW_VARIANT)),_wide).txt
 
 .PHONY: trunk-report-sram-bad
 trunk-report-sram-bad: $(TRUNK_REPORT)
 	mkdir -p $(BUILD_DIR)/cases
-	python3 $(TRUNK_SRAM_BAD_CASE)/generate.py $< $(BUILD_DIR)/cases/trunk_report_sram_bad.txt
+	python3 $(TRUNK_SRAM_BAD_CASE)/generate.py $< $(BUILD_DIR)/cases/trunk_report_sram_bad.txt $(TRUNK_SRAM_BAD_ARGS)
 	if $(call trunk_check,$(BUILD_DIR)/cases/trunk_report_sram_bad.txt,trunk_check_sram_bad) > /dev/null; then \
 	    echo "trunk report check passed a report without its SRAM gates"; exit 1; fi
 	grep "TRUNK REPORT FAILED" $(LOGS)/trunk_check_sram_bad.log
 	while read -r line; do \
 	    grep -q -F "$$line" $(LOGS)/trunk_check_sram_bad.log || { echo "not reported: $$line"; exit 1; }; \
-	done < $(TRUNK_SRAM_BAD_CASE)/expected.txt
+	done < $(TRUNK_SRAM_EXPECTED)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -366,12 +372,15 @@ views-bad: views
 	done < $(VIEWS_BAD_CASE)/expected.txt
 
 # ------------------------------------------------------------------------------
-# Pins of the abstract against release 1.0's
+# Pins of the abstract against an earlier release's
 # ------------------------------------------------------------------------------
 
 # The ECO keeps every pin, so the abstract of release 1.1 must have release
-# 1.0's pins exactly
+# 1.0's pins exactly. Release 5.0 is a drop-in for release 4.0, so its
+# abstract must have release 4.0's outline and pins.
 VIEWS_BASE_LEF = build/views/base/bcc.lef
+VIEWS_AR_LEF   = build/views/ar/bcc.lef
+LEF_REFERENCE  = $(if $(filter wm,$(FLOW_VARIANT)),$(VIEWS_AR_LEF),$(VIEWS_BASE_LEF))
 LEF_BAD_CASE   = tests/cases/lef_pin_moved
 
 ifneq ($(FLOW_VARIANT),base)
@@ -380,15 +389,22 @@ $(VIEWS_BASE_LEF): $(BASE_RESULTS)/6_final.odb flow/write_views.tcl
 	$(call write_views,views_lef_base,VIEWS_LEF=$(abspath $@) FLOW_VARIANT=base)
 endif
 
+# The same abstract as make views FLOW_VARIANT=ar writes
+ifeq ($(FLOW_VARIANT),wm)
+$(VIEWS_AR_LEF): $(LAYOUT_HOME)/results/asap7/bcc/ar/6_final.odb flow/write_views.tcl
+	mkdir -p $(dir $@)
+	$(call write_views,views_lef_ar,VIEWS_LEF=$(abspath $@) FLOW_VARIANT=ar)
+endif
+
 .PHONY: lef-pins lef-pins-bad
-lef-pins: $(VIEWS_DIR)/bcc.lef $(VIEWS_BASE_LEF)
-	@python3 scripts/lef_pins.py $(VIEWS_BASE_LEF) $(VIEWS_DIR)/bcc.lef $(DESIGN_NAME)
+lef-pins: $(VIEWS_DIR)/bcc.lef $(LEF_REFERENCE)
+	@python3 scripts/lef_pins.py $(LEF_REFERENCE) $(VIEWS_DIR)/bcc.lef $(DESIGN_NAME)
 
 # The check must reject an abstract with one pin moved along its edge
-lef-pins-bad: $(VIEWS_DIR)/bcc.lef $(VIEWS_BASE_LEF)
+lef-pins-bad: $(VIEWS_DIR)/bcc.lef $(LEF_REFERENCE)
 	@mkdir -p $(VIEWS_WORK)/cases
 	@python3 $(LEF_BAD_CASE)/generate.py $(VIEWS_DIR)/bcc.lef $(VIEWS_WORK)/cases/bcc_pin_moved.lef
-	@if python3 scripts/lef_pins.py $(VIEWS_BASE_LEF) $(VIEWS_WORK)/cases/bcc_pin_moved.lef $(DESIGN_NAME) \
+	@if python3 scripts/lef_pins.py $(LEF_REFERENCE) $(VIEWS_WORK)/cases/bcc_pin_moved.lef $(DESIGN_NAME) \
 	        > $(VIEWS_WORK)/lef_pins_bad.log; then \
 	    cat $(VIEWS_WORK)/lef_pins_bad.log; echo "pin check passed a moved pin"; exit 1; fi
 	@cat $(VIEWS_WORK)/lef_pins_bad.log
@@ -665,6 +681,12 @@ HS_CHECKS = $(LP_CHECKS) late-strobe late-strobe-bad sram-shift sram-shift-bad
 # outline and utilization band and the check of the cells at its ports
 AR_CHECKS = $(filter-out lef-pins lef-pins-bad,$(HS_CHECKS)) floorplan-check floorplan-check-bad \
             floorplan-check-util-bad port-cells port-cells-bad
+
+# Release 5.0 keeps release 4.0's checks, on its seven macros, and adds the
+# table read that enables one bank alone, the reads of the wide banks at the
+# measurement unit, and the pins of its abstract against release 4.0's, whose
+# outline and pins it takes
+WM_CHECKS = $(AR_CHECKS) sram-read-bank-bad bank-read bank-read-bad lef-pins lef-pins-bad
 
 # The whole sign-off of release 5.0 and then every project check on its
 # layout; a failing one does not stop the rest. Release 4.0's layout is
@@ -1113,6 +1135,10 @@ ci:
 
 CHECK_DIR   ?= build/checks
 FINAL_DEF    = $(RESULTS)/6_final.def
+
+# The locked testbench's macro models, and those that a release adds beside
+# its sources (release 5.0's 256x256 bank)
+MACRO_MODELS = $(wildcard tb/macros/*.sv) $(wildcard $(BENCH_ROOT)/macros/*.sv)
 RESET_TOP    = tests/reset_xcheck/icg_model.sv tests/reset_xcheck/bcc_reset_top.sv
 
 .PHONY: reset-xcheck reset-xcheck-bad slvt-share slvt-share-bad scan-check scan-check-bad
@@ -1123,7 +1149,7 @@ RESET_TOP    = tests/reset_xcheck/icg_model.sv tests/reset_xcheck/bcc_reset_top.
 
 # $(1) RTL files, $(2) run name
 reset_xcheck = mkdir -p $(CHECK_DIR); \
-    printf '%s\n' $(1) $(wildcard tb/macros/*.sv) $(RESET_TOP) > $(CHECK_DIR)/$(2).f; \
+    printf '%s\n' $(1) $(MACRO_MODELS) $(RESET_TOP) > $(CHECK_DIR)/$(2).f; \
     $(call four_state_sim,$(CHECK_DIR)/$(2).f,bcc_reset_top) > $(CHECK_DIR)/$(2).log 2>&1; status=$$?; \
     grep -q "CHECK reset-xcheck PASS" $(CHECK_DIR)/$(2).log || status=1; \
     grep -o "CHECK reset-xcheck .*" $(CHECK_DIR)/$(2).log \
@@ -1182,7 +1208,7 @@ $(VT_MODELS): tests/scan_shift/vt_cells.py $(KIT_MODELS)
 
 # $(1) netlist, $(2) run name
 scan_shift = mkdir -p $(CHECK_DIR); \
-    printf '%s\n' $(KIT_MODELS) $(VT_MODELS) $(wildcard tb/macros/*.sv) $(1) $(SCAN_TOP) > $(CHECK_DIR)/$(2).f; \
+    printf '%s\n' $(KIT_MODELS) $(VT_MODELS) $(MACRO_MODELS) $(1) $(SCAN_TOP) > $(CHECK_DIR)/$(2).f; \
     flops=$$(grep -c -E '^ *SDFHx[0-9]+_ASAP7_75t_' $(1)); \
     timeout $(SCAN_WALL) $(call four_state_netlist_sim,$(CHECK_DIR)/$(2).f,bcc_scan_top,$(SCAN_LIMITS) +scan_flops=$$flops) \
         > $(CHECK_DIR)/$(2).log 2>&1; status=$$?; \
@@ -1217,7 +1243,7 @@ POWER_WINDOW   = tests/idle_power/bcc_power_window.sv
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS    = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 CELL_MAP       = $(POWER_DIR)/cell_map.v
-BENCH_FILES    = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(BENCH_ROOT)/$(dir)/*.sv)))
+BENCH_FILES    = $(foreach dir,model macros tb/macros tb,$(sort $(wildcard $(BENCH_ROOT)/$(dir)/*.sv)))
 POWER_SIM_WALL ?= 900
 
 # The workload runs at the grade's core period, the testbench's own unless
@@ -1560,16 +1586,20 @@ late-strobe-bad: $(LATE_FILES) $(LATE_BAD_CASE)/expected.txt
 
 # Each kind of SRAM wrapper with its own macro model: with scan_en high every
 # chip enable stays low and a stored word survives 64 cycles of accesses.
-# The bad case ties the bank wrapper's chip enable high.
-SHIFT_SRAM_FILES = $(RTL_DIR)/bcc_clock_gate.sv tests/reset_xcheck/icg_model.sv \
-                   $(wildcard $(BENCH_ROOT)/tb/macros/*.sv) tests/sram_shift/bcc_sram_shift.sv
-SHIFT_SRAM_WRAPPERS = bcc_sram_256x32.sv bcc_sram_256x64.sv bcc_sram_256x128.sv
+# The bad case ties the bank wrapper's chip enable high. Release 5.0's bank
+# wrapper is the 256x256 one, with a test top of its own.
+SHIFT_SRAM_BANK     = $(if $(filter wm,$(FLOW_VARIANT)),bcc_sram_256x256,bcc_sram_256x64)
+SHIFT_SRAM_TOP      = $(if $(filter wm,$(FLOW_VARIANT)),bcc_sram_shift_wide,bcc_sram_shift)
+SHIFT_SRAM_FILES    = $(RTL_DIR)/bcc_clock_gate.sv tests/reset_xcheck/icg_model.sv \
+                      $(wildcard $(BENCH_ROOT)/tb/macros/*.sv) $(wildcard $(BENCH_ROOT)/macros/*.sv) \
+                      tests/sram_shift/$(SHIFT_SRAM_TOP).sv
+SHIFT_SRAM_WRAPPERS = bcc_sram_256x32.sv $(SHIFT_SRAM_BANK).sv bcc_sram_256x128.sv
 SHIFT_SRAM_BAD_CASE = tests/cases/sram_shift_enable
 
 # $(1) wrapper folder, $(2) run name
 sram_shift = mkdir -p $(CHECK_DIR); \
     printf '%s\n' $(addprefix $(1)/,$(SHIFT_SRAM_WRAPPERS)) $(SHIFT_SRAM_FILES) > $(CHECK_DIR)/$(2).f; \
-    $(call four_state_sim,$(CHECK_DIR)/$(2).f,bcc_sram_shift) > $(CHECK_DIR)/$(2).log 2>&1; \
+    $(call four_state_sim,$(CHECK_DIR)/$(2).f,$(SHIFT_SRAM_TOP)) > $(CHECK_DIR)/$(2).log 2>&1; \
     grep -o "CHECK sram-shift .*" $(CHECK_DIR)/$(2).log || echo "CHECK sram-shift FAIL no result in $(CHECK_DIR)/$(2).log"
 
 .PHONY: sram-shift sram-shift-bad
@@ -1580,7 +1610,7 @@ sram-shift: $(SHIFT_SRAM_FILES)
 sram-shift-bad: $(SHIFT_SRAM_FILES) $(SHIFT_SRAM_BAD_CASE)/generate.py
 	@rm -rf $(CHECK_DIR)/cases/sram_shift && mkdir -p $(CHECK_DIR)/cases/sram_shift
 	@cp $(addprefix $(RTL_DIR)/,$(SHIFT_SRAM_WRAPPERS)) $(CHECK_DIR)/cases/sram_shift/
-	@python3 $(SHIFT_SRAM_BAD_CASE)/generate.py $(RTL_DIR) $(CHECK_DIR)/cases/sram_shift
+	@python3 $(SHIFT_SRAM_BAD_CASE)/generate.py $(RTL_DIR) $(CHECK_DIR)/cases/sram_shift $(SHIFT_SRAM_BANK).sv
 	@$(call sram_shift,$(CHECK_DIR)/cases/sram_shift,sram_shift_bad)
 	@grep -q -F "$$(cat $(SHIFT_SRAM_BAD_CASE)/expected.txt)" $(CHECK_DIR)/sram_shift_bad.log
 
@@ -1604,8 +1634,11 @@ SRAM_CLOCK_DIR      = $(CHECK_DIR)/sram_clock
 SRAM_CLOCK_SOURCE   = $(CHECK_SOURCE)
 SRAM_CLOCK_NETLIST ?= $(BUILD_DIR)/layout/results/asap7/bcc/lp/6_final.v
 SRAM_CLOCK_COUNT    = tests/sram_clock/bcc_sram_clock_pkg.sv tests/sram_clock/bcc_sram_clock_count.sv
-SRAM_CLOCK_BENCH    = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(SRAM_CLOCK_SOURCE)/$(dir)/*.sv)))
+SRAM_CLOCK_BENCH    = $(foreach dir,model macros tb/macros tb,$(sort $(wildcard $(SRAM_CLOCK_SOURCE)/$(dir)/*.sv)))
 SRAM_CLOCK_WALL    ?= 900
+
+# Release 5.0's seven macros have their own list of counters
+SRAM_CLOCK_TOP      = $(if $(filter wm,$(FLOW_VARIANT)),bcc_sram_clock_wide,bcc_sram_clock)
 
 .PHONY: sram-clock sram-clock-netlist sram-clock-bad
 
@@ -1630,19 +1663,19 @@ sram_clock = mkdir -p $(SRAM_CLOCK_DIR); \
 # RTL and netlist
 # ------------------------------------------------------------------------------
 
-sram-clock: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/bcc_sram_clock.sv
+sram-clock: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/$(SRAM_CLOCK_TOP).sv
 	@$(call sram_clock,$(call sram_clock_rtl,$(SRAM_CLOCK_SOURCE)/rtl) tests/reset_xcheck/icg_model.sv \
-	    tests/sram_clock/bcc_sram_clock.sv,bcc_sram_clock,sram_clock_rtl,bench_sim)
+	    tests/sram_clock/$(SRAM_CLOCK_TOP).sv,$(SRAM_CLOCK_TOP),sram_clock_rtl,bench_sim)
 
 # The routed netlist is flat, with the macros under escaped names, and the
 # synthesized one keeps the RTL hierarchy. The netlist is looked for, never
 # built, so that the check does not start the flow.
 sram-clock-netlist: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) $(CELL_MAP) \
-                    tests/sram_clock/bcc_sram_clock.sv tests/sram_clock/bcc_sram_clock_flat.sv
+                    tests/sram_clock/$(SRAM_CLOCK_TOP).sv tests/sram_clock/$(SRAM_CLOCK_TOP)_flat.sv
 	@test -s $(SRAM_CLOCK_NETLIST) || { echo "CHECK sram-clock FAIL $(SRAM_CLOCK_NETLIST) is missing"; exit 1; }
 	@echo "netlist $(SRAM_CLOCK_NETLIST)"
-	@top=bcc_sram_clock; \
-	if grep -q -F '\u_measure/u_bank_0/u_ram ' $(SRAM_CLOCK_NETLIST); then top=bcc_sram_clock_flat; fi; \
+	@top=$(SRAM_CLOCK_TOP); \
+	if grep -q -F '\u_measure/u_bank_0/u_ram ' $(SRAM_CLOCK_NETLIST); then top=$(SRAM_CLOCK_TOP)_flat; fi; \
 	$(call sram_clock,$(CELL_MODELS) $(CELL_MAP) $(SRAM_CLOCK_NETLIST) \
 	    tests/sram_clock/$$top.sv,$$top,sram_clock_netlist,bench_netlist_sim)
 
@@ -1651,17 +1684,19 @@ sram-clock-netlist: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) $(CELL_MAP)
 # ------------------------------------------------------------------------------
 
 # The check must reject RTL in which the gate of one bank is held open while
-# its chip enable is unchanged
+# its chip enable is unchanged. Release 5.0 has banks 0 and 1 alone, and a
+# table read enables one of them.
 SRAM_GATE_BAD_CASE = tests/cases/sram_gate_open
-SRAM_GATE_OPEN     = u_measure/u_bank_5
+SRAM_GATE_OPEN     = $(if $(filter wm,$(FLOW_VARIANT)),u_measure/u_bank_1,u_measure/u_bank_5)
+SRAM_GATE_EXPECTED = $(SRAM_GATE_BAD_CASE)/expected$(if $(filter wm,$(FLOW_VARIANT)),_wide).txt
 SRAM_GATE_BAD_RTL  = $(SRAM_CLOCK_DIR)/cases/rtl_gate_open
 
-sram-clock-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/bcc_sram_clock.sv
+sram-clock-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/$(SRAM_CLOCK_TOP).sv
 	@python3 $(SRAM_GATE_BAD_CASE)/generate.py $(SRAM_CLOCK_SOURCE)/rtl $(SRAM_GATE_BAD_RTL) $(SRAM_GATE_OPEN)
 	@if ($(call sram_clock,$(SRAM_GATE_BAD_RTL)/*.sv tests/reset_xcheck/icg_model.sv \
-	        tests/sram_clock/bcc_sram_clock.sv,bcc_sram_clock,sram_clock_bad,bench_sim)); then \
+	        tests/sram_clock/$(SRAM_CLOCK_TOP).sv,$(SRAM_CLOCK_TOP),sram_clock_bad,bench_sim)); then \
 	    echo "SRAM clock check passed RTL with the gate of $(SRAM_GATE_OPEN) held open"; exit 1; fi
-	@grep -q -x -E "$$(cat $(SRAM_GATE_BAD_CASE)/expected.txt)" $(SRAM_CLOCK_DIR)/sram_clock_bad.log
+	@grep -q -x -E "$$(cat $(SRAM_GATE_EXPECTED))" $(SRAM_CLOCK_DIR)/sram_clock_bad.log
 
 # The check must also reject RTL whose codebook 2 gate has its test enable
 # stuck at 1, a mutant that the testbench lets through, since the gate only
@@ -1669,10 +1704,10 @@ sram-clock-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_cloc
 SRAM_MUTANT_CASE = tests/cases/sram_gate_test_enable
 
 .PHONY: sram-clock-mutant
-sram-clock-mutant: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/bcc_sram_clock.sv
+sram-clock-mutant: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_clock/$(SRAM_CLOCK_TOP).sv
 	@if ($(call sram_clock,$(call sram_clock_rtl,$(SRAM_CLOCK_SOURCE)/rtl) tests/reset_xcheck/icg_model.sv \
-	        tests/sram_clock/bcc_sram_clock.sv $(SRAM_MUTANT_CASE)/bcc_gate_test_enable.sv,\
-	        bcc_sram_clock bcc_gate_test_enable,sram_clock_mutant,bench_sim)); then \
+	        tests/sram_clock/$(SRAM_CLOCK_TOP).sv $(SRAM_MUTANT_CASE)/bcc_gate_test_enable.sv,\
+	        $(SRAM_CLOCK_TOP) bcc_gate_test_enable,sram_clock_mutant,bench_sim)); then \
 	    echo "SRAM clock check passed RTL with a gate's test enable stuck at 1"; exit 1; fi
 	@grep -q -x -E "$$(cat $(SRAM_MUTANT_CASE)/expected.txt)" $(SRAM_CLOCK_DIR)/sram_clock_mutant.log
 
@@ -1684,7 +1719,8 @@ sram-clock-mutant: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_CLOCK_COUNT) tests/sram_c
 # stopped, so every reader must take it in the cycle after a read. Each bench
 # test runs with the read check beside the testbench.
 SRAM_READ_DIR      = $(CHECK_DIR)/sram_read
-SRAM_READ_CHECK    = tests/sram_gate/bcc_sram_read_check.sv
+SRAM_READ_TOP      = $(if $(filter wm,$(FLOW_VARIANT)),bcc_sram_read_check_wide,bcc_sram_read_check)
+SRAM_READ_CHECK    = tests/sram_gate/$(SRAM_READ_TOP).sv
 SRAM_READ_RTL      = $(call sram_clock_rtl,$(SRAM_CLOCK_SOURCE)/rtl)
 SRAM_READ_DESIGN   = eco/design_1_2.json
 SRAM_READ_TESTS    = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"])' \
@@ -1697,7 +1733,7 @@ SRAM_READ_WALL    ?= 120
 sram_read = mkdir -p $(SRAM_READ_DIR); \
     printf '%s\n' $(1) tests/reset_xcheck/icg_model.sv $(SRAM_CLOCK_BENCH) $(SRAM_READ_CHECK) \
         > $(SRAM_READ_DIR)/$(2).f; \
-    timeout $(SRAM_READ_WALL) $(call bench_sim,$(SRAM_READ_DIR)/$(2).f,bcc_tb bcc_sram_read_check,$(3) $(BENCH_PERIOD)) \
+    timeout $(SRAM_READ_WALL) $(call bench_sim,$(SRAM_READ_DIR)/$(2).f,bcc_tb $(SRAM_READ_TOP),$(3) $(BENCH_PERIOD)) \
         > $(SRAM_READ_DIR)/$(2).log 2>&1
 
 # Every test must pass the testbench and the check, and the simulator must
@@ -1736,6 +1772,58 @@ sram-read-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_READ_CHECK) $(SRAM_READ_BAD_C
 	@if grep -q "CHECK sram-read PASS" $(SRAM_READ_DIR)/sram_read_bad.log; then \
 	    echo "SRAM read check passed RTL whose schedule read is one cycle late"; exit 1; fi
 	@grep -q -x -E "$$(cat $(SRAM_READ_BAD_CASE)/expected.txt)" $(SRAM_READ_DIR)/sram_read_bad.log
+
+# Release 5.0's check also requires a table read to enable the one bank that
+# holds its word, and must reject RTL whose table read enables both banks,
+# which the testbench lets through
+SRAM_BANK_BAD_CASE = tests/cases/sram_read_both_banks
+SRAM_BANK_BAD_RTL  = $(SRAM_READ_DIR)/cases/rtl_both_banks
+SRAM_BANK_BAD_TEST = +test=tables
+
+.PHONY: sram-read-bank-bad
+sram-read-bank-bad: $(SRAM_CLOCK_SOURCE)/applied $(SRAM_READ_CHECK) $(SRAM_BANK_BAD_CASE)/generate.py
+	@python3 $(SRAM_BANK_BAD_CASE)/generate.py $(SRAM_CLOCK_SOURCE)/rtl $(SRAM_BANK_BAD_RTL)
+	@$(call sram_read,$(SRAM_BANK_BAD_RTL)/*.sv,sram_read_bank_bad,$(SRAM_BANK_BAD_TEST)); \
+	grep -E "^BENCH (PASS|FAIL)" $(SRAM_READ_DIR)/sram_read_bank_bad.log; \
+	grep -o "CHECK sram-read .*" $(SRAM_READ_DIR)/sram_read_bank_bad.log \
+	    || { echo "CHECK sram-read FAIL no result in $(SRAM_READ_DIR)/sram_read_bank_bad.log"; exit 1; }
+	@if grep -q "CHECK sram-read PASS" $(SRAM_READ_DIR)/sram_read_bank_bad.log; then \
+	    echo "SRAM read check passed RTL whose table read enables both banks"; exit 1; fi
+	@grep -q -x -E "$$(cat $(SRAM_BANK_BAD_CASE)/expected.txt)" $(SRAM_READ_DIR)/sram_read_bank_bad.log
+
+# ------------------------------------------------------------------------------
+# Reads of release 5.0's wide banks
+# ------------------------------------------------------------------------------
+
+# The measurement unit alone, its banks loaded with a distinct word in every
+# place: every table read, with a word other than the last read's, enables
+# only the bank that holds its word and returns that word, and a search read
+# enables both and returns the whole entry
+BANK_READ_FILES    = $(RTL_DIR)/bcc_clock_gate.sv $(RTL_DIR)/bcc_sram_256x256.sv tests/reset_xcheck/icg_model.sv \
+                     $(wildcard $(BENCH_ROOT)/macros/*.sv) tests/bank_read/bcc_bank_read.sv
+BANK_READ_BAD_CASE = tests/cases/bank_word_late
+BANK_READ_BAD_RTL  = $(CHECK_DIR)/cases/rtl_bank_word_late
+
+# $(1) measurement unit, $(2) run name
+bank_read = mkdir -p $(CHECK_DIR); printf '%s\n' $(1) $(BANK_READ_FILES) > $(CHECK_DIR)/$(2).f; \
+    $(call four_state_sim,$(CHECK_DIR)/$(2).f,bcc_bank_read) > $(CHECK_DIR)/$(2).log 2>&1; \
+    grep "^BANK READ" $(CHECK_DIR)/$(2).log; \
+    grep -o "CHECK bank-read .*" $(CHECK_DIR)/$(2).log || echo "CHECK bank-read FAIL no result in $(CHECK_DIR)/$(2).log"
+
+.PHONY: bank-read bank-read-bad
+bank-read: $(RTL_DIR)/bcc_measure.sv $(BANK_READ_FILES)
+	@$(call bank_read,$(RTL_DIR)/bcc_measure.sv,bank_read)
+	@grep -q "CHECK bank-read PASS" $(CHECK_DIR)/bank_read.log
+
+# The check must reject RTL whose word select loads in every cycle but the
+# grant, mutant 115 of release 5.0's testbench run, which the testbench lets
+# through because the table access holds its word for the whole access
+bank-read-bad: $(RTL_DIR)/bcc_measure.sv $(BANK_READ_FILES) $(BANK_READ_BAD_CASE)/generate.py
+	@python3 $(BANK_READ_BAD_CASE)/generate.py $(RTL_DIR) $(BANK_READ_BAD_RTL)
+	@$(call bank_read,$(BANK_READ_BAD_RTL)/bcc_measure.sv,bank_read_bad)
+	@if grep -q "CHECK bank-read PASS" $(CHECK_DIR)/bank_read_bad.log; then \
+	    echo "bank read check passed RTL whose word select loads off the grant"; exit 1; fi
+	@grep -q -x -E "$$(cat $(BANK_READ_BAD_CASE)/expected.txt)" $(CHECK_DIR)/bank_read_bad.log
 
 # ==============================================================================
 # Power at placement
@@ -1880,7 +1968,7 @@ stage-power: $(STAGE_WORK)/workload.part $(STAGE_WORK)/load.part $(STAGE_WORK)/i
 COMB_STAGE_DIR    = $(CHECK_DIR)/comb_stage
 COMB_STAGE_CHECK  = tests/comb_gate/bcc_comb_stage_check.sv
 COMB_STAGE_RTL    = $(wildcard $(CHECK_SOURCE)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(CHECK_SOURCE)/rtl/*.sv))
-COMB_STAGE_BENCH  = $(foreach dir,model tb/macros tb,$(sort $(wildcard $(CHECK_SOURCE)/$(dir)/*.sv)))
+COMB_STAGE_BENCH  = $(foreach dir,model macros tb/macros tb,$(sort $(wildcard $(CHECK_SOURCE)/$(dir)/*.sv)))
 COMB_STAGE_DUTY   = workload
 COMB_STAGE_WALL  ?= 120
 
