@@ -167,10 +167,12 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	$(LAYOUT) do-5_1_grt
 
 # Releases 4.0 and 5.0 move the port cells that placement left away from
-# their pins on the routed database, ahead of the fill cells
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/port_eco.tcl
+# their pins on the routed database, ahead of the fill cells, and release
+# 5.0 balances its east outputs again after that
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/port_eco.tcl flow/east_again.tcl
 	$(LAYOUT) do-5_2_route
 	$(if $(filter ar wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/port_eco.tcl) RUN_LOG_NAME_STEM=5_2_port_eco)
+	$(if $(filter wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/east_again.tcl) RUN_LOG_NAME_STEM=5_2_east_again)
 	$(LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_setup.tcl
@@ -2034,12 +2036,13 @@ comb-stage-bad: $(CHECK_STAMP) $(COMB_STAGE_CHECK) $(COMB_STAGE_BAD_CASE)/genera
 # core period, and release 3.0's at both grades' periods over 21 adc phases
 # and at other periods over 8.
 TB_PLAN_DIR      = build/tb_plan
-TB_PLAN_RELEASES = 1.0 1.1 1.2 2.0 3.0 4.0
-TB_PLAN_STAMPS   = $(ECO_STAMP) $(METAL_STAMP) $(LP_STAMP) $(HS_STAMP) $(AR_STAMP)
+TB_PLAN_RELEASES = 1.0 1.1 1.2 2.0 3.0 4.0 5.0
+TB_PLAN_STAMPS   = $(ECO_STAMP) $(METAL_STAMP) $(LP_STAMP) $(HS_STAMP) $(AR_STAMP) $(WM_STAMP)
 
 # Sets source to the folder that holds release $(1)'s rtl, model and tb
 tb_plan_source = case $(1) in (1.0) source=.;; (1.1) source=$(ECO_SOURCE);; (1.2) source=$(METAL_SOURCE);; \
-    (2.0) source=$(LP_SOURCE);; (3.0) source=$(HS_SOURCE);; (4.0) source=$(AR_SOURCE);; (*) source=$(TB_PLAN_DIR)/$(1);; esac
+    (2.0) source=$(LP_SOURCE);; (3.0) source=$(HS_SOURCE);; (4.0) source=$(AR_SOURCE);; (5.0) source=$(WM_SOURCE);; \
+    (*) source=$(TB_PLAN_DIR)/$(1);; esac
 
 .PHONY: testbench-plan testbench-plan-bad
 
@@ -2055,7 +2058,8 @@ TB_PLAN_WALL         ?= 120
 # $(1) release, $(2) run name, $(3) plusargs
 tb_plan_run = mkdir -p $(TB_PLAN_DIR)/runs; $(call tb_plan_source,$(1)); \
     { ls $$source/rtl/*.sv; echo tests/reset_xcheck/icg_model.sv; \
-      ls $$source/model/*.sv $$source/tb/macros/*.sv $$source/tb/*.sv; } \
+      ls $$source/model/*.sv $$source/tb/macros/*.sv $$source/tb/*.sv; \
+      if [ -d $$source/macros ]; then ls $$source/macros/*.sv; fi; } \
         > $(TB_PLAN_DIR)/runs/$(2).f; \
     timeout $(TB_PLAN_WALL) $(call bench_sim,$(TB_PLAN_DIR)/runs/$(2).f,bcc_tb,$(3)) \
         > $(TB_PLAN_DIR)/runs/$(2).log 2>&1

@@ -21,6 +21,10 @@ set ::core [$block getCoreArea]
 set ::halo     [expr {round(2.16 * $dbu)}]
 set root_inset [expr {round(6.0 * $dbu)}]
 set least_gain [expr {round(5.0 * $dbu)}]
+
+# A cell whose pin has a free site beside it must lie within 5 um of the pin,
+# as make port-cells holds, even where the move gains less than that
+set free_site  [expr {round(2.0 * $dbu)}]
 set clocks     {core_clk cfg_clk adc_clk}
 
 set ::macros {}
@@ -114,7 +118,8 @@ foreach bterm [$block getBTerms] {
 
     set now  [distance $pin_x $pin_y $cell_x $cell_y]
     set then [distance $pin_x $pin_y $x $y]
-    if {$now - $then < $least_gain} continue
+    set near [expr {$then < $free_site && $now > $least_gain}]
+    if {$now - $then < $least_gain && !$near} continue
     lappend moves [list $cell $x $y]
     utl::info FLW 992 [format "port %s: %s from %.2f to %.2f um of its pin" $name [$cell getName] \
         [expr {double($now) / $dbu}] [expr {double($then) / $dbu}]]
