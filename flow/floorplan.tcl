@@ -122,8 +122,10 @@ if {[llength $wide_banks] == 2} {
     set write_inputs  [expr {512 * 5 * 0.09 / 0.5}]
     set least_channel [expr {$write_inputs / 36.8 + 4.0 + 2 * $::env(MACRO_ROWS_HALO_X)}]
 
+    # Bank 1's back keeps 0.1 um or more from the codebooks' backs, since
+    # their M1 to M4 obstructions 0.014 um apart break the spacing rule
     set west_x [snap $core_x0 $grid_x]
-    set east_x [expr {floor(($left_x - $bank_w) / $grid_x) * $grid_x}]
+    set east_x [expr {floor(($left_x - $bank_w - 0.1) / $grid_x) * $grid_x}]
     set bank_channel [expr {$east_x - $west_x - $bank_w}]
     if {$bank_channel < $least_channel} {
         utl::error FLW 903 [format "wide bank channel %.3f um, %.3f um needed" $bank_channel $least_channel]
