@@ -694,7 +694,7 @@ WM_CHECKS = $(AR_CHECKS) sram-read-bank-bad bank-read bank-read-bad lef-pins lef
 # layout; a failing one does not stop the rest. Release 4.0's layout is
 # built too, since the pins and [frozen] start from it. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/.
-signoff: wm
+signoff: wm wm-socket
 	rm -rf $(SIGNOFF_OUT)
 	$(PINNED) signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS) $(WM_CHECKS); do \
@@ -1481,6 +1481,17 @@ wm-synth:  $(WM_SYNTH)
 # Release 4.0's routed layout gives the pins
 wm: $(WM_SYNTH) ar
 	$(MAKE) --no-print-directory FLOW_VARIANT=wm $(WM_RESULTS)/6_final.def $(WM_RESULTS)/6_final.gds
+
+# The start of release 5.0's [frozen] table: release 4.0's routed DEF
+# without its eight 256x64 banks, since sign-off reads the start with
+# release 5.0's macro views
+WM_SOCKET = $(WM_DIR)/socket_4_0.def
+
+.PHONY: wm-socket
+wm-socket: $(WM_SOCKET)
+
+$(WM_SOCKET): $(AR_RESULTS)/6_final.def scripts/socket_def.py
+	python3 scripts/socket_def.py $< $@ fakeram_256x64
 
 $(WM_STAMP): $(AR_STAMP) $(WM_PATCH_FILE)
 	rm -rf $(WM_SOURCE) && mkdir -p $(WM_SOURCE)

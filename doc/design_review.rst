@@ -688,7 +688,7 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        Both macros' pins also sit on the same M4 tracks, so no pin can run
        across the channel on M4.
      - High
-     - One channel of 22.046 um faced by both banks, bank 1's back 0.014 um
+     - One channel of 21.614 um faced by both banks, bank 1's back 0.446 um
        from the codebooks. The floorplan script stops when the channel is
        under 20.84 um. The Design Plan, section 17.3, gives the channel's
        cells, tracks and the pin escape within each half of the channel.

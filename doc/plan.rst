@@ -1780,13 +1780,20 @@ The entry is written from the 16 sum registers of the measurement unit and
 read by the search, both in the logic below the measurement store, so the
 store keeps the north-west corner and its pins face one channel that opens
 to that logic. Bank 0 stands at the west edge (x = 1.296 um) turned by MY,
-so that its pins face east at x = 34.546 um. Bank 1 stands at x = 56.592
+so that its pins face east at x = 34.546 um. Bank 1 stands at x = 56.160
 um in R0, its pins at its west edge facing the same channel, and its back
-0.014 um from the codebook block, which starts at x = 89.856 um. Both stand
+0.446 um from the codebook block, which starts at x = 89.856 um. Both stand
 at y = 148.08 um, the lower row of release 4.0's banks, and reach 232.08 um,
 which leaves a strip of 14.97 um at the north edge for the register block
-(12.81 um in release 4.0). The channel between them is 22.046 um wide and
+(12.81 um in release 4.0). The channel between them is 21.614 um wide and
 84.0 um high, and both sets of pins sit on the same M4 tracks.
+
+Bank 1 stands one step of the 0.432 um macro grid west of the place that
+touches the codebooks, and the script keeps its back at least 0.1 um from
+theirs. In the first layout it stood 0.014 um from them (x = 56.592 um,
+channel 22.046 um), and the two macros' obstructions on M1 to M4 broke the
+spacing rule along the 35 um where they face each other, four markers that
+detailed routing could not clear (run record r29).
 
 The kit's 256x256 carries its 523 signal pins on its west edge on M4,
 0.144 um apart (every third M4 track), from the bottom up: the read outputs
@@ -1824,25 +1831,25 @@ The channel of release 5.0 is listed below in the form of section 16.3.
    Channel          Width   Height  Macro pins        Cells (um2)        Tracks along it
                     (um)    (um)    facing it         planned            (M3, M5, M7)
    ===============  ======  ======  ================  =================  ==================
-   Banks 0 and 1    22.046  84.0    2 x 523 = 1,046   2 x (119.7 +       612, 459, 344
-                                                      92.2) = 423.7      = 1,415
+   Banks 0 and 1    21.614  84.0    2 x 523 = 1,046   2 x (119.7 +       600, 450, 337
+                                                      92.2) = 423.7      = 1,387
    ===============  ======  ======  ================  =================  ==================
 
-The channel has 17.73 um of rows between the halos. Beside the write inputs
-the hold buffers take 230.4 um2 of the 652.3 um2 of rows there (35%). Most
+The channel has 17.29 um of rows between the halos. Beside the write inputs
+the hold buffers take 230.4 um2 of the 636.4 um2 of rows there (36%). Most
 of the 1,046 signals leave the channel through its south end, toward the
 measurement and search logic, so the tracks along the channel are its
 budget. The power grid has about four pairs of straps on each of M5 and M7
-in the channel (22.046 / 5.4 um). Each 0.544 um M7 strap takes about 10 M7
-tracks and each 0.12 um M5 strap about 4 M5 tracks, so about 612 + 427 +
-264 = 1,303 tracks are left along the channel for 1,046 signals, 80% of
+in the channel (21.614 / 5.4 um). Each 0.544 um M7 strap takes about 10 M7
+tracks and each 0.12 um M5 strap about 4 M5 tracks, so about 600 + 418 +
+257 = 1,275 tracks are left along the channel for 1,046 signals, 82% of
 them.
 
 The M4 tracks of the two pin edges are the same tracks, because both
 macros stand at y = 148.08 um and MY keeps each pin's height. A pin's M4
 stub therefore cannot cross the channel to the other macro's pin on its
-track, and each pin must leave M4 for M3 or M5 within the 11.02 um half of
-the channel on its own side. Each half holds 306 M3 and 229 M5 tracks along
+track, and each pin must leave M4 for M3 or M5 within the 10.81 um half of
+the channel on its own side. Each half holds 300 M3 and 225 M5 tracks along
 it for the 523 pins of its side, and the two M4 tracks between neighbouring
 pins stay free across the channel.
 
@@ -1869,7 +1876,7 @@ The schedule table also takes its place from that DEF, x = 128.304 um and y
 the codebooks' top (183.12 um), snapped to 2.16 um, and puts the serializer
 status pins between the codebooks and the table. The same rule with the
 wide banks' channel would move the table to 203.0 um (20.84 um needed) or
-205.2 um (22.046 um built), and the 16 ser_status pins with it, out of
+205.2 um (21.614 um built), and the 16 ser_status pins with it, out of
 release 4.0's socket.
 
 The wide banks' bottom edge is the bottom of release 4.0's lower bank row

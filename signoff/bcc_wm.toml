@@ -16,8 +16,11 @@ gds   = "build/flow/layout/results/asap7/bcc/wm/6_final.gds"
 # New base layout in release 4.0's socket
 # ------------------------------------------------------------------------------
 
+# The start is release 4.0's routed DEF without its eight 256x64 banks and
+# their connections (make wm-socket), since the start is read with release
+# 5.0's macro views, which do not hold the 256x64
 [frozen]
-start  = "build/flow/layout/results/asap7/bcc/ar/6_final.def"
+start  = "build/wm/socket_4_0.def"
 keep   = ["ports", "pin_order", "pins", "outline"]
 reason = "release 5.0 is a drop-in for release 4.0: its ports, pin shapes, pin order and outline stay, while the macros, cells and wiring are new"
 
