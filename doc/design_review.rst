@@ -801,3 +801,58 @@ sign-off check or a project script. Covers marked planned do not exist yet.
      - Corrected in section 16.3. Section 17.3 counts the 523 signal pins of
        each 256x256.
      - None
+   * - 65
+     - Bank 1 stood with its back 0.014 um from codebook 2's back, one grid
+       step closer than the macro grid needed. The two macros' obstructions
+       cover M1 to M4 to their edges, and detailed routing of release 5.0's
+       first two layouts ended with four Metal Spacing markers, one on each
+       of M1 to M4, along the 35 um where the backs face each other.
+     - High
+     - The floorplan keeps bank 1's back at least 0.1 um from the codebooks
+       (x = 56.160 um, 0.446 um apart). The channel narrows to 21.614 um,
+       above the 20.84 um of the write inputs.
+     - Third layout of run record r29 routed with no violation; drc of
+       sign-off run 13
+   * - 66
+     - The port ECO moves the drivers of cw_data[7] to [13] some 21 um to
+       their pins after the flow's east stage has set each output's delay
+       stages, so the last stage drives the long wire. In release 5.0's
+       first layout cw_data[12] went from the stage's 6 ps floor to +1.0 ps
+       of setup in the flow and +2.1 ps in sign-off timing.
+     - Medium
+     - Release 5.0 runs the east stage once more after the port ECO
+       (flow/east_again.tcl). Sign-off timing of the second layout read
+       +4.1 ps of setup and +3.0 ps of hold (from +2.1 and +2.0).
+     - Run record r29; slack of sign-off run 13
+   * - 67
+     - The port ECO moved a cell only when the move gained 5 um, while make
+       port-cells fails a cell more than 5 um from a pin that has a free
+       site beside it. scan_out[5]'s buffer lay 5.68 um from its pin with a
+       free site 1.31 um from it, and the check failed on release 5.0's
+       first layout.
+     - Medium
+     - The port ECO also moves a cell whose pin has a free site within 2 um
+       and which lies more than 5 um away. Release 4.0's layout has none
+       and stays byte for byte (20c00ed5).
+     - make port-cells on release 5.0 (run record r29, sign-off run 13)
+   * - 68
+     - Sign-off reads the [frozen] start with the configuration's own macro
+       views. Release 4.0's routed DEF names the 256x64 banks, which
+       release 5.0's views do not hold, and the frozen check stopped on the
+       unknown fakeram_256x64 in the first try of sign-off run 13.
+     - High
+     - The start is release 4.0's routed DEF without its eight banks and
+       their connections (make wm-socket, scripts/socket_def.py), with its
+       die, rows, pins, other cells and wiring as they are.
+     - frozen 4 of 4 on release 5.0's layout (run record r29); sign-off run
+       13
+   * - 69
+     - The table read's word select (table_word_read) may load in every
+       cycle but the one of a granted read without any test of the
+       testbench failing, because the table access holds its word through
+       the whole access. The mutant survives in release 5.0's sources
+       (mutant 115, as in release 4.0).
+     - Low
+     - make bank-read drives the measurement unit alone, with a new word at
+       every cycle after a grant, and its bad case is that mutant.
+     - make bank-read and bank-read-bad (sign-off run 13)
