@@ -130,6 +130,13 @@ $(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/floorplan.
                                     $(if $(filter wm,$(FLOW_VARIANT)),$(SOCKET_DEF))
 	$(LAYOUT) do-2_2_floorplan_macro
 
+# A check of release 5.0 run alone, as in CI, builds release 4.0's layout
+# first
+ifeq ($(FLOW_VARIANT),wm)
+$(SOCKET_DEF):
+	$(MAKE) --no-print-directory FLOW_VARIANT=ar $@ $(basename $@).gds
+endif
+
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
 	$(LAYOUT) do-2_3_floorplan_tapcell
 
