@@ -104,3 +104,24 @@ bcc_lp,strobe_latency_spread_cycles,0
 bcc_lp,synth_cells,58135
 bcc_lp,timed_endpoints,47281
 bcc_lp,wire_length_um,548209
+bcc_wm,bench_idle_end_ns,15183.1
+bcc_wm,bench_idle_start_ns,12655.1
+bcc_wm,bench_layer_msps,491.743
+bcc_wm,bench_load_end_ns,12040.5
+bcc_wm,bench_load_start_ns,4767.06
+bcc_wm,bench_search_cycles,1333
+bcc_wm,bench_strobe_latency_cycles,5
+bcc_wm,cell_area_um2,10339.5
+bcc_wm,core_area_um2,33365.3
+bcc_wm,die_area_um2,34194.3
+bcc_wm,excepted_endpoints,838
+bcc_wm,exceptions,8
+bcc_wm,hold_slack_ns,0.004376
+bcc_wm,max_delays_ns,0.941
+bcc_wm,period_ns,0.941176
+bcc_wm,power_mw,31.7598
+bcc_wm,setup_slack_ns,0.005412
+bcc_wm,strobe_latency_spread_cycles,0
+bcc_wm,synth_cells,58252
+bcc_wm,timed_endpoints,47155
+bcc_wm,wire_length_um,524036
