@@ -85,10 +85,11 @@ the power grid, the constraints and the make settings), before release
 5.0's sign-off run. Rows 60 to 64 come from recomputing that plan's budgets
 of channel, tracks, area, IR drop and pins from the kit's macro views,
 release 4.0's floorplan and routed layout, and the scripts. Their covers
-that name sign-off run 13 or a release 5.0 target are planned.
+name sign-off run 13 or a release 5.0 target, which have since run
+(records r29 to r31). Rows 65 to 69 are what those runs found.
 
 The results are listed below. A cover names a testbench run (+test=NAME), a
-sign-off check or a project script. Covers marked planned do not exist yet.
+sign-off check or a project script.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -692,8 +693,9 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        from the codebooks. The floorplan script stops when the channel is
        under 20.84 um. The Design Plan, section 17.3, gives the channel's
        cells, tracks and the pin escape within each half of the channel.
-     - Channel table of the Design Plan, section 17.3; congestion map at
-       global route with the pin edges readable (planned)
+     - Channel table of the Design Plan, section 17.3; congestion map of the
+       tree stage with both pin edges (runs/congestion_5_0_channel.png, no
+       overflow, r29); routing check of sign-off run 13
    * - 56
      - The SDC derated the typical-only SRAM views by macro name and the
        SRAM grid took the same three names. A 256x256 added as the names
@@ -706,9 +708,9 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        from the design's block masters, so one SDC and one grid serve every
        release. Each release has its own macro list in the make settings
        (MACRO_NAMES, MACROS).
-     - sdc, grid and ir checks of sign-off run 13; releases 1.0 to 4.0
-       rebuilt byte for byte; make signoff-4.0 passing after the change
-       (planned)
+     - sdc, grid and ir checks of sign-off run 13 (PASS); releases 1.0 to
+       4.0 rebuilt byte for byte (r29); make signoff-4.0 after the change
+       (r31)
    * - 57
      - The floorplan places the pins and the schedule table from the macro
        places. With the wide banks' channel in release 4.0's rule the table
@@ -719,8 +721,9 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        release 4.0's routed DEF (Design Plan, section 17.4), and its sign-off
        configuration keeps the ports, pins, pin order and outline of that
        layout ([frozen]).
-     - Frozen pins at 0 changes in sign-off run 13; make socket-pins for
-       release 5.0 equal to release 4.0's socket table (planned)
+     - Frozen ports, pins, pin order and outline at 0 changes in sign-off
+       run 13; make socket-pins for release 5.0 equal to release 4.0's
+       socket table (r30)
    * - 58
      - The release run holds its figures against the rows that a recorded
        sign-off run wrote for its configuration. A sign-off run of release
@@ -729,8 +732,8 @@ sign-off check or a project script. Covers marked planned do not exist yet.
      - Medium
      - Sign-off run 13 runs with --record and its bcc_wm rows are committed
        before the release run.
-     - Sign-off run 13 with --record, its rows committed, and the release
-       run's record check (planned)
+     - Sign-off run 13 with --record and its 21 bcc_wm rows committed (r30);
+       the release run's record check (r31)
    * - 59
      - A small change of placement can move a branch by a whole delay stage
        (row 54). Release 4.0's trial gave the seq branch a fourth stage
@@ -745,7 +748,7 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        cw and ser_status, and the stage count and insertion of each branch
        against release 4.0's, before detailed routing.
      - Global-route figures of each attempt in release 5.0's layout record,
-       beside the sign-off figures (planned)
+       beside the sign-off figures (r29)
    * - 60
      - The floorplan check took release 1.0's bands for every variant but
        ar and 13 macros for every release. Release 5.0's floorplan,
@@ -757,7 +760,7 @@ sign-off check or a project script. Covers marked planned do not exist yet.
      - The wm variant has its own bands (61.2% to 63.2% and 62.2% to 65.2%)
        and 7 macros (commit c1569ed). Release 4.0 still passes with 62.35%,
        63.90% and 13 macros.
-     - make floorplan-check FLOW_VARIANT=wm (planned); make floorplan-check
+     - make floorplan-check FLOW_VARIANT=wm (62.06% and 63.59%, r30); make floorplan-check
        for release 4.0
    * - 61
      - make socket-pins read release 4.0's routed DEF whatever the variant
@@ -769,7 +772,7 @@ sign-off check or a project script. Covers marked planned do not exist yet.
        and holds them line for line against release 4.0's table (commit
        9d2af4e). make socket-pins-bad moves rx_valid's pin by 0.384 um on
        release 4.0's layout and fails with "SOCKET PINS FAILED".
-     - make socket-pins FLOW_VARIANT=wm (planned), make socket-pins-bad
+     - make socket-pins FLOW_VARIANT=wm (equal, r30), make socket-pins-bad
    * - 62
      - The check's utilization counts every cell and macro against the
        whole core, so the row cut enters it only through the taps at the
@@ -781,7 +784,7 @@ sign-off check or a project script. Covers marked planned do not exist yet.
      - The Design Plan, section 17.2, takes only the macro area and the
        row-end taps off release 4.0's 62.35% and gives the logic's share of
        the rows (48.7% to 47.1%) apart from the check's figure.
-     - make floorplan-check FLOW_VARIANT=wm (planned)
+     - make floorplan-check FLOW_VARIANT=wm (62.06%, r30)
    * - 63
      - Scaling release 4.0's drop by the block's current (0.645) is not a
        bound at release 4.0's worst VDD point, the schedule table, whose 3
@@ -791,7 +794,8 @@ sign-off check or a project script. Covers marked planned do not exist yet.
      - Low
      - The Design Plan, section 17.5, gives 1.23% as the bound beside the
        estimate. Both lie under 3%.
-     - ir check of sign-off run 13 (planned)
+     - ir check of sign-off run 13: 1.15% on VDD at the schedule table,
+       above the scaled estimate and under the bound
    * - 64
      - The channel table of release 4.0 (Design Plan, section 16.3) counted
        the two supply pins of each macro among the pins facing a channel

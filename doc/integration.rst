@@ -83,22 +83,35 @@ Release 4.0 is release 2.0 in an outline 15% smaller, for radio units at
 base layout from its own synthesis, with release 2.0's macro arrangement
 drawn closer together (Design Plan, section 16).
 
+Release 5.0 is release 4.0 with each beam's measurement entry in two
+256x256 macros in place of eight 256x64 banks, so the block has 7 SRAM
+macros where it had 13 (Design Plan, section 17). Its function, register map
+and results at the ports are release 4.0's but for the ID, and it plugs into
+release 4.0's socket: the same die, every pin in the same place on the same
+layer, and the same abstract pins (section 1.4), so a chip floorplan made for
+release 4.0 takes it as it is.
+
 Radio units whose PLL runs at 1.0625 GHz take release 2.0, or release 4.0
-where the chip is floorplanned for its smaller socket, and those whose PLL
-runs at 1.2288 GHz take release 3.0. Releases 2.0 and 3.0 plug into the
+or 5.0 where the chip is floorplanned for the smaller socket, and those
+whose PLL runs at 1.2288 GHz take release 3.0. Releases 2.0 and 3.0 plug into the
 same socket, and software tells the releases apart by the ID register
 (Interface Specification, section 7.2). Release 2.0 is signed off with the configuration bcc_lp
 (``signoff/bcc_lp.toml``) by sign-off run 9, and release 3.0 with bcc_hs
 (``signoff/bcc_hs.toml``, with its limits in ``signoff/bcc_hs.limits.toml``)
-by sign-off run 11, and release 4.0 with bcc_ar (``signoff/bcc_ar.toml``,
-with its limits in ``signoff/bcc_ar.limits.toml``) by sign-off run 12.
-``make signoff`` builds and signs off release 4.0, ``make signoff-3.0``
-release 3.0 and ``make signoff-2.0`` release 2.0. Sign-off run 11 ran ``make
+by sign-off run 11, release 4.0 with bcc_ar (``signoff/bcc_ar.toml``,
+with its limits in ``signoff/bcc_ar.limits.toml``) by sign-off run 12, and
+release 5.0 with bcc_wm (``signoff/bcc_wm.toml``, with its limits in
+``signoff/bcc_wm.limits.toml``) by sign-off run 13. ``make signoff`` builds
+and signs off release 5.0, ``make signoff-4.0`` release 4.0, ``make
+signoff-3.0`` release 3.0 and ``make signoff-2.0`` release 2.0. Sign-off run 11 ran ``make
 signoff`` on a clean checkout of commit 74a6162 and ended in SIGNOFF PASS
 bcc_hs with 29 checks passed. Its layout is byte for byte that of sign-off
 run 10 (final DEF md5 a413ad61), and its figures equal run 10's. Sign-off
 run 12 ran ``make signoff`` on a clean checkout of commit a8d6298 (final
 DEF md5 20c00ed5) and ended in SIGNOFF PASS bcc_ar with 29 checks passed.
+Sign-off run 13 ran ``make signoff`` on a clean checkout of commit 6dfbb79
+(final DEF md5 f9685e03) and ended in SIGNOFF PASS bcc_wm with 29 checks
+passed.
 
 .. table:: Releases
 
@@ -116,6 +129,9 @@ DEF md5 20c00ed5) and ended in SIGNOFF PASS bcc_ar with 29 checks passed.
                         with SLVT clock cells, 50 clusters of spare cells as in release 2.0
    4.0      0x0BCC0006  Release 2.0 in a die 15% smaller, with new pin places. New base
                         layout, a cell at each port's pin, 44 clusters of spare cells
+   5.0      0x0BCC0007  Release 4.0 with the measurement store in two 256x256 macros,
+                        7 SRAMs in all, in release 4.0's socket. New base layout,
+                        48 clusters of spare cells
    =======  ==========  =================================================================
 
 1.2 Spare cells
@@ -195,6 +211,47 @@ one cell each, 6.7 and 7.7 um inside, and adc_clk the first delay stage of
 each of its two branches, about 5 um inside. The port budgets of section 3,
 in the 1.0625 GHz column, hold for release 4.0 unchanged, with the same
 driver and load.
+
+1.4 Release 5.0 in release 4.0's socket
+---------------------------------------
+
+Release 5.0 is a drop-in for release 4.0. Its die, core, pins, pin layers
+and pin order are release 4.0's, which the sign-off configuration holds
+against release 4.0's routed layout ([frozen], 0 changes in sign-off run
+13), and ``make socket-pins FLOW_VARIANT=wm`` finds every pin equal to
+``runs/socket_4_0.txt``. The abstract's outline and pins are release 4.0's,
+which ``make lef-pins`` checks, and its M8 and M9 straps are the same. The
+clocks, port budgets, register map and software notes do not change, and
+software tells the releases apart by the ID register (0x0BCC0007).
+
+What changes for the chip is listed below, with release 4.0's figures
+beside release 5.0's.
+
+.. table:: Release 5.0 against release 4.0
+
+   ===============================  =======================  =======================
+   Figure                           Release 4.0, run 12      Release 5.0, run 13
+   ===============================  =======================  =======================
+   SRAM macros                      13 (8 x 256x64,          7 (2 x 256x256,
+                                    4 x 256x128, 256x32)     4 x 256x128, 256x32)
+   Macro area                       11,587.0 um2             11,555.0 um2
+   Power, sustained workload        50.63 mW                 31.76 mW
+   SRAMs at 3 mW each               39.0 mW                  21.0 mW
+   Standard cells, downlink slot    16.0% of full load       15.6% of full load
+   Static IR drop, VDD / VSS        1.23% / 0.96%            1.15% / 0.79%
+   Bumps used, VDD / VSS            15 / 18                  15 / 18
+   Setup and hold slack             +5.2 and +2.1 ps         +5.4 and +4.4 ps
+   Largest insertion delay, SS      321.9 ps (cfg_clk)       305.8 ps (an SRAM)
+   Timing models against block      within 0.7 ps            within 0.8 ps
+   Spare cells                      792 in 44 clusters       912 in 48 clusters
+   ===============================  =======================  =======================
+
+Power and IR drop take each SRAM as 3 mW whatever its size, as the
+specification does, and the kit's Liberty views give every size the same
+power. The lower power of release 5.0 therefore comes from the count of
+macros under that rule, and stays an estimate until the chip's own memory
+views are used. The block draws less current through the same bumps, so
+the chip's grid may keep release 4.0's share of the drop (section 4.3).
 
 2. Clocks and resets
 ====================
@@ -425,6 +482,55 @@ tightest SRAM gate enable is again u_sequencer/u_codebook_1's at SS.
    13 SRAM gates, range        177.5 to 378.9  542.2 to 641.5  148.3 to 319.8  530.9 to 607.8
    SRAM clock pin, range       271.5 to 279.8  154.2 to 163.1  299.2 to 305.1  168.9 to 174.3
    ==========================  ==============  ==============  ==============  ==============
+
+Release 5.0's tree is release 4.0's with 7 SRAM gates in place of 13. It
+was measured on the layout of sign-off run 13 by its trunk report
+(``runs/trunk_report_5_0.txt``), and its branches are listed below at SS
+and FF. The latest sink is an SRAM clock pin at 305.8 ps at SS, 16.1 ps
+earlier than release 4.0's latest (cfg_clk), and core_clk's skew is 25.5
+ps at SS against 24.6 ps. The tree step gave adc_clk's ungated branch
+seven delay stages and cfg_clk's six, where release 4.0 has six and seven,
+and kept the other branches' counts (run record r29).
+
+.. table:: Insertion delay and skew of each branch, release 5.0 (run 13)
+
+   ================  ======  ======  ======  ======  ======  ======  ======
+   Branch            Sinks   Min,    Max,    Skew,   Min,    Max,    Skew,
+                             SS      SS      SS      FF      FF      FF
+   ================  ======  ======  ======  ======  ======  ======  ======
+   comb              1,586   280.3   292.3   12.0    163.8   178.2   14.4
+   meas              1,110   294.6   298.5   3.8     172.5   176.6   4.1
+   search            4,888   283.5   292.8   9.3     171.1   179.9   8.9
+   seq               545     284.6   288.9   4.3     167.2   171.7   4.5
+   table             980     296.3   302.5   6.2     161.2   168.6   7.3
+   free              643     285.9   290.5   4.6     169.4   174.7   5.2
+   sram              7       301.6   305.8   4.2     172.8   175.1   2.3
+   core_clk          9,759   280.3   305.8   25.5    161.2   179.9   18.7
+   cfg_clk           87      296.6   298.3   1.6     166.3   168.7   2.4
+   adc_free          57      295.2   298.9   3.7     165.6   167.2   1.6
+   adc_storage       1,024   293.7   297.8   4.2     156.5   160.3   3.7
+   adc_clk           1,081   293.7   298.9   5.2     156.5   167.2   10.7
+   scan_clk, shift   10,927  280.3   305.8   25.5    156.5   179.9   23.4
+   ================  ======  ======  ======  ======  ======  ======  ======
+
+The enable slack of release 5.0's gates is listed below in ps. 9,109 of
+the 9,752 core_clk flops (93.4%) are behind the regional gates, as in
+release 4.0. The tightest SRAM gate enable is again
+u_sequencer/u_codebook_1's at SS.
+
+.. table:: Enable slack of the gates, release 5.0 (run 13)
+
+   ==========================  ==============  ==============
+   Gate                        SS              FF
+   ==========================  ==============  ==============
+   comb                        355.1           586.4
+   meas                        288.4           567.2
+   search                      203.7           521.0
+   seq                         267.8           554.6
+   table                       314.9           580.8
+   7 SRAM gates, range         218.7 to 408.0  575.2 to 663.1
+   SRAM clock pin, range       301.6 to 305.8  172.8 to 175.1
+   ==========================  ==============  ==============
 
 2.4 Resets
 ----------
@@ -657,7 +763,10 @@ power, reads 1.19% (8.3 mV) on its worst rail (sign-off run 11), so at least
 1.81% (12.7 mV) is left for the chip's grid on either rail in both grades.
 Release 4.0 reads 1.23% (8.6 mV, at the schedule table) on VDD and 0.96%
 (6.7 mV) on VSS (sign-off run 12), so 1.77% (12.4 mV) and 2.04% (14.3 mV)
-are left for the chip's grid.
+are left for the chip's grid. Release 5.0, with 7 SRAMs at 3 mW (21 mW)
+on the same bumps, reads 1.15% on VDD and 0.79% on VSS (sign-off
+run 13), so a chip grid that leaves release 4.0 its share leaves release
+5.0 at least as much.
 
 4.4 Power
 ---------
@@ -698,6 +807,15 @@ layout that run 11 repeated byte for byte. Release 4.0's standard cells
 draw 0.2 mW more than release 2.0's with about the same cell area. Its
 power was not broken down by unit. Its downlink figures come from the
 trunk report of sign-off run 12.
+
+Release 5.0 draws 31.76 mW in the sustained workload (sign-off run 13),
+against a bound of 34.0 mW, of which 21.0 mW are its 7 SRAMs at 3 mW each.
+Its standard cells draw 2.115 mW in the downlink slot, 15.6% of the
+13.526 mW at full load (trunk report of run 13). Power and IR drop take
+each SRAM as 3 mW whatever its size, as the specification does, and the
+kit's Liberty views give the 256x256 the same power as the 256x64, so the
+lower figure comes from the count of macros under that rule and stays an
+estimate until the chip's own memory views are used.
 
 5. Scan
 =======
@@ -970,6 +1088,13 @@ margin that release 3.0's two ports need does not apply to release 4.0.
 Its models are estimates in the other respects listed below for release
 3.0.
 
+Release 5.0's models were compared in the same way on the layout of
+sign-off run 13 (``make model-slack FLOW_VARIANT=wm``,
+``runs/model_slack_5_0.txt``), with the same port cells as release 4.0.
+Every port reads within 0.2 ps optimistic (sym_strobe, scan_in[9] and
+others) and 0.8 ps pessimistic (cw_data[263] at SS), so the same holds for
+it.
+
 Release 3.0's models are estimates in the following respects:
 
 - The SRAM views are typical only. Each fakeram Liberty file has one
@@ -1136,6 +1261,16 @@ The items below are not met or not checked in full.
   multipliers, to random cycles. Mutants 4 and 13 of the 30 and 115 and 116
   of the control set survive, as in releases 2.0 and 3.0, and mutants 15,
   16 and 91 were set aside by the command's rule.
+- Release 5.0 (sign-off run 13) holds the cw outputs at +5.4 ps of setup
+  and +4.4 ps of hold, its thinnest margins. Its early sign-off fails the
+  same two ser_vclk budgets as the other configurations. The DRC deck ran
+  on 70 of the die's 350 windows and did not judge 63,839 markers in 15
+  rules that stock blocks also break. The rtl check leaves 1,119 of 34,489
+  compare points, in the multipliers, to random cycles. Mutants 4 and 12
+  of the 30 and 115 and 116 of the control set survive, and mutants 15, 17,
+  91 and 114 were set aside by the command's rule. Its power and IR drop
+  are estimates that take each SRAM as 3 mW (section 1.4), and adc_clk
+  drives two cells as in release 4.0.
 - adc_clk of release 4.0 drives two cells, the first delay stage of each of
   its two branches, about 5 um inside its pin, where every other port
   drives or is driven by one cell (section 1.3). Its ports' models agree

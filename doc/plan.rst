@@ -2027,3 +2027,41 @@ routing, and goes on to routing only if it passes the gate below.
 The layout is built with THREADS=8, as every committed layout is. The
 figures of each attempt at placement and global route are kept in its
 layout record beside the sign-off figures of the routed layout.
+
+17.10 Results
+-------------
+
+Release 5.0 has one floorplan, laid out three times (run record r29). The
+third layout, which sign-off run 13 built again from a clean checkout
+(record r30, final DEF md5 f9685e03), is compared with the plan below.
+
+.. table:: Release 5.0's plan against its layout
+
+   ==================================  ====================  ============================
+   Figure                              Plan                  Layout, run 13
+   ==================================  ====================  ============================
+   Wide-bank channel                   at least 20.84 um     21.614 um
+   Starting utilization                62.2%                 62.06%
+   Utilization after placement         63.7%                 63.59%
+   Static IR drop, VDD / VSS           0.79% / 0.62%         1.15% / 0.79%
+                                       (bound 1.23%)
+   Power, sustained workload           32.63 mW              31.76 mW
+   Idle power, downlink slot           about 16.0%           15.6%
+   Largest insertion delay, SS         as release 4.0        305.8 ps (release 4.0: 321.9)
+   seq branch mean at SS and FF        293.4 and 172.3 ps    287.1 and 169.2 ps
+   Setup slack at global route         at least +10 ps       +10.1 ps
+   Setup and hold at sign-off          positive              +5.4 and +4.4 ps
+   Port models against the block       within 5 ps           within 0.8 ps
+   ==================================  ====================  ============================
+
+The gate of section 17.9 held at placement and global route but for the
+hold of the cw outputs, which reads -12.1 ps at FF at global route, as it
+did in release 4.0 (-14.4 ps), because the flow's east stage sets their
+delay stages only on the routed wires. Their setup at global route, +9.1
+ps, is the room that stage works in (r29). Two faults found by the first
+layouts changed the plan's scripts. Bank 1 first stood 0.014 um from the
+codebooks, and the two macros' obstructions broke the spacing rule on M1
+to M4, so it now keeps at least 0.1 um (section 17.3). The port ECO moved
+the drivers of cw_data[7] to [13] after the east stage had set their
+stages, which left cw_data[12] at +2.1 ps of setup, so release 5.0 runs the
+east stage once more after the port ECO (Design Review, rows 65 to 67).
