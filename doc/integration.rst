@@ -1150,12 +1150,12 @@ arrival of that symbol's first vector at the FIFO output, through the RF path,
 the front end and the crossing. The delayed strobe comes SAMPLE_DELAY + 4
 cycles after the strobe, and it must come no more than four vectors (about
 8.6 cycles at 1.0625 GHz, 10 cycles at 1.2288 GHz) before the first vector
-and no more than 8 cycles after it. SAMPLE_DELAY = D - 4 puts it on the first
-vector, with at least 8 cycles to spare on either side. SAMPLE_DELAY reaches
-4,095 cycles, 3.85 us at 1.0625 GHz and 3.33 us at 1.2288 GHz, which covers
-a front-end delay of up to about 4,099 cycles (3.86 us and 3.34 us). A
-BOUNDARY_ERRORS count that grows shows that SAMPLE_DELAY or the symbol
-lengths are wrong.
+and no more than 5 cycles after it. SAMPLE_DELAY = D - 4 puts it on the first
+vector, with four vectors to spare before it and 5 cycles after it.
+SAMPLE_DELAY reaches 4,095 cycles, 3.85 us at 1.0625 GHz and 3.33 us at
+1.2288 GHz, which covers a front-end delay of up to about 4,099 cycles
+(3.86 us and 3.34 us). A BOUNDARY_ERRORS count that grows shows that
+SAMPLE_DELAY or the symbol lengths are wrong.
 
 D and SAMPLE_DELAY count core cycles of the block's own grade, which
 software can tell from the ID register (section 1.1). A value found for one

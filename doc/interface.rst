@@ -116,9 +116,10 @@ A reset of one domain alone has the effects listed below.
                held and then every drop since the last adc_clk reset, because the value kept by
                a clear is reset with the core (section 7.4), the search stops, and the swept set is
                emptied. cw_valid, cw_data, layer_valid and the layer outputs are 0 from the
-               third core edge after rst_core_n falls. An AXI access accepted before or during the reset
-               is answered with SLVERR (RDATA 0) and has no effect if it had not yet been
-               performed. Strobes during the reset are ignored and not counted.
+               third core edge after rst_core_n falls. An AXI access whose response is raised
+               at or after the edge at which core_clk logic enters reset is answered with
+               SLVERR (RDATA 0) and has no effect if it had not yet been performed. Strobes
+               during the reset are ignored and not counted.
    ==========  ==================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. A domain's
@@ -153,8 +154,10 @@ added by the implementation flow.
 A vector is written into an eight-entry FIFO on every adc_clk edge with
 rx_valid high, unless the FIFO is full or its write side is held. A vector
 that is not written is dropped and counted in FIFO_DROPS. The pointers are
-Gray coded and cross to the other side through two-flop synchronizers. The
-read side pops at most one vector per core cycle.
+Gray coded and cross to the other side through two-flop synchronizers. A
+vector written at an adc_clk edge is at the FIFO output from the second
+core_clk edge after it, or the third where the synchronizer resolves late.
+The read side pops at most one vector per core cycle.
 
 3.2 FIFO reset handshake
 ------------------------
@@ -181,10 +184,11 @@ starts the symbol. The sample side therefore works on its own sequence of
 symbol boundaries, derived from the strobes and from a vector count.
 
 Every accepted strobe gives a delayed strobe exactly SAMPLE_DELAY + 4 core
-cycles after the edge that sampled the strobe. The delayed strobe carries
-the strobe's schedule word (section 6.3): the symbol type, the sweep beam and
-the symbol length in vectors. One delayed strobe can wait at a time. A strobe
-accepted while one waits replaces it and counts one BOUNDARY_ERRORS.
+cycles after the edge that sampled the strobe, with SAMPLE_DELAY as it stood
+at that strobe. The delayed strobe carries the strobe's schedule word
+(section 6.3): the symbol type, the sweep beam and the symbol length in
+vectors. One delayed strobe can wait at a time. A strobe accepted while one
+waits replaces it and counts one BOUNDARY_ERRORS.
 
 The sample side has at most one open symbol. A symbol with a length of 0 is
 uncounted and stays open until the next delayed strobe. A counted symbol
@@ -348,7 +352,8 @@ A search starts only at an accepted strobe, when that strobe's schedule word
 has its search bit set, or when a search request was written to SEARCH_CTRL
 before the strobe. A request written while a search runs is ignored and
 counts one SEARCH_IGNORED, and so does a schedule search bit at a strobe
-while a search runs. A request waits for the next strobe.
+while a search runs. A request waits for the next strobe. A request written
+while another waits joins it and is not counted.
 
 The search reads the banks only from the first symbol opening at or after
 its start strobe's delayed strobe, and only once the entry of the sweep symbol
@@ -416,11 +421,15 @@ and these weights:
    =====  =================  =================  =================  =================
 
 The winner is ready at most 9,480 cycles after the start strobe, for any
-SAMPLE_DELAY up to 4,095. SEARCH_CYCLES gives the number of cycles from the
-edge that sampled the start strobe to the cycle in which the winner is ready.
-The winner is installed at the first accepted strobe after it is ready. Its
-beams take effect in that strobe's codeword, and its weights become pending
-at that strobe, so they apply from the opening of that strobe's symbol.
+SAMPLE_DELAY up to 4,095, when the search's opening follows its delayed
+strobe as in section 3.3; a later opening delays the winner by as much.
+SEARCH_CYCLES gives the number of cycles from the edge that sampled the
+start strobe to the cycle in which the winner is ready. The winner is
+installed at the first accepted strobe after it is ready. A strobe sampled
+at edge n + SEARCH_CYCLES or later installs it, where edge n sampled the
+start strobe. Its beams take effect in that strobe's codeword, and its
+weights become pending at that strobe, so they apply from the opening of
+that strobe's symbol.
 
 5.6 CORDIC
 ----------
@@ -442,7 +451,8 @@ follows, with x and y held exactly and u and v in 18-bit signed registers:
 
 Each pair of assignments uses the old values on the right-hand side. The
 start value 9949 is 16384 divided by the CORDIC gain of 14 steps (1.64676),
-so (u, v) is close to 0.5 exp(j arg(X0 + j Y0)) in Q1.15 and fits 16 bits.
+so (u, v) is close to 0.5 exp(j arg(X0 + j Y0)), within 0.1 degree where
+\|X0\| + \|Y0\| is at least 4,096, in Q1.15 and fits 16 bits.
 
 6. Sequencer and codeword
 =========================
@@ -453,7 +463,9 @@ so (u, v) is close to 0.5 exp(j arg(X0 + j Y0)) in Q1.15 and fits 16 bits.
 A strobe is a core cycle in which sym_strobe is sampled high. It is accepted
 when the core domain is out of reset and no strobe was accepted at any of the
 five edges before. Otherwise it is ignored, counts one STROBES_IGNORED and
-does not advance the symbol counter.
+does not advance the symbol counter. A strobe sampled at R + 1 or earlier is
+ignored and not counted, and one at R + 2 or later is taken (R as in
+section 7.5).
 
 For a strobe accepted at edge n, cw_valid is 1 for exactly the one cycle
 after edge n + 5, with the new codeword on cw_data. This strobe-to-codeword
@@ -466,8 +478,9 @@ codeword.
 
 An accepted strobe reads the schedule entry at the symbol counter's value,
 and the counter then advances by one, returning to 0 when it reaches
-SCHED_LEN. A write to SYM_COUNT loads a new value, which the next accepted
-strobe uses in place of the counter.
+SCHED_LEN. A counter at or above SCHED_LEN counts on to 255 and then
+returns to 0. A write to SYM_COUNT loads a new value, which the next
+accepted strobe uses in place of the counter.
 
 6.3 Schedule word
 -----------------
@@ -510,8 +523,9 @@ weights still become pending. The installed beams are 0 after core reset.
 The slave serves one access at a time. When idle it waits for AWVALID and
 WVALID together and then raises AWREADY and WREADY for one cycle, or, with no
 write waiting, raises ARREADY for one cycle on ARVALID. A write is served
-before a read that waits at the same time. The response is OKAY (2'b00) or
-SLVERR (2'b10). RDATA is 0 with SLVERR.
+before a read that waits at the same time. A write waits once AWVALID and
+WVALID are both high. The response is OKAY (2'b00) or SLVERR (2'b10). RDATA
+is 0 with SLVERR.
 
 An access gets SLVERR and has no effect when its address is not mapped, when
 a write has WSTRB other than 4'b1111, when a write goes to a read-only
@@ -535,7 +549,9 @@ The address map is listed below.
                                                 earlier releases)
    0x0004           SCHED_LEN           RW      8:0, symbols in the schedule cycle, reset 256
    0x0008           SAMPLE_DELAY        RW      11:0, delayed strobe offset, reset 0
-   0x000C           LEAK_WEIGHT         RW      7:0, leakage weight in Q4.4, reset 16
+   0x000C           LEAK_WEIGHT         RW      7:0, leakage weight in Q4.4, reset 16.
+                                                Not to be written while a search runs
+                                                (SEARCH_STATUS bit 0)
    0x0010           SYM_COUNT           RW      Read: 7:0 next schedule address, 8 load
                                                 pending. Write: 7:0 loaded at the next strobe
    0x0014           BEAMS               RW      Beams of subarrays 0 to 3 in bytes 0 to 3.
@@ -546,8 +562,11 @@ The address map is listed below.
    0x001C           SEARCH_STATUS       RO      0 busy, 1 request waiting, 2 winner ready
                                                 and not yet installed, 3 last search had no
                                                 result, 15:8 last winner a, 23:16 last
-                                                winner b
-   0x0020           SEARCH_CYCLES       RO      15:0, cycles of the last search
+                                                winner b. Bits 3, 15:8 and 23:16 change only
+                                                when a search ends, and a search with no
+                                                result keeps the last winner's beams
+   0x0020           SEARCH_CYCLES       RO      15:0, cycles of the last search that ended,
+                                                with or without a result
    0x0024           WEIGHT_COMMIT       WO      Any write copies the staged set to pending
    0x0028           SER_STATUS          RO      15:0, ser_status of the last core cycle
    0x002C           SER_STATUS_STICKY   RW      15:0, OR of ser_status since each bit was
@@ -580,7 +599,8 @@ Word k of a codebook row holds row bits 32k+31 to 32k. Words 0 to 2 of a
 write go to a staging register that the four codebooks share, one slot for
 each word. A write of word 3 writes the staged words and word 3 to the row
 as one 128-bit write, so the sequencer never reads a half-updated row. Reads
-return the stored row, not the staging register.
+return the stored row, not the staging register. The staging register keeps
+its words through a core_clk reset.
 
 7.4 Counters
 ------------
@@ -724,10 +744,11 @@ resource is listed below.
    before one symbol opening             the same cycle, the install is applied first.
    BEAMS write and search winner at      The winner is installed, then the BEAMS value
    one strobe                            (section 6.4).
-   SYM_COUNT write and a strobe in the   The order is free: the strobe uses either the
-   same cycle                            old counter or the loaded value.
-   SEARCH_CTRL clear during a search's   Beams not yet scanned are left out of the lists.
-   bank scan
+   SYM_COUNT or SCHED_LEN write and a    The order is free: the strobe uses either the
+   strobe in the same cycle              old or the new value.
+   SEARCH_CTRL clear, or a schedule      Beams not yet scanned, in ascending order, are
+   clear bit, during a search's bank     left out of the lists.
+   scan
    SEARCH_CTRL request and a schedule    One search starts. Nothing is counted.
    search bit at one strobe
    Write to a table and read of the      The read returns the old or the new value.
