@@ -1383,11 +1383,18 @@ $(LP_SYNTH): $(LP_STAMP) $(SDC_FUNC) tools/synth.tcl
 # Release 3.0: the 1.2288 GHz grade of release 2.0
 # ==============================================================================
 
+# Releases 5.0 and 3.0 carry one more patch after their own, which mends the
+# symbol boundaries at a burst's start and after a FIFO restart, the AXI
+# slave's handshakes and responses around resets, and the FIFO's reset
+# handshake (Interface Specification, sections 2.2, 3.2 and 3.3). Releases
+# 1.0 to 2.0 and 4.0 are built without it.
+MEND_PATCH_FILE = eco/sample_axi_reset.patch
+
 # Release 3.0 is release 2.0's sources with a fourth patch applied in a copy,
 # which changes the ID; the testbench stays as it is. It is synthesized by
 # the same script against the constraints of the faster grade and laid out
 # by the whole flow on release 2.0's outline, pins and macro places.
-HS_PATCH_FILE = eco/release_3_0.patch
+HS_PATCH_FILE = eco/release_3_0.patch $(MEND_PATCH_FILE)
 HS_SOURCE     = $(HS_DIR)/source
 HS_STAMP      = $(HS_SOURCE)/applied
 HS_RESULTS    = $(LAYOUT_HOME)/results/asap7/bcc/hs
@@ -1417,7 +1424,7 @@ trunk-image: $(HS_RESULTS)/6_final.def
 $(HS_STAMP): $(LP_STAMP) $(HS_PATCH_FILE)
 	rm -rf $(HS_SOURCE) && mkdir -p $(HS_SOURCE)
 	cp -r $(LP_SOURCE)/rtl $(LP_SOURCE)/model $(LP_SOURCE)/tb $(HS_SOURCE)/
-	patch -s -p1 -d $(HS_SOURCE) < $(HS_PATCH_FILE)
+	for patch_file in $(HS_PATCH_FILE); do patch -s -p1 -d $(HS_SOURCE) < $$patch_file || exit 1; done
 	touch $@
 
 # Synthesized against the constraints of the 1.2288 GHz grade
@@ -1469,7 +1476,7 @@ $(AR_SYNTH): $(AR_STAMP) $(SDC_FUNC) tools/synth.tcl
 # testbench stays as it is. It is synthesized by the same script and laid
 # out by the whole flow in release 4.0's outline, with every pin where
 # release 4.0's routed layout has it (Design Plan, section 17).
-WM_PATCH_FILE = eco/release_5_0.patch
+WM_PATCH_FILE = eco/release_5_0.patch $(MEND_PATCH_FILE)
 WM_SOURCE     = $(WM_DIR)/source
 WM_STAMP      = $(WM_SOURCE)/applied
 WM_RESULTS    = $(LAYOUT_HOME)/results/asap7/bcc/wm
@@ -1503,7 +1510,7 @@ $(WM_SOCKET): $(AR_RESULTS)/6_final.def scripts/socket_def.py
 $(WM_STAMP): $(AR_STAMP) $(WM_PATCH_FILE)
 	rm -rf $(WM_SOURCE) && mkdir -p $(WM_SOURCE)
 	cp -r $(AR_SOURCE)/rtl $(AR_SOURCE)/model $(AR_SOURCE)/tb $(WM_SOURCE)/
-	patch -s -E -p1 -d $(WM_SOURCE) < $(WM_PATCH_FILE)
+	for patch_file in $(WM_PATCH_FILE); do patch -s -E -p1 -d $(WM_SOURCE) < $$patch_file || exit 1; done
 	touch $@
 
 $(WM_SYNTH): MACROS = $(WM_MACROS)
