@@ -695,7 +695,13 @@ AR_CHECKS = $(filter-out lef-pins lef-pins-bad,$(HS_CHECKS)) floorplan-check flo
 # table read that enables one bank alone, the reads of the wide banks at the
 # measurement unit, and the pins of its abstract against release 4.0's, whose
 # outline and pins it takes
-WM_CHECKS = $(AR_CHECKS) sram-read-bank-bad bank-read bank-read-bad lef-pins lef-pins-bad
+WM_CHECKS = $(AR_CHECKS) sram-read-bank-bad bank-read bank-read-bad lef-pins lef-pins-bad $(MEND_CHECKS)
+
+# Releases 5.0 and 3.0 add the tests of their mends: symbols at a burst's
+# start and after an adc_clk reset, the AXI slave around resets, and the
+# sample FIFO's restart with late synchronizer bits. Each runs on both
+# releases, and its bad case on release 4.0.
+MEND_CHECKS = sample-align sample-align-bad axi-reset axi-reset-bad fifo-restart fifo-restart-bad
 
 # The whole sign-off of release 5.0 and then every project check on its
 # layout; a failing one does not stop the rest. Release 4.0's layout is
@@ -722,7 +728,7 @@ signoff-4.0: ar lp
 signoff-3.0: hs lp $(BASE_RESULTS)/6_final.def
 	rm -rf $(SIGNOFF_OUT)-3.0
 	$(PINNED) signoff run signoff/bcc_hs.toml --out $(SIGNOFF_OUT)-3.0 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(PROJECT_CHECKS) $(HS_CHECKS); do \
+	for check in $(PROJECT_CHECKS) $(HS_CHECKS) $(MEND_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check $(HS_CHECK_VARS) || { echo "$$check FAILED"; status=1; }; \
 	done; exit $${status:-0}
 
@@ -1132,6 +1138,7 @@ ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory unit-bench UNIT_RTL=$(WM_SOURCE)/rtl
 	$(MAKE) --no-print-directory unit-bench-bad UNIT_RTL=$(WM_SOURCE)/rtl
+	for check in $(MEND_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
 	$(MAKE) --no-print-directory ci-flow $(WM_CHECK_VARS)
 	$(MAKE) --no-print-directory ci-equivalence $(WM_CHECK_VARS)
 	$(MAKE) --no-print-directory ci-early $(WM_CHECK_VARS)
@@ -1606,6 +1613,135 @@ late-strobe: $(LATE_FILES)
 late-strobe-bad: $(LATE_FILES) $(LATE_BAD_CASE)/expected.txt
 	@$(call late_strobe,+late=8 +core=0.813802,late_strobe_bad)
 	@grep -q -F "$$(cat $(LATE_BAD_CASE)/expected.txt)" $(CHECK_DIR)/late_strobe_bad.log
+
+# ------------------------------------------------------------------------------
+# Symbols at burst starts and after an adc_clk reset
+# ------------------------------------------------------------------------------
+
+# The whole block at its ports, at three adc_clk phases. Bursts whose first
+# delayed strobe comes from four vectors before to 5 cycles after the first
+# vector (Interface Specification, section 3.3), and an adc_clk reset in
+# mid-symbol followed by a second burst: every symbol must take exactly its
+# own vectors. Release 5.0 runs at 941.176 ps and release 3.0 at 813.802 ps.
+# The bad case is release 4.0, which still loses the first vector of a burst.
+ALIGN_TEST     = tests/sample_align/bcc_sample_align.sv
+ALIGN_BAD_CASE = tests/cases/sample_align_unmended
+ALIGN_WALL    ?= 150
+ALIGN_WM_FILES = $(wildcard $(WM_SOURCE)/rtl/*.sv) $(WM_SOURCE)/macros/fakeram7_256x256.sv \
+                 tb/macros/fakeram7_256x32.sv tb/macros/fakeram_256x128.sv
+ALIGN_HS_FILES = $(wildcard $(HS_SOURCE)/rtl/*.sv) $(wildcard tb/macros/*.sv)
+ALIGN_AR_FILES = $(wildcard $(AR_SOURCE)/rtl/*.sv) $(wildcard tb/macros/*.sv)
+
+# $(1) design files, $(2) core period in ns, $(3) run name
+sample_align = mkdir -p $(CHECK_DIR); \
+    printf '%s\n' $(1) tests/reset_xcheck/icg_model.sv $(ALIGN_TEST) > $(CHECK_DIR)/$(3).f; \
+    timeout $(ALIGN_WALL) $(call four_state_sim,$(CHECK_DIR)/$(3).f,bcc_sample_align) +core=$(2) \
+        > $(CHECK_DIR)/$(3).log 2>&1; \
+    grep -o "CHECK sample-align .*" $(CHECK_DIR)/$(3).log \
+        || echo "CHECK sample-align FAIL no result in $(CHECK_DIR)/$(3).log"
+
+.PHONY: sample-align sample-align-bad
+sample-align: $(WM_STAMP) $(HS_STAMP) $(ALIGN_TEST)
+	@$(call sample_align,$(ALIGN_WM_FILES),0.941176,sample_align_wm)
+	@$(call sample_align,$(ALIGN_HS_FILES),0.813802,sample_align_hs)
+	@grep -q "CHECK sample-align PASS" $(CHECK_DIR)/sample_align_wm.log
+	@grep -q "CHECK sample-align PASS" $(CHECK_DIR)/sample_align_hs.log
+
+sample-align-bad: $(AR_STAMP) $(ALIGN_TEST) $(ALIGN_BAD_CASE)/expected.txt
+	@$(call sample_align,$(ALIGN_AR_FILES),0.941176,sample_align_bad)
+	@grep -q -x -E "$$(cat $(ALIGN_BAD_CASE)/expected.txt)" $(CHECK_DIR)/sample_align_bad.log
+
+# ------------------------------------------------------------------------------
+# AXI slave around cfg_clk and core_clk resets
+# ------------------------------------------------------------------------------
+
+# The whole block at its ports, with requests withdrawn as rst_cfg_n falls,
+# accesses taken at the first two cfg_clk edges of a reset with and without
+# a core_clk reset, and accesses around the entry of core_clk logic into
+# reset. Every handshake is logged, and the registers are read back after
+# each trial. Release 5.0 runs at 941.176 ps and release 3.0 at 813.802 ps.
+AXI_RESET_TEST     = tests/axi_reset/bcc_axi_reset.sv
+AXI_RESET_DIR      = $(CHECK_DIR)/axi_reset
+AXI_RESET_WALL    ?= 300
+AXI_RESET_WM       = $(WM_RTL) $(WM_SOURCE)/macros/fakeram7_256x256.sv tb/macros/fakeram7_256x32.sv \
+                     tb/macros/fakeram_256x128.sv
+AXI_RESET_HS       = $(patsubst rtl/%,$(HS_SOURCE)/rtl/%,$(wildcard rtl/*.sv)) $(wildcard tb/macros/*.sv)
+AXI_RESET_AR       = $(patsubst rtl/%,$(AR_SOURCE)/rtl/%,$(wildcard rtl/*.sv)) $(wildcard tb/macros/*.sv)
+AXI_RESET_BAD_CASE = tests/cases/axi_reset_unmended
+
+# $(1) sources, $(2) core period in ns, $(3) run name, $(4) more plusargs
+axi_reset = mkdir -p $(AXI_RESET_DIR); \
+    printf '%s\n' $(1) tests/reset_xcheck/icg_model.sv $(AXI_RESET_TEST) > $(AXI_RESET_DIR)/$(3).f; \
+    timeout $(AXI_RESET_WALL) $(call four_state_sim,$(AXI_RESET_DIR)/$(3).f,bcc_axi_reset) +core=$(2) $(4) \
+        > $(AXI_RESET_DIR)/$(3).log 2>&1; \
+    grep -q "^core period $(2) ns" $(AXI_RESET_DIR)/$(3).log \
+        || echo "CHECK axi-reset FAIL core period $(2) ns not taken in $(AXI_RESET_DIR)/$(3).log"; \
+    grep "^GROUP" $(AXI_RESET_DIR)/$(3).log; \
+    grep -o "CHECK axi-reset .*" $(AXI_RESET_DIR)/$(3).log \
+        || echo "CHECK axi-reset FAIL no result in $(AXI_RESET_DIR)/$(3).log"
+
+# $(1) core period in ns, $(2) run name
+axi_reset_passed = grep -q "^core period $(1) ns" $(AXI_RESET_DIR)/$(2).log && \
+    grep -q "CHECK axi-reset PASS" $(AXI_RESET_DIR)/$(2).log
+
+.PHONY: axi-reset axi-reset-bad
+axi-reset: $(WM_STAMP) $(HS_STAMP) $(AXI_RESET_TEST)
+	@status=0; \
+	$(call axi_reset,$(AXI_RESET_WM),0.941176,axi_reset_wm); \
+	$(call axi_reset_passed,0.941176,axi_reset_wm) || status=1; \
+	$(call axi_reset,$(AXI_RESET_HS),0.813802,axi_reset_hs); \
+	$(call axi_reset_passed,0.813802,axi_reset_hs) || status=1; \
+	exit $$status
+
+# Release 4.0 keeps the faults, so the check must run to its end and fail
+# on it in each group. Its core_clk logic enters reset at the second edge.
+axi-reset-bad: $(AR_STAMP) $(AXI_RESET_TEST) $(AXI_RESET_BAD_CASE)/expected.txt
+	@$(call axi_reset,$(AXI_RESET_AR),0.941176,axi_reset_bad,+core_entry=2)
+	@if grep -q "CHECK axi-reset PASS" $(AXI_RESET_DIR)/axi_reset_bad.log; then \
+	    echo "AXI reset check passed release 4.0"; exit 1; fi
+	@while read -r pattern; do \
+	    grep -q -x -E "$$pattern" $(AXI_RESET_DIR)/axi_reset_bad.log || { echo "missing: $$pattern"; exit 1; }; \
+	done < $(AXI_RESET_BAD_CASE)/expected.txt
+
+# ------------------------------------------------------------------------------
+# Sample FIFO restart with late synchronizer bits
+# ------------------------------------------------------------------------------
+
+# The sample FIFO alone, with a synchronizer model in which chosen bits
+# resolve one receiving edge late or early: every bit of each crossing bus
+# alone, neighbouring pairs and each handshake bit early. After a reset pulse
+# on either side, at pointer values 0 to 15, the read side pops only vectors
+# written since the restart, and the write side counts no drop that a false
+# full would add (Interface Specification, sections 3.1 and 3.2). Releases
+# 5.0 and 3.0 run at their own core periods. The bad case is release 4.0,
+# whose sides clear their pointers at the edge that raises the request, and
+# it must pass with all bits resolving together.
+FIFO_RESTART_TEST     = tests/fifo_restart/bcc_sync_skew.sv tests/reset_xcheck/icg_model.sv \
+                        tests/fifo_restart/bcc_fifo_restart.sv
+FIFO_RESTART_BAD_CASE = tests/cases/fifo_restart_unmended
+
+# $(1) RTL folder, $(2) core period in ns, $(3) run name
+fifo_restart = mkdir -p $(CHECK_DIR); \
+    printf '%s\n' $(word 1,$(FIFO_RESTART_TEST)) $(1)/bcc_clock_gate.sv $(1)/bcc_sample_fifo.sv \
+        $(wordlist 2,3,$(FIFO_RESTART_TEST)) > $(CHECK_DIR)/$(3).f; \
+    $(call four_state_sim,$(CHECK_DIR)/$(3).f,bcc_fifo_restart) +core=$(2) > $(CHECK_DIR)/$(3).log 2>&1; \
+    grep -E "^(FIRST FAILURE|  fault:|SANITY fifo-restart )" $(CHECK_DIR)/$(3).log; \
+    grep -o "CHECK fifo-restart .*" $(CHECK_DIR)/$(3).log || echo "CHECK fifo-restart FAIL no result in $(CHECK_DIR)/$(3).log"
+
+.PHONY: fifo-restart fifo-restart-bad
+fifo-restart: $(WM_STAMP) $(HS_STAMP) $(FIFO_RESTART_TEST)
+	@$(call fifo_restart,$(WM_SOURCE)/rtl,0.941176,fifo_restart_wm)
+	@$(call fifo_restart,$(HS_SOURCE)/rtl,0.813802,fifo_restart_hs)
+	@grep -q "CHECK fifo-restart PASS" $(CHECK_DIR)/fifo_restart_wm.log && \
+	    grep -q "CHECK fifo-restart PASS" $(CHECK_DIR)/fifo_restart_hs.log
+
+fifo-restart-bad: $(AR_STAMP) $(FIFO_RESTART_TEST) $(FIFO_RESTART_BAD_CASE)/expected.txt
+	@$(call fifo_restart,$(AR_SOURCE)/rtl,0.941176,fifo_restart_bad)
+	@if grep -q "CHECK fifo-restart PASS" $(CHECK_DIR)/fifo_restart_bad.log; then \
+	    echo "FIFO restart check passed release 4.0's FIFO"; exit 1; fi
+	@grep -q "SANITY fifo-restart PASS" $(CHECK_DIR)/fifo_restart_bad.log || \
+	    { echo "release 4.0's FIFO fails with all bits together, so the late bit is not shown to cause it"; exit 1; }
+	@grep -q -F "$$(cat $(FIFO_RESTART_BAD_CASE)/expected.txt)" $(CHECK_DIR)/fifo_restart_bad.log
 
 # ------------------------------------------------------------------------------
 # SRAM chip enables in scan shift
