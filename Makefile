@@ -1254,6 +1254,7 @@ scan-check-bad: $(FINAL_NETLIST) $(SCAN_TOP) $(VT_MODELS)
 # never taken for another's
 POWER_DIR      = $(CHECK_DIR)/idle_power/$(FLOW_VARIANT)
 POWER_RESULT   = $(CHECK_DIR)/idle_power_$(FLOW_VARIANT).txt
+POWER_SLOW     = $(CHECK_DIR)/idle_power_$(FLOW_VARIANT)_slow.txt
 POWER_NETLIST  = $(RESULTS)/6_final.v
 POWER_WINDOW   = tests/idle_power/bcc_power_window.sv
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
@@ -1316,25 +1317,35 @@ $(POWER_DIR)/windows.txt: $(POWER_DIR)/rtl_workload.log $(POWER_NETLIST) $(CELL_
 # Cell power of each window, and the check
 # ------------------------------------------------------------------------------
 
-# $(1) activity, $(2) result, $(3) log name
-window_power = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/idle_power.tcl) RUN_LOG_NAME_STEM=$(3) \
+# $(1) activity, $(2) result, $(3) log name, $(4) corner (typical or slow)
+window_power = $(LAYOUT) run RUN_SCRIPT=$(abspath flow/idle_power.tcl) RUN_LOG_NAME_STEM=$(3) POWER_CORNER=$(4) \
                POWER_SDC=$(abspath $(SDC_FUNC)) POWER_VCD=$(abspath $(1)) POWER_PART=$(abspath $(2)) > /dev/null \
                || { echo "CHECK idle-power FAIL no power for $(1), see $(LOGS)/$(3).log"; exit 1; }
 
 $(POWER_DIR)/%.part: $(POWER_DIR)/windows.txt $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/idle_power.tcl
 	@rm -f $@
-	@$(call window_power,$(POWER_DIR)/$*.vcd,$@,6_idle_power_$*)
+	@$(call window_power,$(POWER_DIR)/$*.vcd,$@,6_idle_power_$*,typical)
 
-idle-power: $(POWER_DIR)/load.part $(POWER_DIR)/idle.part
-	@rm -f $(POWER_RESULT)
-	@python3 scripts/idle_power.py $(POWER_DIR)/windows.txt $^ $(POWER_RESULT)
+# The specification's targets stand at SS, 0.63 V, 100 C, where leakage,
+# which no gate cuts, is several times that of the typical corner
+$(POWER_DIR)/slow/%.part: $(POWER_DIR)/windows.txt $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/idle_power.tcl
+	@mkdir -p $(@D) && rm -f $@
+	@$(call window_power,$(POWER_DIR)/$*.vcd,$@,6_idle_power_slow_$*,slow)
+
+# Both corners are held to the limit
+idle-power: $(POWER_DIR)/load.part $(POWER_DIR)/idle.part $(POWER_DIR)/slow/load.part $(POWER_DIR)/slow/idle.part
+	@rm -f $(POWER_RESULT) $(POWER_SLOW)
+	@status=0; \
+	python3 scripts/idle_power.py $(POWER_DIR)/windows.txt $(wordlist 1,2,$^) $(POWER_RESULT) typical || status=1; \
+	python3 scripts/idle_power.py $(POWER_DIR)/windows.txt $(wordlist 3,4,$^) $(POWER_SLOW) slow || status=1; \
+	exit $$status
 
 # The check must reject an idle slot that carries the load activity
 POWER_BAD_CASE = tests/cases/idle_power_swapped
 
 idle-power-bad: $(POWER_DIR)/load.part
 	@mkdir -p $(CHECK_DIR)/cases
-	@$(call window_power,$(POWER_DIR)/load.vcd,$(CHECK_DIR)/cases/idle_swapped.part,6_idle_power_swapped)
+	@$(call window_power,$(POWER_DIR)/load.vcd,$(CHECK_DIR)/cases/idle_swapped.part,6_idle_power_swapped,typical)
 	@if python3 scripts/idle_power.py $(POWER_DIR)/windows.txt $< $(CHECK_DIR)/cases/idle_swapped.part \
 	        $(CHECK_DIR)/cases/idle_swapped.txt > $(CHECK_DIR)/idle_power_bad.log; then \
 	    cat $(CHECK_DIR)/idle_power_bad.log; echo "idle power check passed an idle slot under load"; exit 1; fi

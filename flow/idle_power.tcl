@@ -2,8 +2,14 @@
 # idle_power.tcl         Cell power of the final layout over one window
 # ==============================================================================
 
-# Typical corner, as the sign-off power figure uses
-foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+# Typical corner, as the sign-off power figure uses, or the slow corner
+# (SS, 0.63 V, 100 C), where the targets stand and leakage is highest
+if {[info exists ::env(POWER_CORNER)] && $::env(POWER_CORNER) eq "slow"} {
+    set libraries $::env(SLOW_LIB_FILES)
+} else {
+    set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+}
+foreach lib $libraries {
     read_liberty $lib
 }
 

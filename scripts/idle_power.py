@@ -12,7 +12,9 @@ MIN_WINDOW_NS  = 1000.0
 PART_KEYS      = ("vcd", "pins", "annotated", "macros", "sequential_mw", "combinational_mw",
                   "clock_mw", "macro_mw", "cell_mw")
 
-USAGE = "usage: idle_power.py WINDOWS.txt LOAD.part IDLE.part RESULT.txt"
+CORNERS        = {"typical": "at the typical corner", "slow": "at SS, 0.63 V, 100 C"}
+
+USAGE = "usage: idle_power.py WINDOWS.txt LOAD.part IDLE.part RESULT.txt [typical|slow]"
 
 
 class CheckError(Exception):
@@ -57,12 +59,15 @@ def read_windows(path):
     return windows
 
 
-def check(windows_file, load_file, idle_file, result_file):
+def check(windows_file, load_file, idle_file, result_file, corner="typical"):
+    if corner not in CORNERS:
+        raise CheckError(f"unknown corner {corner!r}")
     (load_start, load_end), (idle_start, idle_end) = read_windows(windows_file)
     load = read_part(load_file)
     idle = read_part(idle_file)
 
     lines = [
+        f"corner              {corner}",
         f"load_window_ns      {load_start:.3f} {load_end:.3f}",
         f"idle_window_ns      {idle_start:.3f} {idle_end:.3f}",
         f"load_annotated_pct  {load['annotated_pct']:.1f}",
@@ -92,9 +97,9 @@ def check(windows_file, load_file, idle_file, result_file):
         faults.append(f"idle {ratio:.1f}% of load, limit {LIMIT_PCT:.1f}%")
 
     if faults:
-        lines.append(f"CHECK idle-power FAIL {'; '.join(faults)}")
+        lines.append(f"CHECK idle-power FAIL {CORNERS[corner]}: {'; '.join(faults)}")
     else:
-        lines.append(f"CHECK idle-power PASS idle {ratio:.1f}% of load, limit {LIMIT_PCT:.1f}%")
+        lines.append(f"CHECK idle-power PASS {CORNERS[corner]}: idle {ratio:.1f}% of load, limit {LIMIT_PCT:.1f}%")
     Path(result_file).parent.mkdir(parents=True, exist_ok=True)
     Path(result_file).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -102,7 +107,7 @@ def check(windows_file, load_file, idle_file, result_file):
 
 
 def main(argv):
-    if len(argv) != 4:
+    if len(argv) not in (4, 5):
         print(USAGE)
         print("CHECK idle-power FAIL bad arguments")
         return 2
