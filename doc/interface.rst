@@ -105,8 +105,10 @@ A reset of one domain alone has the effects listed below.
    adc_clk     The FIFO write side stops taking samples and the FIFO is flushed through the
                reset handshake (section 3.2). FIFO_DROPS reads 0 while the read side is held by
                the handshake and then counts from 0 (section 7.4). Samples offered during
-               the reset are neither stored nor counted. The core side goes on, and the open
-               symbol receives no vectors until the write side runs again.
+               the reset are neither stored nor counted. The core side goes on. A counted
+               symbol that is open when the read side is first held ends there and counts one
+               BOUNDARY_ERRORS (section 3.3), and an uncounted one receives no vectors until
+               the write side runs again.
    cfg_clk     The AXI slave returns to idle and gives no response to an access that it had
                accepted. An access already passed to core_clk is completed there (a write takes
                effect), and the slave accepts a new access only once that access has finished.
@@ -122,17 +124,26 @@ A reset of one domain alone has the effects listed below.
                during the reset are ignored and not counted.
    ==========  ==================================================================================
 
-No port accepts a transfer while the logic behind it is in reset. A domain's
-logic enters reset at the second edge of its clock after the first edge that
-samples its pin low. For cfg_clk, let G be that first edge: a write or read
-accepted at G or at the next cfg_clk edge is passed to core_clk and
-completed there, and a handshake at the second edge after G, where AWREADY,
-WREADY or ARREADY may still be high, is dropped without a response. rx
-samples are dropped while the write side is in reset or held by the
-handshake, and counted in FIFO_DROPS when the adc_clk domain itself is out
-of reset. The AXI slave holds AWREADY, WREADY and ARREADY low while cfg_clk
-or core_clk logic is in reset. A strobe is taken only when core_clk logic is
-out of reset.
+No port accepts a transfer while the logic behind it is in reset. The
+cfg_clk and adc_clk logic enters reset at the second edge of its clock after
+the first edge that samples its pin low. The core_clk logic enters reset at
+the third core_clk edge after the first edge that samples rst_core_n low,
+but for the cw and layer output registers and the regional clock gates,
+which take the second. For cfg_clk, let G be the first edge that samples
+rst_cfg_n low: a write or read accepted at G or at the next cfg_clk edge
+gets no response, whatever its strobes and also while a core_clk reset
+overlaps, and where it would take effect (section 7.1) it is passed to
+core_clk and completed there. A handshake at the second edge after G, where
+AWREADY, WREADY or ARREADY may still be high, is dropped without a
+response. rx samples are dropped while the write side is in reset or held
+by the handshake, and counted in FIFO_DROPS when the adc_clk domain itself
+is out of reset. The AXI slave holds AWREADY, WREADY and ARREADY low while
+cfg_clk or core_clk logic is in reset, and raises none at a cfg_clk edge at
+or after the second core_clk edge after the first that samples rst_core_n
+low. No handshake therefore comes at a cfg_clk edge after the one at which
+core_clk logic enters reset, and an access offered meanwhile waits and is
+served after the reset. A strobe is taken only when core_clk logic is out
+of reset.
 
 2.3 Modes
 ---------
@@ -164,17 +175,23 @@ The read side pops at most one vector per core cycle.
 
 Each side owns a request and an acknowledge towards the other side, both
 level signals passed through two-flop synchronizers. A side that leaves reset
-raises its request and holds its pointer at zero. A side that sees the other
-side's request holds its pointer at zero and raises its acknowledge. When the
-requesting side sees the acknowledge, it drops its request. The acknowledging
-side then drops its acknowledge and resumes. The requesting side resumes
-when it sees the acknowledge fall. A side resumes only when its own request
-cycle is complete and the other side's request is low.
+raises its request and keeps its pointer. A side that sees the other side's
+request holds its pointer at zero and raises its acknowledge. When the
+requesting side sees the acknowledge, it sets its pointer to zero and drops
+its request. The acknowledging side drops its acknowledge and resumes once
+it sees the request low and the requesting side's pointer at zero. The
+requesting side resumes once it sees the acknowledge low and the other
+side's pointer at zero. A side resumes only when its own request cycle is
+complete and the other side's request is low.
 
-Both sides therefore hold their pointers at zero at a common time after any
-reset of either side, whatever the order or length of the resets, and the
-FIFO restarts empty. Vectors held in the FIFO at that time are lost. Each
-pointer synchronizer is reset by its receiving side.
+A pointer therefore goes to zero only while the other side is held, and no
+side resumes before it sees the other side's pointer at zero, whatever the
+order in which the bits of a crossing resolve. Both sides hold their
+pointers at zero at a common time after any reset of either side, whatever
+the order or length of the resets, and the FIFO restarts empty: the read
+side pops no vector written before the restart, and the write side sees no
+full that the restart did not leave. Vectors held in the FIFO at that time
+are lost. Each pointer synchronizer is reset by its receiving side.
 
 3.3 Symbols on the sample side
 ------------------------------
@@ -216,7 +233,15 @@ the number of vectors that a counted open symbol still needs.
    8 cycles of waiting with no delayed         BOUNDARY_ERRORS counts one. The read side pops
    strobe                                      and discards until a delayed strobe opens a
                                                symbol.
+   FIFO restart (section 3.2), or 128 cycles   The open symbol closes and a waiting symbol is
+   with no vector at the FIFO output, counted  dropped. BOUNDARY_ERRORS counts one.
+   symbol open
    ==========================================  ==============================================
+
+The 128 cycles count from the later of the symbol's opening and the last
+cycle with a vector at the FIFO output, so the vectors of a counted symbol
+must not pause for longer. A counted symbol that the stream leaves short
+then holds no delayed strobe of the next burst.
 
 A delayed strobe that comes while a new symbol waits has no vectors of its
 own, because the vectors that follow the open symbol belong to the waiting
@@ -239,7 +264,10 @@ delayed strobe 6 to 8 cycles after that vector can find the wait over.
 The vectors of an open symbol go to one consumer, chosen by its type. Data
 symbols go to the combiner, sweep symbols to the measurement, and downlink and
 guard symbols are popped and discarded. Vectors popped while no symbol is open
-are discarded as well. Every discarded vector counts one FIFO_DISCARDS. The
+are discarded as well, but the first vector to reach the FIFO output after
+16 or more cycles without one stays there for 6 cycles before it is
+discarded, so a delayed strobe in any of those cycles opens its symbol on it
+at the start of a burst. Every discarded vector counts one FIFO_DISCARDS. The
 read side pops a vector only when its consumer can take it, so no vector of
 one symbol reaches a later one.
 
@@ -520,12 +548,14 @@ weights still become pending. The installed beams are 0 after core reset.
 7.1 AXI4-Lite slave
 -------------------
 
-The slave serves one access at a time. When idle it waits for AWVALID and
-WVALID together and then raises AWREADY and WREADY for one cycle, or, with no
-write waiting, raises ARREADY for one cycle on ARVALID. A write is served
-before a read that waits at the same time. A write waits once AWVALID and
-WVALID are both high. The response is OKAY (2'b00) or SLVERR (2'b10). RDATA
-is 0 with SLVERR.
+The slave serves one access at a time. A transfer takes place only at a
+cfg_clk edge where VALID and READY are both high, so a request that the
+master withdraws while the ready is high is not taken. When idle it waits
+for AWVALID and WVALID together and then raises AWREADY and WREADY for one
+cycle, or, with no write waiting, raises ARREADY for one cycle on ARVALID. A
+write is served before a read that waits at the same time. A write waits
+once AWVALID and WVALID are both high. The response is OKAY (2'b00) or
+SLVERR (2'b10). RDATA is 0 with SLVERR.
 
 An access gets SLVERR and has no effect when its address is not mapped, when
 a write has WSTRB other than 4'b1111, when a write goes to a read-only
@@ -799,16 +829,45 @@ listed below.
    2.0      0x0BCC0004  The ID alone. Release 2.0 is a new layout that clocks each
                         SRAM only in cycles that access it, with no change at the
                         ports or registers
-   3.0      0x0BCC0005  The ID alone. Release 3.0 is the 1.2288 GHz grade of release
-                        2.0 (section 2.1), with release 2.0's function and no change
-                        at the ports or registers. Section 3.3 now bounds a late
-                        delayed strobe to 5 cycles after its symbol's first vector,
-                        as every release behaves (it said 8)
+   3.0      0x0BCC0005  The ID. Release 3.0 is the 1.2288 GHz grade of release 2.0
+                        (section 2.1), with release 2.0's function and registers and
+                        the resets and sample side of sections 2.2, 3.2 and 3.3 as
+                        written. Section 3.3 bounds a late delayed strobe to 5 cycles
+                        after its symbol's first vector, as every release behaves
    4.0      0x0BCC0006  The ID alone. Release 4.0 is release 2.0 in a smaller
                         outline, with release 2.0's function, clocks and no change
                         at the ports or registers
-   5.0      0x0BCC0007  The ID alone. Release 5.0 is release 4.0 with each entry in
-                        two 256-bit banks in place of eight 64-bit banks (section
-                        5.2), with release 4.0's function, clocks, outline and no
-                        other change at the ports or registers
+   5.0      0x0BCC0007  The ID. Release 5.0 is release 4.0 with each entry in two
+                        256-bit banks in place of eight 64-bit banks (section 5.2),
+                        with release 4.0's function, clocks, outline and registers
+                        and the resets and sample side of sections 2.2, 3.2 and 3.3
+                        as written
    =======  ==========  ============================================================
+
+Releases 1.0 to 2.0 and 4.0 differ from sections 2.2, 3.2 and 3.3 in the
+points listed below.
+
+.. table:: Behaviour of releases 1.0 to 2.0 and 4.0
+
+   ==================  ==========================================================
+   Subject             Behaviour
+   ==================  ==========================================================
+   core_clk reset      Every core_clk register enters reset at the second edge,
+                       and the AXI slave can take a handshake at the cfg_clk
+                       edge after it, answered with SLVERR
+   AXI handshake       A ready that meets no VALID counts as a transfer, so a
+                       request withdrawn in the master's reset is taken
+   cfg_clk reset       A write with partial strobes accepted at G, and an
+                       access accepted during a core_clk reset, is answered
+                       with SLVERR before the cfg_clk reset acts
+   FIFO restart        Each side clears its pointer at the edge that raises its
+                       request, so a synchronizer bit that resolves late can
+                       give the read side a vector written before the restart
+                       or the write side a false full
+   Sample side         With no symbol open every vector is discarded at once,
+                       and a counted symbol stays open until a delayed strobe,
+                       however long the stream stops. A delayed strobe after
+                       the first vector of a burst, or an adc_clk reset in
+                       mid-symbol, shifts the later symbols by a vector or more
+                       without a count
+   ==================  ==========================================================
