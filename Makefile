@@ -701,7 +701,7 @@ WM_CHECKS = $(AR_CHECKS) sram-read-bank-bad bank-read bank-read-bad lef-pins lef
 # start and after an adc_clk reset, the AXI slave around resets, and the
 # sample FIFO's restart with late synchronizer bits. Each runs on both
 # releases, and its bad case on release 4.0.
-MEND_CHECKS = sample-align sample-align-bad axi-reset axi-reset-bad fifo-restart fifo-restart-bad
+MEND_CHECKS = sample-align sample-align-bad axi-reset axi-reset-bad fifo-restart fifo-restart-bad fifo-restart-mutant
 
 # The whole sign-off of release 5.0 and then every project check on its
 # layout; a failing one does not stop the rest. Release 4.0's layout is
@@ -1723,8 +1723,11 @@ axi-reset-bad: $(AR_STAMP) $(AXI_RESET_TEST) $(AXI_RESET_BAD_CASE)/expected.txt
 # alone, neighbouring pairs and each handshake bit early. After a reset pulse
 # on either side, at pointer values 0 to 15, the read side pops only vectors
 # written since the restart, and the write side counts no drop that a false
-# full would add (Interface Specification, sections 3.1 and 3.2). Releases
-# 5.0 and 3.0 run at their own core periods. The bad case is release 4.0,
+# full would add (Interface Specification, sections 3.1 and 3.2). After a
+# core_clk reset with no vector near it, the read side leaves the hold within
+# the handshake's bound and FIFO_DROPS reads the drops since the last adc_clk
+# reset (section 2.2). Releases 5.0 and 3.0 run at their own core periods.
+# The bad case is release 4.0,
 # whose sides clear their pointers at the edge that raises the request, and
 # it must pass with all bits resolving together.
 FIFO_RESTART_TEST     = tests/fifo_restart/bcc_sync_skew.sv tests/reset_xcheck/icg_model.sv \
@@ -1739,7 +1742,7 @@ fifo_restart = mkdir -p $(CHECK_DIR); \
     grep -E "^(FIRST FAILURE|  fault:|SANITY fifo-restart )" $(CHECK_DIR)/$(3).log; \
     grep -o "CHECK fifo-restart .*" $(CHECK_DIR)/$(3).log || echo "CHECK fifo-restart FAIL no result in $(CHECK_DIR)/$(3).log"
 
-.PHONY: fifo-restart fifo-restart-bad
+.PHONY: fifo-restart fifo-restart-bad fifo-restart-mutant
 fifo-restart: $(WM_STAMP) $(HS_STAMP) $(FIFO_RESTART_TEST)
 	@$(call fifo_restart,$(WM_SOURCE)/rtl,0.941176,fifo_restart_wm)
 	@$(call fifo_restart,$(HS_SOURCE)/rtl,0.813802,fifo_restart_hs)
@@ -1753,6 +1756,28 @@ fifo-restart-bad: $(AR_STAMP) $(FIFO_RESTART_TEST) $(FIFO_RESTART_BAD_CASE)/expe
 	@grep -q "SANITY fifo-restart PASS" $(CHECK_DIR)/fifo_restart_bad.log || \
 	    { echo "release 4.0's FIFO fails with all bits together, so the late bit is not shown to cause it"; exit 1; }
 	@grep -q -F "$$(cat $(FIFO_RESTART_BAD_CASE)/expected.txt)" $(CHECK_DIR)/fifo_restart_bad.log
+
+# Release 5.0's FIFO with the read side's exit from the hold waiting for a
+# nonzero write pointer instead of a zero one. After a core reset with no
+# vector offered, its read side stays held until the next write, so the
+# check must fail on the handshake bound.
+FIFO_MUTANT_DIR  = $(CHECK_DIR)/fifo_restart_mutant
+FIFO_MUTANT_LINE = if (!read_request && !write_acknowledge_at_read && write_gray_at_read
+
+fifo-restart-mutant: $(WM_STAMP) $(FIFO_RESTART_TEST)
+	@rm -rf $(FIFO_MUTANT_DIR) && mkdir -p $(FIFO_MUTANT_DIR)
+	@cp $(WM_SOURCE)/rtl/bcc_clock_gate.sv $(WM_SOURCE)/rtl/bcc_sample_fifo.sv $(FIFO_MUTANT_DIR)/
+	@sed -i "s/\($(FIFO_MUTANT_LINE)\) == '0) begin/\1 != '0) begin/" $(FIFO_MUTANT_DIR)/bcc_sample_fifo.sv
+	@diff $(WM_SOURCE)/rtl/bcc_sample_fifo.sv $(FIFO_MUTANT_DIR)/bcc_sample_fifo.sv > $(FIFO_MUTANT_DIR)/mutation.diff; \
+	    test "$$(grep -c '^<' $(FIFO_MUTANT_DIR)/mutation.diff)" -eq 1 && \
+	    test "$$(grep -c '^>' $(FIFO_MUTANT_DIR)/mutation.diff)" -eq 1 || \
+	    { echo "the mutation changed $$(grep -c '^>' $(FIFO_MUTANT_DIR)/mutation.diff) lines, not 1"; exit 1; }
+	@$(call fifo_restart,$(FIFO_MUTANT_DIR),0.941176,fifo_restart_mutant)
+	@grep -q "CHECK fifo-restart FAIL" $(CHECK_DIR)/fifo_restart_mutant.log || \
+	    { echo "FIFO restart check did not fail on the mutant"; exit 1; }
+	@grep -q "^  fault: " $(CHECK_DIR)/fifo_restart_mutant.log && \
+	    ! grep "^  fault: " $(CHECK_DIR)/fifo_restart_mutant.log | grep -v -q "past the handshake bound" || \
+	    { echo "the mutant fails on a check other than the handshake bound"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # SRAM chip enables in scan shift

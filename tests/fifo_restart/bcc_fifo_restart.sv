@@ -23,15 +23,18 @@ module bcc_fifo_restart;
     localparam int SETTLED      = 4;
     localparam int TRIAL_EDGES  = RESET_EDGE + 70;
     localparam int MOST_G       = 15;
+    localparam int HELD_DROPS   = 2;
 
     localparam int KIND_ADC    = 0;
     localparam int KIND_CORE   = 1;
     localparam int MODE_QUIET  = 0;
     localparam int MODE_STREAM = 1;
+    localparam int MODE_HELD   = 2;
 
     real core_period = 0.941176;
     real adc_period  = 2.034505;
     int  phase_count = 8;
+    int  hold_bound;
 
     // -------------------------------------------------------------------------
     // Unit under test
@@ -79,6 +82,8 @@ module bcc_fifo_restart;
     longint      adc_edge   = -1;
     longint      core_edge  = -1;
     longint      core_reset_edge;
+    longint      release_edge;
+    longint      back_edge;
 
     longint      last_popped;
     int          preamble_popped;
@@ -91,10 +96,12 @@ module bcc_fifo_restart;
     logic [15:0] drops_end;
     string       pop_fault;
     string       pop_log;
+    string       drops_fault;
 
     function automatic bit offered(longint index);
         if (index >= FIRST_VECTOR && index < FIRST_VECTOR + g_count) return 1'b1;
-        if (mode == MODE_QUIET) return index >= QUIET_START && index < QUIET_START + QUIET_COUNT;
+        if (mode == MODE_HELD && index >= START_RESET && index < START_RESET + HELD_DROPS) return 1'b1;
+        if (mode != MODE_STREAM) return index >= QUIET_START && index < QUIET_START + QUIET_COUNT;
         return index >= RESET_EDGE && index < RESET_EDGE + STREAM_COUNT;
     endfunction
 
@@ -142,6 +149,16 @@ module bcc_fifo_restart;
         if ($realtime < reset_time) drops_before = fifo_drops;
         drops_end  = fifo_drops;
         reset_core <= core_in_reset(core_edge + 1);
+
+        // Hold after the core reset
+        if (mode == MODE_HELD && core_edge >= release_edge) begin
+            if (back_edge < 0 && fifo_drops === 16'(HELD_DROPS)) begin
+                back_edge = core_edge;
+            end else if (fifo_drops !== (back_edge < 0 ? 16'd0 : 16'(HELD_DROPS)) && drops_fault == "") begin
+                drops_fault = $sformatf("fifo_drops reads %0d at core edge %0d, expected 0 in the hold and %0d after it",
+                                        fifo_drops, core_edge, HELD_DROPS);
+            end
+        end
     end
 
     task automatic check_pop(logic [127:0] data);
@@ -212,9 +229,12 @@ module bcc_fifo_restart;
         drops_end       = 'x;
         pop_fault       = "";
         pop_log         = "";
+        drops_fault     = "";
+        back_edge       = -1;
 
         reset_at        = phase + RESET_EDGE * adc_period;
         core_reset_edge = longint'($ceil(reset_at / core_period - 0.5));
+        release_edge    = core_reset_edge + PULSE;
         reset_time      = $realtime + reset_at;
         core_edges      = longint'($ceil((phase + TRIAL_EDGES * adc_period) / core_period));
 
@@ -252,6 +272,7 @@ module bcc_fifo_restart;
             return $sformatf("fifo_drops is unknown (%h before the reset, %h at the end)", drops_before, drops_end);
         if (preamble_popped != g_count)
             return $sformatf("%0d of the %0d vectors before the reset were popped", preamble_popped, g_count);
+        if (mode == MODE_HELD) return judge_held();
         if (drops_before != 0)
             return $sformatf("fifo_drops reads %0d before the reset, though the FIFO never fills", drops_before);
 
@@ -287,6 +308,29 @@ module bcc_fifo_restart;
             return $sformatf("fifo_drops reads %0d, more than the %0d vectors offered before the restart",
                              drops_end, first_after - RESET_EDGE);
         end
+        return "";
+    endfunction
+
+    // Drops from the start, then a core reset with no vector until after the
+    // handshake, so that a read side held until the next write is seen
+    function automatic string judge_held();
+        if (drops_fault != "") return drops_fault;
+        if (back_edge < 0)
+            return $sformatf({"fifo_drops never reads the %0d drops after reset_core falls at core edge %0d, ",
+                              "so the read side stays held past the handshake bound of %0d core edges"},
+                             HELD_DROPS, release_edge, hold_bound);
+        if (back_edge > release_edge + hold_bound)
+            return $sformatf({"fifo_drops reads the %0d drops from core edge %0d, %0d edges after reset_core falls, ",
+                              "so the read side stays held past the handshake bound of %0d core edges"},
+                             HELD_DROPS, back_edge, back_edge - release_edge, hold_bound);
+        if (drops_before != HELD_DROPS)
+            return $sformatf("fifo_drops reads %0d before the reset, expected the %0d samples offered in the first hold",
+                             drops_before, HELD_DROPS);
+        if (after_count != QUIET_COUNT || first_after != QUIET_START || after_gap)
+            return $sformatf("%0d of the %0d vectors offered after the restart were popped", after_count, QUIET_COUNT);
+        if (drops_end != HELD_DROPS)
+            return $sformatf("fifo_drops reads %0d at the end, expected the %0d drops of the first hold",
+                             drops_end, HELD_DROPS);
         return "";
     endfunction
 
@@ -363,6 +407,8 @@ module bcc_fifo_restart;
     int    failed_cases    = 0;
     int    sanity_failures = 0;
     int    idle_cases      = 0;
+    int    case_trials     = 0;
+    int    longest_hold    = -1;
     string idle_names      = "";
     bit    shown [2]       = '{1'b0, 1'b0};
     bit    verbose         = 1'b0;
@@ -377,7 +423,15 @@ module bcc_fifo_restart;
     endfunction
 
     function automatic string mode_name(int m);
-        return m == MODE_QUIET ? "no vectors during the reset" : "vectors on every adc edge from the reset";
+        case (m)
+            MODE_QUIET:  return "no vectors during the reset";
+            MODE_STREAM: return "vectors on every adc edge from the reset";
+            default:     return "drops in the first hold, no vectors during the reset";
+        endcase
+    endfunction
+
+    function automatic int last_mode(int k);
+        return k == KIND_CORE ? MODE_HELD : MODE_STREAM;
     endfunction
 
     function automatic longint late_total();
@@ -409,6 +463,19 @@ module bcc_fifo_restart;
         if (phase_count < 1) phase_count = 1;
         verbose = $test$plusargs("verbose");
 
+        // Handshake bound after a core reset
+        // The four steps (acknowledge up, request down, acknowledge down,
+        // read side out) each take at most four periods of the receiving
+        // clock, since the synchronizer output follows from the second edge
+        // after a change, or the third where a bit resolves late, and the
+        // register that answers takes one more. fifo_drops is sampled one
+        // core edge later, so the bound from the first core edge with
+        // reset_core low is 9 + floor(8 adc / core): 26 core edges at
+        // 941.176 ps and 29 at 813.802 ps.
+        hold_bound = 9 + int'($floor(8.0 * adc_period / core_period + 1.0e-6));
+        for (int k = KIND_ADC; k <= KIND_CORE; k++)
+            case_trials += (last_mode(k) + 1) * phase_count * (MOST_G + 1);
+
         // Synchronizers found, clocks measured on a first trial
         run_trial(0, KIND_ADC, MODE_QUIET, phase_at(0));
         if (count == 0 || count > MOST) begin
@@ -418,8 +485,9 @@ module bcc_fifo_restart;
         for (int s = 0; s < count; s++)
             $display("SYNC %0d: %s, %0d bits, receiving period %0.3f ns", s, names[s], widths[s], periods[s]);
         build_cases();
-        $display("SWEEP %0d cases x 2 resets x 2 vector modes x %0d phases x G 0 to %0d, core %0.6f ns",
-                 case_count, phase_count, MOST_G, core_period);
+        $display("SWEEP %0d cases x (2 resets x 2 vector modes, and reset_core after held drops) x %0d phases x G 0 to %0d",
+                 case_count, phase_count, MOST_G);
+        $display("  core %0.6f ns, handshake bound %0d core edges", core_period, hold_bound);
 
         late_seen = 0;
         for (int c = 0; c < case_count; c++) begin
@@ -428,12 +496,14 @@ module bcc_fifo_restart;
             case_failures = 0;
 
             for (int k = KIND_ADC; k <= KIND_CORE; k++) begin
-                for (int m = MODE_QUIET; m <= MODE_STREAM; m++) begin
+                for (int m = MODE_QUIET; m <= last_mode(k); m++) begin
                     for (int p = 0; p < phase_count; p++) begin
                         for (int g = 0; g <= MOST_G; g++) begin
                             run_trial(g, k, m, phase_at(p));
                             trials++;
                             fault = judge();
+                            if (m == MODE_HELD && back_edge >= 0 && back_edge - release_edge > longest_hold)
+                                longest_hold = back_edge - release_edge;
 
                             // Held drops end where the restart begins, so the
                             // first dropped edge is where the write side saw
@@ -468,8 +538,7 @@ module bcc_fifo_restart;
 
             if (case_failures != 0) begin
                 failed_cases++;
-                $display("CASE %s: %0d of %0d trials fail", case_names[c], case_failures,
-                         2 * 2 * phase_count * (MOST_G + 1));
+                $display("CASE %s: %0d of %0d trials fail", case_names[c], case_failures, case_trials);
             end
             if (c != 0) begin
                 late_seen += late_total() - late_before;
@@ -483,9 +552,11 @@ module bcc_fifo_restart;
         if (idle_cases != 0)
             $display("IDLE %0d cases whose bits never changed near a receiving edge:%s", idle_cases, idle_names);
 
+        $display("HOLD fifo_drops back after reset_core within %0d core edges at most, bound %0d",
+                 longest_hold, hold_bound);
+
         if (sanity_failures == 0)
-            $display("SANITY fifo-restart PASS - all bits together: %0d trials pass",
-                     2 * 2 * phase_count * (MOST_G + 1));
+            $display("SANITY fifo-restart PASS - all bits together: %0d trials pass", case_trials);
         else
             $display("SANITY fifo-restart FAIL - all bits together: %0d trials fail", sanity_failures);
 
