@@ -701,7 +701,7 @@ WM_CHECKS = $(AR_CHECKS) sram-read-bank-bad bank-read bank-read-bad lef-pins lef
 # start and after an adc_clk reset, the AXI slave around resets, and the
 # sample FIFO's restart with late synchronizer bits. Each runs on both
 # releases, and its bad case on release 4.0.
-MEND_CHECKS = sample-align sample-align-bad axi-reset axi-reset-bad fifo-restart fifo-restart-bad fifo-restart-mutant
+MEND_CHECKS = sample-align sample-align-bad sample-align-mutant axi-reset axi-reset-bad fifo-restart fifo-restart-bad fifo-restart-mutant
 
 # The whole sign-off of release 5.0 and then every project check on its
 # layout; a failing one does not stop the rest. Release 4.0's layout is
@@ -1651,7 +1651,7 @@ sample_align = mkdir -p $(CHECK_DIR); \
     grep -o "CHECK sample-align .*" $(CHECK_DIR)/$(3).log \
         || echo "CHECK sample-align FAIL no result in $(CHECK_DIR)/$(3).log"
 
-.PHONY: sample-align sample-align-bad
+.PHONY: sample-align sample-align-bad sample-align-mutant
 sample-align: $(WM_STAMP) $(HS_STAMP) $(ALIGN_TEST)
 	@$(call sample_align,$(ALIGN_WM_FILES),0.941176,sample_align_wm)
 	@$(call sample_align,$(ALIGN_HS_FILES),0.813802,sample_align_hs)
@@ -1661,6 +1661,22 @@ sample-align: $(WM_STAMP) $(HS_STAMP) $(ALIGN_TEST)
 sample-align-bad: $(AR_STAMP) $(ALIGN_TEST) $(ALIGN_BAD_CASE)/expected.txt
 	@$(call sample_align,$(ALIGN_AR_FILES),0.941176,sample_align_bad)
 	@grep -q -x -E "$$(cat $(ALIGN_BAD_CASE)/expected.txt)" $(CHECK_DIR)/sample_align_bad.log
+
+# Replays the control mutant that sign-off's mutants left alive in release
+# 5.0's symbol control: with no symbol open, the first vector after a pause
+# is discarded at once. The check must fail on the bursts' starts.
+ALIGN_MUTANT_DIR  = $(CHECK_DIR)/sample_align_mutant
+ALIGN_MUTANT_LINE = assign discard_waits = ~open_valid
+
+sample-align-mutant: $(WM_STAMP) $(ALIGN_TEST)
+	@rm -rf $(ALIGN_MUTANT_DIR) && mkdir -p $(ALIGN_MUTANT_DIR)
+	@cp $(WM_SOURCE)/rtl/*.sv $(ALIGN_MUTANT_DIR)/
+	@sed -i "s/$(ALIGN_MUTANT_LINE) /assign discard_waits = 1'b0 /" $(ALIGN_MUTANT_DIR)/bcc_symbol_ctrl.sv
+	@diff $(WM_SOURCE)/rtl/bcc_symbol_ctrl.sv $(ALIGN_MUTANT_DIR)/bcc_symbol_ctrl.sv > $(ALIGN_MUTANT_DIR)/mutation.diff; \
+	    test "$$(grep -c '^>' $(ALIGN_MUTANT_DIR)/mutation.diff)" -eq 1 || \
+	    { echo "the mutation changed $$(grep -c '^>' $(ALIGN_MUTANT_DIR)/mutation.diff) lines, not 1"; exit 1; }
+	@$(call sample_align,$(patsubst $(WM_SOURCE)/rtl/%,$(ALIGN_MUTANT_DIR)/%,$(ALIGN_WM_FILES)),0.941176,sample_align_mutant)
+	@grep -q -E "^CHECK sample-align FAIL burst-start FAIL" $(CHECK_DIR)/sample_align_mutant.log
 
 # ------------------------------------------------------------------------------
 # AXI slave around cfg_clk and core_clk resets
