@@ -62,27 +62,27 @@ bcc_ar,strobe_latency_spread_cycles,0
 bcc_ar,synth_cells,58525
 bcc_ar,timed_endpoints,47281
 bcc_ar,wire_length_um,554413
-bcc_hs,bench_idle_end_ns,14488.1
-bcc_hs,bench_idle_start_ns,12302.2
+bcc_hs,bench_idle_end_ns,14516.6
+bcc_hs,bench_idle_start_ns,12330.7
 bcc_hs,bench_layer_msps,491.736
-bcc_hs,bench_load_end_ns,11700
-bcc_hs,bench_load_start_ns,4424.64
+bcc_hs,bench_load_end_ns,11728.5
+bcc_hs,bench_load_start_ns,4453.12
 bcc_hs,bench_search_cycles,1333
 bcc_hs,bench_strobe_latency_cycles,5
-bcc_hs,cell_area_um2,10249.2
+bcc_hs,cell_area_um2,10340.4
 bcc_hs,core_area_um2,39366
 bcc_hs,die_area_um2,40268.8
 bcc_hs,excepted_endpoints,838
 bcc_hs,exceptions,8
-bcc_hs,hold_slack_ns,0.00613
+bcc_hs,hold_slack_ns,0.004969
 bcc_hs,max_delays_ns,0.813
 bcc_hs,period_ns,0.813802
-bcc_hs,power_mw,51.5791
-bcc_hs,setup_slack_ns,0.00814
+bcc_hs,power_mw,51.7314
+bcc_hs,setup_slack_ns,0.006116
 bcc_hs,strobe_latency_spread_cycles,0
-bcc_hs,synth_cells,58889
-bcc_hs,timed_endpoints,47281
-bcc_hs,wire_length_um,538829
+bcc_hs,synth_cells,59264
+bcc_hs,timed_endpoints,47345
+bcc_hs,wire_length_um,534041
 bcc_lp,bench_idle_end_ns,15183.1
 bcc_lp,bench_idle_start_ns,12655.1
 bcc_lp,bench_layer_msps,491.743
@@ -104,24 +104,24 @@ bcc_lp,strobe_latency_spread_cycles,0
 bcc_lp,synth_cells,58135
 bcc_lp,timed_endpoints,47281
 bcc_lp,wire_length_um,548209
-bcc_wm,bench_idle_end_ns,15183.1
-bcc_wm,bench_idle_start_ns,12655.1
+bcc_wm,bench_idle_end_ns,15233.9
+bcc_wm,bench_idle_start_ns,12705.9
 bcc_wm,bench_layer_msps,491.743
-bcc_wm,bench_load_end_ns,12040.5
-bcc_wm,bench_load_start_ns,4767.06
+bcc_wm,bench_load_end_ns,12091.3
+bcc_wm,bench_load_start_ns,4817.88
 bcc_wm,bench_search_cycles,1333
 bcc_wm,bench_strobe_latency_cycles,5
-bcc_wm,cell_area_um2,10339.5
+bcc_wm,cell_area_um2,10173.3
 bcc_wm,core_area_um2,33365.3
 bcc_wm,die_area_um2,34194.3
 bcc_wm,excepted_endpoints,838
 bcc_wm,exceptions,8
-bcc_wm,hold_slack_ns,0.004376
+bcc_wm,hold_slack_ns,0.002698
 bcc_wm,max_delays_ns,0.941
 bcc_wm,period_ns,0.941176
-bcc_wm,power_mw,31.7598
-bcc_wm,setup_slack_ns,0.005412
+bcc_wm,power_mw,31.6991
+bcc_wm,setup_slack_ns,0.003647
 bcc_wm,strobe_latency_spread_cycles,0
-bcc_wm,synth_cells,58252
-bcc_wm,timed_endpoints,47155
-bcc_wm,wire_length_um,524036
+bcc_wm,synth_cells,57435
+bcc_wm,timed_endpoints,47219
+bcc_wm,wire_length_um,507597
