@@ -120,7 +120,9 @@ A reset of one domain alone has the effects listed below.
                emptied. cw_valid, cw_data, layer_valid and the layer outputs are 0 from the
                third core edge after rst_core_n falls. An AXI access whose response is raised
                at or after the edge at which core_clk logic enters reset is answered with
-               SLVERR (RDATA 0) and has no effect if it had not yet been performed. Strobes
+               SLVERR (RDATA 0) and has no effect if it had not yet been performed. An access
+               accepted at the second core_clk edge after the first that samples rst_core_n
+               low can instead be performed after the reset and answered as usual. Strobes
                during the reset are ignored and not counted.
    ==========  ==================================================================================
 
@@ -378,10 +380,11 @@ same in every release.
 
 A search starts only at an accepted strobe, when that strobe's schedule word
 has its search bit set, or when a search request was written to SEARCH_CTRL
-before the strobe. A request written while a search runs is ignored and
-counts one SEARCH_IGNORED, and so does a schedule search bit at a strobe
-while a search runs. A request waits for the next strobe. A request written
-while another waits joins it and is not counted.
+before the strobe. A request written from the cycle of a strobe that starts
+a search until that search ends is ignored and counts one SEARCH_IGNORED, and
+so does a schedule search bit at a strobe while a search runs. A request
+waits for the next strobe. A request written while another waits, before the
+strobe that takes it, joins it and is not counted.
 
 The search reads the banks only from the first symbol opening at or after
 its start strobe's delayed strobe, and only once the entry of the sweep symbol
@@ -492,8 +495,9 @@ A strobe is a core cycle in which sym_strobe is sampled high. It is accepted
 when the core domain is out of reset and no strobe was accepted at any of the
 five edges before. Otherwise it is ignored, counts one STROBES_IGNORED and
 does not advance the symbol counter. A strobe sampled at R + 1 or earlier is
-ignored and not counted, and one at R + 2 or later is taken (R as in
-section 7.5).
+ignored and not counted, one at R + 2 is taken, or ignored and not counted
+where the synchronizer resolves the rise of rst_core_n late, and one at
+R + 3 or later is taken (R as in section 7.5).
 
 For a strobe accepted at edge n, cw_valid is 1 for exactly the one cycle
 after edge n + 5, with the new codeword on cw_data. This strobe-to-codeword
@@ -776,9 +780,10 @@ resource is listed below.
    one strobe                            (section 6.4).
    SYM_COUNT or SCHED_LEN write and a    The order is free: the strobe uses either the
    strobe in the same cycle              old or the new value.
-   SEARCH_CTRL clear, or a schedule      Beams not yet scanned, in ascending order, are
-   clear bit, during a search's bank     left out of the lists.
-   scan
+   SEARCH_CTRL clear, or a schedule      The scan reads the beams in ascending order.
+   clear bit, during a search's bank     Beams whose read has not started when the clear
+   scan                                  applies are left out of the lists, and the beam
+                                         being read can still enter them.
    SEARCH_CTRL request and a schedule    One search starts. Nothing is counted.
    search bit at one strobe
    Write to a table and read of the      The read returns the old or the new value.
