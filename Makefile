@@ -1401,12 +1401,14 @@ $(LP_SYNTH): $(LP_STAMP) $(SDC_FUNC) tools/synth.tcl
 # Release 3.0: the 1.2288 GHz grade of release 2.0
 # ==============================================================================
 
-# Releases 5.0 and 3.0 carry one more patch after their own, which mends the
-# symbol boundaries at a burst's start and after a FIFO restart, the AXI
-# slave's handshakes and responses around resets, and the FIFO's reset
-# handshake (Interface Specification, sections 2.2, 3.2 and 3.3). Releases
-# 1.0 to 2.0 and 4.0 are built without it.
-MEND_PATCH_FILE = eco/sample_axi_reset.patch
+# Releases 5.0 and 3.0 carry two more patches after their own. The first
+# mends the symbol boundaries at a burst's start and after a FIFO restart,
+# the AXI slave's handshakes and responses around resets, and the FIFO's
+# reset handshake (Interface Specification, sections 2.2, 3.2 and 3.3). The
+# second mends the symbol boundaries after a pause of the stream and the
+# burst after a FIFO restart (section 3.3). Releases 1.0 to 2.0 and 4.0 are
+# built without them.
+MEND_PATCH_FILE  = eco/sample_axi_reset.patch eco/sample_pause.patch
 
 # Release 3.0 is release 2.0's sources with a fourth patch applied in a copy,
 # which changes the ID; the testbench stays as it is. It is synthesized by

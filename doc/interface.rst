@@ -234,16 +234,23 @@ the number of vectors that a counted open symbol still needs.
    symbol waiting                              popping nothing, for at most 8 cycles
    8 cycles of waiting with no delayed         BOUNDARY_ERRORS counts one. The read side pops
    strobe                                      and discards until a delayed strobe opens a
-                                               symbol.
-   FIFO restart (section 3.2), or 128 cycles   The open symbol closes and a waiting symbol is
-   with no vector at the FIFO output, counted  dropped. BOUNDARY_ERRORS counts one.
-   symbol open
+                                               symbol, but for the wait of its first vector
+                                               (below).
+   FIFO restart (section 3.2), 128 cycles      The open symbol closes and a waiting symbol is
+   with no vector at the FIFO output, or 16    dropped. BOUNDARY_ERRORS counts one.
+   such cycles after a restart once vectors
+   came again, counted symbol open
    ==========================================  ==============================================
 
 The 128 cycles count from the later of the symbol's opening and the last
 cycle with a vector at the FIFO output, so the vectors of a counted symbol
 must not pause for longer. A counted symbol that the stream leaves short
-then holds no delayed strobe of the next burst.
+then holds no delayed strobe of the next burst. After a FIFO restart the
+vector count is short by the vectors that the FIFO lost, so the first pause
+of 16 cycles with no vector at the FIFO output ends the burst. The first
+symbol of the next burst then opens on its own first vector when its
+delayed strobe comes after those 16 cycles or after that vector, and later
+symbols follow the count again.
 
 A delayed strobe that comes while a new symbol waits has no vectors of its
 own, because the vectors that follow the open symbol belong to the waiting
@@ -259,19 +266,21 @@ of samples. Later boundaries fall exactly where the vector count puts them,
 and a strobe that disagrees by more than four vectors is counted. Software
 sets SAMPLE_DELAY so that each delayed strobe comes up to four vectors before
 its symbol's first vector, or at most 5 cycles after it. The read side's 8
-cycles of waiting count from the pop of the open symbol's last vector, which
-comes about one adc period before the first vector of the next, so a
-delayed strobe 6 to 8 cycles after that vector can find the wait over.
+cycles of waiting count from the pop of the open symbol's last vector, so
+where the stream pauses before the next symbol such a delayed strobe can
+come after them. It then counts one BOUNDARY_ERRORS, and its symbol still
+opens on its own first vector.
 
 The vectors of an open symbol go to one consumer, chosen by its type. Data
 symbols go to the combiner, sweep symbols to the measurement, and downlink and
 guard symbols are popped and discarded. Vectors popped while no symbol is open
 are discarded as well, but the first vector to reach the FIFO output after
-16 or more cycles without one stays there for 6 cycles before it is
-discarded, so a delayed strobe in any of those cycles opens its symbol on it
-at the start of a burst. Every discarded vector counts one FIFO_DISCARDS. The
-read side pops a vector only when its consumer can take it, so no vector of
-one symbol reaches a later one.
+a counted symbol's last vector, or after 16 or more cycles without one, stays
+there for at least 6 cycles before it is discarded, so a delayed strobe in
+any of those cycles opens its symbol on it, whatever the pause before it.
+Every discarded vector counts one FIFO_DISCARDS. The read side pops a vector
+only when its consumer can take it, so no vector of one symbol reaches a
+later one.
 
 Pending weights (section 4.2) become active at each symbol opening, and apply
 from the first vector of the new symbol.
