@@ -701,7 +701,7 @@ WM_CHECKS = $(AR_CHECKS) sram-read-bank-bad bank-read bank-read-bad lef-pins lef
 # start and after an adc_clk reset, the AXI slave around resets, and the
 # sample FIFO's restart with late synchronizer bits. Each runs on both
 # releases, and its bad case on release 4.0.
-MEND_CHECKS = sample-align sample-align-bad sample-align-mutant axi-reset axi-reset-bad fifo-restart fifo-restart-bad fifo-restart-mutant
+MEND_CHECKS = sample-align sample-align-bad sample-align-mutant sample-pause sample-pause-bad axi-reset axi-reset-bad fifo-restart fifo-restart-bad fifo-restart-mutant
 
 # The whole sign-off of release 5.0 and then every project check on its
 # layout; a failing one does not stop the rest. Release 4.0's layout is
@@ -1409,6 +1409,7 @@ $(LP_SYNTH): $(LP_STAMP) $(SDC_FUNC) tools/synth.tcl
 # burst after a FIFO restart (section 3.3). Releases 1.0 to 2.0 and 4.0 are
 # built without them.
 MEND_PATCH_FILE  = eco/sample_axi_reset.patch eco/sample_pause.patch
+PRIOR_PATCH_FILE = eco/sample_axi_reset.patch
 
 # Release 3.0 is release 2.0's sources with a fourth patch applied in a copy,
 # which changes the ID; the testbench stays as it is. It is synthesized by
@@ -1531,6 +1532,27 @@ $(WM_STAMP): $(AR_STAMP) $(WM_PATCH_FILE)
 	rm -rf $(WM_SOURCE) && mkdir -p $(WM_SOURCE)
 	cp -r $(AR_SOURCE)/rtl $(AR_SOURCE)/model $(AR_SOURCE)/tb $(WM_SOURCE)/
 	for patch_file in $(WM_PATCH_FILE); do patch -s -E -p1 -d $(WM_SOURCE) < $$patch_file || exit 1; done
+	touch $@
+
+# Release 5.0 and 3.0 with the first mend alone, the sources of the bad
+# cases of make sample-pause
+WM_PRIOR       = $(WM_DIR)/prior
+WM_PRIOR_STAMP = $(WM_PRIOR)/applied
+HS_PRIOR       = $(HS_DIR)/prior
+HS_PRIOR_STAMP = $(HS_PRIOR)/applied
+
+$(WM_PRIOR_STAMP): $(AR_STAMP) eco/release_5_0.patch $(PRIOR_PATCH_FILE)
+	rm -rf $(WM_PRIOR) && mkdir -p $(WM_PRIOR)
+	cp -r $(AR_SOURCE)/rtl $(AR_SOURCE)/model $(AR_SOURCE)/tb $(WM_PRIOR)/
+	for patch_file in eco/release_5_0.patch $(PRIOR_PATCH_FILE); do \
+	    patch -s -E -p1 -d $(WM_PRIOR) < $$patch_file || exit 1; done
+	touch $@
+
+$(HS_PRIOR_STAMP): $(LP_STAMP) eco/release_3_0.patch $(PRIOR_PATCH_FILE)
+	rm -rf $(HS_PRIOR) && mkdir -p $(HS_PRIOR)
+	cp -r $(LP_SOURCE)/rtl $(LP_SOURCE)/model $(LP_SOURCE)/tb $(HS_PRIOR)/
+	for patch_file in eco/release_3_0.patch $(PRIOR_PATCH_FILE); do \
+	    patch -s -p1 -d $(HS_PRIOR) < $$patch_file || exit 1; done
 	touch $@
 
 $(WM_SYNTH): MACROS = $(WM_MACROS)
@@ -1679,6 +1701,51 @@ sample-align-mutant: $(WM_STAMP) $(ALIGN_TEST)
 	    { echo "the mutation changed $$(grep -c '^>' $(ALIGN_MUTANT_DIR)/mutation.diff) lines, not 1"; exit 1; }
 	@$(call sample_align,$(patsubst $(WM_SOURCE)/rtl/%,$(ALIGN_MUTANT_DIR)/%,$(ALIGN_WM_FILES)),0.941176,sample_align_mutant)
 	@grep -q -E "^CHECK sample-align FAIL burst-start FAIL" $(CHECK_DIR)/sample_align_mutant.log
+
+# ------------------------------------------------------------------------------
+# Symbols after a pause of the stream and after an adc_clk reset
+# ------------------------------------------------------------------------------
+
+# The whole block at its ports. Bursts of three symbols with a pause of 0 to
+# 9 adc periods before the second, whose delayed strobe comes from four
+# vectors before to 5 cycles after its first vector, and a burst 40 to 300
+# cycles after one that an adc_clk reset has cut short (Interface
+# Specification, section 3.3). Every symbol checked must take exactly its own
+# vectors. Release 5.0 runs at 941.176 ps and release 3.0 at 813.802 ps. The
+# bad case is release 5.0 before the mend, which loses a vector after a short
+# pause and misplaces the burst after the reset. Release 3.0 before the mend
+# runs with PAUSE_BAD_FILES='$(PAUSE_HS_PRIOR_FILES)' PAUSE_BAD_CORE=0.813802.
+PAUSE_TEST     = tests/sample_align/bcc_sample_pause.sv
+PAUSE_BAD_CASE = tests/cases/sample_pause_prior
+PAUSE_WALL    ?= 120
+
+PAUSE_WM_FILES       = $(wildcard $(WM_SOURCE)/rtl/*.sv) $(WM_SOURCE)/macros/fakeram7_256x256.sv \
+                       tb/macros/fakeram7_256x32.sv tb/macros/fakeram_256x128.sv
+PAUSE_HS_FILES       = $(wildcard $(HS_SOURCE)/rtl/*.sv) $(wildcard tb/macros/*.sv)
+PAUSE_WM_PRIOR_FILES = $(wildcard $(WM_PRIOR)/rtl/*.sv) $(WM_PRIOR)/macros/fakeram7_256x256.sv \
+                       tb/macros/fakeram7_256x32.sv tb/macros/fakeram_256x128.sv
+PAUSE_HS_PRIOR_FILES = $(wildcard $(HS_PRIOR)/rtl/*.sv) $(wildcard tb/macros/*.sv)
+PAUSE_BAD_FILES     ?= $(PAUSE_WM_PRIOR_FILES)
+PAUSE_BAD_CORE      ?= 0.941176
+
+# $(1) design files, $(2) core period in ns, $(3) run name
+sample_pause = mkdir -p $(CHECK_DIR); \
+    printf '%s\n' $(1) tests/reset_xcheck/icg_model.sv $(PAUSE_TEST) > $(CHECK_DIR)/$(3).f; \
+    timeout $(PAUSE_WALL) $(call four_state_sim,$(CHECK_DIR)/$(3).f,bcc_sample_pause) +core=$(2) \
+        > $(CHECK_DIR)/$(3).log 2>&1; \
+    grep -o "CHECK sample-pause .*" $(CHECK_DIR)/$(3).log \
+        || echo "CHECK sample-pause FAIL no result in $(CHECK_DIR)/$(3).log"
+
+.PHONY: sample-pause sample-pause-bad
+sample-pause: $(WM_STAMP) $(HS_STAMP) $(PAUSE_TEST)
+	@$(call sample_pause,$(PAUSE_WM_FILES),0.941176,sample_pause_wm)
+	@$(call sample_pause,$(PAUSE_HS_FILES),0.813802,sample_pause_hs)
+	@grep -q "CHECK sample-pause PASS" $(CHECK_DIR)/sample_pause_wm.log
+	@grep -q "CHECK sample-pause PASS" $(CHECK_DIR)/sample_pause_hs.log
+
+sample-pause-bad: $(WM_PRIOR_STAMP) $(HS_PRIOR_STAMP) $(PAUSE_TEST) $(PAUSE_BAD_CASE)/expected.txt
+	@$(call sample_pause,$(PAUSE_BAD_FILES),$(PAUSE_BAD_CORE),sample_pause_bad)
+	@grep -q -x -E "$$(cat $(PAUSE_BAD_CASE)/expected.txt)" $(CHECK_DIR)/sample_pause_bad.log
 
 # ------------------------------------------------------------------------------
 # AXI slave around cfg_clk and core_clk resets

@@ -1,0 +1,811 @@
+// =============================================================================
+// bcc_sample_pause.sv     Symbols after stream pauses and adc resets
+// =============================================================================
+
+`timescale 1ns/1fs
+
+module bcc_sample_pause;
+
+    // =========================================================================
+    // Settings
+    // =========================================================================
+
+    // Bursts are kept over 128 cycles apart, so that a symbol that one burst
+    // leaves short times out before the next and each trial stands alone
+    localparam longint ADC_PERIOD_FS = 2034505;
+    localparam int     QUIET_CYCLES  = 200;
+    localparam int     WATCHDOG_US   = 2000;
+    localparam int     DETAIL_LIMIT  = 24;
+
+    localparam logic [15:0] ID_ADDRESS              = 16'h0000;
+    localparam logic [15:0] SCHED_LEN_ADDRESS       = 16'h0004;
+    localparam logic [15:0] SAMPLE_DELAY_ADDRESS    = 16'h0008;
+    localparam logic [15:0] WEIGHT_COMMIT_ADDRESS   = 16'h0024;
+    localparam logic [15:0] FIFO_DROPS_ADDRESS      = 16'h0030;
+    localparam logic [15:0] FIFO_DISCARDS_ADDRESS   = 16'h0034;
+    localparam logic [15:0] BOUNDARY_ERRORS_ADDRESS = 16'h0040;
+    localparam logic [15:0] WEIGHT_STAGE_ADDRESS    = 16'h0100;
+    localparam logic [15:0] SCHEDULE_ADDRESS        = 16'h1000;
+
+    // Bursts of P, A and B with a pause before A. Offsets are core edges
+    // from w, the first core edge after the adc edge that writes a symbol's
+    // first vector, to its delayed strobe.
+    localparam int P_LENGTH   = 12;
+    localparam int B_LENGTH   = 10;
+    localparam int P_OFFSET   = -4;
+    localparam int B_OFFSET   = -1;
+    localparam int SWEEP_BEAM = 37;
+    localparam int LAST_PAUSE = 9;
+
+    localparam int OFFSETS = 14;
+    localparam int A_OFFSET [OFFSETS] = '{-8, -7, -6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5};
+
+    // One pass for each SAMPLE_DELAY with P a data symbol, and two with P a
+    // sweep symbol
+    localparam int PAUSE_PASSES = 8;
+    localparam int PAUSE_PHASE_PS [PAUSE_PASSES] = '{300, 1100, 1750, 700, 1400, 200, 1100, 500};
+    localparam int PAUSE_DELAY    [PAUSE_PASSES] = '{0, 1, 2, 3, 4, 5, 5, 0};
+    localparam bit PAUSE_SWEEP    [PAUSE_PASSES] = '{0, 0, 0, 0, 0, 0, 1, 1};
+
+    // adc_clk reset in the second of five symbols, then a second burst of
+    // four. Gaps are core cycles from the first burst's last vector to the
+    // second burst's first.
+    localparam int RESET_LENGTH   = 20;
+    localparam int FIRST_SYMBOLS  = 5;
+    localparam int SECOND_SYMBOLS = 4;
+    localparam int RESET_VECTOR   = 30;
+    localparam int RESET_CYCLES   = 4;
+    localparam int OPEN_OFFSET    = -3;
+    localparam int FOLLOW_OFFSET  = -1;
+
+    localparam int GAPS    = 6;
+    localparam int RESUMES = 5;
+    localparam int RESET_PHASES = 3;
+    localparam int GAP_CYCLES     [GAPS]         = '{40, 60, 91, 110, 127, 300};
+    localparam int RESUME_OFFSET  [RESUMES]      = '{-8, -3, 0, 2, 5};
+    localparam int RESET_PHASE_PS [RESET_PHASES] = '{300, 1100, 1750};
+
+    // =========================================================================
+    // Ports of the design
+    // =========================================================================
+
+    logic          core_clk   = 1'b0;
+    logic          cfg_clk    = 1'b0;
+    logic          adc_clk    = 1'b0;
+    logic          rst_core_n = 1'b0;
+    logic          rst_cfg_n  = 1'b0;
+    logic          rst_adc_n  = 1'b0;
+    logic          rx_valid   = 1'b0;
+    logic [127:0]  rx_data    = '0;
+    logic          sym_strobe = 1'b0;
+    logic          cw_valid;
+    logic [511:0]  cw_data;
+    logic          layer_valid;
+    logic          layer_index;
+    logic          layer_first;
+    logic [15:0]   layer_i;
+    logic [15:0]   layer_q;
+    logic          s_axi_awvalid = 1'b0;
+    logic          s_axi_awready;
+    logic [15:0]   s_axi_awaddr  = '0;
+    logic          s_axi_wvalid  = 1'b0;
+    logic          s_axi_wready;
+    logic [31:0]   s_axi_wdata   = '0;
+    logic [3:0]    s_axi_wstrb   = '0;
+    logic          s_axi_bvalid;
+    logic [1:0]    s_axi_bresp;
+    logic          s_axi_arvalid = 1'b0;
+    logic          s_axi_arready;
+    logic [15:0]   s_axi_araddr  = '0;
+    logic          s_axi_rvalid;
+    logic [31:0]   s_axi_rdata;
+    logic [1:0]    s_axi_rresp;
+    logic [9:0]    scan_out;
+
+    bcc dut (
+        .core_clk      (core_clk),
+        .cfg_clk       (cfg_clk),
+        .adc_clk       (adc_clk),
+        .rst_core_n    (rst_core_n),
+        .rst_cfg_n     (rst_cfg_n),
+        .rst_adc_n     (rst_adc_n),
+        .rx_valid      (rx_valid),
+        .rx_data       (rx_data),
+        .sym_strobe    (sym_strobe),
+        .cw_valid      (cw_valid),
+        .cw_data       (cw_data),
+        .ser_status    (16'h0000),
+        .layer_valid   (layer_valid),
+        .layer_index   (layer_index),
+        .layer_first   (layer_first),
+        .layer_i       (layer_i),
+        .layer_q       (layer_q),
+        .s_axi_awvalid (s_axi_awvalid),
+        .s_axi_awready (s_axi_awready),
+        .s_axi_awaddr  (s_axi_awaddr),
+        .s_axi_wvalid  (s_axi_wvalid),
+        .s_axi_wready  (s_axi_wready),
+        .s_axi_wdata   (s_axi_wdata),
+        .s_axi_wstrb   (s_axi_wstrb),
+        .s_axi_bvalid  (s_axi_bvalid),
+        .s_axi_bready  (1'b1),
+        .s_axi_bresp   (s_axi_bresp),
+        .s_axi_arvalid (s_axi_arvalid),
+        .s_axi_arready (s_axi_arready),
+        .s_axi_araddr  (s_axi_araddr),
+        .s_axi_rvalid  (s_axi_rvalid),
+        .s_axi_rready  (1'b1),
+        .s_axi_rdata   (s_axi_rdata),
+        .s_axi_rresp   (s_axi_rresp),
+        .scan_en       (1'b0),
+        .scan_in       (10'h000),
+        .scan_out      (scan_out)
+    );
+
+    // =========================================================================
+    // Clocks
+    // =========================================================================
+
+    // Edge times are kept in whole femtoseconds, so that the core edge that
+    // follows a vector's write is known exactly when a strobe is placed
+    longint core_period_fs = 941176;
+    longint adc_origin_fs  = 300000;
+    longint core_edge      = 0;
+    longint adc_edge       = 0;
+
+    function automatic longint core_time(longint edge_index);
+        return edge_index * core_period_fs;
+    endfunction
+
+    function automatic longint adc_time(longint edge_index);
+        return adc_origin_fs + edge_index * ADC_PERIOD_FS;
+    endfunction
+
+    // w of a vector written at an adc edge
+    function automatic longint core_edge_after(longint adc_index);
+        return adc_time(adc_index) / core_period_fs + 1;
+    endfunction
+
+    // cfg_clk toggles on every core rising edge, so its rising edges align
+    initial begin : core_clock
+        real core_period_ns;
+        longint now_fs;
+        if ($value$plusargs("core=%f", core_period_ns))
+            core_period_fs = longint'(core_period_ns * 1.0e6);
+        now_fs = 0;
+        forever begin
+            #(real'(core_time(core_edge + 1) - now_fs) * 1.0e-6);
+            now_fs    = core_time(core_edge + 1);
+            core_edge = core_edge + 1;
+            core_clk  = 1'b1;
+            cfg_clk   = ~cfg_clk;
+            #(real'(core_period_fs / 2) * 1.0e-6);
+            now_fs    = now_fs + core_period_fs / 2;
+            core_clk  = 1'b0;
+        end
+    end
+
+    initial begin : adc_clock
+        longint now_fs;
+        now_fs = 0;
+        forever begin
+            #(real'(adc_time(adc_edge + 1) - now_fs) * 1.0e-6);
+            now_fs   = adc_time(adc_edge + 1);
+            adc_edge = adc_edge + 1;
+            adc_clk  = 1'b1;
+            #(real'(ADC_PERIOD_FS / 2) * 1.0e-6);
+            now_fs   = now_fs + ADC_PERIOD_FS / 2;
+            adc_clk  = 1'b0;
+        end
+    end
+
+    // =========================================================================
+    // Stimulus plans
+    // =========================================================================
+
+    // Vector number by adc edge, and the core edges that sample a strobe
+    int     rx_plan [longint];
+    bit     strobe_plan [longint];
+    longint last_strobe;
+    int     number_base;
+
+    // Chains 0 and 1 carry the vector's number in I and Q
+    function automatic logic [127:0] vector_data(int number);
+        logic [15:0] value;
+        value = 16'(number_base + number);
+        return {64'h0, value, value, value, value};
+    endfunction
+
+    always @(negedge adc_clk) begin : rx_driver
+        if (rx_plan.exists(adc_edge + 1)) begin
+            rx_valid = 1'b1;
+            rx_data  = vector_data(rx_plan[adc_edge + 1]);
+        end else begin
+            rx_valid = 1'b0;
+            rx_data  = '0;
+        end
+    end
+
+    always @(negedge core_clk) begin : strobe_driver
+        sym_strobe = strobe_plan.exists(core_edge + 1);
+    end
+
+    // =========================================================================
+    // Layer monitor
+    // =========================================================================
+
+    typedef struct {
+        int number;
+        bit first;
+    } sample_t;
+
+    typedef struct {
+        int    first;
+        int    length;
+        string label;
+    } symbol_t;
+
+    typedef struct {
+        bit marked;
+        int first;
+        int last;
+        int count;
+        bit contiguous;
+    } segment_t;
+
+    bit      monitor_on = 1'b0;
+    bit      layer_half;
+    sample_t layer_zero;
+    sample_t layer_samples [$];
+    string   notes [$];
+
+    function automatic void note(string text);
+        notes.push_back(text);
+    endfunction
+
+    // Layer 0 carries chain 0 and layer 1 chain 1, each with weight 0x7FFF,
+    // which returns a number below 16384 unchanged
+    always @(negedge core_clk) begin : layer_monitor
+        sample_t sample;
+        if (monitor_on && layer_valid === 1'b1) begin
+            sample.number = int'($signed(layer_i)) - number_base;
+            sample.first  = (layer_first === 1'b1);
+            if (layer_i !== layer_q)
+                note($sformatf("layer %0d sample with I %h and Q %h", layer_index, layer_i, layer_q));
+            if (layer_index === 1'b0) begin
+                if (layer_half)
+                    note($sformatf("layer 0 sample of vector %0d has no layer 1 sample", layer_zero.number));
+                layer_samples.push_back(sample);
+                layer_zero = sample;
+                layer_half = 1'b1;
+            end else begin
+                if (!layer_half)
+                    note($sformatf("layer 1 sample of vector %0d without a layer 0 sample", sample.number));
+                else if (sample.number != layer_zero.number || sample.first != layer_zero.first)
+                    note($sformatf("layer 1 sample of vector %0d first %0d after layer 0 of vector %0d first %0d",
+                                   sample.number, sample.first, layer_zero.number, layer_zero.first));
+                layer_half = 1'b0;
+            end
+        end
+    end
+
+    // =========================================================================
+    // Register access
+    // =========================================================================
+
+    // Inputs change half a core cycle after a cfg_clk rising edge
+    task automatic cfg_step();
+        do @(negedge core_clk); while (cfg_clk !== 1'b1);
+    endtask
+
+    task automatic axi_write(logic [15:0] address, logic [31:0] data);
+        int wait_steps;
+        cfg_step();
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr  = address;
+        s_axi_wvalid  = 1'b1;
+        s_axi_wdata   = data;
+        s_axi_wstrb   = 4'hF;
+        wait_steps    = 0;
+        do begin
+            cfg_step();
+            wait_steps++;
+        end while (s_axi_awready !== 1'b1 && wait_steps < 200);
+        cfg_step();
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        while (s_axi_bvalid !== 1'b1 && wait_steps < 400) begin
+            cfg_step();
+            wait_steps++;
+        end
+        if (s_axi_bvalid !== 1'b1)
+            note($sformatf("write of %h to %h not answered", data, address));
+        else if (s_axi_bresp !== 2'b00)
+            note($sformatf("write of %h to %h answered %b", data, address, s_axi_bresp));
+    endtask
+
+    task automatic axi_read(logic [15:0] address, output logic [31:0] data);
+        int wait_steps;
+        cfg_step();
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr  = address;
+        wait_steps    = 0;
+        do begin
+            cfg_step();
+            wait_steps++;
+        end while (s_axi_arready !== 1'b1 && wait_steps < 200);
+        cfg_step();
+        s_axi_arvalid = 1'b0;
+        while (s_axi_rvalid !== 1'b1 && wait_steps < 400) begin
+            cfg_step();
+            wait_steps++;
+        end
+        data = s_axi_rdata;
+        if (s_axi_rvalid !== 1'b1) begin
+            note($sformatf("read of %h not answered", address));
+            data = 32'hFFFF_FFFF;
+        end else if (s_axi_rresp !== 2'b00) begin
+            note($sformatf("read of %h answered %b", address, s_axi_rresp));
+        end
+    endtask
+
+    function automatic logic [31:0] data_word(int length);
+        return {7'd0, 13'(length), 8'd0, 2'b00, 2'd1};
+    endfunction
+
+    function automatic logic [31:0] sweep_word(int length, int beam);
+        return {7'd0, 13'(length), 8'(beam), 2'b00, 2'd2};
+    endfunction
+
+    // Schedule words, delay, and weights that show chain 0 on layer 0 and
+    // chain 1 on layer 1
+    task automatic configure(logic [31:0] words [$], int delay);
+        axi_write(SCHED_LEN_ADDRESS, 32'(words.size()));
+        foreach (words[i])
+            axi_write(SCHEDULE_ADDRESS + 16'(4 * i), words[i]);
+        axi_write(SAMPLE_DELAY_ADDRESS, 32'(delay));
+        axi_write(WEIGHT_STAGE_ADDRESS + 16'h00, 32'h0000_7FFF);
+        axi_write(WEIGHT_STAGE_ADDRESS + 16'h14, 32'h0000_7FFF);
+        axi_write(WEIGHT_COMMIT_ADDRESS, 32'h1);
+    endtask
+
+    // =========================================================================
+    // Stimulus
+    // =========================================================================
+
+    // Core and adc resets together, then a new adc_clk phase. The adc clock
+    // is moved by stretching one low phase while both domains are in reset.
+    task automatic restart(int phase_ps, int base);
+        monitor_on = 1'b0;
+        @(negedge core_clk);
+        rst_core_n = 1'b0;
+        rst_adc_n  = 1'b0;
+        @(posedge adc_clk);
+        adc_origin_fs = core_time(core_edge + 4) + 1000 * longint'(phase_ps) - (adc_edge + 1) * ADC_PERIOD_FS;
+        repeat (8) @(posedge adc_clk);
+        @(negedge adc_clk) rst_adc_n = 1'b1;
+        @(negedge core_clk) rst_core_n = 1'b1;
+        repeat (60) @(posedge core_clk);
+
+        rx_plan.delete();
+        strobe_plan.delete();
+        layer_samples.delete();
+        notes.delete();
+        layer_half  = 1'b0;
+        last_strobe = core_edge;
+        number_base = base;
+    endtask
+
+    // One symbol of vectors at consecutive adc edges from first_edge, and
+    // its strobe so that the delayed strobe comes offset core edges after w
+    task automatic plan_symbol(longint first_edge, int first_number, int length, int offset, int delay,
+                               string label, ref symbol_t symbols [$]);
+        longint strobe_edge;
+        symbol_t symbol;
+        for (int j = 0; j < length; j++)
+            rx_plan[first_edge + j] = first_number + j;
+        strobe_edge = core_edge_after(first_edge) + offset - delay - 4;
+        if (strobe_edge <= core_edge + 2 || strobe_edge < last_strobe + 6)
+            note($sformatf("stimulus: strobe of %s at core edge %0d is too early", label, strobe_edge));
+        strobe_plan[strobe_edge] = 1'b1;
+        last_strobe   = strobe_edge;
+        symbol.first  = first_number;
+        symbol.length = length;
+        symbol.label  = label;
+        symbols.push_back(symbol);
+    endtask
+
+    task automatic wait_adc_edge(longint edge_index);
+        while (adc_edge < edge_index) @(posedge adc_clk);
+    endtask
+
+    // =========================================================================
+    // Checks
+    // =========================================================================
+
+    // Layer 0 samples in runs that start at each layer_first
+    function automatic void split(ref segment_t segments [$]);
+        segment_t segment;
+        segments.delete();
+        foreach (layer_samples[i]) begin
+            if (i == 0 || layer_samples[i].first) begin
+                if (i > 0) segments.push_back(segment);
+                segment.marked     = layer_samples[i].first;
+                segment.first      = layer_samples[i].number;
+                segment.count      = 0;
+                segment.contiguous = 1'b1;
+            end else if (layer_samples[i].number != segment.last + 1) begin
+                segment.contiguous = 1'b0;
+            end
+            segment.last = layer_samples[i].number;
+            segment.count++;
+        end
+        if (layer_samples.size() > 0) segments.push_back(segment);
+    endfunction
+
+    function automatic string describe(segment_t segment);
+        if (segment.marked)
+            return $sformatf("the symbol opened on vector %0d, which takes %0d..%0d (%0d vectors%s)",
+                             segment.first, segment.first, segment.last, segment.count,
+                             segment.contiguous ? "" : ", with gaps");
+        return $sformatf("samples without layer_first, %0d..%0d (%0d vectors%s)",
+                         segment.first, segment.last, segment.count, segment.contiguous ? "" : ", with gaps");
+    endfunction
+
+    // Empty when the symbol took exactly its own vectors
+    function automatic string symbol_fault(symbol_t symbol, segment_t segments [$]);
+        int last;
+        last = symbol.first + symbol.length - 1;
+        foreach (segments[i])
+            if (segments[i].marked && segments[i].first == symbol.first &&
+                segments[i].count == symbol.length && segments[i].contiguous)
+                return "";
+        foreach (segments[i])
+            if (segments[i].first <= symbol.first && symbol.first <= segments[i].last)
+                return $sformatf("%0d..%0d expected, vector %0d is in %s",
+                                 symbol.first, last, symbol.first, describe(segments[i]));
+        foreach (segments[i])
+            if (segments[i].first > symbol.first && segments[i].first <= last)
+                return $sformatf("%0d..%0d expected, vector %0d is missing, then %s",
+                                 symbol.first, last, symbol.first, describe(segments[i]));
+        return $sformatf("%0d..%0d expected, none of its vectors is on layer 0", symbol.first, last);
+    endfunction
+
+    function automatic void check_symbols(symbol_t symbols [$]);
+        segment_t segments [$];
+        string    text;
+        split(segments);
+        foreach (symbols[i]) begin
+            text = symbol_fault(symbols[i], segments);
+            if (text != "") note($sformatf("%s: %s", symbols[i].label, text));
+        end
+    endfunction
+
+    function automatic string first_marks();
+        string text;
+        text = "";
+        foreach (layer_samples[i])
+            if (layer_samples[i].first) text = $sformatf("%s %0d", text, layer_samples[i].number);
+        return text;
+    endfunction
+
+    // Layer 0 numbers rise by at least one and stay within the vectors sent
+    function automatic void check_order(int vectors);
+        int previous;
+        previous = -1;
+        foreach (layer_samples[i]) begin
+            if (layer_samples[i].number <= previous || layer_samples[i].number >= vectors) begin
+                note($sformatf("layer 0 carries vector %0d after vector %0d", layer_samples[i].number, previous));
+                break;
+            end
+            previous = layer_samples[i].number;
+        end
+    endfunction
+
+    // Detail lines, capped for each part
+    int details [string];
+
+    function automatic void detail(string part, string text);
+        if (!details.exists(part)) details[part] = 0;
+        if (details[part] < DETAIL_LIMIT) $display("%s", text);
+        details[part]++;
+    endfunction
+
+    function automatic void detail_notes(string part, string trial_text);
+        foreach (notes[i]) detail(part, $sformatf("%s: %s", trial_text, notes[i]));
+    endfunction
+
+    function automatic void detail_overflow(string part);
+        if (details.exists(part) && details[part] > DETAIL_LIMIT)
+            $display("%s: %0d more detail lines", part, details[part] - DETAIL_LIMIT);
+    endfunction
+
+    // =========================================================================
+    // Pause before a symbol
+    // =========================================================================
+
+    int pause_trials = 0;
+    int pause_failed = 0;
+
+    task automatic pause_pass(int pass_index);
+        symbol_t     symbols [$];
+        logic [31:0] words [$];
+        logic [31:0] boundary_errors;
+        logic [31:0] discards;
+        logic [31:0] drops;
+        logic [15:0] discards_before;
+        logic [15:0] drops_before;
+        logic [15:0] boundary_before;
+        logic [15:0] trial_discards;
+        logic [15:0] trial_drops;
+        logic [15:0] trial_boundary;
+        longint      start;
+        longint      a_start;
+        int          delay;
+        int          a_length;
+        int          length;
+        int          number;
+        int          expected_samples;
+        int          trials;
+        int          failed;
+        string       pass_text;
+        string       trial_text;
+        string       failed_text;
+
+        delay     = PAUSE_DELAY[pass_index];
+        pass_text = $sformatf("pause phase %0d ps delay %0d P %s", PAUSE_PHASE_PS[pass_index], delay,
+                              PAUSE_SWEEP[pass_index] ? "sweep" : "data");
+        restart(PAUSE_PHASE_PS[pass_index], 1000 * (pass_index + 1));
+        a_length = 10;
+        words.push_back(PAUSE_SWEEP[pass_index] ? sweep_word(P_LENGTH, SWEEP_BEAM) : data_word(P_LENGTH));
+        words.push_back(data_word(a_length));
+        words.push_back(data_word(B_LENGTH));
+        configure(words, delay);
+        monitor_on      = 1'b1;
+        discards_before = '0;
+        drops_before    = '0;
+        boundary_before = '0;
+        number          = 0;
+        trials          = 0;
+        failed          = 0;
+        failed_text     = "";
+
+        for (int pause = 0; pause <= LAST_PAUSE; pause++) begin
+            for (int k = 0; k < OFFSETS; k++) begin
+                length = 10 + (pause + k + pass_index) % 6;
+                if (length != a_length) begin
+                    axi_write(SCHEDULE_ADDRESS + 16'h4, data_word(length));
+                    a_length = length;
+                end
+                trial_text = $sformatf("%s pause %0d offset %0d A length %0d", pass_text, pause, A_OFFSET[k],
+                                       a_length);
+                rx_plan.delete();
+                strobe_plan.delete();
+                layer_samples.delete();
+                symbols.delete();
+                layer_half = 1'b0;
+
+                start   = adc_edge + 40;
+                a_start = start + P_LENGTH + pause;
+                plan_symbol(start, number, P_LENGTH, P_OFFSET, delay, "P", symbols);
+                plan_symbol(a_start, number + P_LENGTH, a_length, A_OFFSET[k], delay, "A", symbols);
+                plan_symbol(a_start + a_length, number + P_LENGTH + a_length, B_LENGTH, B_OFFSET, delay, "B",
+                            symbols);
+
+                // A sweep symbol's vectors leave no layer samples
+                if (PAUSE_SWEEP[pass_index]) void'(symbols.pop_front());
+                expected_samples = 0;
+                foreach (symbols[i]) expected_samples += symbols[i].length;
+                number += P_LENGTH + a_length + B_LENGTH;
+
+                wait_adc_edge(a_start + a_length + B_LENGTH - 1);
+                repeat (QUIET_CYCLES) @(posedge core_clk);
+                axi_read(FIFO_DISCARDS_ADDRESS, discards);
+                axi_read(FIFO_DROPS_ADDRESS, drops);
+                axi_read(BOUNDARY_ERRORS_ADDRESS, boundary_errors);
+
+                trial_discards  = discards[15:0] - discards_before;
+                trial_drops     = drops[15:0] - drops_before;
+                trial_boundary  = boundary_errors[15:0] - boundary_before;
+                discards_before = discards[15:0];
+                drops_before    = drops[15:0];
+                boundary_before = boundary_errors[15:0];
+
+                // BOUNDARY_ERRORS is printed but not checked, because the
+                // read side's 8-cycle wait can count one at a long pause
+                check_symbols(symbols);
+                if (layer_samples.size() != expected_samples)
+                    note($sformatf("layer 0 carries %0d samples of %0d data vectors sent", layer_samples.size(),
+                                   expected_samples));
+                if (trial_discards != 0)
+                    note($sformatf("FIFO_DISCARDS rose by %0d", trial_discards));
+                if (trial_drops != 0)
+                    note($sformatf("FIFO_DROPS rose by %0d", trial_drops));
+
+                trials++;
+                if (notes.size() > 0) begin
+                    failed++;
+                    failed_text = $sformatf("%s %0d/%0d", failed_text, pause, A_OFFSET[k]);
+                    detail("pause", $sformatf("%s: layer_first on%s, BOUNDARY_ERRORS +%0d", trial_text,
+                                              first_marks(), trial_boundary));
+                    detail_notes("pause", trial_text);
+                end
+                notes.delete();
+            end
+        end
+        monitor_on = 1'b0;
+
+        $display("%s: %0d trials, %0d failed%s", pass_text, trials, failed,
+                 failed == 0 ? "" : {" (pause/offset:", failed_text, ")"});
+        $display("%s: BOUNDARY_ERRORS %0d FIFO_DISCARDS %0d FIFO_DROPS %0d", pass_text, boundary_errors,
+                 discards, drops);
+        pause_trials += trials;
+        pause_failed += failed;
+    endtask
+
+    // =========================================================================
+    // Second burst after an adc_clk reset
+    // =========================================================================
+
+    int gap_trials = 0;
+    int gap_failed = 0;
+
+    task automatic reset_gap_trial(int phase_ps, int gap_cycles, int resume_offset, int delay, int trial_index,
+                                   ref string failed_text, ref int boundary_low, ref int boundary_high,
+                                   ref int drops_low, ref int drops_high);
+        symbol_t     first_burst [$];
+        symbol_t     second_burst [$];
+        symbol_t     checked [$];
+        logic [31:0] words [$];
+        longint      start;
+        longint      first_last;
+        longint      second_start;
+        longint      reset_edge;
+        int          vectors;
+        real         gap_actual;
+        logic [31:0] boundary_first;
+        logic [31:0] boundary_errors;
+        logic [31:0] drops;
+        string       trial_text;
+
+        restart(phase_ps, 1000 * (trial_index % 15 + 1));
+        words.push_back(data_word(RESET_LENGTH));
+        configure(words, delay);
+        monitor_on = 1'b1;
+
+        start = adc_edge + 40;
+        for (int s = 0; s < FIRST_SYMBOLS; s++)
+            plan_symbol(start + RESET_LENGTH * s, RESET_LENGTH * s, RESET_LENGTH,
+                        s == 0 ? OPEN_OFFSET : FOLLOW_OFFSET, delay, $sformatf("burst 1 symbol %0d", s + 1),
+                        first_burst);
+
+        // The second burst's first vector comes at the last adc edge within
+        // gap_cycles core cycles of the first burst's last
+        first_last   = start + RESET_LENGTH * FIRST_SYMBOLS - 1;
+        second_start = first_last + longint'(gap_cycles) * core_period_fs / ADC_PERIOD_FS;
+        gap_actual   = real'(adc_time(second_start) - adc_time(first_last)) / real'(core_period_fs);
+        vectors      = RESET_LENGTH * FIRST_SYMBOLS;
+        for (int s = 0; s < SECOND_SYMBOLS; s++)
+            plan_symbol(second_start + RESET_LENGTH * s, vectors + RESET_LENGTH * s, RESET_LENGTH,
+                        s == 0 ? resume_offset : FOLLOW_OFFSET, delay, $sformatf("burst 2 symbol %0d", s + 1),
+                        second_burst);
+        vectors += RESET_LENGTH * SECOND_SYMBOLS;
+        trial_text = $sformatf("reset-gap phase %0d ps delay %0d gap %0d (%.1f) offset %0d", phase_ps, delay,
+                               gap_cycles, gap_actual, resume_offset);
+
+        // rst_adc_n low for RESET_CYCLES adc edges from the one that would
+        // write vector RESET_VECTOR
+        reset_edge = start + RESET_VECTOR;
+        wait_adc_edge(reset_edge - 1);
+        @(negedge adc_clk) rst_adc_n = 1'b0;
+        repeat (RESET_CYCLES) @(posedge adc_clk);
+        @(negedge adc_clk) rst_adc_n = 1'b1;
+
+        wait_adc_edge(first_last);
+        axi_read(BOUNDARY_ERRORS_ADDRESS, boundary_first);
+        wait_adc_edge(second_start + RESET_LENGTH * SECOND_SYMBOLS - 1);
+        repeat (QUIET_CYCLES) @(posedge core_clk);
+        axi_read(BOUNDARY_ERRORS_ADDRESS, boundary_errors);
+        axi_read(FIFO_DROPS_ADDRESS, drops);
+        monitor_on = 1'b0;
+
+        // Symbols that the reset meets may lose vectors
+        checked.push_back(first_burst[0]);
+        foreach (second_burst[i]) checked.push_back(second_burst[i]);
+        check_symbols(checked);
+        check_order(vectors);
+        if (boundary_first == 32'h0)
+            note("BOUNDARY_ERRORS reads 0 after the first burst, which lost vectors to the reset");
+
+        if (int'(boundary_errors) < boundary_low)  boundary_low  = int'(boundary_errors);
+        if (int'(boundary_errors) > boundary_high) boundary_high = int'(boundary_errors);
+        if (int'(drops) < drops_low)               drops_low     = int'(drops);
+        if (int'(drops) > drops_high)              drops_high    = int'(drops);
+
+        gap_trials++;
+        if (notes.size() > 0) begin
+            gap_failed++;
+            failed_text = $sformatf("%s %0d/%0d", failed_text, gap_cycles, resume_offset);
+            detail("reset-gap", $sformatf("%s: layer_first on%s, BOUNDARY_ERRORS %0d then %0d, FIFO_DROPS %0d",
+                                          trial_text, first_marks(), boundary_first, boundary_errors, drops));
+            detail_notes("reset-gap", trial_text);
+        end
+        notes.delete();
+    endtask
+
+    task automatic reset_gap_phase(int phase_index);
+        string failed_text;
+        int    failed_before;
+        int    trial_index;
+        int    boundary_low;
+        int    boundary_high;
+        int    drops_low;
+        int    drops_high;
+
+        failed_text   = "";
+        failed_before = gap_failed;
+        boundary_low  = 32'h7FFF_FFFF;
+        boundary_high = 0;
+        drops_low     = 32'h7FFF_FFFF;
+        drops_high    = 0;
+        for (int g = 0; g < GAPS; g++)
+            for (int r = 0; r < RESUMES; r++) begin
+                trial_index = (phase_index * GAPS + g) * RESUMES + r;
+                reset_gap_trial(RESET_PHASE_PS[phase_index], GAP_CYCLES[g], RESUME_OFFSET[r], trial_index % 6,
+                                trial_index, failed_text, boundary_low, boundary_high, drops_low, drops_high);
+            end
+        $display("reset-gap phase %0d ps: %0d trials, %0d failed%s, BOUNDARY_ERRORS %0d..%0d, FIFO_DROPS %0d..%0d",
+                 RESET_PHASE_PS[phase_index], GAPS * RESUMES, gap_failed - failed_before,
+                 gap_failed == failed_before ? "" : {" (gap/offset:", failed_text, ")"},
+                 boundary_low, boundary_high, drops_low, drops_high);
+    endtask
+
+    // =========================================================================
+    // Sequence
+    // =========================================================================
+
+    initial begin : run
+        logic [31:0] id;
+        int          pause_planned;
+        int          gap_planned;
+        bit          pause_pass_ok;
+        bit          gap_pass_ok;
+        string       pause_text;
+        string       gap_text;
+
+        repeat (8) @(posedge adc_clk);
+        rst_cfg_n = 1'b1;
+        restart(RESET_PHASE_PS[0], 0);
+        axi_read(ID_ADDRESS, id);
+        $display("ID %h, core period %0d fs, adc period %0d fs", id, core_period_fs, ADC_PERIOD_FS);
+
+        pause_planned = 0;
+        for (int p = 0; p < PAUSE_PASSES; p++) begin
+            pause_planned += (LAST_PAUSE + 1) * OFFSETS;
+            pause_pass(p);
+        end
+        detail_overflow("pause");
+
+        gap_planned = RESET_PHASES * GAPS * RESUMES;
+        for (int p = 0; p < RESET_PHASES; p++)
+            reset_gap_phase(p);
+        detail_overflow("reset-gap");
+
+        pause_pass_ok = (pause_failed == 0 && pause_trials == pause_planned);
+        gap_pass_ok   = (gap_failed == 0 && gap_trials == gap_planned);
+        pause_text = $sformatf("pause %s %0d/%0d trials", pause_pass_ok ? "PASS" : "FAIL", pause_failed,
+                               pause_trials);
+        gap_text   = $sformatf("reset-gap %s %0d/%0d trials", gap_pass_ok ? "PASS" : "FAIL", gap_failed,
+                               gap_trials);
+        $display("CHECK sample-pause %s %s, %s", (pause_pass_ok && gap_pass_ok) ? "PASS" : "FAIL", pause_text,
+                 gap_text);
+        $finish;
+    end
+
+    initial begin : watchdog
+        #(WATCHDOG_US * 1000.0);
+        $display("CHECK sample-pause FAIL no result after %0d us", WATCHDOG_US);
+        $finish;
+    end
+
+endmodule
