@@ -1690,7 +1690,7 @@ sample-align-bad: $(AR_STAMP) $(ALIGN_TEST) $(ALIGN_BAD_CASE)/expected.txt
 # 5.0's symbol control: with no symbol open, the first vector after a pause
 # is discarded at once. The check must fail on the bursts' starts.
 ALIGN_MUTANT_DIR  = $(CHECK_DIR)/sample_align_mutant
-ALIGN_MUTANT_LINE = assign discard_waits = ~open_valid
+ALIGN_MUTANT_LINE = assign discard_waits = open_discards
 
 sample-align-mutant: $(WM_STAMP) $(ALIGN_TEST)
 	@rm -rf $(ALIGN_MUTANT_DIR) && mkdir -p $(ALIGN_MUTANT_DIR)

@@ -19,15 +19,18 @@ diff -ruN a/rtl/bcc_symbol_ctrl.sv b/rtl/bcc_symbol_ctrl.sv
  
      logic [1:0]  word_type;
      logic [7:0]  word_beam;
-@@ -95,6 +97,7 @@
+@@ -93,8 +95,10 @@
+     logic        open_unsent;
+     logic        stream_idle;
      logic        stream_paused;
++    logic        open_discards;
      logic        discard_waits;
      logic        restart;
 +    logic        restart_ended;
      logic        cut_short;
      logic        waiting_valid;
  
-@@ -139,13 +142,14 @@
+@@ -139,13 +143,15 @@
      assign to_combiner = open_valid & (open_type == TYPE_DATA);
      assign to_measure  = open_valid & (open_type == TYPE_SWEEP);
  
@@ -35,19 +38,20 @@ diff -ruN a/rtl/bcc_symbol_ctrl.sv b/rtl/bcc_symbol_ctrl.sv
 -    // at the FIFO output for 6 cycles, so that a delayed strobe up to 5 cycles
 -    // after it still opens its symbol on it. Later vectors are discarded at
 -    // once.
-+    // With no symbol open, the first vector after a counted symbol's last one
-+    // or after a pause of the stream stays at the FIFO output for 6 cycles,
-+    // so that a delayed strobe up to 5 cycles after it still opens its
-+    // symbol on it, however long the stream paused before it. Later vectors
-+    // are discarded at once.
++    // With no symbol open, or an uncounted downlink or guard symbol, the
++    // first vector after a counted symbol's last one or after a pause of the
++    // stream stays at the FIFO output for 6 cycles, so that a delayed strobe
++    // up to 5 cycles after it still opens its symbol on it, however long the
++    // stream paused before it. Later vectors are discarded at once.
      assign stream_paused = idle_count >= 8'(FIRST_IDLE);
      assign stream_idle   = idle_count == 8'(IDLE_LIMIT);
 -    assign discard_waits = ~open_valid & (stream_paused | (first_waiting & (first_age != FIRST_HOLD)));
-+    assign discard_waits = ~open_valid & (first_armed | stream_paused) & (first_age != FIRST_HOLD);
++    assign open_discards = ~open_valid | (~open_counted & ~to_combiner & ~to_measure);
++    assign discard_waits = open_discards & (first_armed | stream_paused) & (first_age != FIRST_HOLD);
      assign discard       = vector_valid & ~pop_blocked & ~to_combiner & ~to_measure & ~discard_waits;
  
      assign comb_valid = vector_valid & ~pop_blocked & to_combiner & enabled_comb;
-@@ -173,9 +177,12 @@
+@@ -173,9 +179,12 @@
      // A FIFO restart, or IDLE_LIMIT cycles without a vector at the FIFO
      // output, ends an open counted symbol and drops a waiting one, so that
      // the next delayed strobe finds no symbol open. The counted symbol misses
@@ -63,7 +67,7 @@ diff -ruN a/rtl/bcc_symbol_ctrl.sv b/rtl/bcc_symbol_ctrl.sv
  
      assign waiting_valid = next_valid & ~cut_short;
  
-@@ -262,9 +269,11 @@
+@@ -262,9 +271,11 @@
      always_ff @(posedge core_clk) begin
          if (reset_core) begin
              idle_count       <= 8'(IDLE_LIMIT);
@@ -76,7 +80,7 @@ diff -ruN a/rtl/bcc_symbol_ctrl.sv b/rtl/bcc_symbol_ctrl.sv
          end else begin
              fifo_held_before <= fifo_held;
              if (vector_valid || open_new) begin
-@@ -272,14 +281,31 @@
+@@ -272,14 +283,31 @@
              end else if (!stream_idle) begin
                  idle_count <= idle_count + 8'd1;
              end
