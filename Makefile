@@ -1706,15 +1706,17 @@ sample-align-mutant: $(WM_STAMP) $(ALIGN_TEST)
 # Symbols after a pause of the stream and after an adc_clk reset
 # ------------------------------------------------------------------------------
 
-# The whole block at its ports. Bursts of three symbols with a pause of 0 to
-# 9 adc periods before the second, whose delayed strobe comes from four
-# vectors before to 5 cycles after its first vector, and a burst 40 to 300
-# cycles after one that an adc_clk reset has cut short (Interface
-# Specification, section 3.3). Every symbol checked must take exactly its own
-# vectors. Release 5.0 runs at 941.176 ps and release 3.0 at 813.802 ps. The
-# bad case is release 5.0 before the mend, which loses a vector after a short
-# pause and misplaces the burst after the reset. Release 3.0 before the mend
-# runs with PAUSE_BAD_FILES='$(PAUSE_HS_PRIOR_FILES)' PAUSE_BAD_CORE=0.813802.
+# The whole block at its ports. Bursts of three symbols, the first a data,
+# sweep or vectorless downlink symbol, with a pause of 0 to 9 adc periods
+# before the second, whose delayed strobe comes from four vectors before to
+# 5 cycles after its first vector, and a burst 40 to 300 cycles after one
+# that an adc_clk reset has cut short (Interface Specification, section
+# 3.3). Every symbol checked must take exactly its own vectors. Release 5.0
+# runs at 941.176 ps and release 3.0 at 813.802 ps. The bad case is release
+# 5.0 before the mend, which loses a vector after a short pause or an open
+# downlink symbol and misplaces the burst after the reset. Release 3.0
+# before the mend runs with PAUSE_BAD_FILES='$(PAUSE_HS_PRIOR_FILES)'
+# PAUSE_BAD_CORE=0.813802.
 PAUSE_TEST     = tests/sample_align/bcc_sample_pause.sv
 PAUSE_BAD_CASE = tests/cases/sample_pause_prior
 PAUSE_WALL    ?= 120

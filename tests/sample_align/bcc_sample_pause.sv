@@ -40,12 +40,19 @@ module bcc_sample_pause;
     localparam int OFFSETS = 14;
     localparam int A_OFFSET [OFFSETS] = '{-8, -7, -6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5};
 
-    // One pass for each SAMPLE_DELAY with P a data symbol, and two with P a
-    // sweep symbol
-    localparam int PAUSE_PASSES = 8;
-    localparam int PAUSE_PHASE_PS [PAUSE_PASSES] = '{300, 1100, 1750, 700, 1400, 200, 1100, 500};
-    localparam int PAUSE_DELAY    [PAUSE_PASSES] = '{0, 1, 2, 3, 4, 5, 5, 0};
-    localparam bit PAUSE_SWEEP    [PAUSE_PASSES] = '{0, 0, 0, 0, 0, 0, 1, 1};
+    // One pass for each SAMPLE_DELAY with P a data symbol, two with P a
+    // sweep symbol, and two with P a downlink symbol of length 0 and no
+    // vectors, which is still open when A's vectors come
+    localparam int P_DATA     = 0;
+    localparam int P_SWEEP    = 1;
+    localparam int P_DOWNLINK = 2;
+    localparam int DOWNLINK_LEAD = 20;
+
+    localparam int PAUSE_PASSES = 10;
+    localparam int PAUSE_PHASE_PS [PAUSE_PASSES] = '{300, 1100, 1750, 700, 1400, 200, 1100, 500, 900, 1600};
+    localparam int PAUSE_DELAY    [PAUSE_PASSES] = '{0, 1, 2, 3, 4, 5, 5, 0, 2, 4};
+    localparam int PAUSE_KIND     [PAUSE_PASSES] = '{P_DATA, P_DATA, P_DATA, P_DATA, P_DATA, P_DATA,
+                                                     P_SWEEP, P_SWEEP, P_DOWNLINK, P_DOWNLINK};
 
     // adc_clk reset in the second of five symbols, then a second burst of
     // four. Gaps are core cycles from the first burst's last vector to the
@@ -353,6 +360,10 @@ module bcc_sample_pause;
         return {7'd0, 13'(length), 8'd0, 2'b00, 2'd1};
     endfunction
 
+    function automatic logic [31:0] downlink_word();
+        return 32'h0000_0000;
+    endfunction
+
     function automatic logic [31:0] sweep_word(int length, int beam);
         return {7'd0, 13'(length), 8'(beam), 2'b00, 2'd2};
     endfunction
@@ -543,6 +554,7 @@ module bcc_sample_pause;
         longint      a_start;
         int          delay;
         int          a_length;
+        int          p_length;
         int          length;
         int          number;
         int          expected_samples;
@@ -554,10 +566,15 @@ module bcc_sample_pause;
 
         delay     = PAUSE_DELAY[pass_index];
         pass_text = $sformatf("pause phase %0d ps delay %0d P %s", PAUSE_PHASE_PS[pass_index], delay,
-                              PAUSE_SWEEP[pass_index] ? "sweep" : "data");
+                              PAUSE_KIND[pass_index] == P_SWEEP ? "sweep" :
+                              PAUSE_KIND[pass_index] == P_DOWNLINK ? "downlink" : "data");
         restart(PAUSE_PHASE_PS[pass_index], 1000 * (pass_index + 1));
         a_length = 10;
-        words.push_back(PAUSE_SWEEP[pass_index] ? sweep_word(P_LENGTH, SWEEP_BEAM) : data_word(P_LENGTH));
+        case (PAUSE_KIND[pass_index])
+            P_SWEEP:    words.push_back(sweep_word(P_LENGTH, SWEEP_BEAM));
+            P_DOWNLINK: words.push_back(downlink_word());
+            default:    words.push_back(data_word(P_LENGTH));
+        endcase
         words.push_back(data_word(a_length));
         words.push_back(data_word(B_LENGTH));
         configure(words, delay);
@@ -585,18 +602,26 @@ module bcc_sample_pause;
                 symbols.delete();
                 layer_half = 1'b0;
 
+                // A downlink P has no vectors and opens DOWNLINK_LEAD adc
+                // periods before the pause
                 start   = adc_edge + 40;
-                a_start = start + P_LENGTH + pause;
-                plan_symbol(start, number, P_LENGTH, P_OFFSET, delay, "P", symbols);
-                plan_symbol(a_start, number + P_LENGTH, a_length, A_OFFSET[k], delay, "A", symbols);
-                plan_symbol(a_start + a_length, number + P_LENGTH + a_length, B_LENGTH, B_OFFSET, delay, "B",
+                if (PAUSE_KIND[pass_index] == P_DOWNLINK) begin
+                    p_length = 0;
+                    plan_symbol(start - DOWNLINK_LEAD, number, 0, P_OFFSET, delay, "P", symbols);
+                end else begin
+                    p_length = P_LENGTH;
+                    plan_symbol(start, number, P_LENGTH, P_OFFSET, delay, "P", symbols);
+                end
+                a_start = start + p_length + pause;
+                plan_symbol(a_start, number + p_length, a_length, A_OFFSET[k], delay, "A", symbols);
+                plan_symbol(a_start + a_length, number + p_length + a_length, B_LENGTH, B_OFFSET, delay, "B",
                             symbols);
 
-                // A sweep symbol's vectors leave no layer samples
-                if (PAUSE_SWEEP[pass_index]) void'(symbols.pop_front());
+                // Only data symbols leave layer samples
+                if (PAUSE_KIND[pass_index] != P_DATA) void'(symbols.pop_front());
                 expected_samples = 0;
                 foreach (symbols[i]) expected_samples += symbols[i].length;
-                number += P_LENGTH + a_length + B_LENGTH;
+                number += p_length + a_length + B_LENGTH;
 
                 wait_adc_edge(a_start + a_length + B_LENGTH - 1);
                 repeat (QUIET_CYCLES) @(posedge core_clk);
