@@ -1709,7 +1709,7 @@ sample-align-mutant: $(WM_STAMP) $(ALIGN_TEST)
 # The whole block at its ports. Bursts of three symbols, the first a data,
 # sweep or vectorless downlink symbol, with a pause of 0 to 9 adc periods
 # before the second, whose delayed strobe comes from four vectors before to
-# 5 cycles after its first vector, and a burst 40 to 300 cycles after one
+# 5 cycles after its first vector, and a burst 28 to 300 cycles after one
 # that an adc_clk reset has cut short (Interface Specification, section
 # 3.3). Every symbol checked must take exactly its own vectors. Release 5.0
 # runs at 941.176 ps and release 3.0 at 813.802 ps. The bad case is release

@@ -65,10 +65,10 @@ module bcc_sample_pause;
     localparam int OPEN_OFFSET    = -3;
     localparam int FOLLOW_OFFSET  = -1;
 
-    localparam int GAPS    = 6;
+    localparam int GAPS    = 7;
     localparam int RESUMES = 5;
     localparam int RESET_PHASES = 3;
-    localparam int GAP_CYCLES     [GAPS]         = '{40, 60, 91, 110, 127, 300};
+    localparam int GAP_CYCLES     [GAPS]         = '{28, 40, 60, 91, 110, 127, 300};
     localparam int RESUME_OFFSET  [RESUMES]      = '{-8, -3, 0, 2, 5};
     localparam int RESET_PHASE_PS [RESET_PHASES] = '{300, 1100, 1750};
 
