@@ -276,9 +276,10 @@ symbols go to the combiner, sweep symbols to the measurement, and downlink and
 guard symbols are popped and discarded. Vectors popped while no symbol is open
 are discarded as well. While no symbol is open, or an uncounted downlink or
 guard symbol, the first vector to reach the FIFO output after a counted
-symbol's last vector, or after 16 or more cycles without one, stays there
-for at least 6 cycles before it is discarded, so a delayed strobe in any of
-those cycles opens its symbol on it, whatever the pause before it. An
+symbol's last vector, after the downlink or guard symbol's opening, or
+after 16 or more cycles without one, stays there for at least 6 cycles
+before it is discarded, so a delayed strobe in any of those cycles opens its
+symbol on it, whatever the pause before it. An
 uncounted data or sweep symbol takes every vector that comes before the next
 delayed strobe, so the symbol after it needs its delayed strobe before its
 first vector. Every discarded vector counts one FIFO_DISCARDS. The read side

@@ -19,7 +19,14 @@ diff -ruN a/rtl/bcc_symbol_ctrl.sv b/rtl/bcc_symbol_ctrl.sv
  
      logic [1:0]  word_type;
      logic [7:0]  word_beam;
-@@ -93,8 +95,10 @@
+@@ -89,12 +91,17 @@
+     logic        replace_error;
+     logic        hold_timeout;
+     logic        open_new;
++    logic [1:0]  new_type;
++    logic [12:0] new_length;
++    logic        open_discarder;
+     logic        sweep_ends;
      logic        open_unsent;
      logic        stream_idle;
      logic        stream_paused;
@@ -30,7 +37,7 @@ diff -ruN a/rtl/bcc_symbol_ctrl.sv b/rtl/bcc_symbol_ctrl.sv
      logic        cut_short;
      logic        waiting_valid;
  
-@@ -139,13 +143,15 @@
+@@ -139,13 +146,16 @@
      assign to_combiner = open_valid & (open_type == TYPE_DATA);
      assign to_measure  = open_valid & (open_type == TYPE_SWEEP);
  
@@ -39,10 +46,11 @@ diff -ruN a/rtl/bcc_symbol_ctrl.sv b/rtl/bcc_symbol_ctrl.sv
 -    // after it still opens its symbol on it. Later vectors are discarded at
 -    // once.
 +    // With no symbol open, or an uncounted downlink or guard symbol, the
-+    // first vector after a counted symbol's last one or after a pause of the
-+    // stream stays at the FIFO output for 6 cycles, so that a delayed strobe
-+    // up to 5 cycles after it still opens its symbol on it, however long the
-+    // stream paused before it. Later vectors are discarded at once.
++    // first vector after a counted symbol's last one, after that downlink or
++    // guard symbol's opening or after a pause of the stream stays at the
++    // FIFO output for 6 cycles, so that a delayed strobe up to 5 cycles after
++    // it still opens its symbol on it, however long the stream paused before
++    // it. Later vectors are discarded at once.
      assign stream_paused = idle_count >= 8'(FIRST_IDLE);
      assign stream_idle   = idle_count == 8'(IDLE_LIMIT);
 -    assign discard_waits = ~open_valid & (stream_paused | (first_waiting & (first_age != FIRST_HOLD)));
@@ -51,7 +59,7 @@ diff -ruN a/rtl/bcc_symbol_ctrl.sv b/rtl/bcc_symbol_ctrl.sv
      assign discard       = vector_valid & ~pop_blocked & ~to_combiner & ~to_measure & ~discard_waits;
  
      assign comb_valid = vector_valid & ~pop_blocked & to_combiner & enabled_comb;
-@@ -173,9 +179,12 @@
+@@ -173,9 +183,12 @@
      // A FIFO restart, or IDLE_LIMIT cycles without a vector at the FIFO
      // output, ends an open counted symbol and drops a waiting one, so that
      // the next delayed strobe finds no symbol open. The counted symbol misses
@@ -67,7 +75,19 @@ diff -ruN a/rtl/bcc_symbol_ctrl.sv b/rtl/bcc_symbol_ctrl.sv
  
      assign waiting_valid = next_valid & ~cut_short;
  
-@@ -262,9 +271,11 @@
+@@ -190,6 +203,11 @@
+ 
+     assign open_new = strobe_open_now | (last_vector & next_valid);
+ 
++    // An uncounted downlink or guard symbol that opens
++    assign new_type       = strobe_open_now ? word_type : next_type;
++    assign new_length     = strobe_open_now ? word_length : next_length;
++    assign open_discarder = open_new & (new_length == '0) & (new_type != TYPE_DATA) & (new_type != TYPE_SWEEP);
++
+     always_ff @(posedge core_clk) begin
+         if (reset_core) begin
+             open_valid     <= 1'b0;
+@@ -262,9 +280,11 @@
      always_ff @(posedge core_clk) begin
          if (reset_core) begin
              idle_count       <= 8'(IDLE_LIMIT);
@@ -80,7 +100,7 @@ diff -ruN a/rtl/bcc_symbol_ctrl.sv b/rtl/bcc_symbol_ctrl.sv
          end else begin
              fifo_held_before <= fifo_held;
              if (vector_valid || open_new) begin
-@@ -272,14 +283,31 @@
+@@ -272,14 +292,31 @@
              end else if (!stream_idle) begin
                  idle_count <= idle_count + 8'd1;
              end
@@ -97,7 +117,7 @@ diff -ruN a/rtl/bcc_symbol_ctrl.sv b/rtl/bcc_symbol_ctrl.sv
                  first_age <= first_age + 3'd1;
              end
 +
-+            if (last_vector && !next_valid) begin
++            if ((last_vector && !next_valid) || open_discarder) begin
 +                first_armed <= 1'b1;
 +            end else if (pop) begin
 +                first_armed <= 1'b0;
