@@ -701,7 +701,7 @@ WM_CHECKS = $(AR_CHECKS) sram-read-bank-bad bank-read bank-read-bad lef-pins lef
 # start and after an adc_clk reset, the AXI slave around resets, and the
 # sample FIFO's restart with late synchronizer bits. Each runs on both
 # releases, and its bad case on release 4.0.
-MEND_CHECKS = sample-align sample-align-bad sample-align-mutant sample-pause sample-pause-bad axi-reset axi-reset-bad fifo-restart fifo-restart-bad fifo-restart-mutant
+MEND_CHECKS = sample-align sample-align-bad sample-align-mutant sample-pause sample-pause-bad sample-pause-mutant axi-reset axi-reset-bad fifo-restart fifo-restart-bad fifo-restart-mutant
 
 # The whole sign-off of release 5.0 and then every project check on its
 # layout; a failing one does not stop the rest. Release 4.0's layout is
@@ -1748,6 +1748,22 @@ sample-pause: $(WM_STAMP) $(HS_STAMP) $(PAUSE_TEST)
 sample-pause-bad: $(WM_PRIOR_STAMP) $(HS_PRIOR_STAMP) $(PAUSE_TEST) $(PAUSE_BAD_CASE)/expected.txt
 	@$(call sample_pause,$(PAUSE_BAD_FILES),$(PAUSE_BAD_CORE),sample_pause_bad)
 	@grep -q -x -E "$$(cat $(PAUSE_BAD_CASE)/expected.txt)" $(CHECK_DIR)/sample_pause_bad.log
+
+# Sign-off's mutants left alive the flag that arms the first-vector wait,
+# inverted where it is read; make sample-pause must fail on that mutant
+PAUSE_MUTANT_DIR  = $(CHECK_DIR)/sample_pause_mutant
+PAUSE_MUTANT_LINE = (first_armed | stream_paused)
+
+.PHONY: sample-pause-mutant
+sample-pause-mutant: $(WM_STAMP) $(PAUSE_TEST)
+	@rm -rf $(PAUSE_MUTANT_DIR) && mkdir -p $(PAUSE_MUTANT_DIR)
+	@cp $(WM_SOURCE)/rtl/*.sv $(PAUSE_MUTANT_DIR)/
+	@sed -i "s/$(PAUSE_MUTANT_LINE)/(~first_armed | stream_paused)/" $(PAUSE_MUTANT_DIR)/bcc_symbol_ctrl.sv
+	@diff $(WM_SOURCE)/rtl/bcc_symbol_ctrl.sv $(PAUSE_MUTANT_DIR)/bcc_symbol_ctrl.sv > $(PAUSE_MUTANT_DIR)/mutation.diff; \
+	    test "$$(grep -c '^>' $(PAUSE_MUTANT_DIR)/mutation.diff)" -eq 1 || \
+	    { echo "the mutation changed $$(grep -c '^>' $(PAUSE_MUTANT_DIR)/mutation.diff) lines, not 1"; exit 1; }
+	@$(call sample_pause,$(patsubst $(WM_SOURCE)/rtl/%,$(PAUSE_MUTANT_DIR)/%,$(PAUSE_WM_FILES)),0.941176,sample_pause_mutant)
+	@grep -q -E "^CHECK sample-pause FAIL pause FAIL [1-9]" $(CHECK_DIR)/sample_pause_mutant.log
 
 # ------------------------------------------------------------------------------
 # AXI slave around cfg_clk and core_clk resets

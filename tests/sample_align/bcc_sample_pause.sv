@@ -41,18 +41,28 @@ module bcc_sample_pause;
     localparam int A_OFFSET [OFFSETS] = '{-8, -7, -6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5};
 
     // One pass for each SAMPLE_DELAY with P a data symbol, two with P a
-    // sweep symbol, and two with P a downlink symbol of length 0 and no
-    // vectors, which is still open when A's vectors come
-    localparam int P_DATA     = 0;
-    localparam int P_SWEEP    = 1;
-    localparam int P_DOWNLINK = 2;
-    localparam int DOWNLINK_LEAD = 20;
+    // sweep symbol, two with P a downlink symbol of length 0 and no vectors,
+    // which is still open when A's vectors come, and two with P an uncounted
+    // data symbol followed by such a downlink symbol D. D's strobe comes
+    // SAMPLE_DELAY + NEAR_LEAD core edges ahead of A's, the least that keeps
+    // A's strobe from replacing D's waiting delayed strobe, so that D opens
+    // less than 16 cycles before A's first vector, and at least NEAR_CLEAR
+    // edges after P's last vector's edge; trials where it can't are skipped.
+    localparam int P_DATA          = 0;
+    localparam int P_SWEEP         = 1;
+    localparam int P_DOWNLINK      = 2;
+    localparam int P_DOWNLINK_NEAR = 3;
+    localparam int DOWNLINK_LEAD   = 20;
+    localparam int NEAR_LEAD       = 5;
+    localparam int NEAR_CLEAR      = 4;
 
-    localparam int PAUSE_PASSES = 10;
-    localparam int PAUSE_PHASE_PS [PAUSE_PASSES] = '{300, 1100, 1750, 700, 1400, 200, 1100, 500, 900, 1600};
-    localparam int PAUSE_DELAY    [PAUSE_PASSES] = '{0, 1, 2, 3, 4, 5, 5, 0, 2, 4};
+    localparam int PAUSE_PASSES = 12;
+    localparam int PAUSE_PHASE_PS [PAUSE_PASSES] = '{300, 1100, 1750, 700, 1400, 200, 1100, 500, 900, 1600,
+                                                     400, 1300};
+    localparam int PAUSE_DELAY    [PAUSE_PASSES] = '{0, 1, 2, 3, 4, 5, 5, 0, 2, 4, 1, 3};
     localparam int PAUSE_KIND     [PAUSE_PASSES] = '{P_DATA, P_DATA, P_DATA, P_DATA, P_DATA, P_DATA,
-                                                     P_SWEEP, P_SWEEP, P_DOWNLINK, P_DOWNLINK};
+                                                     P_SWEEP, P_SWEEP, P_DOWNLINK, P_DOWNLINK,
+                                                     P_DOWNLINK_NEAR, P_DOWNLINK_NEAR};
 
     // adc_clk reset in the second of five symbols, then a second burst of
     // four. Gaps are core cycles from the first burst's last vector to the
@@ -537,6 +547,7 @@ module bcc_sample_pause;
 
     int pause_trials = 0;
     int pause_failed = 0;
+    int pause_skipped = 0;
 
     task automatic pause_pass(int pass_index);
         symbol_t     symbols [$];
@@ -555,6 +566,8 @@ module bcc_sample_pause;
         int          delay;
         int          a_length;
         int          p_length;
+        int          skipped;
+        logic [15:0] a_address;
         int          length;
         int          number;
         int          expected_samples;
@@ -567,14 +580,20 @@ module bcc_sample_pause;
         delay     = PAUSE_DELAY[pass_index];
         pass_text = $sformatf("pause phase %0d ps delay %0d P %s", PAUSE_PHASE_PS[pass_index], delay,
                               PAUSE_KIND[pass_index] == P_SWEEP ? "sweep" :
-                              PAUSE_KIND[pass_index] == P_DOWNLINK ? "downlink" : "data");
+                              PAUSE_KIND[pass_index] == P_DOWNLINK ? "downlink" :
+                              PAUSE_KIND[pass_index] == P_DOWNLINK_NEAR ? "downlink near" : "data");
         restart(PAUSE_PHASE_PS[pass_index], 1000 * (pass_index + 1));
         a_length = 10;
         case (PAUSE_KIND[pass_index])
             P_SWEEP:    words.push_back(sweep_word(P_LENGTH, SWEEP_BEAM));
             P_DOWNLINK: words.push_back(downlink_word());
+            P_DOWNLINK_NEAR: begin
+                words.push_back(data_word(0));
+                words.push_back(downlink_word());
+            end
             default:    words.push_back(data_word(P_LENGTH));
         endcase
+        a_address = SCHEDULE_ADDRESS + 16'(4 * (words.size()));
         words.push_back(data_word(a_length));
         words.push_back(data_word(B_LENGTH));
         configure(words, delay);
@@ -584,6 +603,7 @@ module bcc_sample_pause;
         boundary_before = '0;
         number          = 0;
         trials          = 0;
+        skipped         = 0;
         failed          = 0;
         failed_text     = "";
 
@@ -591,7 +611,7 @@ module bcc_sample_pause;
             for (int k = 0; k < OFFSETS; k++) begin
                 length = 10 + (pause + k + pass_index) % 6;
                 if (length != a_length) begin
-                    axi_write(SCHEDULE_ADDRESS + 16'h4, data_word(length));
+                    axi_write(a_address, data_word(length));
                     a_length = length;
                 end
                 trial_text = $sformatf("%s pause %0d offset %0d A length %0d", pass_text, pause, A_OFFSET[k],
@@ -605,9 +625,21 @@ module bcc_sample_pause;
                 // A downlink P has no vectors and opens DOWNLINK_LEAD adc
                 // periods before the pause
                 start   = adc_edge + 40;
+                if (PAUSE_KIND[pass_index] == P_DOWNLINK_NEAR &&
+                    core_edge_after(start + P_LENGTH + pause) + A_OFFSET[k] - delay - NEAR_LEAD <
+                    core_edge_after(start + P_LENGTH - 1) + NEAR_CLEAR) begin
+                    skipped++;
+                    continue;
+                end
                 if (PAUSE_KIND[pass_index] == P_DOWNLINK) begin
                     p_length = 0;
                     plan_symbol(start - DOWNLINK_LEAD, number, 0, P_OFFSET, delay, "P", symbols);
+                end else if (PAUSE_KIND[pass_index] == P_DOWNLINK_NEAR) begin
+                    p_length = P_LENGTH;
+                    plan_symbol(start, number, P_LENGTH, P_OFFSET, delay, "P", symbols);
+                    plan_symbol(start + P_LENGTH + pause, number + P_LENGTH, 0, A_OFFSET[k] - delay - NEAR_LEAD,
+                                delay, "D", symbols);
+                    void'(symbols.pop_back());
                 end else begin
                     p_length = P_LENGTH;
                     plan_symbol(start, number, P_LENGTH, P_OFFSET, delay, "P", symbols);
@@ -618,7 +650,8 @@ module bcc_sample_pause;
                             symbols);
 
                 // Only data symbols leave layer samples
-                if (PAUSE_KIND[pass_index] != P_DATA) void'(symbols.pop_front());
+                if (PAUSE_KIND[pass_index] == P_SWEEP || PAUSE_KIND[pass_index] == P_DOWNLINK)
+                    void'(symbols.pop_front());
                 expected_samples = 0;
                 foreach (symbols[i]) expected_samples += symbols[i].length;
                 number += p_length + a_length + B_LENGTH;
@@ -660,12 +693,13 @@ module bcc_sample_pause;
         end
         monitor_on = 1'b0;
 
-        $display("%s: %0d trials, %0d failed%s", pass_text, trials, failed,
+        $display("%s: %0d trials, %0d skipped, %0d failed%s", pass_text, trials, skipped, failed,
                  failed == 0 ? "" : {" (pause/offset:", failed_text, ")"});
         $display("%s: BOUNDARY_ERRORS %0d FIFO_DISCARDS %0d FIFO_DROPS %0d", pass_text, boundary_errors,
                  discards, drops);
         pause_trials += trials;
         pause_failed += failed;
+        pause_skipped += skipped;
     endtask
 
     // =========================================================================
@@ -816,7 +850,7 @@ module bcc_sample_pause;
             reset_gap_phase(p);
         detail_overflow("reset-gap");
 
-        pause_pass_ok = (pause_failed == 0 && pause_trials == pause_planned);
+        pause_pass_ok = (pause_failed == 0 && pause_trials + pause_skipped == pause_planned);
         gap_pass_ok   = (gap_failed == 0 && gap_trials == gap_planned);
         pause_text = $sformatf("pause %s %0d/%0d trials", pause_pass_ok ? "PASS" : "FAIL", pause_failed,
                                pause_trials);
