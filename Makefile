@@ -175,11 +175,18 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 
 # Releases 4.0 and 5.0 move the port cells that placement left away from
 # their pins on the routed database, ahead of the fill cells, and release
-# 5.0 balances its east outputs again after that
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/port_eco.tcl flow/east_again.tcl
+# 5.0 balances its east outputs again after that. Release 5.0 then takes the
+# delay buffers of any cw output still under EAST_TRIM_HOLD ps of hold, in
+# the flow's reading, to slower twins (r35). The flow reads these outputs up
+# to about 2 ps better than sign-off does.
+EAST_TRIM_HOLD = 4.0
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/port_eco.tcl flow/east_again.tcl flow/east_trim.tcl
 	$(LAYOUT) do-5_2_route
 	$(if $(filter ar wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/port_eco.tcl) RUN_LOG_NAME_STEM=5_2_port_eco)
 	$(if $(filter wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/east_again.tcl) RUN_LOG_NAME_STEM=5_2_east_again)
+	$(if $(filter wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/east_trim.tcl) RUN_LOG_NAME_STEM=5_2_east_trim \
+	    EAST_TRIM_HOLD=$(EAST_TRIM_HOLD))
 	$(LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_setup.tcl
