@@ -256,31 +256,32 @@ the chip's grid may keep release 4.0's share of the drop (section 4.3).
 1.5 Releases 5.0 and 3.0 after their mends
 -------------------------------------------
 
-Releases 5.0 and 3.0 of commit 065d77b and later carry the mends of the
-sample side, the AXI slave and the sample FIFO around bursts and resets
-(Interface Specification, sections 2.2, 3.2, 3.3 and 10), and each has a
-new layout in its own socket with the same die, pins, clocks, port budgets
-and register map. Their IDs are unchanged, so the chip tells a mended block
-from an earlier layout of the same release only by its commit or final DEF
-md5 (release 5.0: 5f07f7dd, release 3.0: 517addd9). The figures of these
-notes that name sign-off runs 13 and 11 are those of the earlier layouts.
-The mended layouts' figures are listed below.
+Releases 5.0 and 3.0 of commit a210297 and later carry both mends of the
+sample side, the AXI slave and the sample FIFO around bursts, pauses and
+resets (Interface Specification, sections 2.2, 3.2, 3.3 and 10), and each
+has a new layout in its own socket with the same die, pins, clocks, port
+budgets and register map. Their IDs are unchanged, so the chip tells a
+mended block from an earlier layout of the same release only by its
+commit or final DEF md5 (release 5.0: 66d7982b, release 3.0: 22eed12a).
+The layouts of commit 065d77b (5f07f7dd, 517addd9) carry the first mend
+alone. The figures of these notes that name sign-off runs 13 and 11 are
+those of the earlier layouts. The mended layouts' figures are listed below.
 
 .. table:: Releases 5.0 and 3.0 after their mends
 
    ===============================  =======================  =======================
-   Figure                           Release 5.0, run 14      Release 3.0, run 15
+   Figure                           Release 5.0, run 16      Release 3.0, run 17
    ===============================  =======================  =======================
-   Setup and hold slack             +3.6 and +2.7 ps         +6.1 and +5.0 ps
-   Power, sustained workload        31.70 mW                 51.73 mW
-   Static IR drop, worst rail       1.16%                    1.20%
-   Largest insertion delay, SS      304.8 ps (an SRAM)       312.2 ps (core_clk)
-   Standard cells, downlink slot,   15.4% of full load       16.9% of full load
+   Setup and hold slack             +6.4 and +3.3 ps         +7.4 and +6.7 ps
+   Power, sustained workload        32.14 mW                 51.61 mW
+   Static IR drop, worst rail       1.11%                    1.26%
+   Largest insertion delay, SS      309.1 ps (an SRAM)       320.4 ps (core_clk)
+   Standard cells, downlink slot,   16.8% of full load       17.5% of full load
    typical corner
-   Standard cells, downlink slot,   22.6% of full load       24.0% of full load
+   Standard cells, downlink slot,   23.5% of full load       24.0% of full load
    SS, 0.63 V, 100 C
-   Timing models against block      within 0.8 ps            8.9 ps on s_axi_araddr[3],
-                                                             within 5 ps elsewhere
+   Timing models against block      within 0.8 ps            8.8 ps on scan_in[8],
+                                                             3.6 ps on s_axi_arvalid
    ===============================  =======================  =======================
 
 Two points change what the chip sees. core_clk logic enters reset one
