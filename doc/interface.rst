@@ -248,9 +248,9 @@ must not pause for longer. A counted symbol that the stream leaves short
 then holds no delayed strobe of the next burst. After a FIFO restart the
 vector count is short by the vectors that the FIFO lost, so the first pause
 of 16 cycles with no vector at the FIFO output ends the burst. The first
-symbol of the next burst then opens on its own first vector when its
-delayed strobe comes after those 16 cycles or after that vector, and later
-symbols follow the count again.
+symbol of the next burst then opens on its own first vector when the
+earlier of its delayed strobe and that vector comes after the 16th cycle of
+the pause, and later symbols follow the count again.
 
 A delayed strobe that comes while a new symbol waits has no vectors of its
 own, because the vectors that follow the open symbol belong to the waiting
@@ -279,12 +279,12 @@ guard symbol, the first vector to reach the FIFO output after a counted
 symbol's last vector, after the downlink or guard symbol's opening, or
 after 16 or more cycles without one, stays there for at least 6 cycles
 before it is discarded, so a delayed strobe in any of those cycles opens its
-symbol on it, whatever the pause before it. An
-uncounted data or sweep symbol takes every vector that comes before the next
-delayed strobe, so the symbol after it needs its delayed strobe before its
-first vector. Every discarded vector counts one FIFO_DISCARDS. The read side
-pops a vector only when its consumer can take it, so no vector of one symbol
-reaches a later one.
+symbol on it, whatever the pause before it. An uncounted data or sweep
+symbol takes every vector that comes before the next delayed strobe, so the
+symbol after it needs its delayed strobe before its first vector. Every
+discarded vector counts one FIFO_DISCARDS. The read side pops a vector only
+when its consumer can take it, so no vector of one symbol reaches a later
+one.
 
 Pending weights (section 4.2) become active at each symbol opening, and apply
 from the first vector of the new symbol.
