@@ -75,6 +75,19 @@ module bcc_sample_pause;
     localparam int OPEN_OFFSET    = -3;
     localparam int FOLLOW_OFFSET  = -1;
 
+    // After the reset's burst, and after a burst whose last symbol the
+    // stream leaves short by 1 to 4 vectors, gaps are core edges from w of
+    // the burst's last vector to w of the next burst's first, whose delayed
+    // strobe comes at every offset from four adc periods before w to 5
+    // edges after it. The first pause of 16 cycles without a vector at the
+    // FIFO output ends the reset's burst, and 128 cycles the short one.
+    localparam int END_GAPS        = 10;
+    localparam int RESET_END_GAP   = 18;
+    localparam int SHORT_END_GAP   = 130;
+    localparam int END_PHASES      = 2;
+    localparam int END_PHASE_PS [END_PHASES] = '{500, 1400};
+    localparam int LATE_OFFSET     = 5;
+
     localparam int GAPS    = 7;
     localparam int RESUMES = 5;
     localparam int RESET_PHASES = 3;
@@ -820,6 +833,140 @@ module bcc_sample_pause;
     endtask
 
     // =========================================================================
+    // Next burst after a pause that ends a burst
+    // =========================================================================
+
+    int end_trials [string];
+    int end_failed [string];
+
+    // Earliest offset of the window: four adc periods before w
+    function automatic int early_offset();
+        return -int'(4 * ADC_PERIOD_FS / core_period_fs);
+    endfunction
+
+    // A burst of FIRST_SYMBOLS, either met by an adc_clk reset in its second
+    // symbol or with its last symbol short by short_vectors, then a burst of
+    // SECOND_SYMBOLS whose first vector's w comes at least gap_cycles edges
+    // after w of the first burst's last vector
+    task automatic end_trial(string part, int phase_ps, int short_vectors, int gap_cycles, int resume_offset,
+                             int delay, int trial_index, ref string failed_text);
+        symbol_t     first_burst [$];
+        symbol_t     second_burst [$];
+        symbol_t     checked [$];
+        logic [31:0] words [$];
+        longint      start;
+        longint      first_last;
+        longint      second_start;
+        longint      reset_edge;
+        int          vectors;
+        int          gap_actual;
+        int          length;
+        logic [31:0] boundary_first;
+        logic [31:0] boundary_errors;
+        logic [31:0] drops;
+        string       trial_text;
+
+        restart(phase_ps, 1000 * (trial_index % 15 + 1));
+        words.push_back(data_word(RESET_LENGTH));
+        configure(words, delay);
+        monitor_on = 1'b1;
+
+        start = adc_edge + 40;
+        for (int s = 0; s < FIRST_SYMBOLS; s++) begin
+            length = (s == FIRST_SYMBOLS - 1) ? RESET_LENGTH - short_vectors : RESET_LENGTH;
+            plan_symbol(start + RESET_LENGTH * s, RESET_LENGTH * s, length, s == 0 ? OPEN_OFFSET : FOLLOW_OFFSET,
+                        delay, $sformatf("burst 1 symbol %0d", s + 1), first_burst);
+        end
+
+        first_last   = start + RESET_LENGTH * FIRST_SYMBOLS - short_vectors - 1;
+        second_start = first_last + 1;
+        while (core_edge_after(second_start) - core_edge_after(first_last) < gap_cycles)
+            second_start++;
+        gap_actual = int'(core_edge_after(second_start) - core_edge_after(first_last));
+        vectors    = RESET_LENGTH * FIRST_SYMBOLS;
+        for (int s = 0; s < SECOND_SYMBOLS; s++)
+            plan_symbol(second_start + RESET_LENGTH * s, vectors + RESET_LENGTH * s, RESET_LENGTH,
+                        s == 0 ? resume_offset : FOLLOW_OFFSET, delay, $sformatf("burst 2 symbol %0d", s + 1),
+                        second_burst);
+        vectors += RESET_LENGTH * SECOND_SYMBOLS;
+        trial_text = $sformatf("%s phase %0d ps delay %0d short %0d gap %0d offset %0d", part, phase_ps, delay,
+                               short_vectors, gap_actual, resume_offset);
+
+        // rst_adc_n low for RESET_CYCLES adc edges from the one that would
+        // write vector RESET_VECTOR, in bursts with no short symbol
+        if (short_vectors == 0) begin
+            reset_edge = start + RESET_VECTOR;
+            wait_adc_edge(reset_edge - 1);
+            @(negedge adc_clk) rst_adc_n = 1'b0;
+            repeat (RESET_CYCLES) @(posedge adc_clk);
+            @(negedge adc_clk) rst_adc_n = 1'b1;
+        end
+
+        wait_adc_edge(first_last);
+        axi_read(BOUNDARY_ERRORS_ADDRESS, boundary_first);
+        wait_adc_edge(second_start + RESET_LENGTH * SECOND_SYMBOLS - 1);
+        repeat (QUIET_CYCLES) @(posedge core_clk);
+        axi_read(BOUNDARY_ERRORS_ADDRESS, boundary_errors);
+        axi_read(FIFO_DROPS_ADDRESS, drops);
+        monitor_on = 1'b0;
+
+        // The symbols that the reset meets may lose vectors, and the short
+        // symbol takes what comes
+        checked.push_back(first_burst[0]);
+        foreach (second_burst[i]) checked.push_back(second_burst[i]);
+        check_symbols(checked);
+        check_order(vectors);
+        if (short_vectors == 0 && drops == 32'h0)
+            note("FIFO_DROPS reads 0 after an adc_clk reset in mid-burst");
+
+        if (!end_trials.exists(part)) begin
+            end_trials[part] = 0;
+            end_failed[part] = 0;
+        end
+        end_trials[part]++;
+        if (notes.size() > 0) begin
+            end_failed[part]++;
+            failed_text = $sformatf("%s %0d/%0d", failed_text, gap_actual, resume_offset);
+            detail(part, $sformatf("%s: layer_first on%s, BOUNDARY_ERRORS %0d then %0d, FIFO_DROPS %0d",
+                                   trial_text, first_marks(), boundary_first, boundary_errors, drops));
+            detail_notes(part, trial_text);
+        end
+        notes.delete();
+    endtask
+
+    // short_vectors 0 runs the reset's burst, otherwise the short burst
+    // cycles its shortfall from 1 to 4 vectors
+    task automatic end_phase(string part, int phase_index, bit short_burst, int first_gap);
+        string failed_text;
+        int    failed_before;
+        int    trials_before;
+        int    trial_index;
+
+        failed_text   = "";
+        failed_before = end_failed.exists(part) ? end_failed[part] : 0;
+        trials_before = end_trials.exists(part) ? end_trials[part] : 0;
+        trial_index   = 0;
+        for (int g = 0; g < END_GAPS; g++)
+            for (int offset = early_offset(); offset <= LATE_OFFSET; offset++) begin
+                end_trial(part, END_PHASE_PS[phase_index], short_burst ? 1 + trial_index % 4 : 0, first_gap + g,
+                          offset, (trial_index + phase_index) % 6, trial_index, failed_text);
+                trial_index++;
+            end
+        $display("%s phase %0d ps: %0d trials, %0d failed%s", part, END_PHASE_PS[phase_index],
+                 end_trials[part] - trials_before, end_failed[part] - failed_before,
+                 end_failed[part] == failed_before ? "" : {" (gap/offset:", failed_text, ")"});
+    endtask
+
+    function automatic string end_result(string part, int planned, output bit ok);
+        int trials;
+        int failed;
+        trials = end_trials.exists(part) ? end_trials[part] : 0;
+        failed = end_failed.exists(part) ? end_failed[part] : 0;
+        ok = (failed == 0 && trials == planned);
+        return $sformatf("%s %s %0d/%0d trials", part, ok ? "PASS" : "FAIL", failed, trials);
+    endfunction
+
+    // =========================================================================
     // Sequence
     // =========================================================================
 
@@ -831,6 +978,11 @@ module bcc_sample_pause;
         bit          gap_pass_ok;
         string       pause_text;
         string       gap_text;
+        int          end_planned;
+        bit          reset_end_ok;
+        bit          short_end_ok;
+        string       reset_end_text;
+        string       short_end_text;
 
         repeat (8) @(posedge adc_clk);
         rst_cfg_n = 1'b1;
@@ -850,14 +1002,25 @@ module bcc_sample_pause;
             reset_gap_phase(p);
         detail_overflow("reset-gap");
 
+        end_planned = END_PHASES * END_GAPS * (LATE_OFFSET - early_offset() + 1);
+        for (int p = 0; p < END_PHASES; p++)
+            end_phase("reset-end", p, 1'b0, RESET_END_GAP);
+        detail_overflow("reset-end");
+        for (int p = 0; p < END_PHASES; p++)
+            end_phase("short-end", p, 1'b1, SHORT_END_GAP);
+        detail_overflow("short-end");
+
         pause_pass_ok = (pause_failed == 0 && pause_trials + pause_skipped == pause_planned);
         gap_pass_ok   = (gap_failed == 0 && gap_trials == gap_planned);
         pause_text = $sformatf("pause %s %0d/%0d trials", pause_pass_ok ? "PASS" : "FAIL", pause_failed,
                                pause_trials);
         gap_text   = $sformatf("reset-gap %s %0d/%0d trials", gap_pass_ok ? "PASS" : "FAIL", gap_failed,
                                gap_trials);
-        $display("CHECK sample-pause %s %s, %s", (pause_pass_ok && gap_pass_ok) ? "PASS" : "FAIL", pause_text,
-                 gap_text);
+        reset_end_text = end_result("reset-end", end_planned, reset_end_ok);
+        short_end_text = end_result("short-end", end_planned, short_end_ok);
+        $display("CHECK sample-pause %s %s, %s, %s, %s",
+                 (pause_pass_ok && gap_pass_ok && reset_end_ok && short_end_ok) ? "PASS" : "FAIL", pause_text,
+                 gap_text, reset_end_text, short_end_text);
         $finish;
     end
 
