@@ -1192,8 +1192,11 @@ and no more than 5 cycles after it. SAMPLE_DELAY = D - 4 puts it on the first
 vector, with four vectors to spare before it and 5 cycles after it.
 SAMPLE_DELAY reaches 4,095 cycles, 3.85 us at 1.0625 GHz and 3.33 us at
 1.2288 GHz, which covers a front-end delay of up to about 4,099 cycles
-(3.86 us and 3.34 us). A BOUNDARY_ERRORS count that grows shows that
-SAMPLE_DELAY or the symbol lengths are wrong.
+(3.86 us and 3.34 us). A BOUNDARY_ERRORS count that grows while the stream
+runs without pauses between symbols shows that SAMPLE_DELAY or the symbol
+lengths are wrong; a pause of the stream before a symbol that outlasts the
+read side's 8-cycle wait counts one as well (Interface Specification,
+section 3.3).
 
 D and SAMPLE_DELAY count core cycles of the block's own grade, which
 software can tell from the ID register (section 1.1). A value found for one
