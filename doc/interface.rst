@@ -236,21 +236,24 @@ the number of vectors that a counted open symbol still needs.
    strobe                                      and discards until a delayed strobe opens a
                                                symbol, but for the wait of its first vector
                                                (below).
-   FIFO restart (section 3.2), 128 cycles      The open symbol closes and a waiting symbol is
-   with no vector at the FIFO output, or 16    dropped. BOUNDARY_ERRORS counts one.
-   such cycles after a restart once vectors
-   came again, counted symbol open
+   FIFO restart (section 3.2), counted symbol  The open symbol closes and a waiting symbol is
+   open                                        dropped. BOUNDARY_ERRORS counts one.
+   128 cycles with no vector at the FIFO       The open symbol closes and a waiting symbol
+   output, or 16 such cycles after a restart   opens. BOUNDARY_ERRORS counts one.
+   once vectors came again, counted symbol
+   open
    ==========================================  ==============================================
 
 The 128 cycles count from the later of the symbol's opening and the last
 cycle with a vector at the FIFO output, so the vectors of a counted symbol
-must not pause for longer. A counted symbol that the stream leaves short
-then holds no delayed strobe of the next burst. After a FIFO restart the
-vector count is short by the vectors that the FIFO lost, so the first pause
-of 16 cycles with no vector at the FIFO output ends the burst. The first
-symbol of the next burst then opens on its own first vector when the
-earlier of its delayed strobe and that vector comes after the 16th cycle of
-the pause, and later symbols follow the count again.
+must not pause for longer. After a FIFO restart the vector count is short
+by the vectors that the FIFO lost, so the first pause of 16 cycles with no
+vector at the FIFO output ends the burst. Where such a pause, or one of 128
+cycles after a symbol that the stream leaves short, ends a burst, a delayed
+strobe that waits opens its symbol at that cycle. The first symbol of the
+next burst thus opens on its own first vector for every delayed strobe in
+the window set below, and later symbols follow the count again. A burst
+after a shorter pause continues the count of the one before.
 
 A delayed strobe that comes while a new symbol waits has no vectors of its
 own, because the vectors that follow the open symbol belong to the waiting
