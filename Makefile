@@ -1354,6 +1354,19 @@ idle-power: $(POWER_DIR)/load.part $(POWER_DIR)/idle.part $(POWER_DIR)/slow/load
 	python3 scripts/idle_power.py $(POWER_DIR)/windows.txt $(wordlist 3,4,$^) $(POWER_SLOW) slow || status=1; \
 	exit $$status
 
+# The clock trees' cells over the idle window at SS, ahead of the gates and
+# behind them, to tell what moves the idle figure from one layout to the
+# next; a report, not a check
+IDLE_TREE = $(CHECK_DIR)/idle_tree_$(FLOW_VARIANT).txt
+
+.PHONY: idle-tree
+idle-tree: $(POWER_DIR)/windows.txt $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/idle_tree.tcl
+	@rm -f $(IDLE_TREE)
+	@$(LAYOUT) run RUN_SCRIPT=$(abspath flow/idle_tree.tcl) RUN_LOG_NAME_STEM=6_idle_tree \
+	    POWER_SDC=$(abspath $(SDC_FUNC)) POWER_VCD=$(abspath $(POWER_DIR)/idle.vcd) IDLE_TREE=$(abspath $(IDLE_TREE)) \
+	    > /dev/null || { echo "idle-tree: no report, see $(LOGS)/6_idle_tree.log"; exit 1; }
+	@cat $(IDLE_TREE)
+
 # The check must reject an idle slot that carries the load activity
 POWER_BAD_CASE = tests/cases/idle_power_swapped
 
