@@ -72,7 +72,12 @@ fifo-restart-bad`` failed 1,024 of them in 10 cases and ``make
 fifo-restart-mutant`` 6,528 in 51 cases; ``make sample-pause-mutant``
 failed 424 of 1,539 pause, 42 of 105 reset-gap, 80 of 280 reset-end and 80
 of 280 short-end trials. The locked testbench passed
-17 of 17 items in sign-off runs 18 and 19 (r39, r40).
+17 of 17 items in sign-off runs 18 and 19 (r39, r40), and ``make
+testbench-plan`` on commit 3798e62 (the third mend's sources, 14 minutes on
+one core) passed 873 of 876 runs, the three misses being release 3.0's
+reset_core run at seeds 829 and 2598 at 813.8 ps and 1469 at 941.176 ps,
+each with "access to 1320 open across the core reset answered OKAY", as on
+the second mend's sources (Design Review, row 44).
 
 Release 3.0's scan enable slew
 ==============================
