@@ -88,3 +88,31 @@ failed: ser_status's input delay read as written (0.612 ns, 0.529 ns at
 the 1.2288 GHz grade) without ser_vclk's 250 ps source latency, and cw_*'s
 -min output delay read as 0 without it. The whole runs' sdc and slack
 checks, which add the latency, passed in runs 18 and 19.
+
+Release run
+===========
+
+``signoff run signoff/bcc_hs.toml --release`` ran on a new clean
+checkout of commit 7bfa01e with the lock beside it, after ``make hs lp``
+and release 1.0's layout had been built again with the same final DEF md5s
+(82b05158, 4a08ce93, a6ebbde3). It took 88 minutes on cores 7 to 14 with
+-j 4, layouts included, beside release 5.0's release run, and ended in
+SIGNOFF PASS with nothing open, the lock 3 of 3 and the record 23 of 23:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 305 s
+   PASS  slack        36 of 36 items passed, 1228 s
+   PASS  power        5 of 5 items passed, 1744 s
+   PASS  bench        17 of 17 items passed, 2610 s
+   PASS  ir           2 of 2 items passed, 2752 s
+   PASS  coverage     3 of 3 items passed, 3090 s
+   PASS  gatesim      24 of 24 items passed, 4017 s
+   PASS  drc          3 of 3 items passed, 4284 s
+   PASS  mutants      2 of 2 items passed, 4662 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS bcc_hs: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other checks passed, and the mutant survivors were run 19's.
