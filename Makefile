@@ -673,7 +673,8 @@ SIGNOFF_FLAGS ?=
 
 # The project's own checks for the targets that sign-off does not measure,
 # each with its bad case
-PROJECT_CHECKS = trunk-report trunk-report-bad reset-xcheck reset-xcheck-bad scan-check scan-check-bad \
+PROJECT_CHECKS = trunk-report trunk-report-bad reset-xcheck reset-xcheck-bad reset-xcheck-scan-bad \
+                 scan-check scan-check-bad \
                  slvt-share slvt-share-bad idle-power idle-power-bad equivalence-final equivalence-final-bad \
                  views views-bad
 
@@ -1144,12 +1145,17 @@ stage-%:
 
 # ------------------------------------------------------------------------------
 # Continuous integration: testbench, flow through global placement,
-# equivalence, early sign-off and the floorplan check, all on release 5.0
+# equivalence, early sign-off and the floorplan check, all on release 5.0,
+# and the outputs from X with scan_out at 0 on rtl/ and on release 5.0
 # ------------------------------------------------------------------------------
+
+RESET_CHECKS = reset-xcheck reset-xcheck-bad reset-xcheck-scan-bad
 
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory $(RESET_CHECKS)
+	$(MAKE) --no-print-directory $(RESET_CHECKS) RTL_DIR=$(WM_SOURCE)/rtl BENCH_ROOT=$(WM_SOURCE) CHECK_DIR=$(CHECK_DIR)/wm
 	$(MAKE) --no-print-directory unit-bench UNIT_RTL=$(WM_SOURCE)/rtl
 	$(MAKE) --no-print-directory unit-bench-bad UNIT_RTL=$(WM_SOURCE)/rtl
 	for check in $(MEND_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
@@ -1171,7 +1177,7 @@ FINAL_DEF    = $(RESULTS)/6_final.def
 MACRO_MODELS = $(wildcard tb/macros/*.sv) $(wildcard $(BENCH_ROOT)/macros/*.sv)
 RESET_TOP    = tests/reset_xcheck/icg_model.sv tests/reset_xcheck/bcc_reset_top.sv
 
-.PHONY: reset-xcheck reset-xcheck-bad slvt-share slvt-share-bad scan-check scan-check-bad
+.PHONY: reset-xcheck reset-xcheck-bad reset-xcheck-scan-bad slvt-share slvt-share-bad scan-check scan-check-bad
 
 # ------------------------------------------------------------------------------
 # Control outputs after reset, from X
@@ -1197,6 +1203,15 @@ reset-xcheck-bad: $(RTL_FILES) $(RESET_TOP)
 	@if ($(call reset_xcheck,$(patsubst $(RTL_DIR)/%,$(CHECK_DIR)/cases/rtl_reset_removed/%,$(RTL_FILES)),reset_xcheck_bad)); then \
 	    echo "reset check passed RTL with a reset removed"; exit 1; fi
 	@grep -q -F "$$(cat $(RESET_BAD_CASE)/expected.txt)" $(CHECK_DIR)/reset_xcheck_bad.log
+
+# The check must reject RTL whose top leaves scan_out undriven
+SCAN_OUT_BAD_CASE = tests/cases/scan_out_removed
+
+reset-xcheck-scan-bad: $(RTL_FILES) $(RESET_TOP)
+	@python3 $(SCAN_OUT_BAD_CASE)/generate.py $(RTL_DIR) $(CHECK_DIR)/cases/rtl_scan_out_removed
+	@if ($(call reset_xcheck,$(patsubst $(RTL_DIR)/%,$(CHECK_DIR)/cases/rtl_scan_out_removed/%,$(RTL_FILES)),reset_xcheck_scan_bad)); then \
+	    echo "reset check passed RTL whose scan_out is undriven"; exit 1; fi
+	@grep -q -F "$$(cat $(SCAN_OUT_BAD_CASE)/expected.txt)" $(CHECK_DIR)/reset_xcheck_scan_bad.log
 
 # ------------------------------------------------------------------------------
 # SLVT share of the final layout

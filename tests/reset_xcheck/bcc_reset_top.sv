@@ -1,5 +1,6 @@
 // =============================================================================
-// bcc_reset_top.sv        Control outputs known after reset, from X
+// bcc_reset_top.sv        Control outputs known after reset, from X, and
+//                         scan_out at 0 in functional mode
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -87,9 +88,25 @@ module bcc_reset_top;
         end
     endtask
 
+    // scan_en is 0 throughout, so the block is in functional mode, where the
+    // RTL's scan_out is 0 (Interface Specification, section 2.3): it is
+    // sampled at every core_clk edge, in reset and after it
+    int scan_out_edges;
+    int scan_out_wrong;
+
+    always @(posedge core_clk) begin
+        scan_out_edges++;
+        if (scan_out !== 10'b0) begin
+            scan_out_wrong++;
+            if (scan_out_wrong <= 4)
+                $display("scan_out not 0 in functional mode: %b at %0t", scan_out, $realtime);
+        end
+    end
+
     // Every domain is held in reset for 16 of its slowest clock's cycles,
     // then given 32 more to leave its synchronizer
     initial begin
+        $timeformat(-12, 0, " ps", 0);
         #32.6;
         rst_core_n = 1'b1;
         rst_cfg_n  = 1'b1;
@@ -108,10 +125,14 @@ module bcc_reset_top;
         expect_known("s_axi_rvalid",  s_axi_rvalid,  1);
         expect_known("scan_out",      scan_out,      10);
 
-        if (unknown == 0)
-            $display("CHECK reset-xcheck PASS 0/19 unknown");
+        if (scan_out_edges == 0)
+            $error("CHECK reset-xcheck FAIL scan_out was sampled at no core_clk edge");
+        else if (unknown == 0 && scan_out_wrong == 0)
+            $display("CHECK reset-xcheck PASS 0/19 unknown, scan_out 0 at %0d of %0d core_clk edges",
+                     scan_out_edges, scan_out_edges);
         else
-            $error("CHECK reset-xcheck FAIL %0d/19 unknown control outputs X or Z after reset", unknown);
+            $error("CHECK reset-xcheck FAIL %0d/19 unknown control outputs X or Z after reset, scan_out not 0 at %0d of %0d core_clk edges",
+                   unknown, scan_out_wrong, scan_out_edges);
         $finish;
     end
 
