@@ -1443,17 +1443,20 @@ $(LP_SYNTH): $(LP_STAMP) $(SDC_FUNC) tools/synth.tcl
 # Release 3.0: the 1.2288 GHz grade of release 2.0
 # ==============================================================================
 
-# Releases 5.0 and 3.0 carry three more patches after their own. The first
+# Releases 5.0 and 3.0 carry four more patches after their own. The first
 # mends the symbol boundaries at a burst's start and after a FIFO restart,
 # the AXI slave's handshakes and responses around resets, and the FIFO's
 # reset handshake (Interface Specification, sections 2.2, 3.2 and 3.3). The
 # second mends the symbol boundaries after a pause of the stream and the
-# burst after a FIFO restart, and the third the symbol that waits when a
-# pause of the stream ends a burst (section 3.3). Releases 1.0 to 2.0 and
-# 4.0 are built without them.
-MEND_PATCH_FILE   = eco/sample_axi_reset.patch eco/sample_pause.patch eco/sample_burst_end.patch
+# burst after a FIFO restart, the third the symbol that waits when a pause
+# of the stream ends a burst, and the fourth the delayed strobe that comes
+# at the edge at which that symbol opens (section 3.3). Releases 1.0 to 2.0
+# and 4.0 are built without them.
+MEND_PATCH_FILE   = eco/sample_axi_reset.patch eco/sample_pause.patch eco/sample_burst_end.patch \
+                    eco/sample_strobe_behind.patch
 PRIOR_PATCH_FILE  = eco/sample_axi_reset.patch
 SECOND_PATCH_FILE = eco/sample_axi_reset.patch eco/sample_pause.patch
+THIRD_PATCH_FILE  = eco/sample_axi_reset.patch eco/sample_pause.patch eco/sample_burst_end.patch
 
 # Release 3.0 is release 2.0's sources with a fourth patch applied in a copy,
 # which changes the ID; the testbench stays as it is. It is synthesized by
@@ -1578,8 +1581,8 @@ $(WM_STAMP): $(AR_STAMP) $(WM_PATCH_FILE)
 	for patch_file in $(WM_PATCH_FILE); do patch -s -E -p1 -d $(WM_SOURCE) < $$patch_file || exit 1; done
 	touch $@
 
-# Release 5.0 and 3.0 with the first mend alone, and with the first two,
-# the sources of the bad cases of make sample-pause
+# Release 5.0 and 3.0 with the first mend alone, with the first two and
+# with the first three, the sources of the bad cases of make sample-pause
 WM_PRIOR        = $(WM_DIR)/prior
 WM_PRIOR_STAMP  = $(WM_PRIOR)/applied
 HS_PRIOR        = $(HS_DIR)/prior
@@ -1588,6 +1591,24 @@ WM_SECOND       = $(WM_DIR)/second
 WM_SECOND_STAMP = $(WM_SECOND)/applied
 HS_SECOND       = $(HS_DIR)/second
 HS_SECOND_STAMP = $(HS_SECOND)/applied
+WM_THIRD        = $(WM_DIR)/third
+WM_THIRD_STAMP  = $(WM_THIRD)/applied
+HS_THIRD        = $(HS_DIR)/third
+HS_THIRD_STAMP  = $(HS_THIRD)/applied
+
+$(WM_THIRD_STAMP): $(AR_STAMP) eco/release_5_0.patch $(THIRD_PATCH_FILE)
+	rm -rf $(WM_THIRD) && mkdir -p $(WM_THIRD)
+	cp -r $(AR_SOURCE)/rtl $(AR_SOURCE)/model $(AR_SOURCE)/tb $(WM_THIRD)/
+	for patch_file in eco/release_5_0.patch $(THIRD_PATCH_FILE); do \
+	    patch -s -E -p1 -d $(WM_THIRD) < $$patch_file || exit 1; done
+	touch $@
+
+$(HS_THIRD_STAMP): $(LP_STAMP) eco/release_3_0.patch $(THIRD_PATCH_FILE)
+	rm -rf $(HS_THIRD) && mkdir -p $(HS_THIRD)
+	cp -r $(LP_SOURCE)/rtl $(LP_SOURCE)/model $(LP_SOURCE)/tb $(HS_THIRD)/
+	for patch_file in eco/release_3_0.patch $(THIRD_PATCH_FILE); do \
+	    patch -s -p1 -d $(HS_THIRD) < $$patch_file || exit 1; done
+	touch $@
 
 $(WM_SECOND_STAMP): $(AR_STAMP) eco/release_5_0.patch $(SECOND_PATCH_FILE)
 	rm -rf $(WM_SECOND) && mkdir -p $(WM_SECOND)
@@ -1775,18 +1796,25 @@ sample-align-mutant: $(WM_STAMP) $(ALIGN_TEST)
 # an adc_clk reset has cut short; and a burst 18 to 27 cycles after one that
 # an adc_clk reset has cut short, or 130 to 139 cycles after one whose last
 # symbol is 1 to 4 vectors short, with its first delayed strobe at every
-# core edge of the window (Interface Specification, section 3.3). Every
+# core edge of the window; and the same two ends with the next burst led by
+# a symbol of 3 vectors whose delayed strobe waits, the next one's 6 to 8
+# edges later around the pause's end, and with a first symbol of 16 vectors
+# to count BOUNDARY_ERRORS (Interface Specification, section 3.3). Every
 # symbol checked must take exactly its own vectors. Release 5.0 runs at
 # 941.176 ps and release 3.0 at 813.802 ps. The bad cases are release 5.0
 # with the first mend alone, which loses a vector after a short pause or an
-# open downlink symbol and misplaces the burst after the reset, and with
-# the first two mends, which drops the next burst's first symbol where its
-# delayed strobe waits when the pause ends the burst. Release 3.0 runs in
-# their place with PAUSE_BAD_FILES='$(PAUSE_HS_PRIOR_FILES)'
-# PAUSE_SECOND_FILES='$(PAUSE_HS_SECOND_FILES)' PAUSE_BAD_CORE=0.813802.
+# open downlink symbol and misplaces the burst after the reset, with the
+# first two mends, which drops the next burst's first symbol where its
+# delayed strobe waits when the pause ends the burst, and with the first
+# three, which drops it where the next delayed strobe comes at that edge.
+# Release 3.0 runs in their place with
+# PAUSE_BAD_FILES='$(PAUSE_HS_PRIOR_FILES)'
+# PAUSE_SECOND_FILES='$(PAUSE_HS_SECOND_FILES)'
+# PAUSE_THIRD_FILES='$(PAUSE_HS_THIRD_FILES)' PAUSE_BAD_CORE=0.813802.
 PAUSE_TEST        = tests/sample_align/bcc_sample_pause.sv
 PAUSE_BAD_CASE    = tests/cases/sample_pause_prior
 PAUSE_SECOND_CASE = tests/cases/sample_pause_second
+PAUSE_THIRD_CASE  = tests/cases/sample_pause_third
 PAUSE_WALL       ?= 120
 
 PAUSE_WM_FILES        = $(wildcard $(WM_SOURCE)/rtl/*.sv) $(WM_SOURCE)/macros/fakeram7_256x256.sv \
@@ -1798,8 +1826,12 @@ PAUSE_HS_PRIOR_FILES  = $(wildcard $(HS_PRIOR)/rtl/*.sv) $(wildcard tb/macros/*.
 PAUSE_WM_SECOND_FILES = $(wildcard $(WM_SECOND)/rtl/*.sv) $(WM_SECOND)/macros/fakeram7_256x256.sv \
                         tb/macros/fakeram7_256x32.sv tb/macros/fakeram_256x128.sv
 PAUSE_HS_SECOND_FILES = $(wildcard $(HS_SECOND)/rtl/*.sv) $(wildcard tb/macros/*.sv)
+PAUSE_WM_THIRD_FILES  = $(wildcard $(WM_THIRD)/rtl/*.sv) $(WM_THIRD)/macros/fakeram7_256x256.sv \
+                        tb/macros/fakeram7_256x32.sv tb/macros/fakeram_256x128.sv
+PAUSE_HS_THIRD_FILES  = $(wildcard $(HS_THIRD)/rtl/*.sv) $(wildcard tb/macros/*.sv)
 PAUSE_BAD_FILES      ?= $(PAUSE_WM_PRIOR_FILES)
 PAUSE_SECOND_FILES   ?= $(PAUSE_WM_SECOND_FILES)
+PAUSE_THIRD_FILES    ?= $(PAUSE_WM_THIRD_FILES)
 PAUSE_BAD_CORE       ?= 0.941176
 
 # $(1) design files, $(2) core period in ns, $(3) run name
@@ -1817,12 +1849,15 @@ sample-pause: $(WM_STAMP) $(HS_STAMP) $(PAUSE_TEST)
 	@grep -q "CHECK sample-pause PASS" $(CHECK_DIR)/sample_pause_wm.log
 	@grep -q "CHECK sample-pause PASS" $(CHECK_DIR)/sample_pause_hs.log
 
-sample-pause-bad: $(WM_PRIOR_STAMP) $(HS_PRIOR_STAMP) $(WM_SECOND_STAMP) $(HS_SECOND_STAMP) $(PAUSE_TEST) \
-                  $(PAUSE_BAD_CASE)/expected.txt $(PAUSE_SECOND_CASE)/expected.txt
+sample-pause-bad: $(WM_PRIOR_STAMP) $(HS_PRIOR_STAMP) $(WM_SECOND_STAMP) $(HS_SECOND_STAMP) $(WM_THIRD_STAMP) \
+                  $(HS_THIRD_STAMP) $(PAUSE_TEST) $(PAUSE_BAD_CASE)/expected.txt $(PAUSE_SECOND_CASE)/expected.txt \
+                  $(PAUSE_THIRD_CASE)/expected.txt
 	@$(call sample_pause,$(PAUSE_BAD_FILES),$(PAUSE_BAD_CORE),sample_pause_bad)
 	@$(call sample_pause,$(PAUSE_SECOND_FILES),$(PAUSE_BAD_CORE),sample_pause_second)
+	@$(call sample_pause,$(PAUSE_THIRD_FILES),$(PAUSE_BAD_CORE),sample_pause_third)
 	@grep -q -x -E "$$(cat $(PAUSE_BAD_CASE)/expected.txt)" $(CHECK_DIR)/sample_pause_bad.log
 	@grep -q -x -E "$$(cat $(PAUSE_SECOND_CASE)/expected.txt)" $(CHECK_DIR)/sample_pause_second.log
+	@grep -q -x -E "$$(cat $(PAUSE_THIRD_CASE)/expected.txt)" $(CHECK_DIR)/sample_pause_third.log
 
 # Sign-off's mutants left alive the flag that arms the first-vector wait,
 # inverted where it is read; make sample-pause must fail on that mutant

@@ -14,7 +14,7 @@ module bcc_sample_pause;
     // leaves short times out before the next and each trial stands alone
     localparam longint ADC_PERIOD_FS = 2034505;
     localparam int     QUIET_CYCLES  = 200;
-    localparam int     WATCHDOG_US   = 2000;
+    localparam int     WATCHDOG_US   = 8000;
     localparam int     DETAIL_LIMIT  = 24;
 
     localparam logic [15:0] ID_ADDRESS              = 16'h0000;
@@ -87,6 +87,29 @@ module bcc_sample_pause;
     localparam int END_PHASES      = 2;
     localparam int END_PHASE_PS [END_PHASES] = '{500, 1400};
     localparam int LATE_OFFSET     = 5;
+
+    // The same two ends, with the next burst led by a data symbol W of
+    // WAIT_LENGTH vectors, then SECOND_SYMBOLS symbols of RESET_LENGTH, the
+    // first of them N. W's delayed strobe comes from four adc periods before
+    // its w to WAIT_LATEST edges before it, so that W waits for the pause's
+    // end in most trials, and N's SPACING edges after W's, so that N's meets
+    // the pause's end at every edge around it. SAMPLE_DELAY stays below
+    // SPACING - 4, so that N's strobe comes after W's delayed strobe and does
+    // not replace it. In the count parts W has COUNT_LENGTH vectors, more
+    // than four.
+    localparam int WAIT_LENGTH  = 3;
+    localparam int COUNT_LENGTH = 16;
+    localparam int WAIT_LATEST  = -5;
+    localparam int SPACINGS     = 3;
+    localparam int SPACING [SPACINGS] = '{6, 7, 8};
+    localparam int COUNT_LEAD   = 20;
+
+    // The pause ends the burst at the edge E of its 16th cycle without a
+    // vector at the FIFO output after the reset's burst, or of its 128th
+    // after the short one. The FIFO output first lacks a vector two edges
+    // after w of the burst's last vector, so E is that w plus these.
+    localparam int RESET_END_EDGES = 18;
+    localparam int SHORT_END_EDGES = 130;
 
     localparam int GAPS    = 7;
     localparam int RESUMES = 5;
@@ -967,6 +990,198 @@ module bcc_sample_pause;
     endfunction
 
     // =========================================================================
+    // Short first symbol of the next burst
+    // =========================================================================
+
+    int wait_trials [string];
+    int wait_failed [string];
+    int wait_skipped [string];
+    int wait_dropped [string];
+
+    // A burst as in end_trial, then W and the SECOND_SYMBOLS symbols from N.
+    // Wait parts (count_part 0): every symbol of the next burst must take
+    // exactly its own vectors; trials whose N strobe falls before the window
+    // of its own first vector are skipped. Where W's delayed strobe and N's
+    // both come before E, N's finds W waiting and is dropped (Interface
+    // Specification, section 3.3, table): none of N's vectors may then reach
+    // layer 0, and every other symbol must take its own. Count parts: BOUNDARY_ERRORS,
+    // read COUNT_LEAD adc edges before the first burst's last vector and
+    // again after N's delayed strobe, must rise by exactly 2: the pause's end
+    // and N's strobe, which is dropped while W waits, meets W opening at the
+    // pause's end with R > 4, or finds W open with R > 4 (Interface
+    // Specification, section 3.3).
+    task automatic wait_trial(string part, bit count_part, int phase_ps, int short_vectors, int gap_cycles,
+                              int w_offset, int spacing, int delay, int trial_index, ref string failed_text,
+                              ref int boundary_low, ref int boundary_high);
+        symbol_t     first_burst [$];
+        symbol_t     second_burst [$];
+        symbol_t     checked [$];
+        logic [31:0] words [$];
+        longint      start;
+        longint      first_last;
+        longint      second_start;
+        longint      n_start;
+        longint      w_strobe;
+        longint      end_edge;
+        longint      reset_edge;
+        bit          n_dropped;
+        int          w_length;
+        int          n_offset;
+        int          vectors;
+        int          gap_actual;
+        int          length;
+        logic [31:0] boundary_before;
+        logic [31:0] boundary_after;
+        logic [31:0] boundary_errors;
+        string       trial_text;
+
+        if (!wait_trials.exists(part)) begin
+            wait_trials[part]  = 0;
+            wait_failed[part]  = 0;
+            wait_skipped[part] = 0;
+            wait_dropped[part] = 0;
+        end
+        w_length = count_part ? COUNT_LENGTH : WAIT_LENGTH;
+
+        restart(phase_ps, 1000 * (trial_index % 15 + 1));
+        for (int s = 0; s < FIRST_SYMBOLS; s++) words.push_back(data_word(RESET_LENGTH));
+        words.push_back(data_word(w_length));
+        for (int s = 0; s < SECOND_SYMBOLS; s++) words.push_back(data_word(RESET_LENGTH));
+        configure(words, delay);
+
+        start = adc_edge + 40;
+        first_last   = start + RESET_LENGTH * FIRST_SYMBOLS - short_vectors - 1;
+        second_start = first_last + 1;
+        while (core_edge_after(second_start) - core_edge_after(first_last) < gap_cycles)
+            second_start++;
+        gap_actual = int'(core_edge_after(second_start) - core_edge_after(first_last));
+        n_start    = second_start + w_length;
+        w_strobe   = core_edge_after(second_start) + w_offset;
+        n_offset   = int'(w_strobe + spacing - core_edge_after(n_start));
+        end_edge   = core_edge_after(first_last) + (short_vectors == 0 ? RESET_END_EDGES : SHORT_END_EDGES);
+        n_dropped  = (w_strobe < end_edge) && (w_strobe + spacing < end_edge);
+        trial_text = $sformatf("%s phase %0d ps delay %0d short %0d gap %0d W offset %0d spacing %0d N offset %0d%s",
+                               part, phase_ps, delay, short_vectors, gap_actual, w_offset, spacing, n_offset,
+                               n_dropped ? " (N dropped)" : "");
+        if (!count_part && n_offset < early_offset()) begin
+            wait_skipped[part]++;
+            return;
+        end
+
+        monitor_on = 1'b1;
+        for (int s = 0; s < FIRST_SYMBOLS; s++) begin
+            length = (s == FIRST_SYMBOLS - 1) ? RESET_LENGTH - short_vectors : RESET_LENGTH;
+            plan_symbol(start + RESET_LENGTH * s, RESET_LENGTH * s, length, s == 0 ? OPEN_OFFSET : FOLLOW_OFFSET,
+                        delay, $sformatf("burst 1 symbol %0d", s + 1), first_burst);
+        end
+        vectors = RESET_LENGTH * FIRST_SYMBOLS;
+        plan_symbol(second_start, vectors, w_length, w_offset, delay, "burst 2 symbol W", second_burst);
+        vectors += w_length;
+        for (int s = 0; s < SECOND_SYMBOLS; s++)
+            plan_symbol(n_start + RESET_LENGTH * s, vectors + RESET_LENGTH * s, RESET_LENGTH,
+                        s == 0 ? n_offset : FOLLOW_OFFSET, delay,
+                        s == 0 ? "burst 2 symbol N" : $sformatf("burst 2 symbol %0d", s + 2), second_burst);
+        vectors += RESET_LENGTH * SECOND_SYMBOLS;
+
+        if (short_vectors == 0) begin
+            reset_edge = start + RESET_VECTOR;
+            wait_adc_edge(reset_edge - 1);
+            @(negedge adc_clk) rst_adc_n = 1'b0;
+            repeat (RESET_CYCLES) @(posedge adc_clk);
+            @(negedge adc_clk) rst_adc_n = 1'b1;
+        end
+
+        wait_adc_edge(first_last - COUNT_LEAD);
+        axi_read(BOUNDARY_ERRORS_ADDRESS, boundary_before);
+        if (count_part) begin
+            while (core_edge < w_strobe + spacing + 1) @(posedge core_clk);
+            axi_read(BOUNDARY_ERRORS_ADDRESS, boundary_after);
+            if (boundary_after != boundary_before + 2)
+                note($sformatf("BOUNDARY_ERRORS rose by %0d from before the pause to after N's delayed strobe",
+                               int'(boundary_after) - int'(boundary_before)));
+        end
+        wait_adc_edge(n_start + RESET_LENGTH * SECOND_SYMBOLS - 1);
+        repeat (QUIET_CYCLES) @(posedge core_clk);
+        axi_read(BOUNDARY_ERRORS_ADDRESS, boundary_errors);
+        monitor_on = 1'b0;
+
+        if (!count_part) begin
+            checked.push_back(first_burst[0]);
+            foreach (second_burst[i])
+                if (!(n_dropped && i == 1)) checked.push_back(second_burst[i]);
+            check_symbols(checked);
+            check_order(vectors);
+            if (n_dropped)
+                foreach (layer_samples[i])
+                    if (layer_samples[i].number >= second_burst[1].first &&
+                        layer_samples[i].number < second_burst[1].first + second_burst[1].length) begin
+                        note($sformatf("burst 2 symbol N: dropped, but vector %0d is on layer 0",
+                                       layer_samples[i].number));
+                        break;
+                    end
+        end
+        if (int'(boundary_errors) < boundary_low)  boundary_low  = int'(boundary_errors);
+        if (int'(boundary_errors) > boundary_high) boundary_high = int'(boundary_errors);
+
+        wait_trials[part]++;
+        if (n_dropped) wait_dropped[part]++;
+        if (notes.size() > 0) begin
+            wait_failed[part]++;
+            failed_text = $sformatf("%s %0d/%0d/%0d", failed_text, gap_actual, w_offset, spacing);
+            detail(part, $sformatf("%s: layer_first on%s, BOUNDARY_ERRORS %0d before the pause, %0d at the end",
+                                   trial_text, first_marks(), boundary_before, boundary_errors));
+            detail_notes(part, trial_text);
+        end
+        notes.delete();
+    endtask
+
+    task automatic wait_phase(string part, bit count_part, int phase_index, bit short_burst, int first_gap);
+        string failed_text;
+        int    failed_before;
+        int    trials_before;
+        int    skipped_before;
+        int    dropped_before;
+        int    trial_index;
+        int    boundary_low;
+        int    boundary_high;
+
+        failed_text    = "";
+        failed_before  = wait_failed.exists(part) ? wait_failed[part] : 0;
+        trials_before  = wait_trials.exists(part) ? wait_trials[part] : 0;
+        skipped_before = wait_skipped.exists(part) ? wait_skipped[part] : 0;
+        dropped_before = wait_dropped.exists(part) ? wait_dropped[part] : 0;
+        boundary_low   = 32'h7FFF_FFFF;
+        boundary_high  = 0;
+        trial_index    = 0;
+        for (int g = 0; g < END_GAPS; g++)
+            for (int offset = early_offset(); offset <= WAIT_LATEST; offset++)
+                for (int k = 0; k < SPACINGS; k++) begin
+                    wait_trial(part, count_part, END_PHASE_PS[phase_index], short_burst ? 1 + trial_index % 4 : 0,
+                               first_gap + g, offset, SPACING[k], (trial_index + phase_index) % (SPACING[k] - 4),
+                               trial_index,
+                               failed_text, boundary_low, boundary_high);
+                    trial_index++;
+                end
+        $display("%s phase %0d ps: %0d trials (%0d with N's delayed strobe before E while W waits), %0d skipped, %0d failed%s, BOUNDARY_ERRORS at the end %0d..%0d",
+                 part, END_PHASE_PS[phase_index], wait_trials[part] - trials_before,
+                 wait_dropped[part] - dropped_before, wait_skipped[part] - skipped_before,
+                 wait_failed[part] - failed_before,
+                 wait_failed[part] == failed_before ? "" : {" (gap/W offset/spacing:", failed_text, ")"},
+                 boundary_low, boundary_high);
+    endtask
+
+    function automatic string wait_result(string part, int planned, output bit ok);
+        int trials;
+        int failed;
+        int skipped;
+        trials  = wait_trials.exists(part) ? wait_trials[part] : 0;
+        failed  = wait_failed.exists(part) ? wait_failed[part] : 0;
+        skipped = wait_skipped.exists(part) ? wait_skipped[part] : 0;
+        ok = (failed == 0 && trials > 0 && trials + skipped == planned);
+        return $sformatf("%s %s %0d/%0d trials", part, ok ? "PASS" : "FAIL", failed, trials);
+    endfunction
+
+    // =========================================================================
     // Sequence
     // =========================================================================
 
@@ -983,6 +1198,10 @@ module bcc_sample_pause;
         bit          short_end_ok;
         string       reset_end_text;
         string       short_end_text;
+        int          wait_planned;
+        bit          wait_ok [4];
+        string       wait_text [4];
+        string       wait_parts [4];
 
         repeat (8) @(posedge adc_clk);
         rst_cfg_n = 1'b1;
@@ -1010,6 +1229,15 @@ module bcc_sample_pause;
             end_phase("short-end", p, 1'b1, SHORT_END_GAP);
         detail_overflow("short-end");
 
+        wait_parts   = '{"reset-wait", "short-wait", "reset-count", "short-count"};
+        wait_planned = END_PHASES * END_GAPS * (WAIT_LATEST - early_offset() + 1) * SPACINGS;
+        for (int k = 0; k < 4; k++) begin
+            for (int p = 0; p < END_PHASES; p++)
+                wait_phase(wait_parts[k], k >= 2, p, k % 2 == 1, k % 2 == 1 ? SHORT_END_GAP : RESET_END_GAP);
+            detail_overflow(wait_parts[k]);
+            wait_text[k] = wait_result(wait_parts[k], wait_planned, wait_ok[k]);
+        end
+
         pause_pass_ok = (pause_failed == 0 && pause_trials + pause_skipped == pause_planned);
         gap_pass_ok   = (gap_failed == 0 && gap_trials == gap_planned);
         pause_text = $sformatf("pause %s %0d/%0d trials", pause_pass_ok ? "PASS" : "FAIL", pause_failed,
@@ -1018,9 +1246,10 @@ module bcc_sample_pause;
                                gap_trials);
         reset_end_text = end_result("reset-end", end_planned, reset_end_ok);
         short_end_text = end_result("short-end", end_planned, short_end_ok);
-        $display("CHECK sample-pause %s %s, %s, %s, %s",
-                 (pause_pass_ok && gap_pass_ok && reset_end_ok && short_end_ok) ? "PASS" : "FAIL", pause_text,
-                 gap_text, reset_end_text, short_end_text);
+        $display("CHECK sample-pause %s %s, %s, %s, %s, %s, %s, %s, %s",
+                 (pause_pass_ok && gap_pass_ok && reset_end_ok && short_end_ok && wait_ok[0] && wait_ok[1] &&
+                  wait_ok[2] && wait_ok[3]) ? "PASS" : "FAIL", pause_text, gap_text, reset_end_text,
+                 short_end_text, wait_text[0], wait_text[1], wait_text[2], wait_text[3]);
         $finish;
     end
 
