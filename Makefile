@@ -716,7 +716,8 @@ WM_CHECKS = $(AR_CHECKS) sram-read-bank-bad bank-read bank-read-bad lef-pins lef
 # start and after an adc_clk reset, the AXI slave around resets, and the
 # sample FIFO's restart with late synchronizer bits. Each runs on both
 # releases, and its bad case on release 4.0.
-MEND_CHECKS = sample-align sample-align-bad sample-align-mutant sample-pause sample-pause-bad sample-pause-mutant axi-reset axi-reset-bad fifo-restart fifo-restart-bad fifo-restart-mutant
+MEND_CHECKS = sample-align sample-align-bad sample-align-mutant sample-pause sample-pause-bad sample-pause-mutant \
+              pause-edge pause-edge-bad axi-reset axi-reset-bad fifo-restart fifo-restart-bad fifo-restart-mutant
 
 # The whole sign-off of release 5.0 and then every project check on its
 # layout; a failing one does not stop the rest. Release 4.0's layout is
@@ -1858,6 +1859,45 @@ sample-pause-bad: $(WM_PRIOR_STAMP) $(HS_PRIOR_STAMP) $(WM_SECOND_STAMP) $(HS_SE
 	@grep -q -x -E "$$(cat $(PAUSE_BAD_CASE)/expected.txt)" $(CHECK_DIR)/sample_pause_bad.log
 	@grep -q -x -E "$$(cat $(PAUSE_SECOND_CASE)/expected.txt)" $(CHECK_DIR)/sample_pause_second.log
 	@grep -q -x -E "$$(cat $(PAUSE_THIRD_CASE)/expected.txt)" $(CHECK_DIR)/sample_pause_third.log
+
+# The symbol control alone at the edge at which a pause ends a burst with a
+# symbol waiting: a delayed strobe there waits behind a symbol of 3
+# vectors, BOUNDARY_ERRORS counts the pause's end and a delayed strobe over
+# a symbol of 8 vectors as two, also at a clear at that edge, and a
+# delayed strobe at a FIFO restart opens its symbol at once (Interface
+# Specification, sections 3.3 and 7.4). Both releases; the bad cases are
+# release 5.0 with the first three mends, and two changes of the mended
+# unit: the clear's count without the strobe's event, and the strobe's wait
+# taken at a restart.
+PAUSE_EDGE_TEST = tests/sample_align/bcc_pause_edge.sv
+PAUSE_EDGE_CASE = tests/cases/pause_edge_mutants
+PAUSE_EDGE_DIR  = $(CHECK_DIR)/pause_edge
+
+# $(1) symbol control source, $(2) run name
+pause_edge = mkdir -p $(PAUSE_EDGE_DIR); \
+    printf '%s\n' $(1) $(PAUSE_EDGE_TEST) > $(PAUSE_EDGE_DIR)/$(2).f; \
+    timeout $(PAUSE_WALL) $(call four_state_sim,$(PAUSE_EDGE_DIR)/$(2).f,bcc_pause_edge) \
+        > $(PAUSE_EDGE_DIR)/$(2).log 2>&1; \
+    grep -o "CHECK pause-edge .*" $(PAUSE_EDGE_DIR)/$(2).log \
+        || echo "CHECK pause-edge FAIL no result in $(PAUSE_EDGE_DIR)/$(2).log"
+
+.PHONY: pause-edge pause-edge-bad
+pause-edge: $(WM_STAMP) $(HS_STAMP) $(PAUSE_EDGE_TEST)
+	@$(call pause_edge,$(WM_SOURCE)/rtl/bcc_symbol_ctrl.sv,pause_edge_wm)
+	@$(call pause_edge,$(HS_SOURCE)/rtl/bcc_symbol_ctrl.sv,pause_edge_hs)
+	@grep -q "CHECK pause-edge PASS" $(PAUSE_EDGE_DIR)/pause_edge_wm.log
+	@grep -q "CHECK pause-edge PASS" $(PAUSE_EDGE_DIR)/pause_edge_hs.log
+
+pause-edge-bad: $(WM_STAMP) $(WM_THIRD_STAMP) $(PAUSE_EDGE_TEST) $(PAUSE_EDGE_CASE)/generate.py \
+                $(wildcard $(PAUSE_EDGE_CASE)/expected_*.txt)
+	@python3 $(PAUSE_EDGE_CASE)/generate.py $(WM_SOURCE)/rtl/bcc_symbol_ctrl.sv $(PAUSE_EDGE_DIR)/cases
+	@$(call pause_edge,$(WM_THIRD)/rtl/bcc_symbol_ctrl.sv,pause_edge_third)
+	@$(call pause_edge,$(PAUSE_EDGE_DIR)/cases/clear/bcc_symbol_ctrl.sv,pause_edge_clear)
+	@$(call pause_edge,$(PAUSE_EDGE_DIR)/cases/restart/bcc_symbol_ctrl.sv,pause_edge_restart)
+	@for run in third clear restart; do \
+	    grep -q -x -E "$$(cat $(PAUSE_EDGE_CASE)/expected_$$run.txt)" $(PAUSE_EDGE_DIR)/pause_edge_$$run.log \
+	        || { echo "pause-edge on the $$run case did not end as $(PAUSE_EDGE_CASE)/expected_$$run.txt"; exit 1; }; \
+	done
 
 # Sign-off's mutants left alive the flag that arms the first-vector wait,
 # inverted where it is read; make sample-pause must fail on that mutant

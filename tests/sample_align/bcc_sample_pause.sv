@@ -88,17 +88,20 @@ module bcc_sample_pause;
     localparam int END_PHASE_PS [END_PHASES] = '{500, 1400};
     localparam int LATE_OFFSET     = 5;
 
-    // The same two ends, with the next burst led by a data symbol W of
-    // WAIT_LENGTH vectors, then SECOND_SYMBOLS symbols of RESET_LENGTH, the
-    // first of them N. W's delayed strobe comes from four adc periods before
-    // its w to WAIT_LATEST edges before it, so that W waits for the pause's
-    // end in most trials, and N's SPACING edges after W's, so that N's meets
-    // the pause's end at every edge around it. SAMPLE_DELAY stays below
-    // SPACING - 4, so that N's strobe comes after W's delayed strobe and does
-    // not replace it. In the count parts W has COUNT_LENGTH vectors, more
-    // than four.
-    localparam int WAIT_LENGTH  = 3;
-    localparam int COUNT_LENGTH = 16;
+    // The same two ends, with the next burst led by a data symbol W of 1 to
+    // 4 vectors (WAIT_LENGTH), or by a downlink symbol W of length 0 with no
+    // vectors (WAIT_LENGTH 0), then SECOND_SYMBOLS symbols of RESET_LENGTH,
+    // the first of them N. W's delayed strobe comes from four adc periods
+    // before its w to WAIT_LATEST edges before it, so that W waits for the
+    // pause's end in most trials, and N's SPACING edges after W's, so that
+    // N's meets the pause's end at every edge around it. SAMPLE_DELAY stays
+    // below SPACING - 4, so that N's strobe comes after W's delayed strobe
+    // and does not replace it. In the count parts W has more than four
+    // vectors (COUNT_LENGTH).
+    localparam int LENGTHS = 5;
+    localparam int WAIT_LENGTH  [LENGTHS] = '{3, 4, 1, 2, 0};
+    localparam int COUNTS  = 2;
+    localparam int COUNT_LENGTH [COUNTS]  = '{16, 5};
     localparam int WAIT_LATEST  = -5;
     localparam int SPACINGS     = 3;
     localparam int SPACING [SPACINGS] = '{6, 7, 8};
@@ -997,6 +1000,7 @@ module bcc_sample_pause;
     int wait_failed [string];
     int wait_skipped [string];
     int wait_dropped [string];
+    int wait_at_end [string];
 
     // A burst as in end_trial, then W and the SECOND_SYMBOLS symbols from N.
     // Wait parts (count_part 0): every symbol of the next burst must take
@@ -1004,15 +1008,16 @@ module bcc_sample_pause;
     // of its own first vector are skipped. Where W's delayed strobe and N's
     // both come before E, N's finds W waiting and is dropped (Interface
     // Specification, section 3.3, table): none of N's vectors may then reach
-    // layer 0, and every other symbol must take its own. Count parts: BOUNDARY_ERRORS,
-    // read COUNT_LEAD adc edges before the first burst's last vector and
-    // again after N's delayed strobe, must rise by exactly 2: the pause's end
-    // and N's strobe, which is dropped while W waits, meets W opening at the
-    // pause's end with R > 4, or finds W open with R > 4 (Interface
-    // Specification, section 3.3).
+    // layer 0, and every other symbol must take its own. Count parts:
+    // BOUNDARY_ERRORS, read COUNT_LEAD adc edges before the first burst's
+    // last vector and again after N's delayed strobe, must rise by exactly 2:
+    // the pause's end and N's strobe, which is dropped while W waits, meets W
+    // opening at the pause's end with R > 4, or finds W open with R > 4
+    // (Interface Specification, section 3.3). A W of 5 vectors can have R at
+    // 4 or 5 when N's strobe comes after E, so those trials are skipped.
     task automatic wait_trial(string part, bit count_part, int phase_ps, int short_vectors, int gap_cycles,
-                              int w_offset, int spacing, int delay, int trial_index, ref string failed_text,
-                              ref int boundary_low, ref int boundary_high);
+                              int w_length, int w_offset, int spacing, int delay, int trial_index,
+                              ref string failed_text, ref int boundary_low, ref int boundary_high);
         symbol_t     first_burst [$];
         symbol_t     second_burst [$];
         symbol_t     checked [$];
@@ -1025,7 +1030,6 @@ module bcc_sample_pause;
         longint      end_edge;
         longint      reset_edge;
         bit          n_dropped;
-        int          w_length;
         int          n_offset;
         int          vectors;
         int          gap_actual;
@@ -1040,12 +1044,12 @@ module bcc_sample_pause;
             wait_failed[part]  = 0;
             wait_skipped[part] = 0;
             wait_dropped[part] = 0;
+            wait_at_end[part]  = 0;
         end
-        w_length = count_part ? COUNT_LENGTH : WAIT_LENGTH;
 
         restart(phase_ps, 1000 * (trial_index % 15 + 1));
         for (int s = 0; s < FIRST_SYMBOLS; s++) words.push_back(data_word(RESET_LENGTH));
-        words.push_back(data_word(w_length));
+        words.push_back(w_length == 0 ? downlink_word() : data_word(w_length));
         for (int s = 0; s < SECOND_SYMBOLS; s++) words.push_back(data_word(RESET_LENGTH));
         configure(words, delay);
 
@@ -1060,10 +1064,11 @@ module bcc_sample_pause;
         n_offset   = int'(w_strobe + spacing - core_edge_after(n_start));
         end_edge   = core_edge_after(first_last) + (short_vectors == 0 ? RESET_END_EDGES : SHORT_END_EDGES);
         n_dropped  = (w_strobe < end_edge) && (w_strobe + spacing < end_edge);
-        trial_text = $sformatf("%s phase %0d ps delay %0d short %0d gap %0d W offset %0d spacing %0d N offset %0d%s",
-                               part, phase_ps, delay, short_vectors, gap_actual, w_offset, spacing, n_offset,
-                               n_dropped ? " (N dropped)" : "");
-        if (!count_part && n_offset < early_offset()) begin
+        trial_text = $sformatf("%s phase %0d ps delay %0d short %0d gap %0d W length %0d offset %0d spacing %0d N offset %0d%s",
+                               part, phase_ps, delay, short_vectors, gap_actual, w_length, w_offset, spacing,
+                               n_offset, n_dropped ? " (N dropped)" : "");
+        if ((!count_part && n_offset < early_offset()) ||
+            (count_part && w_length <= 8 && w_strobe + spacing > end_edge)) begin
             wait_skipped[part]++;
             return;
         end
@@ -1108,7 +1113,7 @@ module bcc_sample_pause;
         if (!count_part) begin
             checked.push_back(first_burst[0]);
             foreach (second_burst[i])
-                if (!(n_dropped && i == 1)) checked.push_back(second_burst[i]);
+                if (!(n_dropped && i == 1) && second_burst[i].length > 0) checked.push_back(second_burst[i]);
             check_symbols(checked);
             check_order(vectors);
             if (n_dropped)
@@ -1125,9 +1130,10 @@ module bcc_sample_pause;
 
         wait_trials[part]++;
         if (n_dropped) wait_dropped[part]++;
+        if (w_strobe < end_edge && w_strobe + spacing == end_edge) wait_at_end[part]++;
         if (notes.size() > 0) begin
             wait_failed[part]++;
-            failed_text = $sformatf("%s %0d/%0d/%0d", failed_text, gap_actual, w_offset, spacing);
+            failed_text = $sformatf("%s %0d/%0d/%0d/%0d", failed_text, gap_actual, w_length, w_offset, spacing);
             detail(part, $sformatf("%s: layer_first on%s, BOUNDARY_ERRORS %0d before the pause, %0d at the end",
                                    trial_text, first_marks(), boundary_before, boundary_errors));
             detail_notes(part, trial_text);
@@ -1141,6 +1147,7 @@ module bcc_sample_pause;
         int    trials_before;
         int    skipped_before;
         int    dropped_before;
+        int    at_end_before;
         int    trial_index;
         int    boundary_low;
         int    boundary_high;
@@ -1150,23 +1157,26 @@ module bcc_sample_pause;
         trials_before  = wait_trials.exists(part) ? wait_trials[part] : 0;
         skipped_before = wait_skipped.exists(part) ? wait_skipped[part] : 0;
         dropped_before = wait_dropped.exists(part) ? wait_dropped[part] : 0;
+        at_end_before  = wait_at_end.exists(part) ? wait_at_end[part] : 0;
         boundary_low   = 32'h7FFF_FFFF;
         boundary_high  = 0;
         trial_index    = 0;
-        for (int g = 0; g < END_GAPS; g++)
-            for (int offset = early_offset(); offset <= WAIT_LATEST; offset++)
-                for (int k = 0; k < SPACINGS; k++) begin
-                    wait_trial(part, count_part, END_PHASE_PS[phase_index], short_burst ? 1 + trial_index % 4 : 0,
-                               first_gap + g, offset, SPACING[k], (trial_index + phase_index) % (SPACING[k] - 4),
-                               trial_index,
-                               failed_text, boundary_low, boundary_high);
-                    trial_index++;
-                end
-        $display("%s phase %0d ps: %0d trials (%0d with N's delayed strobe before E while W waits), %0d skipped, %0d failed%s, BOUNDARY_ERRORS at the end %0d..%0d",
+        for (int l = 0; l < (count_part ? COUNTS : LENGTHS); l++)
+            for (int g = 0; g < END_GAPS; g++)
+                for (int offset = early_offset(); offset <= WAIT_LATEST; offset++)
+                    for (int k = 0; k < SPACINGS; k++) begin
+                        wait_trial(part, count_part, END_PHASE_PS[phase_index],
+                                   short_burst ? 1 + trial_index % 4 : 0, first_gap + g,
+                                   count_part ? COUNT_LENGTH[l] : WAIT_LENGTH[l], offset, SPACING[k],
+                                   (trial_index + phase_index) % (SPACING[k] - 4), trial_index, failed_text,
+                                   boundary_low, boundary_high);
+                        trial_index++;
+                    end
+        $display("%s phase %0d ps: %0d trials (%0d with N's delayed strobe at E and %0d before it while W waits), %0d skipped, %0d failed%s, BOUNDARY_ERRORS at the end %0d..%0d",
                  part, END_PHASE_PS[phase_index], wait_trials[part] - trials_before,
-                 wait_dropped[part] - dropped_before, wait_skipped[part] - skipped_before,
-                 wait_failed[part] - failed_before,
-                 wait_failed[part] == failed_before ? "" : {" (gap/W offset/spacing:", failed_text, ")"},
+                 wait_at_end[part] - at_end_before, wait_dropped[part] - dropped_before,
+                 wait_skipped[part] - skipped_before, wait_failed[part] - failed_before,
+                 wait_failed[part] == failed_before ? "" : {" (gap/W length/W offset/spacing:", failed_text, ")"},
                  boundary_low, boundary_high);
     endtask
 
@@ -1230,8 +1240,9 @@ module bcc_sample_pause;
         detail_overflow("short-end");
 
         wait_parts   = '{"reset-wait", "short-wait", "reset-count", "short-count"};
-        wait_planned = END_PHASES * END_GAPS * (WAIT_LATEST - early_offset() + 1) * SPACINGS;
         for (int k = 0; k < 4; k++) begin
+            wait_planned = END_PHASES * (k >= 2 ? COUNTS : LENGTHS) * END_GAPS *
+                           (WAIT_LATEST - early_offset() + 1) * SPACINGS;
             for (int p = 0; p < END_PHASES; p++)
                 wait_phase(wait_parts[k], k >= 2, p, k % 2 == 1, k % 2 == 1 ? SHORT_END_GAP : RESET_END_GAP);
             detail_overflow(wait_parts[k]);
