@@ -228,7 +228,10 @@ the number of vectors that a counted open symbol still needs.
    Delayed strobe while a new symbol waits     The delayed strobe is dropped and
                                                BOUNDARY_ERRORS counts one. The waiting symbol
                                                keeps its place and opens right after the open
-                                               symbol's last vector.
+                                               symbol's last vector. At the cycle at which a
+                                               pause opens the waiting symbol (last row), the
+                                               strobe meets that symbol as open, by the rows
+                                               above.
    Delayed strobe while the read side waits    The new symbol opens at once
    Last vector of a counted symbol, no         The symbol closes and the read side waits,
    symbol waiting                              popping nothing, for at most 8 cycles
@@ -254,6 +257,18 @@ strobe that waits opens its symbol at that cycle. The first symbol of the
 next burst thus opens on its own first vector for every delayed strobe in
 the window set below, and later symbols follow the count again. A burst
 after a shorter pause continues the count of the one before.
+
+A delayed strobe at the cycle at which the pause opens the waiting symbol
+finds that symbol open with all its vectors still to come. Where the
+symbol has 1 to 4 vectors the strobe's symbol waits behind it and opens on
+its own first vector, where it has none the strobe's symbol opens at once,
+and where it has more than 4 the strobe's symbol opens at once and
+BOUNDARY_ERRORS counts one more, two at that cycle with the pause's own. A
+delayed strobe that comes before that cycle, while the first symbol of the
+burst still waits, is dropped as the table gives, and the vectors of its
+symbol are discarded. Inside the window that can happen only where the
+first symbol has L < 4 vectors and its first vector comes less than 4 - L
+vector periods after that cycle.
 
 A delayed strobe that comes while a new symbol waits has no vectors of its
 own, because the vectors that follow the open symbol belong to the waiting
@@ -664,9 +679,13 @@ A COUNTER_CLEAR write takes effect at one core_clk edge, after the edge at
 which the write is accepted and no later than the edge at which BVALID
 rises. At that edge each selected core_clk counter takes the number of its
 own events at that edge, so an event at the clear's edge is counted after
-the clear. The counter then reads 1, or 2 for BOUNDARY_ERRORS when a
-replacing strobe and a read-side time-out fall at the same edge. This holds
-from any value, 0xFFFF included. Seen from the ports, an event between the
+the clear. The counter then reads 1, or for BOUNDARY_ERRORS the number of
+its events at that edge, one for each: 2 when a replacing strobe falls at
+the edge of another event, such as a read-side time-out, or when a pause
+ends the open symbol at the edge of a delayed strobe that meets the symbol
+opening there with more than 4 vectors (section 3.3), and 3 when a
+replacing strobe falls at the edge of those two. This holds from any value,
+0xFFFF included. Seen from the ports, an event between the
 write's acceptance and the rise of BVALID can fall on either side of the
 clear.
 
