@@ -178,22 +178,17 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 # 5.0 balances its east outputs again after that. Release 5.0 then takes the
 # delay buffers of any cw output still under EAST_TRIM_HOLD ps of hold, in
 # the flow's reading, to slower twins (r35). The flow reads these outputs up
-# to about 2 ps better than sign-off does. Release 3.0 takes the drivers of
-# any scan enable net over SCAN_SLEW_TARGET ps of slew at SS, in the flow's
-# reading, to faster twins; sign-off holds these pins to 320 ps and reads
-# them about 8 ps lower than the flow does.
+# to about 2 ps better than sign-off does. flow/scan_slew.tcl, the scan
+# enable stage of release 3.0's layout of commit 639d0f1, is not run: the
+# layout of the fourth mend has no scan enable net over its target.
 EAST_TRIM_HOLD   = 4.0
-SCAN_SLEW_TARGET = 300
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/port_eco.tcl flow/east_again.tcl flow/east_trim.tcl \
-                        flow/scan_slew.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/port_eco.tcl flow/east_again.tcl flow/east_trim.tcl
 	$(LAYOUT) do-5_2_route
 	$(if $(filter ar wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/port_eco.tcl) RUN_LOG_NAME_STEM=5_2_port_eco)
 	$(if $(filter wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/east_again.tcl) RUN_LOG_NAME_STEM=5_2_east_again)
 	$(if $(filter wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/east_trim.tcl) RUN_LOG_NAME_STEM=5_2_east_trim \
 	    EAST_TRIM_HOLD=$(EAST_TRIM_HOLD))
-	$(if $(filter hs,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/scan_slew.tcl) RUN_LOG_NAME_STEM=5_2_scan_slew \
-	    SCAN_SLEW_TARGET=$(SCAN_SLEW_TARGET))
 	$(LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_setup.tcl

@@ -2,6 +2,11 @@
 # scan_slew.tcl          Faster twins on scan enable nets over the slew target
 # ==============================================================================
 
+# Not in the flow: this stage ran after detailed routing in release 3.0's
+# layout of commit 639d0f1 (make hs at that commit, SCAN_SLEW_TARGET=300).
+# The layout of the fourth mend has no scan enable net over the target, and
+# make hs no longer runs it.
+
 # Under case analysis scan_en is a constant, whose slew no repair looks at,
 # and the tree's repair after the clock tree estimates its wires from the
 # placement. Sign-off holds the tree's pins to the slew limit in both modes,
