@@ -175,17 +175,22 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 
 # Releases 4.0 and 5.0 move the port cells that placement left away from
 # their pins on the routed database, ahead of the fill cells, and release
-# 5.0 balances its east outputs again after that. Release 5.0 then takes the
+# 5.0 balances its east outputs again after that. Release 5.0 moves a cell
+# that gains PORT_ECO_GAIN_WM um or more, where release 4.0 keeps 5 um: on
+# the layout of the fourth mend cfg_clk's first delay stage gained 4.0 um
+# to its target and lay 11.31 um from its pin, over make port-cells' 11.00. Release 5.0 then takes the
 # delay buffers of any cw output still under EAST_TRIM_HOLD ps of hold, in
 # the flow's reading, to slower twins (r35). The flow reads these outputs up
 # to about 2 ps better than sign-off does. flow/scan_slew.tcl, the scan
 # enable stage of release 3.0's layout of commit 639d0f1, is not run: the
 # layout of the fourth mend has no scan enable net over its target.
 EAST_TRIM_HOLD   = 4.0
+PORT_ECO_GAIN_WM = 3.5
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/port_eco.tcl flow/east_again.tcl flow/east_trim.tcl
 	$(LAYOUT) do-5_2_route
-	$(if $(filter ar wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/port_eco.tcl) RUN_LOG_NAME_STEM=5_2_port_eco)
+	$(if $(filter ar wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/port_eco.tcl) RUN_LOG_NAME_STEM=5_2_port_eco \
+	    PORT_ECO_GAIN=$(if $(filter wm,$(FLOW_VARIANT)),$(PORT_ECO_GAIN_WM)))
 	$(if $(filter wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/east_again.tcl) RUN_LOG_NAME_STEM=5_2_east_again)
 	$(if $(filter wm,$(FLOW_VARIANT)),$(LAYOUT) run RUN_SCRIPT=$(abspath flow/east_trim.tcl) RUN_LOG_NAME_STEM=5_2_east_trim \
 	    EAST_TRIM_HOLD=$(EAST_TRIM_HOLD))

@@ -18,9 +18,17 @@ set ::core [$block getCoreArea]
 
 # The row halo of the floorplan (config.mk), the root inset of the clock
 # trunk (clock_trunk.tcl), and the gain in um below which a cell stays
+# (PORT_ECO_GAIN, 5 um unless the variant sets it). The gain runs from the
+# cell's corner to the target inside the core, while make port-cells holds
+# the cell's center to 5 um beyond the nearest free site from the pin, so a
+# cell that gains a little less than 5 um can still fail that check.
 set ::halo     [expr {round(2.16 * $dbu)}]
 set root_inset [expr {round(6.0 * $dbu)}]
 set least_gain [expr {round(5.0 * $dbu)}]
+set move_gain  $least_gain
+if {[info exists ::env(PORT_ECO_GAIN)] && $::env(PORT_ECO_GAIN) ne ""} {
+    set move_gain [expr {round($::env(PORT_ECO_GAIN) * $dbu)}]
+}
 
 # A cell whose pin has a free site beside it must lie within 5 um of the pin,
 # as make port-cells holds, even where the move gains less than that
@@ -119,7 +127,7 @@ foreach bterm [$block getBTerms] {
     set now  [distance $pin_x $pin_y $cell_x $cell_y]
     set then [distance $pin_x $pin_y $x $y]
     set near [expr {$then < $free_site && $now > $least_gain}]
-    if {$now - $then < $least_gain && !$near} continue
+    if {$now - $then < $move_gain && !$near} continue
     lappend moves [list $cell $x $y]
     utl::info FLW 992 [format "port %s: %s from %.2f to %.2f um of its pin" $name [$cell getName] \
         [expr {double($now) / $dbu}] [expr {double($then) / $dbu}]]
