@@ -69,20 +69,20 @@ bcc_hs,bench_load_end_ns,11728.5
 bcc_hs,bench_load_start_ns,4453.12
 bcc_hs,bench_search_cycles,1333
 bcc_hs,bench_strobe_latency_cycles,5
-bcc_hs,cell_area_um2,10418
+bcc_hs,cell_area_um2,10333.4
 bcc_hs,core_area_um2,39366
 bcc_hs,die_area_um2,40268.8
 bcc_hs,excepted_endpoints,838
 bcc_hs,exceptions,8
-bcc_hs,hold_slack_ns,0.006136
+bcc_hs,hold_slack_ns,0.006708
 bcc_hs,max_delays_ns,0.813
 bcc_hs,period_ns,0.813802
-bcc_hs,power_mw,51.4842
-bcc_hs,setup_slack_ns,0.008035
+bcc_hs,power_mw,51.5982
+bcc_hs,setup_slack_ns,0.00886
 bcc_hs,strobe_latency_spread_cycles,0
-bcc_hs,synth_cells,59323
+bcc_hs,synth_cells,58852
 bcc_hs,timed_endpoints,47353
-bcc_hs,wire_length_um,549757
+bcc_hs,wire_length_um,538348
 bcc_lp,bench_idle_end_ns,15183.1
 bcc_lp,bench_idle_start_ns,12655.1
 bcc_lp,bench_layer_msps,491.743
@@ -111,17 +111,17 @@ bcc_wm,bench_load_end_ns,12091.3
 bcc_wm,bench_load_start_ns,4817.88
 bcc_wm,bench_search_cycles,1333
 bcc_wm,bench_strobe_latency_cycles,5
-bcc_wm,cell_area_um2,10284.5
+bcc_wm,cell_area_um2,10113.4
 bcc_wm,core_area_um2,33365.3
 bcc_wm,die_area_um2,34194.3
 bcc_wm,excepted_endpoints,838
 bcc_wm,exceptions,8
-bcc_wm,hold_slack_ns,0.002261
+bcc_wm,hold_slack_ns,0.001677
 bcc_wm,max_delays_ns,0.941
 bcc_wm,period_ns,0.941176
-bcc_wm,power_mw,31.8606
-bcc_wm,setup_slack_ns,0.005426
+bcc_wm,power_mw,32.229
+bcc_wm,setup_slack_ns,0.004305
 bcc_wm,strobe_latency_spread_cycles,0
-bcc_wm,synth_cells,58012
+bcc_wm,synth_cells,57289
 bcc_wm,timed_endpoints,47227
-bcc_wm,wire_length_um,518165
+bcc_wm,wire_length_um,509321
