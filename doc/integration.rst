@@ -256,42 +256,44 @@ the chip's grid may keep release 4.0's share of the drop (section 4.3).
 1.5 Releases 5.0 and 3.0 after their mends
 -------------------------------------------
 
-Releases 5.0 of commit 0a6e811 and 3.0 of commit 639d0f1, and later, carry
-the three mends of the sample side, the AXI slave and the sample FIFO
+Releases 5.0 of commit acfd2a1 and 3.0 of commit 8833e44, and later, carry
+the four mends of the sample side, the AXI slave and the sample FIFO
 around bursts, pauses and resets (Interface Specification, sections 2.2,
-3.2, 3.3 and 10), and each has a new layout in its own socket with the same
-die, pins, clocks, port budgets and register map. Their IDs are unchanged,
-so the chip tells a mended block from an earlier layout of the same release
-only by its commit or final DEF md5 (release 5.0: 514fe3ff, release 3.0:
-82b05158). The layouts of commit a210297 (66d7982b, 22eed12a) carry the first
-two mends, and those of commit 065d77b (5f07f7dd, 517addd9) the first
-alone. The figures of these notes that name sign-off runs 13 and 11 are
-those of the earlier layouts. The mended layouts' figures are listed below.
+3.2, 3.3, 7.4 and 10), and each has a new layout in its own socket with
+the same die, pins, clocks, port budgets and register map. Their IDs are
+unchanged, so the chip tells a mended block from an earlier layout of the
+same release only by its commit or final DEF md5 (release 5.0: 328c3dee,
+release 3.0: 122f8894). The layouts of commits 0a6e811 and 639d0f1
+(514fe3ff, 82b05158) carry the first three mends, those of commit a210297
+(66d7982b, 22eed12a) the first two, and those of commit 065d77b (5f07f7dd,
+517addd9) the first alone. The figures of these notes that name sign-off
+runs 13 and 11 are those of the earlier layouts. The mended layouts'
+figures are listed below.
 
 .. table:: Releases 5.0 and 3.0 after their mends
 
    ===============================  =======================  =======================
-   Figure                           Release 5.0, run 18      Release 3.0, run 19
+   Figure                           Release 5.0, run 22      Release 3.0, run 21
    ===============================  =======================  =======================
-   Setup and hold slack             +5.4 and +2.3 ps         +8.0 and +6.1 ps
-   Power, sustained workload        31.86 mW                 51.48 mW
-   Static IR drop, worst rail       1.14%                    1.27%
-   Largest insertion delay, SS      320.5 ps (adc_clk)       333.3 ps (an SRAM)
-   Standard cells, downlink slot,   16.0% of full load       18.1% of full load
+   Setup and hold slack             +4.3 and +1.7 ps         +8.9 and +6.7 ps
+   Power, sustained workload        32.23 mW                 51.60 mW
+   Static IR drop, worst rail       1.15%                    1.26%
+   Largest insertion delay, SS      319.8 ps (adc_clk)       328.0 ps (scan_clk)
+   Standard cells, downlink slot,   17.6% of full load       17.5% of full load
    typical corner
-   Standard cells, downlink slot,   23.2% of full load       25.0% of full load
+   Standard cells, downlink slot,   24.1% of full load       24.1% of full load
    SS, 0.63 V, 100 C
-   Timing models against block      within 0.8 ps            7.6 ps on scan_in[4],
-                                                             3.8 ps on s_axi_wdata[4]
+   Timing models against block      within 0.8 ps            6.2 ps pessimistic in
+                                                             setup, 5.5 ps optimistic
+                                                             in hold (ser_status[1])
    ===============================  =======================  =======================
 
 Two points change what the chip sees. core_clk logic enters reset one
 core_clk edge later than before, at the third edge after rst_core_n is
 first sampled low, while cw_valid, cw_data and the layer outputs are still
 0 from the third core edge after the pin falls. The idle slot misses the
-limit of 18% at SS, where leakage makes over 40% of the idle cell power,
-and release 3.0's misses it at the typical corner as well, so a chip power
-budget for the downlink slot must take these figures.
+limit of 18% at SS, where leakage makes about 40% of the idle cell power,
+so a chip power budget for the downlink slot must take these figures.
 
 2. Clocks and resets
 ====================
