@@ -122,3 +122,35 @@ Pictures
 and ``runs/congestion_5_0_channel.png`` are drawn from this run's layout in
 its own folder, and ``runs/trunk_report_5_0.txt`` is the run's trunk
 report.
+
+Release run
+===========
+
+``signoff run signoff/bcc_wm.toml --release`` ran on a new clean checkout
+of commit 5e8fb8d (run 22's sources with its rows and run 21's in
+``runs/signoff.csv``) with the lock beside it, after ``make wm wm-socket``
+had built releases 4.0 and 5.0 again with the same final DEF md5s
+(20c00ed5, 328c3dee). It took 55 minutes on cores 0 to 7 with -j 4,
+layouts included, beside release 3.0's release run, and ended in SIGNOFF
+PASS with nothing open, the lock 3 of 3 and the record 23 of 23:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 204 s
+   PASS  slack        36 of 36 items passed, 820 s
+   PASS  bench        17 of 17 items passed, 1086 s
+   PASS  coverage     3 of 3 items passed, 1259 s
+   PASS  power        5 of 5 items passed, 1831 s
+   PASS  ir           2 of 2 items passed, 1975 s
+   PASS  gatesim      24 of 24 items passed, 2717 s
+   PASS  drc          3 of 3 items passed, 2589 s
+   PASS  mutants      2 of 2 items passed, 2927 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS bcc_wm: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other checks passed, and the mutant survivors were run 22's.
+``.ci/run`` with an empty ``HOME`` ended in CI PASS on a clean checkout
+of commit 5e8fb8d in 15 minutes, before the release runs; its early
+sign-off of ``bcc_wm`` left the same two ser_vclk tool rows open.

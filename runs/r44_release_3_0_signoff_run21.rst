@@ -113,3 +113,33 @@ early run reads ser_status's input delay as written (0.529 ns against
 ser_vclk) and cw_*'s output -min as written (0), leaving out ser_vclk's
 250 ps source latency, which the whole run adds. The whole run's sdc and
 slack checks passed (above), and the rows stay open.
+
+Release run
+===========
+
+``signoff run signoff/bcc_hs.toml --release`` ran on a new clean checkout
+of commit 5e8fb8d with the lock beside it, after ``make hs lp final`` had
+built releases 3.0, 2.0 and 1.0 again with the same final DEF md5s
+(122f8894, 4a08ce93, a6ebbde3), so without the scan enable stage. It took
+57 minutes on cores 8 to 14 with -j 4, release 1.0's layout included,
+beside release 5.0's release run, and ended in SIGNOFF PASS with nothing open, the lock
+3 of 3 and the record 23 of 23:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 199 s
+   PASS  slack        36 of 36 items passed, 992 s
+   PASS  bench        17 of 17 items passed, 1234 s
+   PASS  power        5 of 5 items passed, 1315 s
+   PASS  ir           2 of 2 items passed, 1800 s
+   PASS  coverage     3 of 3 items passed, 1959 s
+   PASS  gatesim      24 of 24 items passed, 2700 s
+   PASS  drc          3 of 3 items passed, 2960 s
+   PASS  mutants      2 of 2 items passed, 3252 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS bcc_hs: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other checks passed. The mutant survivors were run 21's but 99,
+which this run proved equivalent, as run 22 did in release 5.0.
